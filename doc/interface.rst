@@ -1,0 +1,786 @@
+Vesoul-LTSSM interface
+======================
+
+Vesoul-LTSSM runs link training for 64 lanes grouped into up to 32 ports. The PCS aggregator
+sends it the TS1, TS2 and EIEOS ordered sets that each lane receives, and it answers with
+transmit commands that tell the aggregator what each port sends next. Software configures the
+ports and reads every context through an AXI4-Lite slave. This document gives what is seen at
+the ports and registers, and it is the reference for the testbench and the reference model.
+
+Ports
+-----
+
+Every port is active high unless its name ends in ``_n``. All resets are asynchronous at the
+port and released synchronously inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - core clock, 900 MHz
+   * - ``clk_cfg``
+     - in
+     - 1
+     - 
+     - configuration clock, 450 MHz, divided from the core PLL, rising edges aligned with ``clk_core``
+   * - ``clk_pcs``
+     - in
+     - 1
+     - 
+     - aggregator clock, 500 MHz, asynchronous
+   * - ``clk_scan``
+     - in
+     - 1
+     - 
+     - scan shift clock, 100 MHz
+   * - ``rst_core_n``, ``rst_cfg_n``, ``rst_pcs_n``
+     - in
+     - 1
+     - 
+     - domain resets, active low
+   * - ``rx_data``
+     - in
+     - 144
+     - ``clk_pcs``
+     - receive record
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk_pcs``
+     - ``rx_data`` holds a record in this cycle
+   * - ``rx_credit``
+     - out
+     - 1
+     - ``clk_pcs``
+     - one receive credit returned to the aggregator
+   * - ``tx_data``
+     - out
+     - 128
+     - ``clk_pcs``
+     - transmit command
+   * - ``tx_valid``
+     - out
+     - 1
+     - ``clk_pcs``
+     - ``tx_data`` holds a command in this cycle
+   * - ``tx_credit``
+     - in
+     - 1
+     - ``clk_pcs``
+     - one transmit credit given by the aggregator
+   * - ``port_status``
+     - out
+     - 256
+     - ``clk_core``
+     - eight bits of status for each port
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - ``clk_cfg``
+     - AXI4-Lite slave, 16-bit byte address, 32-bit data, no ``PROT``
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects ``clk_scan`` for every register
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - ``clk_scan``
+     - scan chains
+
+The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``,
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. ``scan_mode`` and ``scan_en`` are 0 in functional
+operation, and ``scan_out`` is 0 while ``scan_mode`` is 0.
+
+Receive records
+---------------
+
+A record describes the ordered sets that one lane has received. The aggregator sends a record
+when the content of a lane's ordered sets changes, and again when the number of identical
+consecutive copies reaches 2, 8, 16, 32, 64, 128 and 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[143:138]``
+     - lane
+     - receiving lane, 0 to 63
+   * - ``[137:136]``
+     - kind
+     - 0 TS1, 1 TS2, 2 EIEOS, 3 reserved
+   * - ``[135:128]``
+     - repeat
+     - identical consecutive copies received, 1 to 255
+   * - ``[127:0]``
+     - symbols
+     - symbol ``k`` (0 to 15) in bits ``[8k+7:8k]``
+
+The symbols of a TS1 or TS2 are used as follows. PAD is ``F7h``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - content
+   * - 0
+     - identifier, ``1Eh`` for TS1 and ``2Dh`` for TS2
+   * - 1
+     - link number, or PAD
+   * - 2
+     - lane number within the link, or PAD
+   * - 3
+     - N_FTS
+   * - 4
+     - data rate identifier: bits 1 to 5 advertise 2.5, 5, 8, 16 and 32 GT/s, bit 7 requests a speed change
+   * - 5
+     - training control (carried, not interpreted)
+   * - 6
+     - equalization control: bits 1:0 EC (phase), bits 6:3 transmitter preset
+   * - 7
+     - bits 5:0 FS in phase 1, pre-cursor coefficient in phase 2
+   * - 8
+     - bits 5:0 LF in phase 1, cursor coefficient in phase 2
+   * - 9
+     - bits 5:0 post-cursor coefficient in phase 2
+   * - 10 to 13
+     - TS identifier, ``4Ah`` for TS1 and ``45h`` for TS2
+   * - 14
+     - figure of merit that the aggregator measured on the lane, 0 to 255
+   * - 15
+     - reserved, not checked
+
+Each symbol of an EIEOS alternates ``00h`` (even symbols) and ``FFh`` (odd symbols).
+
+Malformed records
+~~~~~~~~~~~~~~~~~
+
+The parser drops a record and increments ``MALFORMED_COUNT`` when any of these holds. A dropped
+record changes no context.
+
+- kind is 3, or repeat is 0
+- a TS1 or TS2 whose symbol 0 or any of symbols 10 to 13 is not its identifier
+- a TS1 or TS2 that does not advertise 2.5 GT/s (symbol 4 bit 1 is 0)
+- a TS1 or TS2 with a lane number (symbol 2) that is neither PAD nor below 16
+- a TS1 or TS2 with a transmitter preset above 10
+- an EIEOS with any symbol other than its pattern
+
+A well-formed record of a lane that no enabled port owns is dropped and counted in
+``UNOWNED_COUNT``.
+
+Receive credit protocol
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The aggregator sends a record only while it holds a credit, and each record spends one. Every
+cycle in which ``rx_credit`` is 1 gives it one credit. After ``rst_pcs_n`` the aggregator holds
+no credit, and the block returns credits until the aggregator holds 128, which is the depth of
+the receive FIFO. A credit is returned for every record that leaves the receive FIFO. ``rx_valid``
+in a cycle in which the aggregator holds no credit is a protocol error, and the block's behaviour
+is then undefined.
+
+Transmit commands
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[127:123]``
+     - port
+     - 0 to 31
+   * - ``[122:120]``
+     - opcode
+     - see below
+   * - ``[119:114]``
+     - lane
+     - the port's first lane, or the lane of a COEFF command
+   * - ``[113:109]``
+     - width
+     - number of lanes, 1, 2, 4, 8 or 16
+   * - ``[108:106]``
+     - rate
+     - 0 to 4 for 2.5, 5, 8, 16 and 32 GT/s
+   * - ``[105:104]``
+     - reserved
+     - 0
+   * - ``[103:0]``
+     - symbols
+     - symbols 1 to 13 of the ordered set to send, symbol ``k`` in bits ``[8k-1:8k-8]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - aggregator action
+   * - 0
+     - TS1
+     - send TS1 with the given symbols on every lane of the port
+   * - 1
+     - TS2
+     - send TS2 with the given symbols on every lane of the port
+   * - 2
+     - IDLE
+     - send logical idle, the link is up
+   * - 3
+     - EIOS
+     - send EIOS and enter electrical idle
+   * - 4
+     - RATE
+     - change the port's data rate to ``rate``
+   * - 5
+     - COEFF
+     - apply the preset in symbol 6 bits 6:3 to the transmitter of ``lane``
+
+In a TS1 or TS2 command, symbol 1 is the link number or PAD, symbol 2 is 0 when lane numbers are
+sent (the aggregator adds each lane's offset within the port) or PAD, symbol 3 is ``NFTS``,
+symbol 4 advertises every rate from 2.5 GT/s up to the port's maximum and sets bit 7 while a
+speed change is pending, symbol 6 holds the EC value and preset, symbols 7 and 8 hold
+``EQ_FS`` and ``EQ_LF`` in phase 1, and symbols 10 to 13 hold the TS identifier. Symbol 5 and
+symbol 9 are 0. Every symbol of IDLE, EIOS, RATE and COEFF commands is 0 except symbol 6 of
+COEFF.
+
+Transmit credit protocol
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block sends a command only while it holds a credit, and each command spends one. Every cycle
+in which ``tx_credit`` is 1 gives it one credit. The count is kept on ``clk_pcs`` and cleared
+only by ``rst_pcs_n``. The aggregator may give any number of credits, up to 255 outstanding.
+Commands leave in the order in which they were formed. No command is lost to back-pressure.
+When the transmit FIFO cannot take every command that operations in flight may form, the
+evaluator issues no further record or timeout, and the receive FIFO fills.
+
+Port status
+-----------
+
+``port_status[8p+7:8p]`` is the status of port ``p``. Bits 4:0 hold the port state of the
+table in `Training rules`_ and bits 7:5 the current rate (0 to 4). The bits change one core
+cycle after the operation that changes the port context writes it, and are 0 while
+``rst_core_n`` is asserted and during the SRAM sweep that follows it.
+
+Registers
+---------
+
+Every register is 32 bits wide at a word-aligned address. Reserved bits read 0. An access to an
+unmapped address gets ``SLVERR``, and a write there changes nothing. ``s_axi_wstrb`` selects the
+bytes written in every register and window word. All counters saturate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - ``0000h``
+     - ``ID``
+     - RO
+     - ``56534C31h``
+   * - ``0004h``
+     - ``FINE_TICK``
+     - RW
+     - bits 15:0, core cycles per fine-wheel slot, 16 or more (reset 64)
+   * - ``0008h``
+     - ``NFTS``
+     - RW
+     - bits 7:0, N_FTS sent in TS1 and TS2 (reset 0)
+   * - ``000Ch``
+     - ``EQ_FS_LF``
+     - RW
+     - bits 5:0 FS and bits 13:8 LF sent in phase 1 (reset 0)
+   * - ``0010h``
+     - ``FOM_TARGET``
+     - RW
+     - bits 7:0, figure of merit that ends a lane's equalization (reset 255)
+   * - ``0020h`` to ``0038h``
+     - ``T_DETECT``, ``T_POLL``, ``T_CFG``, ``T_REC``, ``T_EQ``, ``T_SPEED``, ``T_L1``
+     - RW
+     - timer delays: bits 7:0 slots (1 to 255), bit 8 wheel (0 fine, 1 coarse) (reset ``001h``)
+   * - ``0040h``
+     - ``REC_COUNT``
+     - RO
+     - records evaluated
+   * - ``0044h``
+     - ``MALFORMED_COUNT``
+     - RO
+     - records dropped as malformed
+   * - ``0048h``
+     - ``UNOWNED_COUNT``
+     - RO
+     - records dropped because no enabled port owns their lane
+   * - ``004Ch``
+     - ``DROP_COUNT``
+     - RO
+     - bits 15:0, records dropped during a core reset or sweep (kept on ``clk_pcs``, cleared by ``rst_pcs_n``)
+   * - ``0050h``
+     - ``LATENCY_MAX``
+     - RW
+     - bits 7:0, most core cycles from a receive FIFO read to the transmit FIFO write of the command that the record caused; a write clears it
+   * - ``0054h``
+     - ``TIMEOUT_COUNT``
+     - RO
+     - timeouts applied
+   * - ``0100h + 4p``
+     - ``PORT_CFG[p]``
+     - RW
+     - bits 5:0 first lane, bits 8:6 width (0 x1, 1 x2, 2 x4, 3 x8, 4 x16), bits 16:9 link number, bits 19:17 maximum rate, bit 20 enable (reset 0)
+   * - ``0180h + 4p``
+     - ``PORT_CTRL[p]``
+     - WO
+     - bit 0 START, bit 1 RETRAIN, bit 2 SPEED, bit 3 L1_ENTER, bit 4 L1_EXIT, bit 5 DISABLE; reads 0
+   * - ``8000h`` to ``87FCh``
+     - lane context window
+     - RW
+     - lane ``l`` word ``k`` (0 to 7) at ``8000h + 32l + 4k``
+   * - ``8800h`` to ``8BFCh``
+     - port context window
+     - RW
+     - port ``p`` word ``k`` (0 to 4) at ``8800h + 32p + 4k``; words 5 to 7 are unmapped
+   * - ``9000h`` to ``93FCh``
+     - fine wheel window
+     - RW
+     - slot ``s`` at ``9000h + 4s``, a mask of ports
+   * - ``9400h`` to ``97FCh``
+     - coarse wheel window
+     - RW
+     - slot ``s`` at ``9400h + 4s``
+   * - ``9800h`` to ``9FFCh``
+     - EQ log window
+     - RW
+     - lane ``l`` attempt ``a`` word ``k`` (0 or 1) at ``9800h + 32l + 8a + 4k``
+
+A port's lanes run from its first lane to first lane plus width minus one, and the first lane is
+a multiple of the width. A port with a reserved width, or whose lanes leave lane 63, owns no
+lane. Where enabled ports overlap, the lower port number owns the lane. ``PORT_CFG`` should be
+changed only while the port is disabled; a change while it trains takes effect for records
+issued after the write, in the order in which they are evaluated.
+
+A ``PORT_CTRL`` write is an operation of the evaluator, applied in issue order with records and
+timeouts. Its effect is given in `Training rules`_. Several bits in one write act in the order
+DISABLE, START, SPEED, RETRAIN, L1_ENTER, L1_EXIT, one after another. The write response is
+returned after the operation has been applied.
+
+Window accesses
+~~~~~~~~~~~~~~~
+
+Each window access is an operation of the evaluator, or of the calendar arbiter for the wheels.
+A read returns the word as it stands after every earlier operation. A write replaces the bytes
+that ``s_axi_wstrb`` selects and keeps the rest of the entry. The response is returned after the
+access has been applied, so an access takes some tens of core cycles. The contexts have these
+layouts.
+
+Lane context (256 bits, one entry per lane):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[1:0]``
+     - kind of the last TS or EIEOS record
+   * - ``[9:2]``
+     - repeat of the last TS or EIEOS record
+   * - ``[81:10]``
+     - symbols 1 to 9 of the last TS record
+   * - ``[89:82]``
+     - EIEOS records received
+   * - ``[97:90]``
+     - records evaluated (wraps)
+   * - ``[100:98]``
+     - equalization attempts, 0 to 4
+   * - ``[108:101]``
+     - best figure of merit
+   * - ``[126:109]``
+     - coefficients of the best attempt: pre ``[114:109]``, cursor ``[120:115]``, post ``[126:121]``
+   * - ``[127]``
+     - lane equalization done
+   * - ``[133:128]``
+     - FS from phase 1
+   * - ``[139:134]``
+     - LF from phase 1
+   * - ``[147:140]``
+     - lane errors
+   * - ``[255:148]``
+     - reserved, keeps what was written
+
+Port context (138 bits, words 0 to 4, word 4 holds bits 137:128):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[4:0]``
+     - state
+   * - ``[7:5]``
+     - current rate
+   * - ``[10:8]``
+     - rate of the last speed change
+   * - ``[11]``
+     - timer armed
+   * - ``[12]``
+     - timer wheel
+   * - ``[20:13]``
+     - timer slot
+   * - ``[21]``
+     - speed change pending
+   * - ``[24:22]``
+     - equalization done at 8, 16 and 32 GT/s
+   * - ``[29:25]``
+     - common rates of the last consensus in Recovery.RcvrCfg
+   * - ``[37:30]``
+     - timeouts applied to the port
+   * - ``[53:38]``
+     - transitions (wraps)
+   * - ``[137:54]``
+     - reserved, keeps what was written
+
+EQ log entry (64 bits, lane ``l`` attempt ``a``): bits 5:0 pre-cursor, 11:6 cursor, 17:12
+post-cursor, 25:18 figure of merit, 28:26 rate, 31:29 attempt, bit 32 valid, 63:33 reserved
+(written 0).
+
+Training rules
+--------------
+
+Operations
+~~~~~~~~~~
+
+The evaluator applies operations one at a time: a well-formed, owned record, a timeout, a
+``PORT_CTRL`` write or a window access. Every operation sees the contexts exactly as the
+operations before it left them, whatever their spacing in the pipeline. Records are evaluated in
+the order in which they were received.
+
+Lane rules
+~~~~~~~~~~
+
+A record of lane ``l`` first updates the lane context. A TS1 or TS2 record stores its kind, its
+repeat and symbols 1 to 9. An EIEOS record stores its kind and repeat and increments the EIEOS
+count. Every record increments the record count.
+
+Each lane keeps a summary that the port rules read. The summary holds the kind and repeat of the
+last record and, for a TS record, whether its link number is PAD or equals the port's link number,
+whether its lane number is PAD or equals the lane's offset in the port, its EC value, its rate
+bits and its speed change bit, and the lane's equalization done bit. A lane qualifies for a port
+state as follows, where ``run8`` means a repeat of 8 or more and ``run2`` of 2 or more, and
+``match`` means that the link number equals the port's and the lane number equals the offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port state
+     - a lane qualifies when its last record is
+   * - ``POLL_ACTIVE``
+     - TS1 or TS2 and ``run8``
+   * - ``POLL_CONFIG``
+     - TS2 and ``run8``
+   * - ``CFG_LINKWIDTH``
+     - TS1, ``run2``, link number equal, lane number PAD
+   * - ``CFG_LANENUM``
+     - TS1, ``run2`` and ``match``
+   * - ``CFG_COMPLETE``
+     - TS2, ``run8`` and ``match``
+   * - ``REC_RCVRLOCK``
+     - TS1 or TS2, ``run8`` and ``match``
+   * - ``REC_RCVRCFG``
+     - TS2, ``run8`` and ``match``
+   * - ``REC_EQ1``
+     - TS1, ``run2``, EC 1
+   * - ``REC_EQ2``
+     - any, with the lane's equalization done
+   * - ``REC_EQ3``
+     - TS1, ``run2``, EC 3
+
+The port reaches consensus when every lane of the port qualifies, the lane of the current record
+included with its new summary.
+
+Lane rules that read the port state:
+
+- In ``REC_EQ1``, a TS1 with EC 1 stores FS and LF, and clears the attempts, the best figure of
+  merit, the best coefficients and the done bit.
+- In ``REC_EQ2``, a TS1 with EC 2 on a lane that is not done is an attempt. It is legal when
+  pre + cursor + post equals the lane's FS and cursor - pre - post is at least its LF. A legal
+  attempt writes the EQ log entry of the current attempt number, increments the attempts, keeps
+  the coefficients when its figure of merit (symbol 14) is above the best, and sets done when the
+  figure of merit reaches ``FOM_TARGET`` or the attempts reach 4. An illegal attempt increments
+  the lane errors.
+- In ``CFG_LANENUM`` and every later state up to ``L1``, a TS whose link number is neither PAD
+  nor the port's increments the lane errors.
+
+Port states
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - state
+     - code
+     - state
+   * - 0
+     - ``DISABLED``
+     - 9
+     - ``REC_RCVRCFG``
+   * - 1
+     - ``DETECT``
+     - 10
+     - ``REC_SPEED``
+   * - 2
+     - ``POLL_ACTIVE``
+     - 11
+     - ``REC_EQ1``
+   * - 3
+     - ``POLL_CONFIG``
+     - 12
+     - ``REC_EQ2``
+   * - 4
+     - ``CFG_LINKWIDTH``
+     - 13
+     - ``REC_EQ3``
+   * - 5
+     - ``CFG_LANENUM``
+     - 14
+     - ``L1_ENTRY``
+   * - 6
+     - ``CFG_COMPLETE``
+     - 15
+     - ``L1``
+   * - 7
+     - ``L0``
+     - 
+     - 
+   * - 8
+     - ``REC_RCVRLOCK``
+     - 
+     - 
+
+Port transitions
+~~~~~~~~~~~~~~~~
+
+Each transition increments the port's transition count and forms at most one command. "Arm T"
+arms the port's timer with the delay of register ``T`` and replaces any armed timer. "Cancel"
+leaves no timer armed. TS commands carry link number PAD and lane PAD in ``POLL_*``, the link
+number and lane PAD in ``CFG_LINKWIDTH``, and the link number and lane 0 from ``CFG_LANENUM`` on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - event
+     - next state
+     - command
+     - timer
+   * - ``DISABLED``
+     - START, with the port enabled
+     - ``DETECT``
+     - none
+     - arm ``T_DETECT``
+   * - ``DETECT``
+     - TS1 or TS2 record, or timeout
+     - ``POLL_ACTIVE``
+     - TS1
+     - arm ``T_POLL``
+   * - ``POLL_ACTIVE``
+     - consensus
+     - ``POLL_CONFIG``
+     - TS2
+     - arm ``T_POLL``
+   * - ``POLL_CONFIG``
+     - consensus
+     - ``CFG_LINKWIDTH``
+     - TS1
+     - arm ``T_CFG``
+   * - ``CFG_LINKWIDTH``
+     - consensus
+     - ``CFG_LANENUM``
+     - TS1
+     - arm ``T_CFG``
+   * - ``CFG_LANENUM``
+     - consensus
+     - ``CFG_COMPLETE``
+     - TS2
+     - arm ``T_CFG``
+   * - ``CFG_COMPLETE``
+     - consensus
+     - ``L0``, rate 0
+     - IDLE
+     - cancel
+   * - ``L0``
+     - TS1 record, RETRAIN, or SPEED
+     - ``REC_RCVRLOCK``
+     - TS1
+     - arm ``T_REC``
+   * - ``L0``
+     - L1_ENTER
+     - ``L1_ENTRY``
+     - EIOS
+     - arm ``T_L1``
+   * - ``REC_RCVRLOCK``
+     - consensus
+     - ``REC_RCVRCFG``
+     - TS2
+     - arm ``T_REC``
+   * - ``REC_RCVRCFG``
+     - consensus, with a speed change to take
+     - ``REC_SPEED``, rate R
+     - RATE R
+     - arm ``T_SPEED``
+   * - ``REC_RCVRCFG``
+     - consensus, otherwise
+     - ``L0``
+     - IDLE
+     - cancel
+   * - ``REC_SPEED``
+     - timeout, R of 8 GT/s or more and not equalized at R
+     - ``REC_EQ1``
+     - TS1, EC 1
+     - arm ``T_EQ``
+   * - ``REC_SPEED``
+     - timeout, otherwise
+     - ``REC_RCVRLOCK``
+     - TS1
+     - arm ``T_REC``
+   * - ``REC_EQ1``
+     - consensus
+     - ``REC_EQ2``
+     - TS1, EC 2, preset 0
+     - arm ``T_EQ``
+   * - ``REC_EQ2``
+     - consensus
+     - ``REC_EQ3``
+     - TS1, EC 3
+     - arm ``T_EQ``
+   * - ``REC_EQ2``
+     - legal attempt on a lane not yet done, no consensus
+     - ``REC_EQ2``
+     - COEFF for the lane, preset equal to the new attempt count
+     - unchanged
+   * - ``REC_EQ3``
+     - consensus
+     - ``REC_RCVRLOCK``, equalized at the current rate
+     - TS1
+     - arm ``T_REC``
+   * - ``L1_ENTRY``
+     - timeout
+     - ``L1``
+     - none
+     - cancel
+   * - ``L1``
+     - TS1 or EIEOS record, or L1_EXIT
+     - ``REC_RCVRLOCK``
+     - TS1
+     - arm ``T_REC``
+   * - ``POLL_*``, ``CFG_*``, ``REC_RCVRLOCK``, ``REC_RCVRCFG``, ``REC_EQ*``
+     - timeout
+     - ``DETECT``, rate 0
+     - EIOS
+     - arm ``T_DETECT``
+   * - any but ``DISABLED``
+     - DISABLE
+     - ``DISABLED``, rate 0
+     - EIOS
+     - cancel
+
+SPEED sets the speed change pending bit in every state but ``DISABLED``, and then acts as
+RETRAIN in ``L0``. A speed change is taken in ``REC_RCVRCFG`` when one is pending, every lane's
+last TS2 requests one, and the highest rate R that every lane advertises and the port's maximum
+allows is above the current rate. Taking it clears the pending bit and stores R as the rate of
+the last speed change and as the current rate. The common rates are stored at every consensus in
+``REC_RCVRCFG``. A transition to ``DETECT`` or ``DISABLED`` clears the pending bit and the
+equalization done bits. A record, timeout or ``PORT_CTRL`` bit that the table does not name
+changes only the lane context.
+
+Timers
+~~~~~~
+
+Two timer wheels of 256 slots each hold a 32-bit mask of ports per slot. The fine wheel moves to
+its next slot every ``FINE_TICK`` core cycles, and the coarse wheel moves once each time the fine
+wheel passes slot 0. Arming a timer of ``n`` slots on a wheel sets the port's bit in the slot
+``n`` ahead of the wheel's current slot and records the wheel and slot as the port's armed
+timer. When a wheel reaches a slot it reads and clears the slot, and each port whose bit was set
+receives a timeout carrying that wheel and slot. A timeout is applied only if, at the point in
+the order of operations where it is applied, the port's armed timer is that wheel and slot.
+Otherwise it is dropped with no effect. An applied timeout clears the armed timer before the
+transition arms a new one.
+
+A wheel that reaches a slot and an arm in the same cycle are both served, the sweep first. No
+arm is lost, and an arm made at least two core cycles before its target slot is reached fires at
+that slot.
+
+Issue order and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The evaluator issues one operation every two core cycles. Records take every slot, except that
+while timeouts, ``PORT_CTRL`` writes or window accesses wait, one slot in 16 goes to them. Among
+those, window accesses and ``PORT_CTRL`` writes go first, in the order in which they arrived, then
+timeouts in port order. A record or timeout is issued only when the transmit FIFO has room for a
+command from it and from every operation in flight, and ``PORT_CTRL`` writes wait for the same
+room; window accesses never wait for it.
+
+With the receive FIFO never empty and no timeout or register traffic, 500 records are evaluated
+in every 1,000 core cycles. With timeouts or register accesses waiting, at least 15 of every 16
+slots take records. A receive FIFO read leads to the transmit FIFO write of the command that the
+record causes within 12 core cycles when nothing contends, and ``LATENCY_MAX`` records the
+largest such figure.
+
+Collisions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - records of one lane, or of one port, in consecutive slots
+     - each is evaluated on the contexts that the one before it left
+   * - a timeout and a record of one port
+     - applied in issue order; a timeout behind a record that re-armed the timer is dropped
+   * - a window write to a context that an operation in flight will write
+     - applied in issue order, the later operation sees the earlier one's result
+   * - an arm and the wheel sweep in one cycle
+     - both served, sweep first
+   * - a ``PORT_CTRL`` write and a record of the port
+     - applied in issue order
+   * - AXI read and write requests in the same cycle
+     - the write is accepted first
+
+Resets
+------
+
+Each domain has its own reset, and a reset of one domain alone has these effects. Each reset is
+released synchronously inside the block, two cycles of its own clock after the port rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_core_n``
+     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records that arrive from the start of the reset to the end of the sweep are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. No command is sent. ``s_axi_awready`` and ``s_axi_arready`` stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives is answered with ``SLVERR``.
+   * - ``rst_cfg_n``
+     - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. ``s_axi_awready`` and ``s_axi_arready`` stay 0 until that has happened and the core is out of reset.
+   * - ``rst_pcs_n``
+     - The receive and transmit ports, both credit counts and both FIFOs are reset, and the records and commands in the FIFOs are lost. The evaluator issues no record or timeout until the transmit FIFO is out of reset. Training state in the core is kept.
+
+The first transfer after a reset ends may come in the first cycle in which the ready signal or
+credit allows it, and is served normally.
