@@ -1,0 +1,89 @@
+Vesoul-LTSSM design review
+==========================
+
+The plan was reviewed before any design work, on the requirements and the plan alone, by readers
+who had no part in it. They worked concrete cases through it step by step and reported only faults
+that they could show with a failing case. A second reading of the revised plan on the same terms
+found five more cases, all of which held. Each fix below is part of Vesoul-LTSSM plan and, where it
+is seen at the ports, of Vesoul-LTSSM interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - Two records of one x16 port issued two cycles apart. The second reads the port word before the first writes its new state, decides on the old state and writes over the transition, so the eighth TS1 that moves Polling.Active on is lost.
+     - serious
+     - Port rules read the port bus formed at E4, which takes the previous operation's E5 result in one cycle. An operation two slots behind takes the E6 register. Lane rules that need port state move to E4.
+     - ``model/pipeline.m``, ``test=collisions`` (back-to-back records of one port, a timeout after a record of its port, a port-context write in flight)
+   * - A timer arm and the wheel's tick fall in the same slot. Both need a read and a write of the one calendar macro, and a lost arm leaves a port without a timeout.
+     - serious
+     - One arbiter per wheel for sweep, arm and window access. The sweep has priority, a displaced arm waits in a one-entry buffer, and the sweep waits while the buffer is full.
+     - ``test=collisions`` (arm in the slot of a tick), ``model/pipeline.m``
+   * - All 32 ports enter Polling together while the receive FIFO stays full. With records first, timeouts and AXI reads starve. With timeouts first, stale timeouts take slots and throughput falls to 468 per 1,000 cycles.
+     - serious
+     - Waiting timeouts and CSR accesses get one slot in 16. Stale timeouts are dropped at E0 against a register copy of the armed timers. The throughput goal is stated for ordinary rates (495), with 15 of 16 slots as the floor.
+     - ``test=workload`` (``records_per_kcycle``), ``test=timeout_storm``
+   * - ``LANES_PER_PASS`` is cut to 4 after synthesis. The two passes then compare lanes 0 to 7 only, and a x16 port decides on half its lanes.
+     - serious
+     - The pipeline uses 8 to 16 only, which the requirements accept.
+     - synthesis at 8 and 16, ``test=collisions`` (x16 port whose upper lanes disagree)
+   * - A core reset alone clears the core half of the AXI toggle handshake. The cfg side then answers a write that never happened and the core replays the last one, or after an odd count an outstanding write is lost and still answered OKAY.
+     - serious
+     - The handshake is reset from both sides when either domain resets. AXI ready stays low until both sides are out of reset and the sweep is done. A transaction cut off by a core reset gets SLVERR.
+     - ``test=resets`` (each reset alone after odd and even counts, idle and with a write outstanding, then an access in the first cycle after release)
+   * - The aggregator holds 10 credits and the receive FIFO 118 records when the core resets, and four records arrive during the reset. Returning 128 credits afterwards overbooks the FIFO, and returning 118 leaks credits at every reset.
+     - serious
+     - rx_port counts the aggregator's credits on ``clk_pcs``, reset only by ``rst_pcs_n``. It drops and counts records during a core reset and then returns credits until the aggregator holds 128.
+     - ``test=resets`` (core reset with 0, 1, 127 and 128 credits held, then ``tx_credit`` held at 0 until the receive FIFO fills)
+   * - Gated sinks see at least 358 ps of insertion, because a 300 ps tree comes on top of the root mux and a clock gate. In shift mode the ``clk_pcs`` branch is about 75 ps longer than the others, against 80 ps of skew.
+     - serious
+     - The 350 ps is split between mux, gate and tree, with SLVT clock cells, clock wires on M5 and above and gates at the trunk ends. The trees share one insertion target.
+     - tree run, skew and insertion delay per domain in both modes at every corner
+   * - The macros draw over 2 W/mm2, and a ``fakeram_32x46`` fed by one M5 strap loses about 1.3% there. A grid planned for 2% leaves too little for hot spots and for the switch top.
+     - serious
+     - The grid is designed for 1.5% of the 3% limit, and each macro gets at least three strap pairs across its supply stripes.
+     - sign-off ``ir`` check and the drop map around each macro
+   * - All lanes of a x16 port but lane 3 show eight TS2, and lane 3's eighth arrives. Pass 1 reads lane 3's old summary and finds no consensus.
+     - minor
+     - The passes leave out the operation's own lane, and its new summary is combined at E5.
+     - ``test=collisions`` (the last lane to agree lies in the first pass)
+   * - The reset sweep of 256-word macros written only on odd cycles takes 512 cycles.
+     - minor
+     - The sweep writes on every cycle, since nothing reads during it, and ends after 256 cycles.
+     - ``test=resets`` (first access after a core reset)
+   * - An indirect read of EQ-log word 255 in the first cycle after a core reset returns data from before the reset.
+     - minor
+     - AXI ready waits for the sweep to end.
+     - ``test=resets`` (that read)
+   * - A record that leaves the parser on an odd cycle waits one cycle for E0, which the latency claim of 10 cycles left out.
+     - minor
+     - The plan states 11 cycles, within the limit of 12.
+     - ``test=latency`` (``rx_to_tx_cycles``)
+   * - The macros' logic-driven inputs need four to six hold buffers each, 5 to 6% of the cell area, and scan adds about 2% more, which leaves little of the 10% budget.
+     - minor
+     - HB delay cells are allowed for hold repair, and the macros' clock pins hang on the register tree's leaves.
+     - hold accounting by class and corner from the routed database
+   * - Lane 5 fills two consecutive slots. The first operation's E4 change (an equalization step) has no path to the second, which receives only the E3 result and writes the old fields over the update in its E6.
+     - serious
+     - The E4 output register is forwarded into the next operation's E3.
+     - ``model/pipeline.m``, ``test=collisions`` (consecutive records of one lane during equalization)
+   * - A record that moves a port from Recovery.RcvrLock to Recovery.RcvrCfg and re-arms its timer is one or two slots ahead of the old timeout. The timeout passes E0, because the register copy is not yet updated, and takes a healthy link down.
+     - serious
+     - The timeout carries its wheel and slot to E5 and is compared again with the forwarded armed timer. On a mismatch the operation has no effect.
+     - ``model/pipeline.m``, ``test=collisions`` (a record that re-arms one or two slots before an old timeout)
+   * - The aggregator withholds transmit credits until the transmit FIFO holds 128 commands, and records keep coming. A command is lost while the port context says it was sent. The same happens while ``rst_pcs_n`` alone holds the FIFO in reset.
+     - serious
+     - A record or timeout is issued only when the transmit FIFO is out of reset and has room for it and the operations in flight. ``PORT_CTRL`` writes wait too, and window accesses go on.
+     - ``test=backpressure``, ``model/pipeline.m``
+   * - A cfg reset arrives while a window read is in the evaluator. The read completes after the handshake has left reset and flips the response toggle, so each later read returns the previous one's data with OKAY.
+     - serious
+     - On a cfg reset the core side cancels a waiting request and discards the response of one in flight. AXI ready stays low until it has drained.
+     - ``test=resets`` (cfg reset during a window read, then a read that must return its own data)
+   * - The 350 ps limit holds in shift mode too, but the split of 40 + 40 + 270 ps left nothing for the branch from ``clk_scan`` to each mux. With all branches padded to about 75 ps, shift mode reaches about 425 ps.
+     - serious
+     - The branch is counted in the 350 ps, and the common tree target drops to 230 ps. ``clk_scan`` moves to the middle of the west edge, about 100 um (40 ps) from the ``clk_core`` and ``clk_cfg`` muxes at the die centre and from the ``clk_pcs`` mux on the south edge.
+     - tree run, skew and insertion delay per domain in both modes at every corner

@@ -1,0 +1,656 @@
+Vesoul-LTSSM plan
+=================
+
+Vesoul-LTSSM runs link training for 64 lanes of a PCIe 5.0 switch, grouped into up to 32 ports.
+It takes the TS1, TS2 and EIEOS records that the PCS aggregator forwards, applies the LTSSM rules
+of each lane and port through equalization and L1 entry, and returns transmit commands to the
+aggregator. The switch holds two engines. Each is implemented in ASAP7 at 900 MHz with about
+50,000 placed instances and 12 SRAM macros, and is handed to the switch top as a hard macro. What
+is seen at the ports and registers is specified in Vesoul-LTSSM interface.
+
+Implementation
+--------------
+
+The block is one flat level, with the top module ``vesoul_ltssm`` and the sign-off configuration
+``signoff/vesoul_ltssm.toml``. A partition boundary would add a second timing budget on the
+south edge, which is already the most crowded part of the block. Flat timing is the sign-off
+timing. A flat run to GDS is expected to take about 100 minutes and 20 GB on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - modes
+     - ``func`` and ``shift``
+   * - sizing parameter
+     - ``LANES_PER_PASS``, 8 planned, 8 to 16 usable
+   * - macro wrappers
+     - in ``rtl/``, behavioural models of the kit macros in ``rtl/models/``
+   * - clock muxes, clock gates, synchronizers
+     - behind the wrappers ``vesoul_clock_mux``, ``vesoul_clock_gate``, ``vesoul_sync``,
+       ``vesoul_gray_sync`` and ``vesoul_reset_sync``
+
+Vesoul-LTSSM requirements, section Size, accept 4 to 16 for ``LANES_PER_PASS``. Values below 8
+are not used, because two consensus passes at 8 lanes are needed to cover a x16 port within one
+issue slot.
+
+Units and data flow
+-------------------
+
+A record enters on ``clk_pcs``, crosses into the core domain in the receive FIFO, is checked by the
+parser and evaluated in the pipeline. The command that it causes is written to the transmit FIFO
+and leaves on ``clk_pcs``. The calendar feeds timeouts into the same pipeline, and the CSR block
+feeds window accesses and ``PORT_CTRL`` writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - rx_port
+     - ``clk_pcs``
+     - receive port registers, credit count and return, receive FIFO write, records dropped during a core reset
+   * - rx_fifo
+     - ``clk_pcs`` to ``clk_core``
+     - 128 records in three ``fakeregfile_128x64`` (144 of 192 bits used), Gray pointers
+   * - parser
+     - ``clk_core``
+     - checks link and lane numbers, rate identifiers and equalization fields against the port configuration
+   * - issue
+     - ``clk_core``
+     - stage E0: arbitration, lane-to-port lookup, transmit-room check, armed-timer copy, SRAM addresses
+   * - evaluator
+     - ``clk_core``
+     - stages E1 to E6, context forwarding, lane rules, port rules
+   * - consensus
+     - ``clk_core``
+     - ``LANES_PER_PASS`` lanes a pass against a 64-entry lane summary register file
+   * - calendar
+     - ``clk_core``
+     - fine and coarse timer wheels, one arbiter per wheel, timeouts into the evaluator
+   * - eq_log
+     - ``clk_core``
+     - equalization figure-of-merit log, 64 lanes by 4 attempts
+   * - generator
+     - ``clk_core``
+     - forms 128-bit transmit commands and writes the transmit FIFO
+   * - tx_fifo
+     - ``clk_core`` to ``clk_pcs``
+     - 128 commands in two ``fakeregfile_128x64``, Gray pointers
+   * - tx_port
+     - ``clk_pcs``
+     - sends a command when the aggregator has given a credit, transmit port registers
+   * - status
+     - ``clk_core``
+     - 32 ports by 8 bits of port status, registered at the pins
+   * - csr
+     - ``clk_cfg`` and ``clk_core``
+     - AXI4-Lite slave on ``clk_cfg``, register storage, counters and window requests on ``clk_core``
+   * - sweep
+     - ``clk_core``
+     - clears the SRAMs after a core reset, in 256 cycles
+
+Evaluator
+~~~~~~~~~
+
+The evaluator issues one operation every two core cycles. An operation is a record, a timeout, a
+``PORT_CTRL`` write or a window access to an SRAM. Every single-port SRAM is read on even cycles
+and written on odd cycles, which fits one read and one write of each operation into its issue slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - E0
+     - c-1
+     - arbitration, lane-to-port lookup, stale-timeout drop, transmit-room check, SRAM addresses
+   * - E1
+     - c (even)
+     - lane and port context read
+   * - E2
+     - c+1
+     - read data registered, lane forwarding onto the 256-bit lane bus
+   * - E3
+     - c+2
+     - lane rules that need no port state, lane summary update, consensus pass 1
+   * - E4
+     - c+3
+     - port forwarding onto the 138-bit port bus, lane rules that need port state, consensus pass 2
+   * - E5
+     - c+4
+     - port rules (LTSSM next state), timeout re-check, timer request, command formation
+   * - E6
+     - c+5 (odd)
+     - lane and port context write, EQ log write, command to the generator
+
+Operations of one lane or one port may fill consecutive slots. Each one must see the contexts as
+the operations before it left them, which four forwarding paths provide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - destination
+     - case served
+   * - E3 output register (lane result)
+     - E2 of the next operation
+     - same lane in the next slot
+   * - E4 output register (lane fields changed by rules that need port state)
+     - E3 of the next operation
+     - same lane in the next slot, such as an equalization attempt followed by another record of the lane
+   * - E5 output register (port result, armed timer included)
+     - E4 of the next operation
+     - same port in the next slot
+   * - E6 register (lane and port write data)
+     - E2 of the operation two slots behind
+     - context read before the older write lands
+
+The consensus passes leave out the operation's own lane, whose new summary is combined at E5.
+
+Records take all slots while nothing else waits. While timeouts, window accesses or
+``PORT_CTRL`` writes wait, one slot in 16 goes to them. Window accesses and ``PORT_CTRL`` writes
+go first in arrival order, then timeouts in port order.
+
+A timeout carries its wheel and slot. At E0 it is dropped, without taking a slot, when it no
+longer matches a 32-entry register copy of the armed timers. That copy lags the pipeline, because a
+record up to two slots ahead may re-arm the timer after the timeout passes E0. The timeout is
+also compared at E5 with the armed timer as forwarded from the operations ahead of it.
+On a mismatch the operation has no effect.
+
+A record or timeout is issued only when the transmit FIFO is out of reset and has a free entry for
+a command from it and from the operations already in flight. ``PORT_CTRL`` writes wait for the
+same room, and window accesses go on. While the evaluator stalls, the receive FIFO fills and the
+aggregator runs out of credits. No command is lost to back-pressure.
+
+The two calendar macros are shared by the wheel sweep, timer arming and window access through one
+arbiter per wheel. Arming is a read-modify-write, because ``fakeram7_256x32`` has no write mask.
+The sweep has priority. An arm that it displaces waits in a one-entry buffer, and the sweep waits
+while that buffer is full.
+
+Memories
+--------
+
+Sizes are from the kit's LEF views. Each macro sits behind a wrapper. The kit ships no usable
+model for ``fakeram7_64x256`` and ``fakeregfile_128x64``, and its other fakeram models OR a write
+into the old word, so the project provides behavioural models with the kit's pin names for all
+five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - macro
+     - count
+     - words x bits
+     - clocks
+     - power each
+     - size (um)
+     - area (um2)
+   * - lane context
+     - ``fakeram7_64x256``
+     - 1
+     - 64 x 256
+     - ``clk_core``
+     - 3 mW
+     - 33.25 x 46.80
+     - 1,556
+   * - port context
+     - ``fakeram_32x46``
+     - 3
+     - 32 x 46
+     - ``clk_core``
+     - 3 mW
+     - 6.08 x 11.20
+     - 204
+   * - timer calendar
+     - ``fakeram7_256x32``
+     - 2
+     - 256 x 32
+     - ``clk_core``
+     - 3 mW
+     - 8.36 x 42.00
+     - 702
+   * - EQ figure-of-merit log
+     - ``fakeram_256x64``
+     - 1
+     - 256 x 64
+     - ``clk_core``
+     - 3 mW
+     - 16.72 x 42.00
+     - 702
+   * - receive FIFO
+     - ``fakeregfile_128x64``
+     - 3
+     - 128 x 64
+     - write ``clk_pcs``, read ``clk_core``
+     - 4 mW
+     - 8.36 x 33.60
+     - 843
+   * - transmit FIFO
+     - ``fakeregfile_128x64``
+     - 2
+     - 128 x 64
+     - write ``clk_core``, read ``clk_pcs``
+     - 4 mW
+     - 8.36 x 33.60
+     - 562
+
+The 12 macros take 4,570 um2 and are planned at 41 mW (seven single-port macros at 3 mW and five
+two-clock macros at 4 mW). All macro views are typical only. Timing through the macros carries a
+10% derate, and the figures that depend on those views are estimates.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - setup / hold uncertainty
+     - registers
+   * - ``clk_core``
+     - 1.111 ns
+     - core PLL
+     - 33 / 8 ps
+     - parser, evaluator, calendar, generator, CSR storage, receive FIFO read side, transmit FIFO write side, port status
+   * - ``clk_cfg``
+     - 2.222 ns
+     - core PLL divided by 2, rising edges aligned with ``clk_core``
+     - 67 / 8 ps
+     - AXI4-Lite slave
+   * - ``clk_pcs``
+     - 2.000 ns
+     - aggregator, asynchronous
+     - 60 / 8 ps
+     - receive and transmit port registers, receive FIFO write side, transmit FIFO read side, credit counters
+   * - ``clk_scan``
+     - 10 ns
+     - test controller
+     - 300 / 8 ps
+     - all scanned registers, in shift mode only
+
+The setup uncertainty of each functional clock is 3% of its period, and ``clk_scan`` takes the
+same share.
+
+``clk_cfg`` and ``clk_core`` are related clocks with a fixed phase. Paths between them are timed
+as single-cycle paths at the ``clk_core`` period (1.111 ns). The timer gives this relation for
+edge-aligned clocks in a 2:1 ratio, and no multicycle path is declared. All CSR storage is in the
+``clk_core`` domain. The 2:1 paths are limited to the AXI request (address, write data, strobes and
+a toggle) and the response (read data, status and a toggle), about 90 bits.
+
+``clk_pcs`` is asynchronous to both. Each crossing to or from it is a Gray pointer or a two-flop
+synchronizer, bounded by ``set_max_delay -ignore_clock_latency`` of 1.111 ns with
+``set_false_path -hold``. The bound is one period of the faster side, which keeps the skew between
+the bits of a Gray pointer below one destination cycle.
+
+Each domain has its own reset port and synchronizer, with asynchronous assertion and a release
+two cycles of its clock after the port rises. The reset synchronizers are not scanned. Functional
+registers use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous
+reset. A structure that spans two domains is reset when either domain is reset, and each side sees
+the other's reset through a synchronizer on its side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+   * - ``rst_core_n``
+     - all core registers including ``PORT_CFG``, all SRAMs (by the sweep), both FIFOs, and the AXI request and response handshake on both sides
+   * - ``rst_cfg_n``
+     - the AXI slave and the request and response handshake on both sides. The core side cancels a window request or ``PORT_CTRL`` write not yet issued and discards the response of one in flight.
+   * - ``rst_pcs_n``
+     - the receive and transmit port registers, both credit counts, ``DROP_COUNT`` and both FIFOs
+
+The outcome of each reset at the ports is given in Vesoul-LTSSM interface, section Resets.
+
+Clock plan
+----------
+
+Each functional clock passes through a clock mux at the root of its tree, which selects
+``clk_scan`` when ``scan_mode`` is 1. The kit has no MUX2 cell, so the wrapper is built from AO22
+or NAND cells. Each domain then has a separate tree with SLVT clock buffers, clock wires on M5
+and above at double width and spacing, and any clock gates at the ends of the trunks.
+The targets are 80 ps of skew and 350 ps of insertion delay per domain, at every corner and in
+both modes. In shift mode the branch from ``clk_scan`` to the mux is part of the insertion delay.
+
+The mux and a clock gate take about 40 ps each at SS. A ``BUFx12f`` SLVT buffer at SS drives
+100 um of M5 (1.9 kohm and 17 fF) in about 24 ps, and the wire adds about 17 ps. A buffered M5
+line costs about 0.4 ps per um. ``clk_core`` and ``clk_cfg`` enter side by side at the
+north centre, and their muxes stand together just south of the lane context macro, near the die
+centre, where the ``clk_core`` tree has its root. Their trunks from the pins are about 50 um long
+and cross the macro on M5 and above. ``clk_scan`` enters at the middle of the west edge, about
+100 um from the two muxes at the centre and about as far from the ``clk_pcs`` mux on the south
+edge, so its three branches are nearly equal before any padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (``clk_core`` and ``clk_cfg``)
+     - functional
+     - shift
+   * - pin to mux
+     - 20 ps (50 um)
+     - 40 ps (100 um)
+   * - clock mux
+     - 40 ps
+     - 40 ps
+   * - clock gate
+     - 40 ps
+     - 40 ps
+   * - buffered tree
+     - 230 ps
+     - 230 ps
+   * - insertion delay
+     - 330 ps
+     - 350 ps
+
+The common tree target is thus 230 ps. With ``clk_scan`` at the north centre and all shift
+branches padded to the longest one (about 75 ps, to a ``clk_pcs`` mux 140 um further away), a tree of
+270 ps would have put shift mode at about 425 ps.
+
+The ``clk_pcs`` mux stands beside its pin on the south edge, about 100 um (40 ps) from
+``clk_scan``. The ``clk_pcs`` registers lie along the south-west edge and have no clock gate. Their
+tree needs far less than the common target and is padded at its root to it, which puts the
+functional insertion delay at about 270 ps and the shift-mode insertion delay at about 310 ps.
+
+The ``clk_cfg`` tree is trimmed at its root to the mean ``clk_core`` latency at the 2:1 crossing
+registers. Because the two trunks and the shared ``clk_scan`` branch are matched, the two trees
+then also agree in shift mode.
+
+The macros' clock pins are left off during tree synthesis and connected afterwards to leaf nets of
+their domain's register tree, so that each arrives within 30 ps of the registers that drive it. The
+receive and transmit FIFO macros hang ``wclk`` and ``rclk`` on the trees of their writing and
+reading domains. Clock gates are ICG cells behind ``vesoul_clock_gate``, with the test enable on
+``scan_en``. They gate the lane summary file, the port configuration and the status bank.
+
+Test
+----
+
+All functional registers are scan flops except the reset synchronizers. ``SDFHx1`` has only a QN
+output, and the data inverts at each stage of a chain. There are 16 chains, each inside one
+functional domain. No chain hops between trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - chains
+   * - ``clk_cfg``
+     - 1
+   * - ``clk_pcs``
+     - 2
+   * - ``clk_core``
+     - 13
+
+Chains of one domain are balanced by length. No chain ends on the first stage of a synchronizer.
+In shift mode all trees are clocked by ``clk_scan`` through their muxes. ``scan_mode`` is static and
+is set by case analysis, 0 in ``func`` and 1 in ``shift``. ``scan_en`` is timed as an input on
+``clk_scan`` in shift mode.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1 with the long edge south, sized for 53% utilization of
+standard cells, taps and macros over the core. The first estimate is 5,500 um2 of cells and
+4,570 um2 of macros, which gives (5,500 + 4,570) / 0.53 = 19,000 um2 of core, or 195 x 97 um. The
+halos of 2 um around the macros take about 2,200 um2. The density of cells outside macros and
+halos then starts at 5,500 / (18,900 - 4,570 - 2,200), or about 45%, which leaves room for the
+growth from the clock tree, hold buffers and timing repair.
+
+The outline is set from the measured scan netlist and fixed at RTL freeze. The run that sets it
+records the measured values beside the planned ones below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+   * - placed instances (``LANES_PER_PASS`` = 8)
+     - about 50,000
+   * - standard-cell area at the scan netlist
+     - 5,500 um2
+   * - macro area
+     - 4,570 um2
+   * - core
+     - 195 x 97 um, 19,000 um2
+   * - utilization over the core
+     - 53%
+   * - cell density outside macros and halos
+     - 45%
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, from west to east or from south to north
+   * - south
+     - ``rx_data[0..143]``, ``rx_valid``, ``rx_credit``, ``clk_pcs``, ``rst_pcs_n``, ``tx_credit``, ``tx_valid``, ``tx_data[0..127]``, ``port_status[0..255]``
+   * - north
+     - ``s_axi_*`` across the west half, then ``rst_cfg_n``, ``clk_cfg``, ``clk_core`` and ``rst_core_n`` at the centre
+   * - east
+     - ``scan_mode``, ``scan_en``, ``scan_in[0..15]``, ``scan_out[0..15]``
+   * - west
+     - ``clk_scan`` at mid-height
+
+The south edge follows the aggregator's pin order and carries 144 + 2 + 2 + 2 + 128 + 256 = 534
+signal pins. Pins on the south and north edges are on M5, whose pitch of 0.048 um gives about 4,060
+tracks along the 195 um edge. Spread over the edge, the pins stand about 0.37 um apart (7.6
+tracks). Even at four tracks per pin they would need only 103 um. The 530 port registers behind
+them (``SDFHx1``, 0.36 um2 each) take about 190 um2, a band about 2 um deep at 50% density. The
+east edge carries 34 pins on M4.
+
+Macros
+~~~~~~
+
+Macros are placed by data flow. The receive FIFO macros stand in a row above the receive pins in
+the south-west, and the transmit FIFO macros to their east above the transmit pins. The core SRAMs
+stand along the north edge. The lane context and port context macros are nearest the die centre,
+where the evaluator is placed. The calendar macros are at the north-east, and the EQ log is at the
+north-west beside the CSR logic. The port status registers form a band along the south-east edge.
+
+Each macro is placed in N or FN orientation on the manufacturing grid, with its pin edge facing
+the logic that it serves. The fakeram pins are all on one edge, on M4. Each macro has a halo of at
+least 2 um.
+
+The pin side of each macro also gets a channel for hold buffers. The lane context macro is the
+densest case, with 264 logic-driven inputs along a 46.8 um edge. At up to six ``HB1xp67`` cells
+(0.058 um2) per input this needs 2.0 um2 per um of edge, which is a channel of 4 um at 50% density
+beyond the halo. The same 4 um is kept on the pin side of the other macros.
+
+A gap between two macros, or between a macro and the core edge, is either closed or at least
+14 um wide, because a shorter row segment gets no tap cell. The three receive FIFO macros with two
+such gaps span about 53 um, which matches the receive pins below them.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply pins
+(``VDD`` and ``VSS``). M8 and M9 are left to the switch top. Signals use M1 to M7 only.
+
+The static IR-drop limit is 3% per rail. In a hierarchy the levels' drops add. This level claims
+1.5%, measured from its M7 supply pins, and the switch top keeps the other 1.5% for its grid down
+to those pins. The grid is designed for 1.5%.
+
+The macros alone draw 41 mW over about 19,000 um2, more than 2 W/mm2 before any logic. A
+``fakeram_32x46`` at 3 mW and 0.7 V draws 4.3 mA, which loses about 1.3% in a single M5 strap and
+its vias. Each macro therefore gets at least three ``VDD`` and ``VSS`` strap pairs on M5 across its
+M4 supply stripes, which brings that loss to about 0.4%.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - limit
+     - plan
+   * - placed instances
+     - about 50,000
+     - set by ``LANES_PER_PASS`` after the first synthesis
+   * - SLVT cells
+     - at most 35% of instances
+     - SLVT for the clock tree and critical paths
+   * - hold buffers
+     - at most 10% of standard-cell area
+     - reported per corner by class (macros, crossings, scan, ports), HB delay cells allowed
+   * - throughput, at ordinary timeout and CSR rates
+     - at least 495 records per 1,000 core cycles
+     - 500 at the full rate, 468 at worst while timeouts and CSR accesses wait
+   * - latency, receive FIFO read to transmit FIFO write
+     - 12 core cycles
+     - 11 cycles without contention
+   * - port registers
+     - within 5% of the period of the mean clock arrival
+     - 56 ps on ``clk_core``, 100 ps on ``clk_pcs``, 111 ps on ``clk_cfg``
+
+One operation every two core cycles gives 500 issue slots per 1,000 cycles. With no timeout or CSR
+traffic, each slot takes a record. The limit of 495 leaves five slots per 1,000 cycles for
+ordinary timeouts and CSR accesses. While they wait, records still get 15 of 16 slots, which is
+468 records per 1,000 cycles at worst. The aggregator can offer one record per ``clk_pcs`` cycle
+(500 M/s) against 450 M/s evaluated. Under saturation the receive FIFO stays full and the credits
+hold the aggregator back.
+
+The latency adds up stage by stage: one cycle in the receive FIFO data register, one in the parser,
+at most one waiting for an even cycle, seven from E0 to E6 and one in the generator, 11 cycles in
+all.
+
+The macros' logic-driven inputs need four to six hold buffers each at about 50 ps of macro hold,
+which is 5 to 6% of the cell area, and scan adds about 2%. Hanging the macro clock pins on the
+register tree's leaves is the first measure against macro hold.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - conditions
+     - checks
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V, 25 C
+     - hold
+   * - FF
+     - 0.77 V, 0 C
+     - hold
+
+Both modes are checked at every corner, with extracted parasitics. Cells and nets take a 5% OCV
+derate, early and late, and the typical-only macros a 10% derate on their cell delays. The clock
+uncertainties are given in `Clocks and resets`_.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay max / min
+     - output delay max / min
+     - left for the path inside
+   * - ``rx_data``, ``rx_valid``, ``rx_credit``
+     - ``clk_pcs``
+     - 900 / 40 ps
+     - 900 / 40 ps
+     - 1,040 ps
+   * - ``tx_data``, ``tx_valid``, ``tx_credit``
+     - ``clk_pcs``
+     - 900 / 30 ps
+     - 900 / 30 ps
+     - 1,040 ps
+   * - ``port_status``
+     - ``clk_core``
+     - 
+     - 450 / 30 ps
+     - 628 ps
+   * - ``s_axi_*``
+     - ``clk_cfg``
+     - 1,100 / 100 ps
+     - 1,100 / 100 ps
+     - 1,055 ps
+
+The time left is the period less the external delay and the setup uncertainty. The scan ports are
+timed on ``clk_scan`` in shift mode.
+
+Each port has a driving cell and a load. The planned rule is in the table below, and the
+constraints give the exact cell and capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - planned driving cell or load
+   * - inputs
+     - driven by a ``BUFx4`` of the kit
+   * - outputs
+     - loaded by the input of a ``BUFx4`` plus 50 um of M4 wire
+
+Verification
+------------
+
+The specification (Vesoul-LTSSM interface) and a transaction-level reference model come before the
+RTL. Two Murphi models are checked before the evaluator's RTL, at the smallest size at which
+requests collide. ``model/ts_exchange.m`` covers the TS exchange between a port and its link
+partner, and ``model/pipeline.m`` covers the evaluator pipeline cycle by cycle with its forwarding
+paths, the slot share, the stale-timeout checks, the transmit-room stall and the calendar arbiter.
+They check ownership, data, order and deadlock. ``make model`` runs them outside CI, each within
+five minutes, and each counterexample becomes a bench case.
+
+The self-checking testbench is written from the specification, in at most 12 runs that take under
+40 seconds together. Each run is named by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``test=workload``
+     - sustained traffic with ordinary timeout and CSR rates, prints ``FIGURE records_per_kcycle N`` (at least 495), activity for power
+   * - ``test=latency``
+     - uncontended records, prints ``FIGURE rx_to_tx_cycles N`` (at most 12)
+   * - ``test=training``
+     - x1 to x16 ports through Polling, Configuration, L0, speed change with equalization, L1 entry and exit
+   * - ``test=malformed``
+     - each kind of malformed and unowned record, with its counter
+   * - ``test=resets``
+     - each reset alone in mid-traffic, and an access in the first cycle after each reset ends
+   * - ``test=collisions``
+     - operations of one lane or one port in consecutive slots, timeouts against re-armed timers, arms in the slot of a tick
+   * - ``test=timeout_storm``
+     - 32 timeouts in one slot under saturated records
+   * - ``test=backpressure``
+     - transmit credits withheld until the transmit FIFO is full, and ``rst_pcs_n`` alone while commands wait
+
+Coverage must reach 90% of lines and branches from RTL freeze, and mutants are judged from the
+first landing at which the bench passes. The project's scripts add a shift simulation through
+each chain, a short four-state simulation in Icarus in which no control output is unknown after
+reset, and the targets that the sign-off command does not measure: skew and insertion delay per
+domain in both modes, the hold accounting by class and corner from the routed database with the
+worst hold slack per clock group and mode, and the SLVT share.
+
+Sign-off
+--------
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/``. The limits stand in
+``signoff/vesoul_ltssm.limits.toml``. CI runs ``signoff run --only lock,design,bench``, the flow
+through global placement, ``signoff run --early`` on the placed database and a check of the placed
+design against the floorplan and scan targets. ``make signoff`` rebuilds the block from a clean
+checkout to GDS and runs the full command with the project's scripts. The block is signed off when
+one such run gives SIGNOFF PASS in both modes at every corner within the hold-buffer budget. Until
+then each miss stands in ``signoff/pending`` with its figure.
