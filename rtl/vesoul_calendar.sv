@@ -1,0 +1,185 @@
+module vesoul_calendar
+  import vesoul_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  sweep_active,
+  input  logic [7:0]            sweep_address,
+  input  logic                  core_ready,
+  input  logic [15:0]           fine_tick,
+  input  calendar_request_t     request,
+  output logic [1:0][7:0]       current_slot,
+  output logic [1:0]            fire_valid,
+  output logic [1:0][7:0]       fire_slot,
+  output logic [1:0][31:0]      fire_mask,
+  output logic                  response_valid,
+  output logic [31:0]           response_data,
+  output logic [1:0]            ram_enable,
+  output logic [1:0]            ram_write,
+  output logic [1:0][7:0]       ram_address,
+  output logic [1:0][31:0]      ram_write_data,
+  input  logic [1:0][31:0]      ram_read_data
+);
+
+  localparam logic [1:0] JOB_SWEEP = 2'd3;
+
+  logic [15:0] tick_count;
+  logic [15:0] tick_limit;
+  logic [1:0]  tick;
+  logic [1:0]  sweep_start;
+  logic [1:0]  response_by_wheel;
+  logic [1:0][31:0] response_data_by_wheel;
+
+  // fine wheel tick
+  always_ff @(posedge clk) begin
+    tick_limit <= (fine_tick < FINE_TICK_MIN ? FINE_TICK_MIN : fine_tick) - 16'd1;
+  end
+
+  // a tick is held back while the previous sweep still waits, to skip no slot
+  logic [1:0] sweep_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_ready) begin
+      tick_count <= 16'd0;
+    end else if (tick[0]) begin
+      tick_count <= 16'd0;
+    end else if (tick_count < tick_limit) begin
+      tick_count <= tick_count + 16'd1;
+    end
+  end
+
+  assign tick[0] = core_ready && !sweep_request[0] && tick_count >= tick_limit;
+  assign tick[1] = sweep_start[0] && current_slot[0] == 8'd255;
+
+  for (genvar wheel = 0; wheel < 2; wheel++) begin : g_wheel
+    logic        arrival;
+    logic        fire_now;
+    logic        busy;
+    logic        job_fired;
+    logic [1:0]  job;
+    logic [7:0]  job_slot;
+    logic [4:0]  job_port;
+    logic [31:0] job_data;
+    logic [3:0]  job_strobe;
+    logic        buffer_valid;
+    logic [7:0]  buffer_slot;
+    logic [1:0]  buffer_kind;
+    logic [4:0]  buffer_port;
+    logic [31:0] buffer_data;
+    logic [3:0]  buffer_strobe;
+    logic        start_buffer;
+    logic        start_arrival;
+    logic        hold_arrival;
+    logic [31:0] read_word;
+    logic [31:0] port_bit;
+
+    assign arrival = request.valid && request.wheel == wheel[0];
+    assign read_word = ram_read_data[wheel];
+
+    // an arm whose slot the wheel has already reached fires at once instead of a full turn later
+    assign fire_now = arrival && request.kind == CALENDAR_ARM && (request.slot == current_slot[wheel] || (sweep_start[wheel] && request.slot == current_slot[wheel] + 8'd1));
+
+    // arbitration, sweep first
+    // requests come at most on alternate cycles and a job takes two, which leaves the buffer empty or emptying for a held request
+    assign sweep_start[wheel] = core_ready && !busy && sweep_request[wheel] && !buffer_valid;
+    assign start_buffer = !busy && buffer_valid;
+    assign start_arrival = !busy && !sweep_start[wheel] && !buffer_valid && arrival;
+    assign hold_arrival = arrival && !fire_now && !start_arrival;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sweep_request[wheel] <= 1'b0;
+        current_slot[wheel] <= 8'd0;
+        busy <= 1'b0;
+        buffer_valid <= 1'b0;
+      end else begin
+        if (tick[wheel]) begin
+          sweep_request[wheel] <= 1'b1;
+        end else if (sweep_start[wheel]) begin
+          sweep_request[wheel] <= 1'b0;
+        end
+        if (sweep_start[wheel]) begin
+          current_slot[wheel] <= current_slot[wheel] + 8'd1;
+        end
+        busy <= sweep_start[wheel] || start_buffer || start_arrival;
+        if (hold_arrival) begin
+          buffer_valid <= 1'b1;
+        end else if (start_buffer) begin
+          buffer_valid <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      job_fired <= start_arrival && fire_now;
+      if (sweep_start[wheel]) begin
+        job <= JOB_SWEEP;
+        job_slot <= current_slot[wheel] + 8'd1;
+      end else if (start_buffer) begin
+        job <= buffer_kind;
+        job_slot <= buffer_slot;
+        job_port <= buffer_port;
+        job_data <= buffer_data;
+        job_strobe <= buffer_strobe;
+      end else if (start_arrival) begin
+        job <= request.kind;
+        job_slot <= request.slot;
+        job_port <= request.port;
+        job_data <= request.write_data;
+        job_strobe <= request.strobe;
+      end
+      if (hold_arrival) begin
+        buffer_kind <= request.kind;
+        buffer_slot <= request.slot;
+        buffer_port <= request.port;
+        buffer_data <= request.write_data;
+        buffer_strobe <= request.strobe;
+      end
+    end
+
+    // read, then write back
+    // an arm that fired at once still reads its slot, to keep the compare off the macro inputs, but writes nothing back
+    assign port_bit = 32'd1 << job_port;
+
+    always_comb begin
+      ram_enable[wheel] = 1'b0;
+      ram_write[wheel] = 1'b0;
+      ram_address[wheel] = job_slot;
+      ram_write_data[wheel] = 32'd0;
+      if (sweep_active) begin
+        ram_enable[wheel] = 1'b1;
+        ram_write[wheel] = 1'b1;
+        ram_address[wheel] = sweep_address;
+      end else if (sweep_start[wheel]) begin
+        ram_enable[wheel] = 1'b1;
+        ram_address[wheel] = current_slot[wheel] + 8'd1;
+      end else if (start_buffer) begin
+        ram_enable[wheel] = 1'b1;
+        ram_address[wheel] = buffer_slot;
+      end else if (start_arrival) begin
+        ram_enable[wheel] = 1'b1;
+        ram_address[wheel] = request.slot;
+      end else if (busy) begin
+        ram_enable[wheel] = job != CALENDAR_READ && !job_fired;
+        ram_write[wheel] = 1'b1;
+        case (job)
+          CALENDAR_ARM: ram_write_data[wheel] = read_word | port_bit;
+          CALENDAR_WRITE: ram_write_data[wheel] = merge_word(read_word, job_data, job_strobe);
+          default: ram_write_data[wheel] = 32'd0;
+        endcase
+      end
+    end
+
+    // fired ports
+    assign fire_valid[wheel] = (busy && job == JOB_SWEEP) || fire_now;
+    assign fire_slot[wheel] = busy && job == JOB_SWEEP ? job_slot : request.slot;
+    assign fire_mask[wheel] = (busy && job == JOB_SWEEP ? read_word : 32'd0) | (fire_now ? 32'd1 << request.port : 32'd0);
+
+    assign response_by_wheel[wheel] = busy && (job == CALENDAR_READ || job == CALENDAR_WRITE);
+    assign response_data_by_wheel[wheel] = busy && job == CALENDAR_READ ? read_word : 32'd0;
+  end
+
+  assign response_valid = |response_by_wheel;
+  assign response_data = response_data_by_wheel[0] | response_data_by_wheel[1];
+
+endmodule

@@ -1,0 +1,26 @@
+module vesoul_regfile_tx (
+  input  logic         write_clk,
+  input  logic         write_enable,
+  input  logic [6:0]   write_address,
+  input  logic [127:0] write_data,
+  input  logic         read_clk,
+  input  logic         read_enable,
+  input  logic [6:0]   read_address,
+  output logic [127:0] read_data
+);
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+    fakeregfile_128x64 u_regfile (
+      .wclk      (write_clk),
+      .wen_in    (write_enable),
+      .waddr_in  (write_address),
+      .wdata_in  (write_data[64*slice +: 64]),
+      .wmask_in  ({64{1'b1}}),
+      .rclk      (read_clk),
+      .ren_in    (read_enable),
+      .raddr_in  (read_address),
+      .rdata_out (read_data[64*slice +: 64])
+    );
+  end
+
+endmodule
