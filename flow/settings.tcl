@@ -1,0 +1,143 @@
+set design vesoul_ltssm
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# threads
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+
+# threshold voltages
+# The first Vt gives the flops and the tie cells. The clock mux and clock gate
+# cells are SLVT whatever the list, so every Vt is always read, and those left
+# out of the list are only barred from mapping and repair.
+set vt_list {LVT RVT SLVT}
+if {[info exists ::env(VT)]} {
+  set vt_list $::env(VT)
+}
+set vt_suffix [dict create LVT L RVT R SLVT SL]
+set primary_vt [dict get $vt_suffix [lindex $vt_list 0]]
+
+# corners
+set corner_tag [dict create ss SS tt TT ff FF]
+
+proc cell_libraries {corner} {
+  global platform corner_tag vt_suffix
+  set tag [dict get $corner_tag $corner]
+  set files {}
+  foreach vt [dict keys $vt_suffix] {
+    foreach family {AO OA SIMPLE} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    lappend files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  return $files
+}
+
+# macros
+set macro_masters {
+  fakeram7_64x256
+  fakeram_32x46
+  fakeram7_256x32
+  fakeram_256x64
+  fakeregfile_128x64
+}
+
+proc macro_libraries {} {
+  global platform macro_masters
+  set files {}
+  foreach master $macro_masters {
+    lappend files $platform/lib/NLDM/$master.lib
+  }
+  return $files
+}
+
+proc physical_libraries {} {
+  global platform macro_masters vt_suffix
+  set files [list $platform/lef/asap7_tech_1x_201209.lef]
+  foreach suffix [dict values $vt_suffix] {
+    lappend files $platform/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    lappend files $platform/lef/$master.lef
+  }
+  return $files
+}
+
+# cells kept out of mapping and repair
+# Flops without a scan twin or on the falling edge, and latches, are barred.
+# DFFASRHQNx1 stays, because the reset synchronizers need an asynchronous
+# reset and are not scanned.
+set dont_use_cells {
+  *x1p*_ASAP7*
+  DFFHQx4_ASAP7*
+  DFFLQ*_ASAP7*
+  DHLx*_ASAP7*
+  DLLx*_ASAP7*
+  SDFL*_ASAP7*
+}
+foreach vt [dict keys $vt_suffix] {
+  if {$vt ni $vt_list} {
+    lappend dont_use_cells *_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+}
+
+# the delay cells stay available to hold repair, so *xp* is barred by name
+proc dont_use_lib_cells {} {
+  global dont_use_cells
+  set cells [get_lib_cells $dont_use_cells]
+  foreach cell [get_lib_cells *xp*_ASAP7*] {
+    if {![string match HB* [get_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc read_libraries {corner_list} {
+  global threads
+  set_thread_count $threads
+
+  # the kit's Liberty puts timing groups on some output pins
+  suppress_message STA 1212
+  foreach lef [physical_libraries] {
+    read_lef $lef
+  }
+  define_corners {*}$corner_list
+  foreach corner $corner_list {
+    foreach lib [concat [cell_libraries $corner] [macro_libraries]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# views of the constraints
+# The flow times the functional mode with scan_en left free, so that the
+# scan paths keep their hold checks.
+set sdc_files [dict create func constraints/func.sdc shift constraints/shift.sdc]
+set ::env(SDC_VIEW) flow
+
+# floorplan
+set target_utilization 0.53
+set aspect_ratio 2.0
+set core_margin 1.08
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set macro_halo 2.0
+set tap_distance 25
+set min_row_segment 14.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set place_density 0.60
+set status_band_density 0.40
