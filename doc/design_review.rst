@@ -85,5 +85,5 @@ is seen at the ports, of Vesoul-LTSSM interface.
      - ``test=resets`` (cfg reset during a window read, then a read that must return its own data)
    * - The 350 ps limit holds in shift mode too, but the split of 40 + 40 + 270 ps left nothing for the branch from ``clk_scan`` to each mux. With all branches padded to about 75 ps, shift mode reaches about 425 ps.
      - serious
-     - The branch is counted in the 350 ps, and the common tree target drops to 230 ps. ``clk_scan`` moves to the middle of the west edge, about 100 um (40 ps) from the ``clk_core`` and ``clk_cfg`` muxes at the die centre and from the ``clk_pcs`` mux on the south edge.
+     - The branch is counted in the 350 ps, and the common tree target drops to 230 ps. The ``clk_pcs`` mux moves from its pin to the root of its tree above the FIFO macro row, so the longest ``clk_scan`` branch is about 80 um (32 ps) and the others are padded to it. ``clk_scan`` stays at the north centre, because a side edge lengthened the branch to the farthest mux in the placed floorplan.
      - tree run, skew and insertion delay per domain in both modes at every corner

@@ -49,11 +49,11 @@ Vesoul-LTSSM plan, section Pins.
    * - south
      - the aggregator: receive records, transmit commands, ``clk_pcs``, ``rst_pcs_n`` and ``port_status``
    * - north
-     - the configuration interconnect: ``s_axi_*``, ``clk_cfg``, ``rst_cfg_n``, ``clk_core`` and ``rst_core_n``
+     - the configuration interconnect: ``s_axi_*``, ``clk_cfg``, ``rst_cfg_n``, ``clk_core`` and ``rst_core_n``, and the test controller's ``clk_scan``
    * - east
      - the test controller: ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
    * - west
-     - the test controller: ``clk_scan``
+     - nothing
 
 Power
 -----

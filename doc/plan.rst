@@ -321,47 +321,50 @@ both modes. In shift mode the branch from ``clk_scan`` to the mux is part of the
 
 The mux and a clock gate take about 40 ps each at SS. A ``BUFx12f`` SLVT buffer at SS drives
 100 um of M5 (1.9 kohm and 17 fF) in about 24 ps, and the wire adds about 17 ps. A buffered M5
-line costs about 0.4 ps per um. ``clk_core`` and ``clk_cfg`` enter side by side at the
-north centre, and their muxes stand together just south of the lane context macro, near the die
-centre, where the ``clk_core`` tree has its root. Their trunks from the pins are about 50 um long
-and cross the macro on M5 and above. ``clk_scan`` enters at the middle of the west edge, about
-100 um from the two muxes at the centre and about as far from the ``clk_pcs`` mux on the south
-edge, so its three branches are nearly equal before any padding.
+line costs about 0.4 ps per um. ``clk_core``, ``rst_core_n`` and ``clk_scan`` enter side by side
+at the north centre, where the ``clk_core`` mux stands. The ``clk_cfg`` mux stands below its pin
+in the west half of the north edge, about 70 um from ``clk_scan``. The ``clk_pcs`` mux does not
+stand at its pin on the south edge but at the root of its tree, in the channel above the FIFO
+macro row, about 40 um from the ``clk_pcs`` pin and about 80 um from ``clk_scan``. That is the
+longest shift branch, so the branches to the other two muxes are padded by delay to about 32 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - part (``clk_core`` and ``clk_cfg``)
-     - functional
-     - shift
+   * - part
+     - ``clk_core`` functional
+     - ``clk_pcs`` functional
+     - every domain, shift
    * - pin to mux
-     - 20 ps (50 um)
-     - 40 ps (100 um)
+     - 2 ps
+     - 16 ps (40 um)
+     - 32 ps (80 um, or padded to it)
    * - clock mux
+     - 40 ps
      - 40 ps
      - 40 ps
    * - clock gate
      - 40 ps
+     - none
      - 40 ps
    * - buffered tree
      - 230 ps
      - 230 ps
+     - 230 ps
    * - insertion delay
-     - 330 ps
-     - 350 ps
+     - 312 ps
+     - 286 ps
+     - 342 ps
 
-The common tree target is thus 230 ps. With ``clk_scan`` at the north centre and all shift
-branches padded to the longest one (about 75 ps, to a ``clk_pcs`` mux 140 um further away), a tree of
-270 ps would have put shift mode at about 425 ps.
-
-The ``clk_pcs`` mux stands beside its pin on the south edge, about 100 um (40 ps) from
-``clk_scan``. The ``clk_pcs`` registers lie along the south-west edge and have no clock gate. Their
-tree needs far less than the common target and is padded at its root to it, which puts the
-functional insertion delay at about 270 ps and the shift-mode insertion delay at about 310 ps.
+The common tree target is thus 230 ps, which leaves 8 ps of margin in shift mode. With the
+``clk_pcs`` mux beside its pin, the longest branch would be about 140 um (about 75 ps in the
+design review's estimate), and a tree of 270 ps would have put shift
+mode at about 425 ps. The ``clk_pcs`` registers lie along the south-west edge and have no clock
+gate, so their tree is padded at its root to the common target.
 
 The ``clk_cfg`` tree is trimmed at its root to the mean ``clk_core`` latency at the 2:1 crossing
-registers. Because the two trunks and the shared ``clk_scan`` branch are matched, the two trees
-then also agree in shift mode.
+registers. Because both shift branches are padded to the same delay, the two trees then also
+agree in shift mode.
 
 The macros' clock pins are left off during tree synthesis and connected afterwards to leaf nets of
 their domain's register tree, so that each arrives within 30 ps of the registers that drive it. The
@@ -435,11 +438,11 @@ Pins
    * - south
      - ``rx_data[0..143]``, ``rx_valid``, ``rx_credit``, ``clk_pcs``, ``rst_pcs_n``, ``tx_credit``, ``tx_valid``, ``tx_data[0..127]``, ``port_status[0..255]``
    * - north
-     - ``s_axi_*`` across the west half, then ``rst_cfg_n``, ``clk_cfg``, ``clk_core`` and ``rst_core_n`` at the centre
+     - ``clk_cfg``, ``rst_cfg_n`` and ``s_axi_*`` across the west half, then ``clk_core``, ``rst_core_n`` and ``clk_scan`` at the centre
    * - east
      - ``scan_mode``, ``scan_en``, ``scan_in[0..15]``, ``scan_out[0..15]``
    * - west
-     - ``clk_scan`` at mid-height
+     - none
 
 The south edge follows the aggregator's pin order and carries 144 + 2 + 2 + 2 + 128 + 256 = 534
 signal pins. Pins on the south and north edges are on M5, whose pitch of 0.048 um gives about 4,060

@@ -234,7 +234,7 @@ set status_x0 [expr {[lindex $transmit_span 1] + $macro_halo}]
 place_pin_row [bus port_status 256] south $status_x0 $core_x1
 
 # north edge: configuration in the west half between the EQ log and the port
-# context, the core clock and reset at the centre
+# context, the core clock, its reset and the scan clock at the centre
 set axi_pins [concat clk_cfg rst_cfg_n \
   [bus s_axi_awaddr 16] s_axi_awvalid s_axi_awready \
   [bus s_axi_wdata 32] [bus s_axi_wstrb 4] s_axi_wvalid s_axi_wready \
@@ -244,12 +244,11 @@ set axi_pins [concat clk_cfg rst_cfg_n \
 set log_x1 [microns [[$log getBBox] xMax]]
 place_pin_row $axi_pins north [expr {$log_x1 + $macro_halo}] [expr {$port_x - $macro_halo}]
 set core_pins_x [expr {$port_x + [width_of [lindex $port_context 0]] + $macro_halo + $channel / 2}]
-place_pin_row {clk_core rst_core_n} north [expr {$core_pins_x - 1.0}] [expr {$core_pins_x + 1.0}]
+place_pin_row {clk_core rst_core_n clk_scan} north [expr {$core_pins_x - 1.5}] [expr {$core_pins_x + 1.5}]
 
-# east edge: scan pins around clk_scan at mid-height
+# east edge: scan pins at mid-height
 set middle [expr {($core_y0 + $core_y1) / 2}]
 place_pin_row [concat scan_mode scan_en [bus scan_in 16]] east [expr {$middle - 10.0}] [expr {$middle - 0.5}]
-place_pin_row clk_scan east [expr {$middle - 0.5}] [expr {$middle + 0.5}]
 place_pin_row [bus scan_out 16] east [expr {$middle + 0.5}] [expr {$middle + 10.0}]
 
 # port status band
