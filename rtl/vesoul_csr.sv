@@ -353,8 +353,20 @@ module vesoul_csr
     .gray_out (drop_count_synced)
   );
 
+  // The Gray decode is a 16-deep XOR chain, so it gets a register of its own
+  // ahead of the read mux.
+  logic [15:0] drop_count_decoded;
+
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_drop_count
-    assign drop_count[bit_index] = ^drop_count_synced[15:bit_index];
+    assign drop_count_decoded[bit_index] = ^drop_count_synced[15:bit_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_count_decoded;
+    end
   end
 
 endmodule
