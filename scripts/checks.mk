@@ -1,0 +1,126 @@
+BUILD ?= build/vesoul_ltssm
+CHECKS := build/checks
+CHECK_OPENROAD := openroad -exit -no_init -no_splash
+CHECK_TIMEOUT ?= 1800
+CHECK_THREADS ?= 4
+CHECK_CORNERS := ss tt ff
+CHECK_MODES := func shift
+CHECK_LINES := ^(ok|FAIL|PASS|note|slack|class|macros|crossings|scan|ports|other|total|utilization|Error|\[ERROR)
+
+FLOORPLAN_DB ?= $(BUILD)/3_place.odb
+FLOORPLAN_STAGE ?= place
+SCAN_DB ?= $(BUILD)/3_place.odb
+CLOCK_DB ?= $(BUILD)/4_cts.odb
+HOLD_DB ?= $(BUILD)/6_final.odb
+CHAIN_REPORT := $(BUILD)/reports/scan_chains.txt
+
+CLOCK_RUNS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),check-clocks-$(corner)-$(mode)))
+HOLD_RUNS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),check-hold-$(corner)-$(mode)))
+
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-bad-pin check-floorplan-bad-layer \
+  check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad \
+  check-hold check-slvt check-slvt-bad $(CLOCK_RUNS) $(HOLD_RUNS)
+
+# $(call openroad_check,SCRIPT,LOG,VARIABLES)
+# An OpenROAD run that stops without its own PASS line fails, whatever its exit code.
+define openroad_check
+	@mkdir -p $(dir $(2))
+	@$(3) BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) $(1) > $(2) 2>&1; \
+	  status=$$?; \
+	  grep -E '$(CHECK_LINES)' $(2); \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(2); then \
+	    grep -q '^FAIL' $(2) || echo "FAIL $(basename $(notdir $(1))): stopped with exit $$status, see $(2)"; \
+	    exit 1; \
+	  fi
+endef
+
+# $(call expect_failure,TARGET,LOG,PATTERN,COMMAND)
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@$(4) > $(2) 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qE '$(3)' $(2); then \
+	    echo "PASS $(1): the check failed as expected"; \
+	    grep -m 1 -E '$(3)' $(2); \
+	  else \
+	    echo "FAIL $(1): the check did not fail with '$(3)', see $(2)"; \
+	    exit 1; \
+	  fi
+endef
+
+# $(call apply_case,TARGET,CASE,DATABASE,OUTPUT)
+define apply_case
+	@mkdir -p $(dir $(4))
+	@IN=$(3) OUT=$(4) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) $(2) > $(4:.odb=_patch.log) 2>&1 || \
+	  { echo "FAIL $(1): $(2) did not apply to $(3), see $(4:.odb=_patch.log)"; exit 1; }
+endef
+
+# floorplan and scan targets on the placed design
+check-floorplan:
+	$(call openroad_check,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/$(FLOORPLAN_STAGE).log,\
+	  STAGE=$(FLOORPLAN_STAGE) DB=$(FLOORPLAN_DB) CHAINS=$(CHAIN_REPORT))
+
+check-floorplan-bad:
+	$(call apply_case,$@,tests/cases/floorplan_macro_south.tcl,$(BUILD)/3_place.odb,$(CHECKS)/floorplan_bad/macro_south.odb)
+	$(call expect_failure,$@,$(CHECKS)/floorplan_bad/macro_south.log,^FAIL orientation +not N or FN: .* S,\
+	  STAGE=place DB=$(CHECKS)/floorplan_bad/macro_south.odb CHAINS=$(CHAIN_REPORT) BUILD_DIR=$(BUILD) \
+	  THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+check-floorplan-bad-pin:
+	$(call apply_case,$@,tests/cases/floorplan_pin_north.tcl,$(BUILD)/3_place.odb,$(CHECKS)/floorplan_bad/pin_north.odb)
+	$(call expect_failure,$@,$(CHECKS)/floorplan_bad/pin_north.log,^FAIL pins .*clk_pcs,\
+	  STAGE=place DB=$(CHECKS)/floorplan_bad/pin_north.odb CHAINS=$(CHAIN_REPORT) BUILD_DIR=$(BUILD) \
+	  THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+check-floorplan-bad-layer:
+	$(call apply_case,$@,tests/cases/floorplan_wire_m8.tcl,$(BUILD)/3_place.odb,$(CHECKS)/floorplan_bad/wire_m8.odb)
+	$(call expect_failure,$@,$(CHECKS)/floorplan_bad/wire_m8.log,^FAIL layers +1 nets above M7,\
+	  STAGE=route DB=$(CHECKS)/floorplan_bad/wire_m8.odb CHAINS=$(CHAIN_REPORT) BUILD_DIR=$(BUILD) \
+	  THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+# scan shift through every chain
+check-scan:
+	scripts/scan_shift_sim $(SCAN_DB) $(CHAIN_REPORT) $(CHECKS)/scan
+
+check-scan-bad:
+	$(call apply_case,$@,tests/cases/scan_skipped_flop.tcl,$(SCAN_DB),$(CHECKS)/scan_bad/skipped_flop.odb)
+	$(call expect_failure,$@,$(CHECKS)/scan_bad/skipped_flop.log,^FAIL scan_shift_sim: broken chain 3 ,\
+	  scripts/scan_shift_sim $(CHECKS)/scan_bad/skipped_flop.odb $(CHAIN_REPORT) $(CHECKS)/scan_bad/sim)
+
+# four-state simulation of the RTL
+check-four-state:
+	scripts/four_state_sim $(CHECKS)/four_state
+
+check-four-state-bad:
+	$(call expect_failure,$@,$(CHECKS)/four_state_bad/run.log,^unknown port_status,\
+	  scripts/four_state_sim $(CHECKS)/four_state_bad --replace rtl/vesoul_status.sv=tests/cases/four_state_status_no_reset.sv)
+
+# skew and insertion delay, one corner and mode per OpenROAD run
+check-clocks: $(CLOCK_RUNS)
+	@echo "PASS check-clocks: skew and insertion delay within the targets in both modes at $(CHECK_CORNERS)"
+
+$(CLOCK_RUNS): check-clocks-%:
+	$(call openroad_check,scripts/clock_report.tcl,$(CHECKS)/clocks/$*.log,\
+	  DB=$(CLOCK_DB) CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)))
+
+check-clocks-bad:
+	$(call apply_case,$@,tests/cases/clock_late_flop.tcl,$(CLOCK_DB),$(CHECKS)/clocks_bad/late_flop.odb)
+	$(call expect_failure,$@,$(CHECKS)/clocks_bad/late_flop.log,^FAIL clk_pcs ,\
+	  DB=$(CHECKS)/clocks_bad/late_flop.odb CORNER=ss MODE=func BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/clock_report.tcl)
+
+# hold accounting on the routed database, one corner and mode per OpenROAD run
+check-hold: $(HOLD_RUNS)
+	@echo "PASS check-hold: hold buffers within 10% of the logic cell area, reports in $(CHECKS)/hold"
+
+$(HOLD_RUNS): check-hold-%:
+	$(call openroad_check,scripts/hold_accounting.tcl,$(CHECKS)/hold/$*.log,\
+	  DB=$(HOLD_DB) CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)))
+
+check-slvt:
+	$(call openroad_check,scripts/slvt_share.tcl,$(CHECKS)/slvt/slvt.log,DB=$(HOLD_DB))
+
+check-slvt-bad:
+	$(call apply_case,$@,tests/cases/slvt_everywhere.tcl,$(HOLD_DB),$(CHECKS)/slvt_bad/everywhere.odb)
+	$(call expect_failure,$@,$(CHECKS)/slvt_bad/everywhere.log,^FAIL slvt_share: ,\
+	  DB=$(CHECKS)/slvt_bad/everywhere.odb timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/slvt_share.tcl)
