@@ -84,7 +84,16 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=training",
+   "+test=malformed",
+   "+test=resets",
+   "+test=collisions",
+   "+test=storm",
+   "+test=backpressure",
+   "+test=registers",
+   "+test=random"
   ]
  },
  "spec": "doc/interface.rst",
