@@ -1,0 +1,43 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is at SS (0.63 V, 100 C)
+with 5% derates on cells and nets and 10% on the SRAM views, so every figure that involves a
+macro is an estimate. Hold is the worst hold slack of the functional mode before the clock tree,
+with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - instances
+     - cell area (um2)
+   * - `trial-synthesis`_ (``LANES_PER_PASS`` 8)
+     - ``87dd012``
+     - placement
+     - +17.2 (``clk_core``)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 36,550
+     - 5,150 (scan netlist)
+   * - `trial-synthesis`_ (``LANES_PER_PASS`` 16)
+     - ``87dd012``
+     - placement
+     - +28.2 (``clk_core``)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 36,651
+     - not recorded
+
+.. _trial-synthesis: trial_synthesis.rst
