@@ -776,11 +776,11 @@ released synchronously inside the block, two cycles of its own clock after the p
    * - reset
      - effect
    * - ``rst_core_n``
-     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records that arrive from the start of the reset to the end of the sweep are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. No command is sent. ``s_axi_awready`` and ``s_axi_arready`` stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives is answered with ``SLVERR``.
+     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records that arrive from the start of the reset to the end of the sweep are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. No command is sent. ``s_axi_awready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR``.
    * - ``rst_cfg_n``
      - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. ``s_axi_awready`` and ``s_axi_arready`` stay 0 until that has happened and the core is out of reset.
    * - ``rst_pcs_n``
-     - The receive and transmit ports, both credit counts and both FIFOs are reset, and the records and commands in the FIFOs are lost. The evaluator issues no record or timeout until the transmit FIFO is out of reset. Training state in the core is kept.
+     - The receive and transmit ports, both credit counts and both FIFOs are reset, and the records and commands in the FIFOs are lost. Commands formed by operations already issued when the reset arrives are kept and sent after it ends. The evaluator issues no record or timeout until the transmit FIFO is out of reset. Training state in the core is kept.
 
 The first transfer after a reset ends may come in the first cycle in which the ready signal or
 credit allows it, and is served normally.

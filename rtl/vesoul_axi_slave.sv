@@ -120,10 +120,11 @@ module vesoul_axi_slave (
     end
   end
 
-  // the link reset asserts asynchronously with either port reset and drops ready in the cycle that the reset begins
-  assign s_axi_awready = write_address_ready && link_rst_n;
-  assign s_axi_wready = write_data_ready && link_rst_n;
-  assign s_axi_arready = read_address_ready && link_rst_n;
+  // ready is not masked by the core reset, because a drop late in the cycle can miss the master
+  // and leave a transfer that it counts as accepted. a transfer taken as that reset begins is refused with SLVERR.
+  assign s_axi_awready = write_address_ready && rst_n;
+  assign s_axi_wready = write_data_ready && rst_n;
+  assign s_axi_arready = read_address_ready && rst_n;
 
   // accepted addresses and write data
   always_ff @(posedge clk) begin

@@ -253,18 +253,20 @@ module vesoul_ltssm #(
   );
 
   // transmit path
+  // a lone pcs reset flushes the write side and leaves it running for commands already in flight
   vesoul_tx_fifo u_tx_fifo (
-    .write_clk    (core_clk),
-    .write_rst_n  (fifo_core_ready),
-    .write_enable (tx_write),
-    .write_data   (tx_command),
-    .write_free   (tx_free),
-    .write_ready  (tx_ready),
-    .read_clk     (pcs_clk),
-    .read_rst_n   (fifo_pcs_ready),
-    .read_valid   (tx_fifo_valid),
-    .read_data    (tx_fifo_data),
-    .read_pop     (tx_fifo_pop)
+    .write_clk     (core_clk),
+    .write_rst_n   (core_ready),
+    .write_flush_n (fifo_core_rst_n),
+    .write_enable  (tx_write),
+    .write_data    (tx_command),
+    .write_free    (tx_free),
+    .write_ready   (tx_ready),
+    .read_clk      (pcs_clk),
+    .read_rst_n    (fifo_pcs_ready),
+    .read_valid    (tx_fifo_valid),
+    .read_data     (tx_fifo_data),
+    .read_pop      (tx_fifo_pop)
   );
 
   vesoul_tx_port u_tx_port (

@@ -27,8 +27,9 @@ module vesoul_rx_fifo (
   logic [7:0]   write_pointer_gray;
   logic [7:0]   write_pointer_synced;
   logic [7:0]   read_pointer;
-  logic [7:0]   read_pointer_gray;
-  logic [7:0]   read_pointer_synced;
+  logic [7:0]   pop_pointer;
+  logic [7:0]   pop_pointer_gray;
+  logic [7:0]   pop_pointer_synced;
   logic         read_issue;
   logic         read_in_flight;
   logic [143:0] memory_data;
@@ -51,14 +52,15 @@ module vesoul_rx_fifo (
     end
   end
 
-  vesoul_gray_sync #(.WIDTH(8)) u_read_pointer_sync (
+  // a prefetched record keeps its slot and its credit until the core pops it
+  vesoul_gray_sync #(.WIDTH(8)) u_pop_pointer_sync (
     .clk      (write_clk),
     .rst_n    (write_rst_n),
-    .gray_in  (read_pointer_gray),
-    .gray_out (read_pointer_synced)
+    .gray_in  (pop_pointer_gray),
+    .gray_out (pop_pointer_synced)
   );
 
-  assign write_used = write_pointer - gray_to_binary(read_pointer_synced);
+  assign write_used = write_pointer - gray_to_binary(pop_pointer_synced);
 
   // storage
   vesoul_regfile_rx u_regfile (
@@ -88,14 +90,22 @@ module vesoul_rx_fifo (
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
       read_pointer <= '0;
-      read_pointer_gray <= '0;
       read_in_flight <= 1'b0;
     end else begin
       read_in_flight <= read_issue;
       if (read_issue) begin
         read_pointer <= read_pointer + 8'd1;
-        read_pointer_gray <= binary_to_gray(read_pointer + 8'd1);
       end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      pop_pointer <= '0;
+      pop_pointer_gray <= '0;
+    end else if (pop) begin
+      pop_pointer <= pop_pointer + 8'd1;
+      pop_pointer_gray <= binary_to_gray(pop_pointer + 8'd1);
     end
   end
 

@@ -1,6 +1,7 @@
 module vesoul_tx_fifo (
   input  logic         write_clk,
   input  logic         write_rst_n,
+  input  logic         write_flush_n,
   input  logic         write_enable,
   input  logic [127:0] write_data,
   output logic [7:0]   write_free,
@@ -24,13 +25,18 @@ module vesoul_tx_fifo (
     return binary;
   endfunction
 
+  logic         restart;
+  logic         restarted;
+  logic         pop_sync_rst_n;
   logic [7:0]   write_pointer;
+  logic [7:0]   write_base;
   logic [7:0]   write_pointer_next;
   logic [7:0]   write_pointer_gray;
   logic [7:0]   write_pointer_synced;
   logic [7:0]   read_pointer;
-  logic [7:0]   read_pointer_gray;
-  logic [7:0]   read_pointer_synced;
+  logic [7:0]   pop_pointer;
+  logic [7:0]   pop_pointer_gray;
+  logic [7:0]   pop_pointer_synced;
   logic         read_issue;
   logic         read_in_flight;
   logic [127:0] memory_data;
@@ -43,32 +49,41 @@ module vesoul_tx_fifo (
   logic         buffer_room;
 
   // write side
-  assign write_pointer_next = write_pointer + {7'd0, write_enable};
+  // a flush restarts the pointer at 0 in step with the read side and lets writes go on,
+  // because operations issued before the flush still form their commands
+  assign restart = !write_flush_n && !restarted;
+  assign write_base = restart ? 8'd0 : write_pointer;
+  assign write_pointer_next = write_base + {7'd0, write_enable};
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
+      restarted <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
       write_pointer_gray <= binary_to_gray(write_pointer_next);
+      restarted <= !write_flush_n;
     end
   end
 
-  vesoul_gray_sync #(.WIDTH(8)) u_read_pointer_sync (
+  // a prefetched command keeps its slot until the port pops it
+  assign pop_sync_rst_n = write_rst_n && write_flush_n;
+
+  vesoul_gray_sync #(.WIDTH(8)) u_pop_pointer_sync (
     .clk      (write_clk),
-    .rst_n    (write_rst_n),
-    .gray_in  (read_pointer_gray),
-    .gray_out (read_pointer_synced)
+    .rst_n    (pop_sync_rst_n),
+    .gray_in  (pop_pointer_gray),
+    .gray_out (pop_pointer_synced)
   );
 
   // free entries include this cycle's write
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n) begin
+    if (!write_rst_n || !write_flush_n) begin
       write_free <= '0;
       write_ready <= 1'b0;
     end else begin
-      write_free <= 8'd128 - (write_pointer_next - gray_to_binary(read_pointer_synced));
+      write_free <= 8'd128 - (write_pointer_next - gray_to_binary(pop_pointer_synced));
       write_ready <= 1'b1;
     end
   end
@@ -77,7 +92,7 @@ module vesoul_tx_fifo (
   vesoul_regfile_tx u_regfile (
     .write_clk     (write_clk),
     .write_enable  (write_enable && write_rst_n),
-    .write_address (write_pointer[6:0]),
+    .write_address (write_base[6:0]),
     .write_data    (write_data),
     .read_clk      (read_clk),
     .read_enable   (read_issue),
@@ -101,14 +116,22 @@ module vesoul_tx_fifo (
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
       read_pointer <= '0;
-      read_pointer_gray <= '0;
       read_in_flight <= 1'b0;
     end else begin
       read_in_flight <= read_issue;
       if (read_issue) begin
         read_pointer <= read_pointer + 8'd1;
-        read_pointer_gray <= binary_to_gray(read_pointer + 8'd1);
       end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      pop_pointer <= '0;
+      pop_pointer_gray <= '0;
+    end else if (pop) begin
+      pop_pointer <= pop_pointer + 8'd1;
+      pop_pointer_gray <= binary_to_gray(pop_pointer + 8'd1);
     end
   end
 
