@@ -1781,7 +1781,149 @@ module vesoul_ltssm_tb;
         axi_write((key < 256 ? ADDR_FINE_WHEEL : ADDR_COARSE_WHEEL) + 16'(4 * (key % 256)), 32'd0);
       port_control(10, 6'b100000);
       port_control(11, 6'b100000);
+      lane_window_training();
+      unnamed_timeouts();
       check_counters();
+    endtask
+
+    // the table names no timeout in DISABLED, L0 or L1, so one that finds its slot armed there changes nothing
+    task automatic unnamed_timeouts();
+      bit [4:0] states[3] = '{DISABLED, L0, L1};
+      bit [31:0] value;
+      set_timer(T_DETECT, 12, 1'b0);
+      foreach (states[i]) begin
+        set_port_state(13, DISABLED);
+        port_control(13, 6'b000001);
+        axi_read(port_word(13, 0), value);
+        value[4:0] = states[i];
+        axi_write(port_word(13, 0), value);
+        wait_core(16 * 14);
+        check_port_context(13);
+        check_read(ADDR_TIMEOUTS);
+      end
+      set_port_state(13, DISABLED);
+    endtask
+
+    // a record stored in a lane context through the window, with the counts left as they are
+    task automatic write_last_record(input bit [143:0] data);
+      bit [255:0] stored;
+      int lane;
+      lane = data[143:138];
+      stored = model.lane_ctx[lane];
+      stored[1:0] = data[137:136];
+      stored[9:2] = data[135:128];
+      stored[81:10] = data[79:8];
+      for (int k = 0; k < 3; k++)
+        axi_write(lane_word(lane, k), stored[32*k +: 32]);
+    endtask
+
+    function automatic bit [143:0] for_lane(bit [143:0] data, int p, int offset);
+      data[143:138] = 6'(model.first_lane(p) + offset);
+      if (data[23:16] != PAD)
+        data[23:16] = 8'(offset);
+      return data;
+    endfunction
+
+    // every lane but the last takes the record through the window, and the last one receives it
+    task automatic window_step(input int p, input bit [143:0] data, input bit [4:0] next);
+      int width;
+      width = model.port_width(p);
+      for (int k = 0; k < width - 1; k++)
+        write_last_record(for_lane(data, p, k));
+      send(for_lane(data, p, width - 1));
+      wait_status(p, next, 3000);
+    endtask
+
+    task automatic lane_window_training();
+      int p = 20;
+      bit [7:0] link = 8'h5A;
+      bit [31:0] value;
+
+      // the strobe checks left random configurations in ports 0, 17 and 31
+      axi_write(ADDR_PORT_CFG, 32'd0);
+      axi_write(ADDR_PORT_CFG + 16'd68, 32'd0);
+      axi_write(ADDR_PORT_CFG + 16'd124, 32'd0);
+      axi_write(ADDR_FINE_TICK, 32'd16);
+      axi_write(ADDR_FOM_TARGET, 32'd200);
+      set_all_timers(255, 1'b1);
+      set_timer(T_SPEED, 2, 1'b0);
+      configure_port(p, 36, 2, link, 2);
+
+      // Polling and Configuration
+      set_port_state(p, POLL_ACTIVE);
+      window_step(p, make_ts(0, KIND_TS1, 8'd8, PAD, PAD), POLL_CONFIG);
+      window_step(p, make_ts(0, KIND_TS2, 8'd8, PAD, PAD), CFG_LINKWIDTH);
+      window_step(p, make_ts(0, KIND_TS1, 8'd2, link, PAD), CFG_LANENUM);
+      window_step(p, make_ts(0, KIND_TS1, 8'd2, link, 8'd0), CFG_COMPLETE);
+      window_step(p, make_ts(0, KIND_TS2, 8'd8, link, 8'd0), L0);
+
+      // counters one short of saturation
+      value = model.lane_ctx[37][95:64];
+      value[25:18] = 8'hFE;
+      axi_write(lane_word(37, 2), value);
+      value = model.lane_ctx[37][159:128];
+      value[19:12] = 8'hFE;
+      axi_write(lane_word(37, 4), value);
+      value = model.port_ctx[p][31:0];
+      value[31:30] = 2'b11;
+      axi_write(port_word(p, 0), value, 4'b1000);
+      value = model.port_ctx[p][63:32];
+      value[5:0] = 6'h3F;
+      axi_write(port_word(p, 1), value, 4'b0001);
+      for (int n = 0; n < 2; n++) begin
+        send(make_eieos(37, 8'd1));
+        send(make_ts(37, KIND_TS2, 8'd8, 8'h77, 8'd1));
+      end
+      drain();
+      check_lane_context(37);
+
+      // a lane written short of run8 holds the consensus back
+      send(make_ts(36, KIND_TS1, 8'd1, link, 8'd0));
+      wait_status(p, REC_RCVRLOCK, 3000);
+      for (int k = 0; k < 3; k++)
+        write_last_record(for_lane(make_ts(0, KIND_TS1, k == 1 ? 8'd1 : 8'd8, link, 8'd0), p, k));
+      send(for_lane(make_ts(0, KIND_TS1, 8'd8, link, 8'd0), p, 3));
+      wait_rx_idle();
+      wait_core(100);
+      if (status_seen[p][4:0] != REC_RCVRLOCK)
+        fail("a lane context written with a repeat of 1 still let the port reach consensus");
+      write_last_record(for_lane(make_ts(0, KIND_TS1, 8'd8, link, 8'd0), p, 1));
+      send(for_lane(make_ts(0, KIND_TS1, 8'd16, link, 8'd0), p, 3));
+      wait_status(p, REC_RCVRCFG, 3000);
+
+      // speed change and equalization with the rates and EC values written
+      port_control(p, 6'b000100);
+      window_step(p, make_ts(0, KIND_TS2, 8'd8, link, 8'd0, 8'h8E), REC_SPEED);
+      wait_status(p, REC_EQ1, 3000);
+      window_step(p, make_ts(0, KIND_TS1, 8'd2, link, 8'd0, 8'h0E, 8'h01, 8'd40, 8'd10), REC_EQ2);
+      for (int lane = 36; lane <= 37; lane++)
+        axi_write(lane_word(lane, 3), model.lane_ctx[lane][127:96] | 32'h8000_0000);
+      send(make_ts(39, KIND_TS1, 8'd1, link, 8'd3, 8'h0E, 8'h1A, 8'd4, 8'd31, 8'd5, 8'hFF));
+      wait_rx_idle();
+      wait_core(100);
+      if (status_seen[p][4:0] != REC_EQ2)
+        fail("REC_EQ2 ended with one lane not done");
+      axi_write(lane_word(38, 3), model.lane_ctx[38][127:96] | 32'h8000_0000);
+      send(make_eieos(36, 8'd2));
+      wait_status(p, REC_EQ3, 3000);
+      window_step(p, make_ts(0, KIND_TS1, 8'd2, link, 8'd0, 8'h0E, 8'h03), REC_RCVRLOCK);
+      window_step(p, make_ts(0, KIND_TS1, 8'd8, link, 8'd0, 8'h0E), REC_RCVRCFG);
+      window_step(p, make_ts(0, KIND_TS2, 8'd8, link, 8'd0, 8'h0E), L0);
+      drain();
+      check_port_context(p);
+      for (int lane = 36; lane < 40; lane++)
+        check_lane_context(lane);
+      check_read(eq_word(39, 0, 0));
+      check_read(eq_word(39, 0, 1));
+      port_control(p, 6'b100000);
+
+      // every port finishes Configuration on a lane written through the window
+      for (int q = 0; q < PORTS; q++) begin
+        configure_port(q, 2 * q, 1, 8'h40 + 8'(q), 0);
+        set_port_state(q, CFG_COMPLETE);
+        window_step(q, make_ts(0, KIND_TS2, 8'd8, 8'h40 + 8'(q), 8'd0), L0);
+      end
+      drain();
     endtask
 
     // every rule of the malformed list, on one lane
@@ -2269,7 +2411,122 @@ module vesoul_ltssm_tb;
       end
       foreach (eq_ports[i])
         check_port_context(eq_ports[i]);
+      window_arm_race();
       check_counters();
+    endtask
+
+    // Port p's window write arms slot S at times around the wheel reaching S, and q's timeout on S
+    // marks where the timeouts of S fall in the order. A write two slots or more ahead of q's
+    // timeout must see p's timeout applied, one two slots or more behind it must not.
+    task automatic window_arm_race();
+      int r = 26;
+      int writers[$];
+      int markers[$];
+      int targets[$];
+      bit [31:0] value;
+      bit [31:0] mask;
+      bit [1:0] resp;
+      bit aborted;
+      int base_slot;
+      longint base_cycle;
+      longint first_start;
+      longint first_delta;
+
+      writers.push_back(2);
+      markers.push_back(0);
+      targets.push_back(0);
+      for (int p = 0; p < PORTS; p++) begin
+        writers.push_back(p);
+        markers.push_back(p == 0 ? 1 : 0);
+        targets.push_back(p % 8 == 3 ? 6 : -6);
+      end
+      for (int p = 0; p < PORTS; p += 8) begin
+        writers.push_back(p + 3);
+        markers.push_back(0);
+        targets.push_back(-6);
+      end
+
+      for (int p = 0; p < PORTS; p++)
+        set_port_state(p, L1);
+
+      // where the fine wheel stands
+      configure_port(r, 52, 0, 8'h1A, 0);
+      set_timer(T_DETECT, 40, 1'b0);
+      set_port_state(r, DISABLED);
+      port_control(r, 6'b000001);
+      axi_read(port_word(r, 0), value);
+      base_slot = value[20:13] - 40;
+      base_cycle = status_change_time[r];
+      port_control(r, 6'b100000);
+      set_port_state(r, L1);
+
+      foreach (writers[j]) begin
+        int p;
+        int q;
+        bit [7:0] slot;
+        longint start;
+        longint written_at;
+        longint fired_at;
+        longint delta;
+        bit applied;
+        p = writers[j];
+        q = markers[j];
+
+        // p and q on the slot, q armed
+        slot = 8'(base_slot + 32 + 20 * j);
+        value = '0;
+        value[4:0] = L1_ENTRY;
+        value[11] = 1'b1;
+        value[20:13] = slot;
+        axi_write(port_word(q, 0), value);
+        axi_read(ADDR_FINE_WHEEL + 16'(4 * slot), mask);
+        axi_write(ADDR_FINE_WHEEL + 16'(4 * slot), mask | (32'd1 << p) | (32'd1 << q));
+
+        // the write that arms p, timed from the first round
+        if (j == 0)
+          start = base_cycle + 16 * 32 - 40;
+        else
+          start = first_start + 320 * j + targets[j] - first_delta;
+        if (core_cycle >= start) begin
+          fail($sformatf("window arm race round %0d cannot start in time", j));
+          continue;
+        end
+        while (core_cycle < start)
+          @(posedge clk_core);
+        status_log.delete();
+        log_status = 1'b1;
+        axi_write_full(port_word(p, 0), value, 4'hF, 0, resp, aborted);
+        wait_status(q, L1, 2000);
+        wait_core(80);
+        log_status = 1'b0;
+        written_at = -1;
+        fired_at = -1;
+        foreach (status_log[e])
+          if (status_log[e].port == p && status_log[e].value[4:0] == L1_ENTRY)
+            written_at = status_log[e].at;
+          else if (status_log[e].port == q && status_log[e].value[4:0] == L1)
+            fired_at = status_log[e].at;
+        if (written_at < 0 || fired_at < 0) begin
+          fail($sformatf("window arm race round %0d: no status for the write or the timeout", j));
+          continue;
+        end
+        delta = written_at - fired_at;
+        if (j == 0) begin
+          first_start = start;
+          first_delta = delta;
+        end
+        applied = status_seen[p][4:0] == L1;
+        if (verbose)
+          note($sformatf("window arm race round %0d: port %0d written %0d cycles from the timeout of port %0d, applied %0b",
+                         j, p, delta, q, applied));
+        if (delta <= -4 && !applied)
+          fail($sformatf("timeout of port %0d on slot %0d dropped although the window write that armed it came %0d cycles earlier",
+                         p, slot, -delta));
+        if (delta >= 4 && applied)
+          fail($sformatf("timeout of port %0d on slot %0d applied although the window write that armed it came %0d cycles later",
+                         p, slot, delta));
+        set_port_state(p, L1);
+      end
     endtask
 
     // 32 ports time out in one coarse slot while records fill every other slot
@@ -2341,6 +2598,50 @@ module vesoul_ltssm_tb;
       check_counters();
       for (int p = 0; p < PORTS; p += 5)
         check_port_context(p);
+      stale_slots(1'b0);
+      stale_slots(1'b1);
+    endtask
+
+    // Every port leaves a stale bit on one slot and has its timer written onto that slot through
+    // the window after the wheel has passed it. The stale timeout was dropped long before, and the
+    // wheel holds no bit for the new timer, so no timeout may follow.
+    task automatic stale_slots(input bit coarse);
+      bit [31:0] value;
+      bit [7:0] slots[PORTS];
+      longint started;
+
+      set_timer(T_DETECT, coarse ? 2 : 20, coarse);
+      started = core_cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        port_control(p, 6'b000001);
+        axi_read(port_word(p, 0), value);
+        slots[p] = value[20:13];
+        port_control(p, 6'b100000);
+      end
+
+      // the last slot is at most three coarse slots of 4096 cycles, or 20 fine slots, away
+      if (coarse)
+        while (core_cycle < started + 3 * 4096 + 400)
+          @(posedge clk_core);
+      else
+        wait_core(21 * 16);
+
+      for (int p = 0; p < PORTS; p++) begin
+        value = '0;
+        value[4:0] = DETECT;
+        value[11] = 1'b1;
+        value[12] = coarse;
+        value[20:13] = slots[p];
+        axi_write(port_word(p, 0), value);
+      end
+      wait_core(200);
+      for (int p = 0; p < PORTS; p++) begin
+        if (status_seen[p][4:0] != DETECT)
+          fail($sformatf("port %0d left DETECT on a timer written onto a slot that wheel %0d had passed",
+                         p, coarse));
+        set_port_state(p, DISABLED);
+      end
+      drain();
     endtask
 
     task automatic wait_receive_full(input int hold_cycles);
@@ -2366,6 +2667,33 @@ module vesoul_ltssm_tb;
           while (loop_script[p].size() > 0)
             send(loop_script[p].pop_front());
         end
+    endtask
+
+    // Every record forms a command, so the transmit FIFO stays full while credits trickle in
+    // and the room check alone keeps it from overflowing. The block may still hold up to 250
+    // credits when the stream starts, which the first commands use up.
+    task automatic command_stream();
+      for (int p = 0; p < 16; p++) begin
+        port_control(p, 6'b100000);
+        configure_port(p, 4 * p, 0, 8'h50 + 8'(p), 0);
+        set_port_state(p, L0);
+      end
+      drain();
+      overdue_check = 1'b0;
+      backpressure = 1'b1;
+      tx_mode = TX_WITHHOLD;
+      for (int round = 0; round < 48; round++)
+        for (int p = 0; p < 16; p++)
+          send(make_ts(4 * p, round % 3 == 2 ? KIND_TS2 : KIND_TS1, 8'd8, 8'h50 + 8'(p), 8'd0));
+      wait_receive_full(300);
+      tx_mode = TX_SCARCE;
+      wait_rx_idle(200000);
+      tx_mode = TX_FREE;
+      drain();
+      backpressure = 1'b0;
+      overdue_check = 1'b1;
+      for (int p = 0; p < 16; p++)
+        check_port_context(p);
     endtask
 
     task automatic test_backpressure();
@@ -2425,6 +2753,7 @@ module vesoul_ltssm_tb;
       for (int lane = 0; lane < 64; lane++)
         check_lane_context(lane);
       check_counters();
+      command_stream();
     endtask
 
     task automatic post_reset_training();
@@ -2571,6 +2900,24 @@ module vesoul_ltssm_tb;
           axi_write_full(ADDR_NFTS, 32'h0000_0011, 4'hF, 0, resp, aborted);
         join_none
         wait (s_axi_awvalid);
+        repeat (delay)
+          @(posedge clk_core);
+        core_reset_assert();
+        wait_core(20);
+        core_reset_release();
+        while (axi_busy)
+          @(posedge clk_cfg);
+        check_read(ADDR_NFTS);
+      end
+
+      // and around the acceptance of a read
+      for (int delay = 0; delay < 4; delay++) begin
+        setup_reset_ports();
+        axi_write(ADDR_NFTS, 32'h0000_0022);
+        fork
+          axi_read_full(ADDR_NFTS, value, resp, aborted);
+        join_none
+        wait (s_axi_arvalid);
         repeat (delay)
           @(posedge clk_core);
         core_reset_assert();

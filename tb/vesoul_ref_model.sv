@@ -181,11 +181,9 @@ package vesoul_ref_pkg;
     lane_summary_t summary[LANES];
 
     // fields that the bench can only bound
-    int eieos_total[LANES];
-    int error_total[LANES];
-    int timeout_total[PORTS];
     bit lane_counts_unknown[LANES];
     bit lane_last_unknown[LANES];
+    bit summary_unknown[LANES];
     bit timer_wheel_known[PORTS];
     bit timer_slot_known[PORTS];
 
@@ -238,11 +236,9 @@ package vesoul_ref_pkg;
       other.port_ctx = port_ctx;
       other.eq_log = eq_log;
       other.summary = summary;
-      other.eieos_total = eieos_total;
-      other.error_total = error_total;
-      other.timeout_total = timeout_total;
       other.lane_counts_unknown = lane_counts_unknown;
       other.lane_last_unknown = lane_last_unknown;
+      other.summary_unknown = summary_unknown;
       other.timer_wheel_known = timer_wheel_known;
       other.timer_slot_known = timer_slot_known;
       other.timer_slots = timer_slots;
@@ -275,15 +271,13 @@ package vesoul_ref_pkg;
       for (int l = 0; l < LANES; l++) begin
         lane_ctx[l] = '0;
         summary[l] = '0;
-        eieos_total[l] = 0;
-        error_total[l] = 0;
         lane_counts_unknown[l] = 1'b0;
         lane_last_unknown[l] = 1'b0;
+        summary_unknown[l] = 1'b0;
       end
       for (int p = 0; p < PORTS; p++) begin
         port_cfg[p] = '0;
         port_ctx[p] = '0;
-        timeout_total[p] = 0;
         timer_wheel_known[p] = 1'b1;
         timer_slot_known[p] = 1'b1;
         timer_slots[p] = 0;
@@ -413,10 +407,39 @@ package vesoul_ref_pkg;
       for (int l = first; l < first + port_width(p); l++) begin
         if (lane_last_unknown[l])
           warnings.push_back($sformatf("consensus of port %0d reads lane %0d, whose last record is uncertain", p, l));
+        if (summary_unknown[l])
+          warnings.push_back($sformatf("consensus of port %0d reads lane %0d, written while no port owned it", p, l));
         if (!qualifies(state_of(p), summary[l]))
           return 1'b0;
       end
       return 1'b1;
+    endfunction
+
+    function bit [7:0] saturated(bit [7:0] count);
+      return count == 8'hFF ? count : count + 8'd1;
+    endfunction
+
+    // the summary follows the lane context, whoever wrote it, and the owner's configuration
+    function void refresh_summary(int lane);
+      int p;
+      bit [255:0] ctx;
+      lane_summary_t s;
+      p = owner(lane);
+      summary_unknown[lane] = p < 0;
+      if (p < 0)
+        return;
+      ctx = lane_ctx[lane];
+      s.kind = ctx[1:0];
+      s.repeats = ctx[9:2];
+      s.link_pad = ctx[17:10] == PAD;
+      s.link_equal = ctx[17:10] == link_number(p);
+      s.lane_pad = ctx[25:18] == PAD;
+      s.lane_equal = ctx[25:18] == 8'(lane - first_lane(p));
+      s.rates = ctx[39:35];
+      s.speed = ctx[41];
+      s.ec = ctx[51:50];
+      s.done = ctx[127];
+      summary[lane] = s;
     endfunction
 
     // operation bookkeeping
@@ -548,7 +571,6 @@ package vesoul_ref_pkg;
     function void record(bit [143:0] data, longint seq, longint low, longint high);
       int lane;
       int p;
-      int offset;
       bit [1:0] kind;
       bit [7:0] repeats;
       bit [7:0] symbol[16];
@@ -557,7 +579,6 @@ package vesoul_ref_pkg;
       bit ts;
       bit attempt;
       int attempts_after;
-      lane_summary_t s;
 
       if (malformed(data)) begin
         malformed_count++;
@@ -583,7 +604,6 @@ package vesoul_ref_pkg;
         symbol[k] = data[8*k +: 8];
       ts = kind != KIND_EIEOS;
       state = state_of(p);
-      offset = lane - first_lane(p);
 
       // lane context
       ctx = lane_ctx[lane];
@@ -591,18 +611,14 @@ package vesoul_ref_pkg;
       ctx[9:2] = repeats;
       if (ts)
         ctx[81:10] = data[79:8];
-      else begin
+      else if (ctx[89:82] != 8'hFF)
         ctx[89:82] = ctx[89:82] + 8'd1;
-        eieos_total[lane]++;
-      end
       ctx[97:90] = ctx[97:90] + 8'd1;
       lane_last_unknown[lane] = 1'b0;
 
       // lane rules that read the port state
-      if (ts && state >= CFG_LANENUM && state <= L1 && symbol[1] != PAD && symbol[1] != link_number(p)) begin
-        ctx[147:140] = ctx[147:140] + 8'd1;
-        error_total[lane]++;
-      end
+      if (ts && state >= CFG_LANENUM && state <= L1 && symbol[1] != PAD && symbol[1] != link_number(p))
+        ctx[147:140] = saturated(ctx[147:140]);
       if (state == REC_EQ1 && kind == KIND_TS1 && symbol[6][1:0] == 2'd1) begin
         ctx[133:128] = symbol[7][5:0];
         ctx[139:134] = symbol[8][5:0];
@@ -640,28 +656,11 @@ package vesoul_ref_pkg;
             ctx[127] = 1'b1;
           attempt = 1'b1;
           attempts_after = number + 1;
-        end else begin
-          ctx[147:140] = ctx[147:140] + 8'd1;
-          error_total[lane]++;
-        end
+        end else
+          ctx[147:140] = saturated(ctx[147:140]);
       end
       lane_ctx[lane] = ctx;
-
-      // lane summary
-      s = summary[lane];
-      s.kind = kind;
-      s.repeats = repeats;
-      if (ts) begin
-        s.link_pad = symbol[1] == PAD;
-        s.link_equal = symbol[1] == link_number(p);
-        s.lane_pad = symbol[2] == PAD;
-        s.lane_equal = symbol[2] == offset;
-        s.ec = symbol[6][1:0];
-        s.rates = symbol[4][5:1];
-        s.speed = symbol[4][7];
-      end
-      s.done = ctx[127];
-      summary[lane] = s;
+      refresh_summary(lane);
 
       // port rules
       case (state)
@@ -775,9 +774,10 @@ package vesoul_ref_pkg;
       return timer_high[p] + slots * timer_slot_cycles[p] + margin;
     endfunction
 
+    // a timeout in a state that the table does not name for it changes nothing
     function void timeout(int p, longint now);
       bit [2:0] rate;
-      if (!port_ctx[p][11])
+      if (!port_ctx[p][11] || state_of(p) inside {DISABLED, L0, L1} || state_of(p) > L1)
         return;
       op_seq = -1;
       op_low = now;
@@ -786,8 +786,7 @@ package vesoul_ref_pkg;
       op_cause = $sformatf("timeout of port %0d", p);
       begin_op(p);
       port_ctx[p][11] = 1'b0;
-      port_ctx[p][37:30] = port_ctx[p][37:30] + 8'd1;
-      timeout_total[p]++;
+      port_ctx[p][37:30] = saturated(port_ctx[p][37:30]);
       timeout_count++;
       case (state_of(p))
         DETECT:
@@ -801,11 +800,8 @@ package vesoul_ref_pkg;
         end
         L1_ENTRY:
           go(p, L1, OP_NONE, TIMER_CANCEL);
-        POLL_ACTIVE, POLL_CONFIG, CFG_LINKWIDTH, CFG_LANENUM, CFG_COMPLETE,
-        REC_RCVRLOCK, REC_RCVRCFG, REC_EQ1, REC_EQ2, REC_EQ3:
-          to_detect(p);
         default:
-          cancel(p);
+          to_detect(p);
       endcase
       end_op(p);
     endfunction
@@ -913,8 +909,7 @@ package vesoul_ref_pkg;
         k = ((address - ADDR_LANE_WINDOW) % 32) / 4;
         word = merge_bytes(lane_ctx[lane][32*k +: 32], data, strobe);
         lane_ctx[lane][32*k +: 32] = word;
-        eieos_total[lane] = lane_ctx[lane][89:82];
-        error_total[lane] = lane_ctx[lane][147:140];
+        refresh_summary(lane);
         return 1'b1;
       end
       if (address >= ADDR_PORT_WINDOW && address < ADDR_PORT_WINDOW + 16'h400) begin
@@ -932,15 +927,15 @@ package vesoul_ref_pkg;
           word = merge_bytes({22'd0, port_ctx[p][137:128]}, data, strobe);
           port_ctx[p][137:128] = word[9:0];
         end
-        if (k == 0) begin
-          timer_wheel_known[p] = 1'b1;
-          timer_slot_known[p] = 1'b1;
+        // bytes 1 and 2 hold the armed timer, which keeps its bookkeeping while they are not written
+        if (k == 0 && (strobe[1] || strobe[2])) begin
+          timer_wheel_known[p] = timer_wheel_known[p] || strobe[1];
+          timer_slot_known[p] = timer_slot_known[p] || (strobe[1] && strobe[2]);
           timer_slots[p] = 0;
           timer_low[p] = 0;
           timer_high[p] = NEVER;
           timer_tag[p] = -1;
         end
-        timeout_total[p] = port_ctx[p][37:30];
         end_op(p);
         return 1'b1;
       end
@@ -1016,12 +1011,8 @@ package vesoul_ref_pkg;
         lane = (address - ADDR_LANE_WINDOW) / 32;
         k = ((address - ADDR_LANE_WINDOW) % 32) / 4;
         mask = '1;
-        if (lane_counts_unknown[lane] || eieos_total[lane] > 255)
-          mask[89:82] = '0;
         if (lane_counts_unknown[lane])
-          mask[97:90] = '0;
-        if (error_total[lane] > 255)
-          mask[147:140] = '0;
+          mask[97:82] = '0;
         if (lane_last_unknown[lane])
           mask[81:0] = '0;
         expectation.data = lane_ctx[lane][32*k +: 32];
@@ -1046,8 +1037,6 @@ package vesoul_ref_pkg;
           mask[20:13] = '0;
         if (!timer_wheel_known[p])
           mask[12] = 1'b0;
-        if (timeout_total[p] > 255)
-          mask[37:30] = '0;
         expectation.data = value[32*k +: 32];
         expectation.care = mask[32*k +: 32];
         return expectation;
