@@ -26,7 +26,7 @@ is seen at the ports, of Vesoul-LTSSM interface.
    * - All 32 ports enter Polling together while the receive FIFO stays full. With records first, timeouts and AXI reads starve. With timeouts first, stale timeouts take slots and throughput falls to 468 per 1,000 cycles.
      - serious
      - Waiting timeouts and CSR accesses get one slot in 16. Stale timeouts are dropped at E0 against a register copy of the armed timers. The throughput goal is stated for ordinary rates (495), with 15 of 16 slots as the floor.
-     - ``test=workload`` (``records_per_kcycle``), ``test=timeout_storm``
+     - ``test=workload`` (``records_per_kcycle``), ``test=storm``
    * - ``LANES_PER_PASS`` is cut to 4 after synthesis. The two passes then compare lanes 0 to 7 only, and a x16 port decides on half its lanes.
      - serious
      - The pipeline uses 8 to 16 only, which the requirements accept.
@@ -87,3 +87,7 @@ is seen at the ports, of Vesoul-LTSSM interface.
      - serious
      - The branch is counted in the 350 ps, and the common tree target drops to 230 ps. The ``clk_pcs`` mux moves from its pin to the root of its tree above the FIFO macro row, so the longest ``clk_scan`` branch is about 80 um (32 ps) and the others are padded to it. ``clk_scan`` stays at the north centre, because a side edge lengthened the branch to the farthest mux in the placed floorplan.
      - tree run, skew and insertion delay per domain in both modes at every corner
+   * - A port's timer fires while operations of that port are in flight. The issue stage holds the timeout, neither issued nor dropped, until the port has a cycle with nothing in flight, because one of those operations may still arm the slot that fired. Under a continuous stream of one port's records it is held for as long as the stream lasts. An arm of the same wheel and slot one revolution later then matches the held timeout, which is applied about 255 slots early. The identifier of a timer (wheel and slot) is not unique over time.
+     - serious
+     - Open. The fix is to decide a held timeout once the operations that were in flight when it fired have written back, and to give the identifier a generation bit. Found by a bench probe after the testbench was written, so no run covers it yet.
+     - none yet; listed in ``signoff/pending``
