@@ -20,13 +20,15 @@ export SOURCES := $(RTL) $(CELLS)
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
+REPORTS := $(BUILD_DIR)/reports
 STAMP := scripts/stamp.sh
-OPENROAD := openroad -no_init -no_splash -exit
+# Each stage log ends with the run time and peak memory of its session.
+OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M KB' openroad -no_init -no_splash -exit
 
 # A stage's log is kept, and its tail printed when the stage fails.
 run = mkdir -p $(LOGS); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; false; }
 
-.PHONY: all synth floorplan place ci-flow model cts route finish views signoff clean FORCE
+.PHONY: all synth floorplan place ci ci-flow model cts route finish views signoff clean FORCE
 
 all: place
 
@@ -68,7 +70,7 @@ $(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/global_place
 
 # repair and detailed placement
 $(STAMPS)/place: FORCE $(BUILD_DIR)/3_1_global_place.odb
-	@$(STAMP) $@ flow/place.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/3_1_global_place.odb -- "vt $(VT)"
+	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/3_1_global_place.odb -- "vt $(VT)"
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 	$(call run,$(OPENROAD) flow/place.tcl,3_place)
@@ -85,12 +87,114 @@ ci-flow: $(BUILD_DIR)/3_1_global_place.odb
 	  echo "$$mode: check passed"; \
 	done
 
+# CI: sign-off's function checks, the flow through placement with its gate,
+# early sign-off on the placed database, and the floorplan and scan check with
+# its bad input
+SIGNOFF_CI := build/signoff
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/function
+	$(MAKE) ci-flow place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out $(SIGNOFF_CI)/early
+	$(MAKE) check-floorplan check-floorplan-bad
+
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)
 
-cts route finish views signoff:
-	@echo "$@: this stage is not written yet" >&2
-	@false
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.gds $(REPORTS)/layout.png
+views: $(STAMPS)/views_done
+
+# clock trees, then hold repair in each mode
+$(STAMPS)/cts: FORCE $(BUILD_DIR)/3_place.odb
+	@$(STAMP) $@ flow/cts.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/3_place.odb -- "vt $(VT)"
+
+$(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/cts
+	$(call run,$(OPENROAD) flow/cts.tcl,4_1_cts)
+	@cat $(REPORTS)/cts_tree.txt $(REPORTS)/cts_summary.txt
+
+$(STAMPS)/cts_shift: FORCE $(BUILD_DIR)/4_1_cts.odb
+	@$(STAMP) $@ flow/shift_hold.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/4_1_cts.odb -- "vt $(VT)"
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts_shift
+	$(call run,STAGE=cts $(OPENROAD) flow/shift_hold.tcl,4_2_cts_shift)
+	@cat $(REPORTS)/cts_shift_summary.txt
+
+# global route with repair on its parasitics, in each mode
+$(STAMPS)/grt: FORCE $(BUILD_DIR)/4_cts.odb
+	@$(STAMP) $@ flow/global_route.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/4_cts.odb -- "vt $(VT)"
+
+$(BUILD_DIR)/5_1_1_grt.odb: $(STAMPS)/grt
+	$(call run,$(OPENROAD) flow/global_route.tcl,5_1_1_grt)
+	@awk '/Final congestion report/ {show = 1} show {print} /^Total/ {show = 0}' \
+	  $(LOGS)/5_1_1_grt.log > $(REPORTS)/grt_overflow.txt
+	@cat $(REPORTS)/grt_overflow.txt $(REPORTS)/grt_summary.txt
+
+$(STAMPS)/grt_shift: FORCE $(BUILD_DIR)/5_1_1_grt.odb
+	@$(STAMP) $@ flow/shift_hold.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/5_1_1_grt.odb -- "vt $(VT)"
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt_shift
+	$(call run,STAGE=grt $(OPENROAD) flow/shift_hold.tcl,5_1_2_grt_shift)
+	@cat $(REPORTS)/grt_shift_summary.txt
+
+# detailed route
+$(STAMPS)/route: FORCE $(BUILD_DIR)/5_1_grt.odb
+	@$(STAMP) $@ flow/detail_route.tcl $(SETTINGS) $(BUILD_DIR)/5_1_grt.odb
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route
+	$(call run,$(OPENROAD) flow/detail_route.tcl,5_2_route)
+	@cat $(REPORTS)/route_summary.txt
+
+# fill, final database and GDS
+# The fakeram and fakeregfile macros have no GDS and stay empty cells.
+CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(STAMPS)/finish: FORCE $(BUILD_DIR)/5_route.odb
+	@$(STAMP) $@ flow/finish.tcl $(SETTINGS) $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
+	$(call run,$(OPENROAD) flow/finish.tcl,6_1_finish)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(call run,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py,6_2_gds)
+
+$(REPORTS)/layout.png: $(BUILD_DIR)/6_final.gds flow/layout_image.py
+	$(call run,klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$@ -rd width=800 -r flow/layout_image.py,6_3_image)
+
+# hand-off views, then the final timing one corner and mode a session
+CORNERS := ss tt ff
+MODES := func shift
+
+$(STAMPS)/views: FORCE $(BUILD_DIR)/6_final.odb
+	@$(STAMP) $@ flow/views.tcl flow/timing_model.tcl flow/final_report.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
+	  $(BUILD_DIR)/6_final.odb
+
+$(STAMPS)/views_done: $(STAMPS)/views
+	$(call run,$(OPENROAD) flow/views.tcl,7_views)
+	@for corner in $(CORNERS); do \
+	  $(call run,CORNER=$$corner $(OPENROAD) flow/timing_model.tcl,7_liberty_$$corner); \
+	done
+	@for corner in $(CORNERS); do \
+	  for mode in $(MODES); do \
+	    $(call run,CORNER=$$corner MODE=$$mode $(OPENROAD) flow/final_report.tcl,8_report_$${mode}_$$corner); \
+	    cat $(REPORTS)/final_$${mode}_$${corner}_summary.txt $(REPORTS)/final_$${mode}_$${corner}_clocks.txt; \
+	  done; \
+	done
+	@touch $@
+
+# release run: the full sign-off command and the project's own checks
+-include scripts/checks.mk
+
+# Both parts run whatever the other gives, and either failing fails the target.
+signoff: finish views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) -k BUILD=$(BUILD_DIR) check-floorplan check-scan check-four-state check-clocks check-hold check-slvt || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -286,6 +286,89 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo \
   -row_min_width $min_row_segment
 
+# clock muxes
+# A root mux is the AO22 whose B1 takes clk_scan. It is fixed with its select
+# inverter where its tree starts: the clk_core and clk_cfg muxes below their
+# pins, the clk_pcs mux in the channel above the FIFO macro row, about 40 um
+# north of its pin, so that the longest shift branch from clk_scan stays near 80 um.
+proc pin_centre {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc occupied {x0 y0 x1 y1} {
+  global block
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# first free site at or east of x, in the nearest row to y that spans x
+proc fix_cell {inst x y} {
+  global block
+  set width [[$inst getMaster] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x + $width <= [$box xMax]} {
+      lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set left [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    while {$left + $width <= [$box xMax]} {
+      if {![occupied $left [$box yMin] [expr {$left + $width}] [$box yMax]]} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$box yMin]
+        $inst setPlacementStatus FIRM
+        return [list [expr {$left + $width}] [$box yMin]]
+      }
+      incr left $site
+    }
+  }
+  error "no free site for [$inst getName] near [microns $x] [microns $y] um"
+}
+
+set top_row [expr {[$core yMax] - 1}]
+set fifo_channel [expr {[[[lindex $receive_fifo 0] getBBox] yMax] + [to_dbu $macro_halo]}]
+set mux_sites [dict create \
+  clk_core [list [pin_centre clk_core] $top_row] \
+  clk_cfg [list [pin_centre clk_cfg] $top_row] \
+  clk_pcs [list [pin_centre clk_pcs] $fifo_channel]]
+set fixed_muxes {}
+foreach iterm [[$block findNet clk_scan] getITerms] {
+  set mux [$iterm getInst]
+  if {[[$iterm getMTerm] getName] ne "B1" || ![string match AO22* [[$mux getMaster] getName]]} {
+    continue
+  }
+  set port [[lindex [[[$mux findITerm A1] getNet] getBTerms] 0] getName]
+  set inverter {}
+  foreach select [[[$mux findITerm A2] getNet] getITerms] {
+    if {[$select isOutputSignal]} {
+      set inverter [$select getInst]
+    }
+  }
+  lassign [dict get $mux_sites $port] x y
+  fix_cell $inverter {*}[fix_cell $mux $x $y]
+  lassign [$mux getLocation] x y
+  puts [format "clock mux %s for %s at %.3f %.3f um" [$mux getName] $port [microns $x] [microns $y]]
+  lappend fixed_muxes $port
+}
+if {[lsort $fixed_muxes] ne [lsort [dict keys $mux_sites]]} {
+  error "clock muxes: found them for {$fixed_muxes}"
+}
+
 # utilization with taps
 set used 0.0
 foreach inst [$block getInsts] {

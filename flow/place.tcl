@@ -6,6 +6,9 @@ source $platform/setRC.tcl
 set_dont_use [dont_use_lib_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# scan chains, ordered by the global placement
+source flow/scan_stitch.tcl
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

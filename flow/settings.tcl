@@ -141,3 +141,32 @@ set max_routing_layer M7
 # placement
 set place_density 0.60
 set status_band_density 0.40
+
+# clock routing
+# Clock wires run on M5 to M7 at double width and spacing.
+set min_clock_layer M5
+
+# timing repair
+# Hold is repaired with a margin for sign-off, which reads one corner at a
+# time on extracted parasitics. It is kept at 10 ps because most scan hops
+# sit at 15 to 20 ps of hold slack, and a margin of 20 ps would put a delay
+# cell on every one of them, about 10% of the cell area.
+set setup_margin 0.0
+set hold_margin 10.0
+
+# The delay cells serve hold repair alone, which may use them and BUFx2 only.
+proc repair_hold {} {
+  global hold_margin
+  set delay_cells [get_lib_cells HB*_ASAP7_75t_*]
+  set other_buffers {}
+  foreach cell [get_lib_cells BUF*_ASAP7_75t_*] {
+    if {![string match BUFx2_* [get_name $cell]]} {
+      lappend other_buffers $cell
+    }
+  }
+  unset_dont_use $delay_cells
+  set_dont_use $other_buffers
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $other_buffers
+  set_dont_use $delay_cells
+}

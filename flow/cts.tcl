@@ -1,0 +1,545 @@
+source flow/settings.tcl
+read_libraries {ss ff}
+read_db $build_dir/3_place.odb
+read_sdc [dict get $sdc_files func]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $min_clock_layer
+set_dont_use [dont_use_lib_cells]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macro clock pins
+# They are kept away from the tree builder, which would give the macros a
+# tree of their own, and are hung on register leaves once the trees stand.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[get_property [get_pins [$inst getName]/$pin] is_clock]} {
+      lappend macro_clock_pins [list $inst $pin $net]
+      $iterm disconnect
+    }
+  }
+}
+
+# clk_scan buffers
+# Placement buffered clk_scan, which is no clock in the functional mode.
+# These buffers are taken out before any parasitics exist, and the branches
+# to the muxes are built from the port once the trees stand.
+set port_net [$block findNet clk_scan]
+set scan_buffers {}
+foreach port {clk_core clk_cfg clk_pcs} {
+  foreach iterm [[$block findNet $port] getITerms] {
+    set mux [$iterm getInst]
+    if {![string match AO22* [[$mux getMaster] getName]] || [[$iterm getMTerm] getName] ne "A1"} {
+      continue
+    }
+    set scan_input [$mux findITerm B1]
+    set net [$scan_input getNet]
+    while {$net ne $port_net} {
+      set buffer {}
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [$driver getInst]
+        }
+      }
+      if {$buffer eq {} || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "clk_scan reaches [$mux getName] through [$net getName], which no buffer drives"
+      }
+      lappend scan_buffers $buffer
+      set net [[$buffer findITerm A] getNet]
+    }
+    $scan_input disconnect
+    $scan_input connect $port_net
+  }
+}
+set scan_nets {}
+foreach buffer [lsort -unique $scan_buffers] {
+  lappend scan_nets [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+}
+foreach net [lsort -unique $scan_nets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# trees
+# SLVT clock buffers. The clock gates get a tree of their own from the
+# builder, and clustering them 16 to a leaf keeps that tree at three levels.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
+  -repair_clock_nets -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock structure
+# Every clock net is traced back to its root mux. A net behind a clock gate
+# is gated, and no macro is hung on it.
+set functional_ports [dict create]
+foreach port {clk_core clk_cfg clk_pcs} {
+  foreach iterm [[$block findNet $port] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match AO22* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      dict set functional_ports [[[$inst findITerm Y] getNet] getName] $port
+      dict set root_mux $port $inst
+    }
+  }
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set net_roots [dict create]
+proc root_of {net} {
+  global net_roots functional_ports
+  set name [$net getName]
+  if {[dict exists $net_roots $name]} {
+    return [dict get $net_roots $name]
+  }
+  set root {}
+  if {[dict exists $functional_ports $name]} {
+    set root [list [dict get $functional_ports $name] 0]
+  } else {
+    set driver [driver_iterm $net]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      set above [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
+      if {$above ne "NULL" && [$above getNet] ne "NULL"} {
+        lassign [root_of [$above getNet]] port gated
+        if {$port ne {}} {
+          set root [list $port [expr {$gated || $gate}]]
+        }
+      }
+    }
+  }
+  dict set net_roots $name $root
+  return $root
+}
+
+proc instance_of {object} {
+  set cell [get_cells -quiet -of_objects $object]
+  if {$cell eq {}} {
+    return {}
+  }
+  return [[sta::sta_to_db_inst $cell] getName]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc register_arrivals {port} {
+  set found {}
+  foreach pin [all_registers -clock [get_clocks $port] -clock_pins -edge_triggered] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+      dict set found [$inst getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {port} {
+  return [mean [dict values [register_arrivals $port]]]
+}
+
+# The tree's own part is the mean arrival less the arrival at the mux output.
+proc tree_report {title} {
+  global report_dir root_mux
+  set channel [open $report_dir/cts_tree.txt a]
+  puts $channel $title
+  foreach port {clk_core clk_cfg clk_pcs} {
+    set values [dict values [register_arrivals $port]]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set mux [get_property [get_pins [[dict get $root_mux $port] getName]/Y] arrival_max_rise]
+    puts $channel [format "  %-8s registers %5d  mean %6.1f  min %6.1f  max %6.1f  skew %5.1f  after the mux %6.1f ps" \
+      $port [llength $values] [mean $values] $earliest $latest [expr {$latest - $earliest}] [expr {[mean $values] - $mux}]]
+  }
+  close $channel
+}
+file delete $report_dir/cts_tree.txt
+tree_report "trees as built (func, SS, estimated parasitics, from the clock port)"
+
+# late gated branches
+# The builder pads the clock-gate tree with delay buffers by its own guess of
+# the gated subtrees, which leaves some gated registers the latest of their
+# domain. A delay buffer is taken out, latest first, while every register
+# behind it stays at or after the domain's mean without it.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    } elseif {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend sinks [$inst getName]
+    }
+  }
+  return $sinks
+}
+
+set removed 0
+while 1 {
+  set best {}
+  foreach port {clk_core clk_cfg clk_pcs} {
+    set arrivals [register_arrivals $port]
+    set domain_mean [mean [dict values $arrivals]]
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[lindex [root_of $output] 0] ne $port} {
+        continue
+      }
+      set sink_arrivals {}
+      foreach sink [clock_sinks $output] {
+        if {[dict exists $arrivals $sink]} {
+          lappend sink_arrivals [dict get $arrivals $sink]
+        }
+      }
+      if {$sink_arrivals eq {}} {
+        continue
+      }
+      set name [$inst getName]
+      set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      set latest [tcl::mathfunc::max {*}$sink_arrivals]
+      if {[tcl::mathfunc::min {*}$sink_arrivals] - $delay >= $domain_mean && ($best eq {} || $latest > [lindex $best 1])} {
+        set best [list $name $latest]
+      }
+    }
+  }
+  if {$best eq {}} {
+    break
+  }
+  remove_buffers [get_cells [lindex $best 0]]
+  set net_roots [dict create]
+  estimate_parasitics -placement
+  incr removed
+}
+puts "delay buffers taken out of late gated branches: $removed"
+tree_report "after the late gated branches"
+
+# delay chains
+# A chain of buffers is grown at the driver of a net, one buffer at a time,
+# until the measured value is within half a step of its target. The first
+# step is taken as 15 ps, about one BUFx2 at SS.
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+proc pad_net {net_name location prefix target measure} {
+  global clock_delay_buffer
+  set block [ord::get_db_block]
+  set driver [driver_iterm [$block findNet $net_name]]
+  set count 0
+  set now [{*}$measure]
+  set step 15.0
+  while {$target - $now > $step / 2} {
+    insert_buffer -net [[$driver getNet] getName] -buffer_cell $clock_delay_buffer -location $location \
+      -buffer_name ${prefix}_delay_$count -net_name ${prefix}_delay_net_$count
+    estimate_parasitics -placement
+    set before $now
+    set now [{*}$measure]
+    set step [expr {$now - $before}]
+    incr count
+  }
+  puts [format "%s: %d delay buffers, %.1f ps for a target of %.1f ps" $prefix $count $now $target]
+  return $count
+}
+
+proc location_of {inst} {
+  global dbu
+  lassign [$inst getLocation] x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# common insertion
+# The trees meet at the mean of the slowest, so that they stay together
+# under clk_scan in shift mode.
+set means {}
+foreach port {clk_core clk_pcs} {
+  dict set means $port [mean_arrival $port]
+}
+set common [tcl::mathfunc::max {*}[dict values $means]]
+dict for {port value} $means {
+  set mux [dict get $root_mux $port]
+  pad_net [[[$mux findITerm Y] getNet] getName] [location_of $mux] ${port}_root $common [list mean_arrival $port]
+}
+
+# clk_cfg is trimmed at its root to the clk_core registers on the 2:1 paths,
+# found in the fan-in and fan-out of the clk_cfg registers.
+set core_arrivals [register_arrivals clk_core]
+set crossing {}
+foreach pin [all_registers -clock [get_clocks clk_cfg] -clock_pins -edge_triggered] {
+  set cell [instance_of $pin]
+  foreach start [get_fanin -to [get_pins $cell/D] -startpoints_only -flat] {
+    set name [instance_of $start]
+    if {[dict exists $core_arrivals $name]} {
+      dict set crossing $name [dict get $core_arrivals $name]
+    }
+  }
+  foreach end [get_fanout -from [get_pins $cell/QN] -endpoints_only -flat] {
+    set name [instance_of $end]
+    if {[dict exists $core_arrivals $name]} {
+      dict set crossing $name [dict get $core_arrivals $name]
+    }
+  }
+}
+set crossing_mean [mean [dict values $crossing]]
+puts [format "clk_core registers on the 2:1 paths: %d, mean arrival %.1f ps" [dict size $crossing] $crossing_mean]
+set mux [dict get $root_mux clk_cfg]
+pad_net [[[$mux findITerm Y] getNet] getName] [location_of $mux] clk_cfg_root $crossing_mean {mean_arrival clk_cfg}
+tree_report "after the root delays"
+
+# macro clock pins on register leaves
+# A macro clock pin loads a leaf like forty flops, so each pin gets a leaf
+# buffer of its own at the pin, fed from the net that feeds the buffer of a
+# chosen ungated leaf. The leaf is chosen by the gap between its registers'
+# mean arrival and 5 ps ahead of the registers that drive the macro, which
+# helps hold at the macro, with 0.4 ps for each um from the leaf buffer,
+# the cost of a buffered M5 line. A pin still outside the window after the
+# first measurement tries the next two leaves.
+set registers_of_net [dict create]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict lappend registers_of_net [[$clock getNet] getName] [$inst getName]
+}
+foreach port {clk_core clk_pcs} {
+  dict set port_arrivals $port [register_arrivals $port]
+}
+
+proc mean_of {arrivals names} {
+  set values {}
+  foreach name $names {
+    if {[dict exists $arrivals $name]} {
+      lappend values [dict get $arrivals $name]
+    }
+  }
+  if {$values eq {}} {
+    return {}
+  }
+  return [mean $values]
+}
+
+set macro_count 0
+foreach entry $macro_clock_pins {
+  lassign $entry inst pin old_net
+  set name [$inst getName]/$pin
+  set port [lindex [root_of $old_net] 0]
+  set arrivals [dict get $port_arrivals $port]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set drivers {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set register [instance_of $start]
+    if {[dict exists $arrivals $register]} {
+      dict set drivers $register 1
+    }
+  }
+  set driver_mean [mean_of $arrivals [dict keys $drivers]]
+  if {$driver_mean eq {}} {
+    error "$name: no register of $port drives the macro"
+  }
+
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set candidates {}
+  dict for {net_name registers} $registers_of_net {
+    lassign [root_of [$block findNet $net_name]] net_port gated
+    set leaf_mean [mean_of $arrivals $registers]
+    if {$net_port ne $port || $gated || $leaf_mean eq {}} {
+      continue
+    }
+    set leaf_buffer [[driver_iterm [$block findNet $net_name]] getInst]
+    lassign [$leaf_buffer getLocation] x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    lappend candidates [list [expr {abs($leaf_mean - $driver_mean + 5.0) + 0.4 * $distance}] [$feed getName] \
+      $distance [$leaf_buffer getMaster]]
+  }
+  set candidates [lrange [lsort -real -index 0 $candidates] 0 2]
+  lassign [lindex $candidates 0] score feed distance master
+
+  set iterm [$inst findITerm $pin]
+  set buffer [odb::dbInst_create $block $master macro_clock_buffer_$macro_count]
+  set net [odb::dbNet_create $block macro_clock_$macro_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $feed]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set hung $name [list $buffer $port $driver_mean [dict size $drivers] $candidates]
+  incr macro_count
+}
+estimate_parasitics -placement
+
+proc macro_offset {name driver_mean} {
+  return [expr {[get_property [get_pins $name] arrival_max_rise] - $driver_mean}]
+}
+
+set channel [open $report_dir/cts_macros.txt w]
+puts $channel "macro clock pins against the mean of the registers that drive them (func, SS, estimated parasitics)"
+puts $channel [format "%-48s %-8s %8s %10s %10s" pin clock drivers distance difference]
+set macro_clock_window 30.0
+dict for {name entry} $hung {
+  lassign $entry buffer port driver_mean drivers candidates
+  set input [$buffer findITerm A]
+  set tried [list [list [macro_offset $name $driver_mean] [lindex $candidates 0]]]
+  foreach candidate [lrange $candidates 1 end] {
+    if {abs([lindex $tried end 0]) <= $macro_clock_window} {
+      break
+    }
+    $input disconnect
+    $input connect [$block findNet [lindex $candidate 1]]
+    estimate_parasitics -placement
+    lappend tried [list [macro_offset $name $driver_mean] $candidate]
+  }
+  lassign [lindex [lsort -real -index 0 [lmap trial $tried {list [expr {abs([lindex $trial 0])}] {*}$trial}]] 0] \
+    offset difference candidate
+  if {[[$input getNet] getName] ne [lindex $candidate 1]} {
+    $input disconnect
+    $input connect [$block findNet [lindex $candidate 1]]
+    estimate_parasitics -placement
+  }
+  puts $channel [format "%-48s %-8s %8d %7.1f um %7.1f ps" $name $port $drivers [lindex $candidate 2] $difference]
+}
+close $channel
+
+# clk_scan branches
+# Each mux gets a branch buffer of its own at the clk_scan port. The shorter
+# branches are then padded at their mux to the longest, so that the trees
+# keep their balance in shift mode.
+set pin_box [[lindex [[$block findBTerm clk_scan] getBPins] 0] getBBox]
+set branch_location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([[$block getCoreArea] yMax]) / $dbu - 1.0}]]
+dict for {port mux} $root_mux {
+  insert_buffer -net clk_scan -load_pins [get_pins [$mux getName]/B1] -buffer_cell $clock_root_buffer \
+    -location $branch_location -buffer_name clk_scan_branch_$port -net_name clk_scan_$port
+  set buffer [[driver_iterm [[$mux findITerm B1] getNet]] getInst]
+  $buffer setLocation {*}[lmap value $branch_location {expr {round($value * $dbu)}}]
+}
+
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+set_propagated_clock [get_clocks clk_scan]
+estimate_parasitics -placement
+
+proc branch_arrival {mux} {
+  return [get_property [get_pins [$mux getName]/B1] arrival_max_rise]
+}
+
+set branches {}
+dict for {port mux} $root_mux {
+  dict set branches $port [branch_arrival $mux]
+}
+set longest [tcl::mathfunc::max {*}[dict values $branches]]
+dict for {port mux} $root_mux {
+  set branch [[[$mux findITerm B1] getNet] getName]
+  pad_net $branch [location_of $mux] clk_scan_$port $longest [list branch_arrival $mux]
+}
+set channel [open $report_dir/cts_tree.txt a]
+puts $channel "clk_scan at the mux inputs (SS, estimated parasitics, from the clk_scan port)"
+dict for {port mux} $root_mux {
+  puts $channel [format "  %-8s %6.1f ps" $port [branch_arrival $mux]]
+}
+close $channel
+delete_clock [get_clocks clk_scan]
+
+# clock nets
+# Every net of the trees and branches takes the rule of double width and
+# spacing on M5 to M7 and the clock type, by which the router keeps it there.
+create_ndr -name clock_double \
+  -width [list $min_clock_layer:$max_routing_layer *2] \
+  -spacing [list $min_clock_layer:$max_routing_layer *2]
+set rule [$block findNonDefaultRule clock_double]
+set clock_nets [sta::find_all_clk_nets]
+dict for {port mux} $root_mux {
+  set net [[$mux findITerm B1] getNet]
+  while {$net ne "NULL"} {
+    lappend clock_nets $net
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set clock_nets [lsort -unique $clock_nets]
+foreach net $clock_nets {
+  $net setNonDefaultRule $rule
+  $net setSigType CLOCK
+}
+puts "clock nets with the double rule: [llength $clock_nets]"
+
+# constraints on the built trees
+set ::clock_tree_built 1
+read_sdc [dict get $sdc_files func]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup repair
+# The delay cells are kept for hold repair alone.
+set delay_cells [get_lib_cells HB*_ASAP7_75t_*]
+set_dont_use $delay_cells
+repair_timing -setup -setup_margin $setup_margin
+
+# hold repair over SS and FF
+# The margin leaves room for sign-off, which reads one corner at a time.
+# Hold repair may use the delay cells and BUFx2 only.
+set other_buffers {}
+foreach cell [get_lib_cells BUF*_ASAP7_75t_*] {
+  if {![string match BUFx2_* [get_name $cell]]} {
+    lappend other_buffers $cell
+  }
+}
+unset_dont_use $delay_cells
+set_dont_use $other_buffers
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $other_buffers
+set_dont_use $delay_cells
+
+# legal positions
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# reports
+source flow/reports.tcl
+stage_report cts
+tree_report "after repair"
+
+write_db $build_dir/4_1_cts.odb

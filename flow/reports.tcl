@@ -1,0 +1,90 @@
+# worst and total slack per clock group, cell figures
+proc stage_report {stage} {
+  global report_dir
+  set block [ord::get_db_block]
+  set channel [open $report_dir/${stage}_summary.txt w]
+
+  foreach clock [all_clocks] {
+    set group [get_name $clock]
+    # A path list is lost at the next search, so each value is read at once.
+    set worst [find_timing_paths -path_group $group -group_path_count 1]
+    if {$worst eq {}} {
+      continue
+    }
+    set setup_slack [get_property $worst slack]
+    set failing [find_timing_paths -path_group $group -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $failing {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    set count [llength $failing]
+    set hold [find_timing_paths -path_delay min -path_group $group -group_path_count 1]
+    set hold_slack [expr {$hold eq {} ? "none" : [format %.1f [get_property $hold slack]]}]
+    puts $channel [format "%-9s setup WNS %8.1f ps  TNS %10.1f ps  failing %5d  hold WNS %8s ps" $group \
+      $setup_slack $total $count $hold_slack]
+    report_checks -path_group $group -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 > $report_dir/${stage}_paths_$group.txt
+    report_checks -path_delay min -path_group $group -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 > $report_dir/${stage}_hold_paths_$group.txt
+  }
+
+  # Taps and fill carry no logic and are left out of the cell counts.
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  set hold_buffers 0
+  set hold_area 0.0
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] ne "CORE_SPACER"} {
+      set used [expr {$used + $area}]
+    }
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
+      incr hold_buffers
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  puts $channel [format "logic cells %d, area %.1f um2, utilization %.1f%% (cells, taps and macros over the core)" \
+    $cells $cell_area [expr {100.0 * $used / $core_area}]]
+  puts $channel [format "SLVT %d (%.1f%% of logic cells)" $slvt [expr {100.0 * $slvt / $cells}]]
+  puts $channel [format "hold buffers %d, %.1f um2 (%.2f%% of logic cell area)" $hold_buffers $hold_area \
+    [expr {100.0 * $hold_area / $cell_area}]]
+  close $channel
+  puts [exec cat $report_dir/${stage}_summary.txt]
+}
+
+# insertion delay and skew per clock at the register clock pins, late rising edge
+proc clock_summary {stage} {
+  global report_dir
+  set channel [open $report_dir/${stage}_clocks.txt w]
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![[$inst getMaster] isBlock]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {$arrivals eq {}} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    puts $channel [format "%-9s registers %5d  insertion %6.1f ps  skew %5.1f ps  mean %6.1f ps" [get_name $clock] \
+      [llength $arrivals] $latest [expr {$latest - $earliest}] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+  close $channel
+}

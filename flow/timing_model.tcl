@@ -1,0 +1,23 @@
+source flow/settings.tcl
+set corner $::env(CORNER)
+set views_dir $build_dir/views
+read_libraries $corner
+read_db $build_dir/6_final.odb
+read_spef $views_dir/$design.spef
+
+# The model is timed without the driving cells of the ports, which
+# write_timing_model would add to every arc.
+set channel [open [dict get $sdc_files func]]
+set constraints [string map [list "\\\n" " "] [read $channel]]
+close $channel
+set constraints [join [lsearch -all -inline -not -regexp [split $constraints \n] {^\s*set_driving_cell}] \n]
+set model_sdc $views_dir/func_model.sdc
+set channel [open $model_sdc w]
+puts $channel $constraints
+close $channel
+
+unset ::env(SDC_VIEW)
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
