@@ -1,0 +1,623 @@
+-- cut down to one port of two lanes and one wheel of two slots. waiting timeouts and CSR
+-- accesses get every second slot instead of one in 16, the transmit FIFO holds two
+-- commands and window writes go to lane 0 only. window reads, the calendar window and the
+-- EQ log are left out. a lane context is a record count, an attempt bit and the summary
+-- bit, and a port context is a state and the armed timer.
+
+const
+  LANES: 2;
+  SLOTS: 2;
+  SHARE: 2;
+  TX_DEPTH: 2;
+
+  -- forwarding and stalls, each of which can be taken out to show its counterexample
+  LANE_FORWARD: true;
+  E4_BYPASS: true;
+  PORT_FORWARD: true;
+  E6_BYPASS: true;
+  E5_RECHECK: true;
+  TX_ROOM_STALL: true;
+  ARM_BUFFER: true;
+  SWEEP_WAITS: true;
+
+type
+  lane_t: 0..LANES-1;
+  slot_t: 0..SLOTS-1;
+  delay_t: 1..SLOTS-1;
+  stage_t: 1..6;
+  tag_t: 0..1;
+
+  op_kind_t: enum { LANE_RECORD, TIMEOUT, PORT_CTRL, LANE_WRITE, PORT_WRITE };
+  port_state_t: enum { TRAIN, UP };
+
+  lane_context_t: record
+    count: 0..1;
+    attempts: 0..1;
+  end;
+
+  port_context_t: record
+    state: port_state_t;
+    armed: boolean;
+    slot: slot_t;
+  end;
+
+  op_t: record
+    valid: boolean;
+    kind: op_kind_t;
+    tag: tag_t;
+    lane: lane_t;
+    qualifies: boolean;
+    slot: slot_t;
+    lane_context: lane_context_t;
+    port_context: port_context_t;
+    others: boolean;
+    attempt: boolean;
+    target: slot_t;
+    applied: boolean;
+    command: boolean;
+    arm: boolean;
+  end;
+
+  request_t: record
+    valid: boolean;
+    slot: slot_t;
+  end;
+
+  csr_t: record
+    waiting: boolean;
+    kind: op_kind_t;
+    lane: lane_t;
+  end;
+
+var
+  odd: boolean;
+  stage: array[stage_t] of op_t;
+
+  -- SRAMs and lane summary registers. the summary bit of the lane context is kept apart
+  -- because no rule reads it back through the context.
+  lane_ram: array[lane_t] of lane_context_t;
+  qualified: array[lane_t] of boolean;
+  port_ram: port_context_t;
+  summary: array[lane_t] of boolean;
+
+  -- issue
+  issued: tag_t;
+  retired: tag_t;
+  share: 0..SHARE-1;
+  csr: csr_t;
+  timeout: request_t;
+  tx_count: 0..TX_DEPTH;
+
+  -- calendar
+  wheel: array[slot_t] of boolean;
+  current: slot_t;
+  due: boolean;
+  arm_request: request_t;
+  arm_buffer: request_t;
+
+-- helpers
+
+function writes_lane(x: op_t): boolean;
+begin
+  return x.valid & (x.kind = LANE_RECORD | x.kind = LANE_WRITE);
+end;
+
+function writes_port(x: op_t): boolean;
+begin
+  return x.valid & (x.kind = LANE_RECORD | x.kind = TIMEOUT | x.kind = PORT_CTRL
+                    | x.kind = PORT_WRITE);
+end;
+
+function may_command(x: op_t): boolean;
+begin
+  return x.valid & (x.kind = LANE_RECORD | x.kind = TIMEOUT | x.kind = PORT_CTRL);
+end;
+
+function other(l: lane_t): lane_t;
+begin
+  return LANES - 1 - l;
+end;
+
+procedure empty(var x: op_t);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+procedure empty_request(var x: request_t);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+function same_port(a: port_context_t; b: port_context_t): boolean;
+begin
+  return a.state = b.state & a.armed = b.armed & (!a.armed | a.slot = b.slot);
+end;
+
+-- rules by stage
+
+procedure lane_rules(var x: op_t; var l: lane_context_t);
+begin
+  if x.kind = LANE_RECORD then
+    l.count := 1 - l.count;
+  elsif x.kind = LANE_WRITE then
+    l.attempts := 0;
+  end;
+end;
+
+procedure lane_port_rules(var x: op_t; var l: lane_context_t; p: port_context_t);
+begin
+  if x.kind = LANE_RECORD then
+    x.attempt := p.state = TRAIN & x.qualifies;
+    if x.attempt then
+      l.attempts := 1 - l.attempts;
+    end;
+  end;
+end;
+
+procedure port_rules(var x: op_t; var p: port_context_t; recheck: boolean);
+begin
+  x.command := false;
+  x.arm := false;
+
+  switch x.kind
+  case LANE_RECORD:
+    x.command := x.attempt;
+    if p.state = TRAIN & x.qualifies & x.others then
+      p.state := UP;
+      p.armed := false;
+      undefine p.slot;
+      x.command := true;
+    elsif p.state = UP & !x.qualifies then
+      p.state := TRAIN;
+      x.arm := true;
+      x.command := true;
+    end;
+
+  case TIMEOUT:
+    x.applied := !recheck | (p.armed & p.slot = x.slot);
+    if x.applied then
+      p.state := TRAIN;
+      x.arm := true;
+      x.command := true;
+    end;
+
+  case PORT_CTRL:
+    if p.state = UP then
+      p.state := TRAIN;
+      x.arm := true;
+      x.command := true;
+    end;
+
+  case PORT_WRITE:
+    p.state := TRAIN;
+  end;
+
+  if x.arm then
+    p.armed := true;
+    p.slot := x.target;
+  end;
+end;
+
+-- retire
+
+procedure retire(x: op_t);
+var
+  y: op_t;
+  l: lane_context_t;
+  p: port_context_t;
+begin
+  assert "operations retire in issue order" x.tag = retired;
+  retired := 1 - retired;
+
+  -- the same operation applied to the SRAM contents left by every older one
+  y := x;
+  if isundefined(y.target) then
+    y.target := 0;
+  end;
+  p := port_ram;
+  if writes_lane(x) then
+    l := lane_ram[x.lane];
+    y.others := qualified[other(x.lane)];
+    lane_rules(y, l);
+    lane_port_rules(y, l, p);
+  else
+    undefine l;
+  end;
+  if writes_port(x) then
+    port_rules(y, p, true);
+  else
+    y.command := false;
+    y.arm := false;
+  end;
+  if x.kind = TIMEOUT then
+    assert "timeout applied or dropped against the order" x.applied = y.applied;
+  end;
+  assert "command differs from the order" x.command = y.command;
+  assert "timer arm differs from the order" x.arm = y.arm;
+  if writes_lane(x) then
+    assert "lane context differs from the order" x.lane_context = l;
+    lane_ram[x.lane] := x.lane_context;
+  end;
+  if x.kind = LANE_RECORD then
+    qualified[x.lane] := x.qualifies;
+  end;
+  if writes_port(x) then
+    assert "port context differs from the order" same_port(x.port_context, p);
+    port_ram := x.port_context;
+  end;
+
+  if x.command then
+    assert "command lost to a full transmit FIFO" tx_count < TX_DEPTH;
+    tx_count := tx_count + 1;
+  end;
+  if x.arm then
+    arm_request.valid := true;
+    arm_request.slot := x.port_context.slot;
+  end;
+end;
+
+-- issue
+
+procedure issue(var x: op_t; k: op_kind_t; l: lane_t);
+begin
+  undefine x;
+  x.valid := true;
+  x.kind := k;
+  x.tag := issued;
+  issued := 1 - issued;
+  if k != TIMEOUT & k != PORT_CTRL & k != PORT_WRITE then
+    x.lane := l;
+  end;
+end;
+
+procedure arbitrate(var x: op_t; in_flight: 0..3; record_ready: boolean; l: lane_t;
+                    q: boolean);
+var
+  waiting: boolean;
+  turn: boolean;
+  room: boolean;
+  take_csr: boolean;
+  take_timeout: boolean;
+  take_record: boolean;
+begin
+  empty(x);
+
+  -- stale timeouts go at E0 and take no slot
+  if timeout.valid & !(port_ram.armed & port_ram.slot = timeout.slot) then
+    cover "stale timeout dropped at E0" true;
+    empty_request(timeout);
+  end;
+
+  waiting := csr.waiting | timeout.valid;
+  room := !TX_ROOM_STALL | tx_count + in_flight < TX_DEPTH;
+  turn := share = SHARE - 1;
+  take_record := record_ready & room;
+  take_csr := csr.waiting & (csr.kind != PORT_CTRL | room) & (turn | !take_record);
+  take_timeout := !take_csr & timeout.valid & room & (turn | !take_record);
+  cover "transmit FIFO holds back a record" record_ready & !room;
+
+  if take_csr then
+    if csr.kind = LANE_WRITE then
+      issue(x, LANE_WRITE, csr.lane);
+    else
+      issue(x, csr.kind, 0);
+    end;
+    undefine csr;
+    csr.waiting := false;
+  elsif take_timeout then
+    issue(x, TIMEOUT, 0);
+    x.slot := timeout.slot;
+    empty_request(timeout);
+  elsif take_record then
+    issue(x, LANE_RECORD, l);
+    x.qualifies := q;
+  end;
+
+  if take_csr | take_timeout | !waiting then
+    share := 0;
+  elsif share < SHARE - 1 then
+    share := share + 1;
+  end;
+end;
+
+-- calendar, one access per slot
+
+procedure sweep();
+begin
+  due := false;
+  if wheel[current] then
+    wheel[current] := false;
+    -- the sweep keeps a timeout only if the armed copy matches. a newer timeout then only
+    -- replaces a stale one, and one waiting entry per port is enough.
+    if port_ram.armed & port_ram.slot = current then
+      timeout.valid := true;
+      timeout.slot := current;
+    end;
+  end;
+end;
+
+procedure calendar();
+begin
+  if due & !(SWEEP_WAITS & arm_buffer.valid) then
+    -- an arm recorded in the cycle before the tick of its own slot is displaced and fires
+    -- a turn late, which the two-cycle margin allows. a buffered arm is older than that.
+    if arm_request.valid then
+      cover "sweep displaces an arm" true;
+      cover "arm displaced by the sweep of its own slot" arm_request.slot = current;
+    end;
+    assert "an arm misses its slot" !(arm_buffer.valid & arm_buffer.slot = current);
+    sweep();
+  elsif arm_buffer.valid then
+    cover "sweep waits for the arm buffer" due;
+    wheel[arm_buffer.slot] := true;
+    empty_request(arm_buffer);
+  elsif arm_request.valid then
+    wheel[arm_request.slot] := true;
+    empty_request(arm_request);
+  end;
+
+  -- a displaced arm waits, or is lost without the buffer
+  if arm_request.valid then
+    if ARM_BUFFER & !arm_buffer.valid then
+      arm_buffer := arm_request;
+    end;
+    empty_request(arm_request);
+  end;
+end;
+
+-- one core cycle. E1, E3 and E5 work in even cycles, E0, E2, E4 and E6 in odd ones.
+
+procedure even_cycle(delay: delay_t);
+var
+  old: array[stage_t] of op_t;
+  l: lane_context_t;
+  p: port_context_t;
+begin
+  old := stage;
+  for s: stage_t do
+    empty(stage[s]);
+  end;
+
+  -- E5 port rules and timer re-check
+  if old[5].valid then
+    alias x: old[5] do
+      x.target := (current + delay) % SLOTS;
+      if writes_port(x) then
+        p := x.port_context;
+        port_rules(x, p, E5_RECHECK);
+        x.port_context := p;
+        if !x.arm then
+          undefine x.target;
+        end;
+      else
+        undefine x.target;
+        x.command := false;
+        x.arm := false;
+      end;
+      if x.kind = TIMEOUT then
+        cover "stale timeout dropped at E5" !x.applied;
+      end;
+    end;
+  end;
+
+  -- E3 lane rules without port state, with the E4 changes of the operation ahead
+  if old[3].valid then
+    alias x: old[3] do
+      if E4_BYPASS & writes_lane(old[5]) & writes_lane(x) & old[5].lane = x.lane then
+        cover "E4 lane bypass" old[5].lane_context.attempts != x.lane_context.attempts;
+        x.lane_context.attempts := old[5].lane_context.attempts;
+      end;
+      if writes_lane(x) then
+        l := x.lane_context;
+        lane_rules(x, l);
+        x.lane_context := l;
+      end;
+      if x.kind = LANE_RECORD then
+        summary[x.lane] := x.qualifies;
+      end;
+    end;
+  end;
+
+  -- E1 read
+  if old[1].valid then
+    alias x: old[1] do
+      if writes_lane(x) then
+        x.lane_context := lane_ram[x.lane];
+      end;
+      if writes_port(x) then
+        x.port_context := port_ram;
+      end;
+    end;
+  end;
+
+  calendar();
+
+  stage[2] := old[1];
+  stage[4] := old[3];
+  stage[6] := old[5];
+  odd := true;
+end;
+
+procedure odd_cycle(record_ready: boolean; lane: lane_t; q: boolean);
+var
+  old: array[stage_t] of op_t;
+  l: lane_context_t;
+  in_flight: 0..3;
+begin
+  old := stage;
+  for s: stage_t do
+    empty(stage[s]);
+  end;
+
+  -- E0, against the armed identifiers before this cycle's write
+  in_flight := 0;
+  for s: stage_t do
+    if may_command(old[s]) then
+      in_flight := in_flight + 1;
+    end;
+  end;
+  arbitrate(stage[1], in_flight, record_ready, lane, q);
+
+  -- E2 read data, E3 register of the operation ahead, E6 register of the one before it
+  if old[2].valid then
+    alias x: old[2] do
+      if E6_BYPASS & writes_port(old[6]) & writes_port(x) then
+        x.port_context := old[6].port_context;
+      end;
+      if writes_lane(x) then
+        if E6_BYPASS & writes_lane(old[6]) & old[6].lane = x.lane then
+          cover "E6 lane bypass" !(LANE_FORWARD & writes_lane(old[4]) & old[4].lane = x.lane);
+          x.lane_context := old[6].lane_context;
+        end;
+        if LANE_FORWARD & writes_lane(old[4]) & old[4].lane = x.lane then
+          x.lane_context := old[4].lane_context;
+        end;
+      end;
+    end;
+  end;
+
+  -- E4 port forwarding and lane rules with port state
+  if old[4].valid then
+    alias x: old[4] do
+      if PORT_FORWARD & writes_port(old[6]) & writes_port(x) then
+        x.port_context := old[6].port_context;
+      end;
+      if x.kind = LANE_RECORD then
+        x.others := summary[other(x.lane)];
+        l := x.lane_context;
+        lane_port_rules(x, l, x.port_context);
+        x.lane_context := l;
+      end;
+    end;
+  end;
+
+  -- E6 write
+  if old[6].valid then
+    retire(old[6]);
+  end;
+
+  stage[3] := old[2];
+  stage[5] := old[4];
+  odd := false;
+end;
+
+-- the AXI slave takes one access at a time and answers it after the evaluator applies it
+function csr_idle(): boolean;
+begin
+  return !csr.waiting
+       & !(exists s: stage_t do
+             stage[s].valid & stage[s].kind != LANE_RECORD & stage[s].kind != TIMEOUT
+           end);
+end;
+
+-- the wheel moves only while no timeout waits or is in flight. a turn takes far longer
+-- than any timeout waits, and identifiers would otherwise come round again.
+function tick_allowed(): boolean;
+begin
+  return !due & !timeout.valid
+       & !(exists s: stage_t do stage[s].valid & stage[s].kind = TIMEOUT end);
+end;
+
+-- start
+
+startstate "after the reset sweep"
+begin
+  odd := true;
+  for s: stage_t do
+    empty(stage[s]);
+  end;
+  for l: lane_t do
+    lane_ram[l].count := 0;
+    lane_ram[l].attempts := 0;
+    qualified[l] := false;
+    summary[l] := false;
+  end;
+  port_ram.state := UP;
+  port_ram.armed := false;
+  undefine port_ram.slot;
+  issued := 0;
+  retired := 0;
+  share := 0;
+  undefine csr;
+  csr.waiting := false;
+  empty_request(timeout);
+  tx_count := 0;
+  for s: slot_t do
+    wheel[s] := false;
+  end;
+  current := 0;
+  due := false;
+  empty_request(arm_request);
+  empty_request(arm_buffer);
+end;
+
+-- clock, with the inputs that arrive during the cycle
+
+ruleset delay: delay_t; arrival: 0..3; tick: boolean; credit: boolean do
+  rule "even cycle"
+    !odd
+    & (arrival = 0 | csr_idle())
+    & (!tick | tick_allowed())
+    & (!credit | tx_count > 0)
+  ==>
+  begin
+    if arrival != 0 then
+      csr.waiting := true;
+      csr.lane := 0;
+      switch arrival
+      case 1:
+        csr.kind := LANE_WRITE;
+      case 2:
+        csr.kind := PORT_CTRL;
+        undefine csr.lane;
+      case 3:
+        csr.kind := PORT_WRITE;
+        undefine csr.lane;
+      end;
+    end;
+    if tick then
+      current := (current + 1) % SLOTS;
+      due := true;
+    end;
+    if credit then
+      tx_count := tx_count - 1;
+    end;
+    even_cycle(delay);
+  end;
+end;
+
+rule "odd cycle, receive FIFO empty"
+  odd
+==>
+begin
+  odd_cycle(false, 0, false);
+end;
+
+ruleset l: lane_t; q: boolean do
+  rule "odd cycle, record"
+    odd
+  ==>
+  begin
+    odd_cycle(true, l, q);
+  end;
+end;
+
+-- properties
+
+invariant "an armed timer is in the wheel, the buffer or a timeout"
+  !port_ram.armed
+  | wheel[port_ram.slot]
+  | (arm_buffer.valid & arm_buffer.slot = port_ram.slot)
+  | (arm_request.valid & arm_request.slot = port_ram.slot)
+  | (timeout.valid & timeout.slot = port_ram.slot)
+  | (exists s: stage_t do
+       stage[s].valid & stage[s].kind = TIMEOUT & stage[s].slot = port_ram.slot
+     end);
+
+liveness "waiting operations issue"
+  !csr.waiting & !timeout.valid;
+
+liveness "the calendar catches up"
+  !due & !arm_buffer.valid;
