@@ -91,3 +91,7 @@ is seen at the ports, of Vesoul-LTSSM interface.
      - serious
      - Open. The fix is to decide a held timeout once the operations that were in flight when it fired have written back, and to give the identifier a generation bit. Found by a bench probe after the testbench was written, so no run covers it yet.
      - none yet; listed in ``signoff/pending``
+   * - The TS exchange model puts a port against a partner that follows the same rules. A port leaves ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` on eight received TS2, however few it has sent, so the partner can be left short of eight and time out. A port can also pass a state on records that arrived before it entered, a port in L0 above 2.5 GT/s does not see its partner retrain at 2.5 GT/s, and L1 entry is one-sided.
+     - serious
+     - Open. The training rules need a count of TS2 sent after the first one received (16 in the base specification), a fresh record requirement on entry to each state, and a rule for a partner at a lower rate. A timeout ends each of these cases today.
+     - ``model/ts_exchange.m`` with ``STRICT`` (hand run), listed in ``signoff/pending``

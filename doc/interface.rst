@@ -512,7 +512,10 @@ state as follows, where ``run8`` means a repeat of 8 or more and ``run2`` of 2 o
      - TS1, ``run2``, EC 3
 
 The port reaches consensus when every lane of the port qualifies, the lane of the current record
-included with its new summary.
+included with its new summary. Consensus is judged only when a record of the port is evaluated,
+so a port whose lanes already qualify when it enters a state moves on with its next record. A
+window write to a lane context recomputes that lane's summary. Records that wait in the receive
+FIFO when the port's rate changes are evaluated at the new rate.
 
 Lane rules that read the port state:
 
@@ -702,7 +705,8 @@ number and lane PAD in ``CFG_LINKWIDTH``, and the link number and lane 0 from ``
      - cancel
 
 SPEED sets the speed change pending bit in every state but ``DISABLED``, and then acts as
-RETRAIN in ``L0``. A speed change is taken in ``REC_RCVRCFG`` when one is pending, every lane's
+RETRAIN in ``L0``. The speed change bit of a TS command is the pending bit after the transition
+that forms it, so SPEED written outside ``L0`` reaches the partner with the next TS command. A speed change is taken in ``REC_RCVRCFG`` when one is pending, every lane's
 last TS2 requests one, and the highest rate R that every lane advertises and the port's maximum
 allows is above the current rate. Taking it clears the pending bit and stores R as the rate of
 the last speed change and as the current rate. The common rates are stored at every consensus in
@@ -725,7 +729,8 @@ transition arms a new one.
 
 A wheel that reaches a slot and an arm in the same cycle are both served, the sweep first. No
 arm is lost, and an arm made at least two core cycles before its target slot is reached fires at
-that slot.
+that slot. An arm recorded in the cycle before the tick that reaches its own target slot fires
+one revolution later.
 
 Issue order and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

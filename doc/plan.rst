@@ -612,8 +612,48 @@ RTL. Two Murphi models are checked before the evaluator's RTL, at the smallest s
 requests collide. ``model/ts_exchange.m`` covers the TS exchange between a port and its link
 partner, and ``model/pipeline.m`` covers the evaluator pipeline cycle by cycle with its forwarding
 paths, the slot share, the stale-timeout checks, the transmit-room stall and the calendar arbiter.
-They check ownership, data, order and deadlock. ``make model`` runs them outside CI, each within
-five minutes, and each counterexample becomes a bench case.
+They check ownership, data, order and deadlock. ``make model`` runs them outside CI under a
+time-out of five minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time (4 threads)
+     - left out
+   * - ``ts_exchange.m``
+     - one x2 port against a partner that follows the same port rules
+     - 8,844,909
+     - 134 s
+     - rates above 8 GT/s, lane errors, the EQ log and attempt count, software writes outside L0 and L1; repeat milestones from 16 to 128 count as repeat 8
+   * - ``pipeline.m``
+     - one port of two lanes, one wheel of two slots, a transmit FIFO of two
+     - 5,773,660
+     - 141 s
+     - window reads and calendar window access, x16 consensus passes, resets, sweep overrun; waiting timeouts and CSR accesses get every second slot instead of one in 16
+
+Each forwarding path, the E5 timer re-check, the transmit-room stall and the arm buffer has a
+constant that removes it, and each removal gives a counterexample (a lost lane or port write, a
+stale timeout applied, a lost command or a lost arm). Each counterexample is a case of the bench:
+back-to-back records of one lane and of one port, and the same with one empty slot between them
+(``test=collisions``), an equalization attempt followed by a record of the same lane in the next
+slot (``test=collisions``), a timeout one slot behind a record that re-arms its port
+(``test=collisions`` and ``test=storm``), and a full transmit FIFO under records that each form a
+command (``test=backpressure``). The model's writer had to decide the following, and the
+interface document states each of them: consensus is evaluated only when a record of the port is
+evaluated, records waiting at a rate change are evaluated at the new rate, the speed change bit of
+a TS command is the pending bit when the command is formed, and an arm recorded in the cycle
+before the tick of its own target slot fires one revolution later.
+
+The TS exchange model also shows handshakes that only a timeout ends. No minimum number of TS2 is
+sent before leaving ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG``, so a fast port can leave
+its partner short of eight TS2. A port can pass a state on records that arrived before it entered,
+or wait in it for a record that will not come. A port left in L0 above 2.5 GT/s does not see its
+partner retrain at 2.5 GT/s, and L1 entry is one-sided. These are open findings of the design
+review table. The pipeline model also shows that the sweep can be held off by arms in every slot,
+which ``FINE_TICK`` of 16 or more rules out.
 
 The self-checking testbench is written from the specification, in at most 12 runs that take under
 40 seconds together. Each run is named by its plusargs.
@@ -635,10 +675,14 @@ The self-checking testbench is written from the specification, in at most 12 run
      - each reset alone in mid-traffic, and an access in the first cycle after each reset ends
    * - ``test=collisions``
      - operations of one lane or one port in consecutive slots, timeouts against re-armed timers, arms in the slot of a tick
-   * - ``test=timeout_storm``
-     - 32 timeouts in one slot under saturated records
+   * - ``test=storm``
+     - 32 timeouts in one coarse slot under saturated records, stale timeouts on both wheels
    * - ``test=backpressure``
      - transmit credits withheld until the transmit FIFO is full, and ``rst_pcs_n`` alone while commands wait
+   * - ``test=registers``
+     - the register map, strobes, unmapped addresses, the windows, saturation, training with contexts written through the lane window
+   * - ``test=random``
+     - random records and ``PORT_CTRL`` writes on ports left in random states
 
 Coverage must reach 90% of lines and branches from RTL freeze, and mutants are judged from the
 first landing at which the bench passes. The project's scripts add a shift simulation through
@@ -651,8 +695,8 @@ Sign-off
 --------
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/``. The limits stand in
-``signoff/vesoul_ltssm.limits.toml``. CI runs ``signoff run --only lock,design,bench``, the flow
-through global placement, ``signoff run --early`` on the placed database and a check of the placed
+``signoff/vesoul_ltssm.limits.toml``. CI runs ``signoff run --only lock,design,bench,mutants``, the flow
+through placement, ``signoff run --early`` on the placed database and a check of the placed
 design against the floorplan and scan targets. ``make signoff`` rebuilds the block from a clean
 checkout to GDS and runs the full command with the project's scripts. The block is signed off when
 one such run gives SIGNOFF PASS in both modes at every corner within the hold-buffer budget. Until
