@@ -77,6 +77,13 @@ set_input_delay {*}$outside -min 100 $axi_inputs
 set_output_delay {*}$outside -max 1100 $axi_outputs
 set_output_delay {*}$outside -min 100 $axi_outputs
 
+# scan inputs
+# They are held in functional operation and, with scan_en at 0, reach no timed
+# pin. Half a core period is given, as every input needs a delay.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 556 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+
 # resets
 # a reset port is asynchronous and enters only its own reset synchronizer
 set_max_delay 1111 -ignore_clock_latency -from $reset_ports
