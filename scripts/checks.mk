@@ -25,8 +25,7 @@ HOLD_RUNS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),che
 # An OpenROAD run that stops without its own PASS line fails, whatever its exit code.
 define openroad_check
 	@mkdir -p $(dir $(2))
-	@$(3) BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) $(1) > $(2) 2>&1; \
-	  status=$$?; \
+	@$(3) BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) $(1) > $(2) 2>&1 && status=0 || status=$$?; \
 	  grep -E '$(CHECK_LINES)' $(2); \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(2); then \
 	    grep -q '^FAIL' $(2) || echo "FAIL $(basename $(notdir $(1))): stopped with exit $$status, see $(2)"; \
@@ -37,8 +36,7 @@ endef
 # $(call expect_failure,TARGET,LOG,PATTERN,COMMAND)
 define expect_failure
 	@mkdir -p $(dir $(2))
-	@$(4) > $(2) 2>&1; \
-	  status=$$?; \
+	@$(4) > $(2) 2>&1 && status=0 || status=$$?; \
 	  if [ $$status -ne 0 ] && grep -qE '$(3)' $(2); then \
 	    echo "PASS $(1): the check failed as expected"; \
 	    grep -m 1 -E '$(3)' $(2); \
