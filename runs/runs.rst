@@ -40,4 +40,16 @@ with ideal clocks.
      - 36,651
      - not recorded
 
+   * - `clock-trees`_
+     - ``b5853dc``
+     - global route
+     - +6.9 (``clk_core``)
+     - 0
+     - +10.0 (func), +10.0 (shift, after the tree)
+     - 0
+     - not routed
+     - 37,139 logic cells
+     - 5,702
+
 .. _trial-synthesis: trial_synthesis.rst
+.. _clock-trees: clock_tree_and_global_route.rst
