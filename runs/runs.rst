@@ -3,8 +3,8 @@ Runs
 
 Every run of the flow that decided something, newest last. Slack is at SS (0.63 V, 100 C)
 with 5% derates on cells and nets and 10% on the SRAM views, so every figure that involves a
-macro is an estimate. Hold is the worst hold slack of the functional mode before the clock tree,
-with ideal clocks.
+macro is an estimate. Hold is the worst hold slack at SS at the stage reached, and is not judged
+before the clock tree.
 
 .. list-table::
    :header-rows: 1
