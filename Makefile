@@ -200,3 +200,8 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# picture of the placement by unit, from the global-route database
+$(REPORTS)/placement.png: $(BUILD_DIR)/5_1_grt.odb flow/placement_dump.tcl flow/placement_image.py
+	$(call run,DB=$< OUT=$(REPORTS)/instances.txt $(OPENROAD) flow/placement_dump.tcl,5_3_dump)
+	$(call run,klayout -zz -rd instances=$(REPORTS)/instances.txt -rd png=$@ -rd width=900 -r flow/placement_image.py,5_4_image)
