@@ -93,7 +93,7 @@ ci-flow: $(BUILD_DIR)/3_1_global_place.odb
 SIGNOFF_CI := build/signoff
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/function
 	$(MAKE) ci-flow place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out $(SIGNOFF_CI)/early
 	$(MAKE) check-floorplan check-floorplan-bad

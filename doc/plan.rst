@@ -695,7 +695,7 @@ Sign-off
 --------
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/``. The limits stand in
-``signoff/vesoul_ltssm.limits.toml``. CI runs ``signoff run --only lock,design,bench,mutants``, the flow
+``signoff/vesoul_ltssm.limits.toml``. CI runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow
 through placement, ``signoff run --early`` on the placed database and a check of the placed
 design against the floorplan and scan targets. ``make signoff`` rebuilds the block from a clean
 checkout to GDS and runs the full command with the project's scripts. The block is signed off when

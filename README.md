@@ -57,7 +57,7 @@ Test command
 
     make ci
 
-It runs `signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,mutants`, the flow
+It runs `signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its gate on unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the
 project's floorplan and scan check with its bad-input case.
