@@ -9,6 +9,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# root muxes
+# A root mux is the AO22 whose A1 takes a functional clock port.
+foreach port {clk_core clk_cfg clk_pcs} {
+  foreach iterm [[$block findNet $port] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match AO22* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      dict set root_mux $port $inst
+    }
+  }
+}
+
 # macro clock pins
 # They are kept away from the tree builder, which would give the macros a
 # tree of their own, and are hung on register leaves once the trees stand.
@@ -36,30 +47,24 @@ foreach inst [$block getInsts] {
 # to the muxes are built from the port once the trees stand.
 set port_net [$block findNet clk_scan]
 set scan_buffers {}
-foreach port {clk_core clk_cfg clk_pcs} {
-  foreach iterm [[$block findNet $port] getITerms] {
-    set mux [$iterm getInst]
-    if {![string match AO22* [[$mux getMaster] getName]] || [[$iterm getMTerm] getName] ne "A1"} {
-      continue
-    }
-    set scan_input [$mux findITerm B1]
-    set net [$scan_input getNet]
-    while {$net ne $port_net} {
-      set buffer {}
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          set buffer [$driver getInst]
-        }
+dict for {port mux} $root_mux {
+  set scan_input [$mux findITerm B1]
+  set net [$scan_input getNet]
+  while {$net ne $port_net} {
+    set buffer {}
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set buffer [$driver getInst]
       }
-      if {$buffer eq {} || ![string match BUF* [[$buffer getMaster] getName]]} {
-        error "clk_scan reaches [$mux getName] through [$net getName], which no buffer drives"
-      }
-      lappend scan_buffers $buffer
-      set net [[$buffer findITerm A] getNet]
     }
-    $scan_input disconnect
-    $scan_input connect $port_net
+    if {$buffer eq {} || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "clk_scan reaches [$mux getName] through [$net getName], which no buffer drives"
+    }
+    lappend scan_buffers $buffer
+    set net [[$buffer findITerm A] getNet]
   }
+  $scan_input disconnect
+  $scan_input connect $port_net
 }
 set scan_nets {}
 foreach buffer [lsort -unique $scan_buffers] {
@@ -88,14 +93,8 @@ estimate_parasitics -placement
 # Every clock net is traced back to its root mux. A net behind a clock gate
 # is gated, and no macro is hung on it.
 set functional_ports [dict create]
-foreach port {clk_core clk_cfg clk_pcs} {
-  foreach iterm [[$block findNet $port] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match AO22* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
-      dict set functional_ports [[[$inst findITerm Y] getNet] getName] $port
-      dict set root_mux $port $inst
-    }
-  }
+dict for {port mux} $root_mux {
+  dict set functional_ports [[[$mux findITerm Y] getNet] getName] $port
 }
 
 proc driver_iterm {net} {
@@ -479,12 +478,12 @@ close $channel
 delete_clock [get_clocks clk_scan]
 
 # clock nets
-# Every net of the trees and branches takes the rule of double width and
-# spacing on M5 to M7 and the clock type, by which the router keeps it there.
-create_ndr -name clock_double \
-  -width [list $min_clock_layer:$max_routing_layer *2] \
-  -spacing [list $min_clock_layer:$max_routing_layer *2]
-set rule [$block findNonDefaultRule clock_double]
+# Every net of the trees and branches takes the clock type and a rule of
+# double spacing on M5 to M7. The width stays at the minimum, because the width tables of M4 to M7 allow only the
+# minimum and five times it, and a double-width wire broke the RECTONLY rule
+# on M5 at more than 2,000 places in detailed routing.
+create_ndr -name clock_spacing -spacing [list $min_clock_layer:$max_routing_layer *2]
+set rule [$block findNonDefaultRule clock_spacing]
 set clock_nets [sta::find_all_clk_nets]
 dict for {port mux} $root_mux {
   set net [[$mux findITerm B1] getNet]
@@ -502,7 +501,7 @@ foreach net $clock_nets {
   $net setNonDefaultRule $rule
   $net setSigType CLOCK
 }
-puts "clock nets with the double rule: [llength $clock_nets]"
+puts "clock nets with double spacing: [llength $clock_nets]"
 
 # constraints on the built trees
 set ::clock_tree_built 1

@@ -1,7 +1,6 @@
 source flow/settings.tcl
 read_libraries ss
 read_db $build_dir/5_1_grt.odb
-set_thread_count $threads
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
