@@ -58,14 +58,15 @@ Test command
     make ci
 
 It runs `signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with its gate on unconstrained endpoints, unmatched constraints,
+through placement with its gate on unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the
 project's floorplan and scan check with its bad-input case.
 
 Other targets: `make place` (synthesis to detailed placement), `make cts`, `make route`,
 `make finish`, `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
-both modes), `make signoff` (the whole sign-off run and the own checks, hours) and `make model`
-(the Murphi models, outside CI).
+both modes), `make signoff` (the whole sign-off run and the own checks) and `make model` (the
+Murphi models, outside CI). The stages from detailed routing on have not yet finished a run, so
+`make finish`, `make views` and `make signoff` are written but not yet seen to pass.
 
 RTL freeze
 ----------
