@@ -58,3 +58,41 @@ output_ns = [0.0, 3.0]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.555]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the byte offset is not decoded"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_pcs_n"]
+modes = ["func"]
+reason = "each reset port enters only reset synchronizers, with asynchronous assertion and a two-stage release on the clock of the logic it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_pcs_n"]
+modes = ["shift"]
+reason = "in shift mode the same reset synchronizers run on clk_scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready"]
+reason = "the end of the core reset sweep, into the clk_pcs side of both FIFOs through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["drop_count_gray"]
+reason = "the Gray-coded DROP_COUNT from clk_pcs, two flops per bit on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.u_write_pointer_sync.gray_in", "u_rx_fifo.pop_pointer_gray", "u_rx_fifo.pop_pointer[7]", "u_tx_fifo.u_write_pointer_sync.gray_in", "u_tx_fifo.pop_pointer_gray", "u_tx_fifo.pop_pointer[7]"]
+gated_by = ["core_ready_pcs", "core_ready"]
+reason = "Gray pointers of the two-clock FIFOs, two flops per bit, cleared while the core sweeps; the top bit of a Gray count equals the binary one, which synthesis merges"
