@@ -91,3 +91,18 @@ Repair on the global-route parasitics, in both modes, closed it:
 Layer usage at global route was 38% on M2, 35% on M3, 27% on M4, 10% on M5, 19% on M6 and 0.3% on
 M7, with no overflow on any layer. All figures here are at SS with estimated parasitics, and rest
 on the typical-only SRAM views, so they are estimates until sign-off extracts the routed layout.
+
+Sign-off's ``size``, ``structure`` and ``crossings`` checks were run on a copy of the global-route
+database of the rerun at commit ``33954ad`` (a configuration that differed only in ``files.odb``,
+not committed). ``size`` passed (30,847 of the 100,000 cells planned). ``structure`` first failed
+on two constant AXI response bits and four unread address bits::
+
+    fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": s_axi_bresp[0], s_axi_rresp[0]
+    fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+
+Both follow from the register map (only OKAY and SLVERR, word-aligned registers) and are now
+listed with their reasons. ``crossings`` first found 71 functional and 22 shift-mode crossings
+with no entry, and then flagged the FIFO pointer synchronizers, whose flops are cleared while the
+core sweeps. With entries for the reset synchronizers in each mode, the sweep-done flag, the
+Gray-coded ``DROP_COUNT`` and the Gray pointers (cleared by the synchronized sweep flag), both
+checks pass: structure 7 of 7 items and crossings 9 of 9.
