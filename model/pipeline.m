@@ -95,7 +95,7 @@ var
   arm_request: request_t;
   arm_buffer: request_t;
 
--- helpers
+-- functions
 
 function writes_lane(x: op_t): boolean;
 begin

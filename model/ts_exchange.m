@@ -92,7 +92,7 @@ var
   -- how far the partner has counted the block's run, on every lane at once (STRICT only)
   counted: progress_t;
 
--- helpers
+-- functions
 
 function min_rate(a: rate_t; b: rate_t): rate_t;
 begin
