@@ -406,26 +406,34 @@ halos of 2 um around the macros take about 2,200 um2. The density of cells outsi
 halos then starts at 5,500 / (18,900 - 4,570 - 2,200), or about 45%, which leaves room for the
 growth from the clock tree, hold buffers and timing repair.
 
-The outline is set from the measured scan netlist and fixed at RTL freeze. The run that sets it
-records the measured values beside the planned ones below.
+The outline is set from the measured scan netlist and fixed at RTL freeze. The measured values
+come from the placement of commit ``b5853dc`` (runs, clock trees and global route) and the trial
+synthesis (runs, trial synthesis).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - planned
+     - measured
    * - placed instances (``LANES_PER_PASS`` = 8)
      - about 50,000
+     - 36,550 before the tree, about 40,400 with taps, tree and hold buffers at global route
    * - standard-cell area at the scan netlist
      - 5,500 um2
+     - 5,172.8 um2
    * - macro area
      - 4,570 um2
+     - 4,569.3 um2
    * - core
      - 195 x 97 um, 19,000 um2
+     - 192.35 x 96.66 um, 18,592 um2
    * - utilization over the core
      - 53%
+     - 53.1% placed, 55.8% at global route
    * - cell density outside macros and halos
      - 45%
+     - not measured
 
 Pins
 ~~~~
