@@ -114,7 +114,7 @@
  },
  "goal": {
   "figure": "bench_records_per_kcycle",
-  "claimed": 500
+  "claimed": 497
  },
  "lineage": {
   "kind": "own",
