@@ -1,7 +1,13 @@
 import pya
 
-# metal layers M1 to M7 of the platform's layer map, and the outline
-shown = {19, 20, 30, 40, 50, 60, 70, 235}
+# M2 to M4 of the platform's layer map, which carry most of the signal
+# wiring. The supply straps on M5 to M7 would cover everything at this size,
+# and the macros show as the empty areas.
+colours = {
+    20: 0x3060ff,
+    30: 0x20a040,
+    40: 0xff9020,
+}
 
 view = pya.LayoutView()
 index = view.load_layout(gds, True)
@@ -15,7 +21,12 @@ view.set_config("ghost-cells-visible", "false")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    properties.visible = properties.source_layer in shown and properties.source_datatype == 0
+    number = properties.source_layer
+    properties.visible = number in colours and properties.source_datatype == 0
+    if properties.visible:
+        properties.fill_color = colours[number]
+        properties.frame_color = colours[number]
+        properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 

@@ -51,5 +51,17 @@ before the clock tree.
      - 37,139 logic cells
      - 5,702
 
+   * - `first-full-pass`_
+     - ``33954ad``
+     - GDS and sign-off
+     - -33.6 (``clk_core``, 4 endpoints)
+     - -57.7
+     - +5.0 (func), -8.3 (shift)
+     - 0
+     - 0
+     - 37,240 cells, 3,145 taps
+     - 5,711
+
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
+.. _first-full-pass: first_full_pass.rst

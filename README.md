@@ -8,27 +8,30 @@ entry, forms per-port lane consensus, runs the training timers and returns trans
 the aggregator. The block is implemented flat in ASAP7 at 900 MHz with 12 SRAM macros and is
 handed to the switch top as a hard macro.
 
-![placement by unit at global route: SRAM macros dark, evaluator blue, issue stage teal, calendar orange, CSR red, receive path green, transmit path yellow, hold buffers pink](runs/layout.png)
+![routed layout, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/layout.png)
 
-The design is not signed off. Detailed routing of the first full pass was still converging when
-these figures were taken, and the whole sign-off run has not yet been made. The table gives the
-targets of the specification against the latest measured figures, from the RTL at commit
-`b5853dc` and the flow after it. Figures at SS rest on the typical-only SRAM views with a 10%
-derate, so they are estimates. Open items stand in `signoff/pending`.
+The design is not signed off. The first full sign-off run on the routed GDS (commit `33954ad`,
+RTL frozen at `b5853dc`) passed 26 checks and failed two: `slack`, on four setup endpoints and one
+shift-mode hold path, and `electrical`, on the unbuffered test inputs. Each miss stands in
+`signoff/pending` with its figure. The own clock, hold and scan scripts have not yet run on the
+routed database. Figures at SS rest on the typical-only SRAM views with a 10% derate, so they are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack at SS with 5% OCV, `clk_core` 1.111 ns | at least 0 | +6.9 ps at global route, estimated parasitics | [clock trees](runs/clock_tree_and_global_route.rst) |
-| setup slack, `clk_cfg` 2.222 ns and `clk_pcs` 2.0 ns | at least 0 | +561.5 ps and +766.2 ps at global route | [clock trees](runs/clock_tree_and_global_route.rst) |
-| hold slack at SS, both modes | at least 0 | +10.0 ps (func, global route), +10.0 ps (shift, after the tree) | [clock trees](runs/clock_tree_and_global_route.rst) |
-| hold slack at TT and FF | at least 0 | not measured yet | |
-| skew per domain, both modes | at most 80 ps | 33.1 (`clk_core`), 2.4 (`clk_cfg`), 14.4 (`clk_pcs`), 33.1 ps (`clk_scan`) at SS | [clock trees](runs/clock_tree_and_global_route.rst) |
-| insertion delay per domain, both modes | at most 350 ps | 290.5, 268.3, 287.5 and 334.4 ps (largest, SS) | [clock trees](runs/clock_tree_and_global_route.rst) |
-| SLVT share | at most 35% of instances | 6.4% of logic cells | [clock trees](runs/clock_tree_and_global_route.rst) |
-| hold buffers | at most 10% of standard-cell area | 4.18% at global route | [clock trees](runs/clock_tree_and_global_route.rst) |
-| static IR drop | at most 3% per rail | not measured by sign-off yet | |
-| starting utilization | 53% | 53.1% | [trial synthesis](runs/trial_synthesis.rst) |
-| placed instances | about 50,000 | 36,550 after placement, 37,139 logic cells and 3,145 taps at global route | [trial synthesis](runs/trial_synthesis.rst) |
+| setup slack at SS with 5% OCV, functional mode | at least 0 | -33.6 ps (4 endpoints, clock-gate enables behind the core reset) | [first full pass](runs/first_full_pass.rst) |
+| setup slack at TT and FF, and in shift mode | at least 0 | +250.2 ps (TT), +303.8 ps (FF), +889.0 ps (shift, SS) | [first full pass](runs/first_full_pass.rst) |
+| hold slack, functional mode | at least 0 at SS, TT and FF | +10.1, +13.5 and +5.0 ps | [first full pass](runs/first_full_pass.rst) |
+| hold slack, shift mode | at least 0 at SS, TT and FF | -8.3, -5.0 and -3.1 ps (one scan input) | [first full pass](runs/first_full_pass.rst) |
+| skew per domain, both modes | at most 80 ps | 59.6 ps at worst (sign-off), 33.1 ps `clk_core` at SS in the flow | [first full pass](runs/first_full_pass.rst) |
+| insertion delay per domain, both modes | at most 350 ps | mean arrival 280.9 ps at worst (`clk_scan`, SS, sign-off), largest 334.4 ps (shift, SS, flow estimate) | [first full pass](runs/first_full_pass.rst) |
+| slew, capacitance, fanout | the Liberty and SDC limits | 9 pins over on the `scan_mode` net (0.364 against 0.32 ns), 22 test ports without a buffer | [first full pass](runs/first_full_pass.rst) |
+| SLVT share | at most 35% of instances | 6.3% of logic cells | [first full pass](runs/first_full_pass.rst) |
+| hold buffers | at most 10% of standard-cell area | 4.37% at global route | [first full pass](runs/first_full_pass.rst) |
+| static IR drop | at most 3% per rail | 1.83% (estimate: typical-only SRAM power) | [first full pass](runs/first_full_pass.rst) |
+| DRC, LVS, routing | clean | 0 violations on 40 of 200 windows, LVS pass, 0 router violations | [first full pass](runs/first_full_pass.rst) |
+| starting utilization | 53% | 53.1% placed, 55.8% routed | [trial synthesis](runs/trial_synthesis.rst) |
+| placed instances | about 50,000 | 37,240 cells and 3,145 taps routed | [trial synthesis](runs/trial_synthesis.rst) |
 | throughput | at least 495 records per 1,000 core cycles | 497 (`test=workload`) | bench |
 | receive FIFO read to transmit FIFO write | at most 12 core cycles | 9 (`test=latency`) | bench |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | bench |
@@ -65,8 +68,7 @@ project's floorplan and scan check with its bad-input case.
 Other targets: `make place` (synthesis to detailed placement), `make cts`, `make route`,
 `make finish`, `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
 both modes), `make signoff` (the whole sign-off run and the own checks) and `make model` (the
-Murphi models, outside CI). The stages from detailed routing on have not yet finished a run, so
-`make finish`, `make views` and `make signoff` are written but not yet seen to pass.
+Murphi models, outside CI). `make views` and `make signoff` have not yet been seen to finish.
 
 RTL freeze
 ----------
