@@ -72,6 +72,15 @@ Other figures of the run: clock skew 59.6 ps at worst, port skew 46.0 ps, clock 
 TT, static IR drop 1.83% (12.8 mV) fed from the 23 M7 pin shapes of each rail, power 92.8 mW on
 the workload of which 78.4 mW is the macros, 288,966 um of signal wire and 434,145 vias, 37,240
 placed cells and a utilization of 55.8%. The macro power and the SRAM timing rest on typical-only
-views, so those figures are estimates. The project's own clock, hold-accounting, scan-shift and
-SLVT scripts had not yet finished on the routed database when this record was written, and the
-hand-off views (``make views``) had not finished either.
+views, so those figures are estimates. The project's clock report (``scripts/clock_report.tcl``, one corner and mode a session on the
+extracted layout) passed in functional mode at every corner and in shift mode at TT and FF, and
+failed in shift mode at SS::
+
+    ok   clk_core func  ss registers  6753  insertion  307.2 ps  skew  64.8 ps  mean  260.1 ps
+    FAIL clk_scan shift ss registers  7539  insertion  350.9 ps  skew  64.8 ps  mean  303.3 ps
+
+The skew of ``clk_core`` grew from 33 ps in the flow's estimate to 65 ps on the extracted layout.
+Where the tree builder's branch point fell on a macro, legalization left the buffer up to 50 um
+from the leaf buffers that it drives, and the route around the macro made that stage about 72 ps.
+The SLVT script passed (6.3% of 37,240 logic cells). The hand-off views (``make views``) had not
+finished when this record was written.
