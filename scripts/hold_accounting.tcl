@@ -23,11 +23,6 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The sign-off view of the constraints, with scan_en held in functional mode.
-unset -nocomplain ::env(SDC_VIEW)
-read_sdc [dict get $sdc_files $mode]
-set_propagated_clock [all_clocks]
-
 # parasitics
 set routed [llength [lsearch -all -not [lmap net [$block getNets] {$net getWire}] NULL]]
 if {[info exists ::env(SPEF)]} {
@@ -49,6 +44,14 @@ if {[info exists ::env(SPEF)]} {
   puts "FAIL hold_accounting: $::env(DB) is not routed and no SPEF is given (ESTIMATE=1 accepts estimated parasitics)"
   exit 1
 }
+
+# The sign-off view of the constraints, with scan_en held in functional mode,
+# read after the parasitics and with the tree built, so that the port delays
+# count from the mean clock arrival as sign-off reads them.
+unset -nocomplain ::env(SDC_VIEW)
+set ::clock_tree_built 1
+read_sdc [dict get $sdc_files $mode]
+set_propagated_clock [all_clocks]
 
 # worst hold slack per clock group
 set failed {}
