@@ -82,5 +82,81 @@ failed in shift mode at SS::
 The skew of ``clk_core`` grew from 33 ps in the flow's estimate to 65 ps on the extracted layout.
 Where the tree builder's branch point fell on a macro, legalization left the buffer up to 50 um
 from the leaf buffers that it drives, and the route around the macro made that stage about 72 ps.
-The SLVT script passed (6.3% of 37,240 logic cells). The hand-off views (``make views``) had not
+The SLVT script passed (6.3% of 37,240 logic cells), and the scan shift simulation on the final
+netlist shifted every one of the 16 chains with its length and parity.
+
+Hold accounting from the routed database (``scripts/hold_accounting.tcl``, parasitics extracted
+per corner). The hold buffers were inserted once, so their area is the same at every corner, and
+the last column gives the worst hold slack through them at SS, TT and FF in functional mode. The
+first reading of the script put the port paths at -267.5 ps, because it read the constraints
+before the tree was marked built, so the port delays counted from an ideal clock. It now reads
+them after the parasitics with the tree built and agrees with sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - buffers
+     - area (um2)
+     - share of logic cell area
+     - worst hold through them, SS / TT / FF
+   * - macros
+     - 24
+     - 2.4
+     - 0.04%
+     - 203.0 / 113.9 / 63.9 ps
+   * - crossings
+     - 0
+     - 0
+     - 0%
+     - none
+   * - scan
+     - 1,580
+     - 161.2
+     - 2.82%
+     - 49.8 / 32.4 / 12.9 ps
+   * - ports
+     - 184
+     - 18.8
+     - 0.33%
+     - 122.5 / 87.3 / 66.0 ps
+   * - other
+     - 657
+     - 67.1
+     - 1.17%
+     - 89.1 / 40.6 / 12.2 ps
+   * - total
+     - 2,445
+     - 249.4
+     - 4.37% of 5,711.1 um2
+     - 
+
+Worst hold slack per clock group and mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group and mode
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` func
+     - +10.1 ps
+     - +13.5 ps
+     - +5.0 ps
+   * - ``clk_cfg`` func
+     - +34.6 ps
+     - +20.7 ps
+     - +12.6 ps
+   * - ``clk_pcs`` func
+     - +31.5 ps
+     - +16.0 ps
+     - +7.4 ps
+   * - ``clk_scan`` shift
+     - -8.3 ps
+     - -5.0 ps
+     - -3.1 ps
+
+The macro class needs few buffers because the macros' clock pins hang on the register tree's
+leaves, which the plan names as the first lever against macro hold. The hand-off views (``make views``) had not
 finished when this record was written.
