@@ -13,8 +13,9 @@ handed to the switch top as a hard macro.
 The design is not signed off. The first full sign-off run on the routed GDS (commit `33954ad`,
 RTL frozen at `b5853dc`) passed 26 checks and failed two: `slack`, on four setup endpoints and one
 shift-mode hold path, and `electrical`, on the unbuffered test inputs. Each miss stands in
-`signoff/pending` with its figure. The own clock, hold and scan scripts have not yet run on the
-routed database. Figures at SS rest on the typical-only SRAM views with a 10% derate, so they are
+`signoff/pending` with its figure. Of the project's own scripts on the routed database, the clock
+report misses the 350 ps insertion limit in shift mode at SS by 0.9 ps, and the hold accounting,
+scan shift simulation and SLVT share pass. Figures at SS rest on the typical-only SRAM views with a 10% derate, so they are
 estimates.
 
 | target | limit | measured | run |
@@ -23,11 +24,11 @@ estimates.
 | setup slack at TT and FF, and in shift mode | at least 0 | +250.2 ps (TT), +303.8 ps (FF), +889.0 ps (shift, SS) | [first full pass](runs/first_full_pass.rst) |
 | hold slack, functional mode | at least 0 at SS, TT and FF | +10.1, +13.5 and +5.0 ps | [first full pass](runs/first_full_pass.rst) |
 | hold slack, shift mode | at least 0 at SS, TT and FF | -8.3, -5.0 and -3.1 ps (one scan input) | [first full pass](runs/first_full_pass.rst) |
-| skew per domain, both modes | at most 80 ps | 59.6 ps at worst (sign-off), 33.1 ps `clk_core` at SS in the flow | [first full pass](runs/first_full_pass.rst) |
-| insertion delay per domain, both modes | at most 350 ps | mean arrival 280.9 ps at worst (`clk_scan`, SS, sign-off), largest 334.4 ps (shift, SS, flow estimate) | [first full pass](runs/first_full_pass.rst) |
+| skew per domain, both modes | at most 80 ps | 64.8 ps at worst (`clk_core` and `clk_scan`, SS) | [first full pass](runs/first_full_pass.rst) |
+| insertion delay per domain, both modes | at most 350 ps | 350.9 ps in shift mode at SS (own clock report), 307.2 ps at most in functional mode | [first full pass](runs/first_full_pass.rst) |
 | slew, capacitance, fanout | the Liberty and SDC limits | 9 pins over on the `scan_mode` net (0.364 against 0.32 ns), 22 test ports without a buffer | [first full pass](runs/first_full_pass.rst) |
 | SLVT share | at most 35% of instances | 6.3% of logic cells | [first full pass](runs/first_full_pass.rst) |
-| hold buffers | at most 10% of standard-cell area | 4.37% at global route | [first full pass](runs/first_full_pass.rst) |
+| hold buffers | at most 10% of standard-cell area | 4.37% routed (scan 2.82%, other 1.17%, ports 0.33%, macros 0.04%, crossings 0) | [first full pass](runs/first_full_pass.rst) |
 | static IR drop | at most 3% per rail | 1.83% (estimate: typical-only SRAM power) | [first full pass](runs/first_full_pass.rst) |
 | DRC, LVS, routing | clean | 0 violations on 40 of 200 windows, LVS pass, 0 router violations | [first full pass](runs/first_full_pass.rst) |
 | starting utilization | 53% | 53.1% placed, 55.8% routed | [trial synthesis](runs/trial_synthesis.rst) |
@@ -36,6 +37,7 @@ estimates.
 | receive FIFO read to transmit FIFO write | at most 12 core cycles | 9 (`test=latency`) | bench |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | bench |
 | line and branch coverage | 90% | 99.7% and 98.9% | bench |
+| scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [first full pass](runs/first_full_pass.rst) |
 
 Documents
 ---------
