@@ -28,7 +28,7 @@ OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M KB' openroad -no_init
 # A stage's log is kept, and its tail printed when the stage fails.
 run = mkdir -p $(LOGS); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; false; }
 
-.PHONY: all synth floorplan place ci ci-flow model cts route finish views signoff clean FORCE
+.PHONY: all synth floorplan place ci ci-flow model cts route eco finish views signoff clean FORCE
 
 all: place
 
@@ -103,6 +103,7 @@ model:
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.gds $(REPORTS)/layout.png
 views: $(STAMPS)/views_done
 
@@ -146,12 +147,32 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call run,$(OPENROAD) flow/detail_route.tcl,5_2_route)
 	@cat $(REPORTS)/route_summary.txt
 
+# ECO on the routed layout: repair on its own extraction, in each mode
+$(STAMPS)/eco_func: FORCE $(BUILD_DIR)/5_route.odb
+	@$(STAMP) $@ flow/eco.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/5_route.odb -- "vt $(VT)"
+
+$(BUILD_DIR)/5_3_eco_func.odb: $(STAMPS)/eco_func
+	$(call run,MODE=func $(OPENROAD) flow/eco.tcl,5_3_eco_func)
+	@cat $(REPORTS)/eco_func_changes.txt $(REPORTS)/eco_func_summary.txt
+
+$(STAMPS)/eco_shift: FORCE $(BUILD_DIR)/5_3_eco_func.odb
+	@$(STAMP) $@ flow/eco.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/5_3_eco_func.odb -- "vt $(VT)"
+
+$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco_shift
+	$(call run,MODE=shift $(OPENROAD) flow/eco.tcl,5_4_eco_shift)
+	@cat $(REPORTS)/eco_shift_changes.txt $(REPORTS)/eco_shift_summary.txt
+
 # fill, final database and GDS
 # The fakeram and fakeregfile macros have no GDS and stay empty cells.
 CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(STAMPS)/finish: FORCE $(BUILD_DIR)/5_route.odb
-	@$(STAMP) $@ flow/finish.tcl $(SETTINGS) $(BUILD_DIR)/5_route.odb
+# The ECO stage is left out unless FINISH_FROM=5_eco is given, because its
+# detailed route on the routed layout has not yet been seen to finish.
+FINISH_FROM ?= 5_route
+export FINISH_FROM
+
+$(STAMPS)/finish: FORCE $(BUILD_DIR)/$(FINISH_FROM).odb
+	@$(STAMP) $@ flow/finish.tcl $(SETTINGS) $(BUILD_DIR)/$(FINISH_FROM).odb
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call run,$(OPENROAD) flow/finish.tcl,6_1_finish)

@@ -86,6 +86,72 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
   -repair_clock_nets -apply_ndr none
 
+# buffers left behind macros
+# Where the builder's branch point fell on a macro, legalization left the
+# buffer up to 50 um from the leaf buffers that it drives, and the route
+# around the macro made that net three times its estimate (a 72 ps stage in
+# front of 60 registers, found on the extracted layout). A buffer that drives
+# only leaf buffers and stands over 20 um from their centre is moved to the
+# leaf buffer nearest that centre, together with the builder's dummy loads.
+proc is_leaf_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    set target [$load getInst]
+    if {[$load isInputSignal] && [string match BUF* [[$target getMaster] getName]]
+        && ![string match clkload* [$target getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set leaves {}
+  set dummies {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set target [$load getInst]
+    if {[string match clkload* [$target getName]]} {
+      lappend dummies $target
+    } elseif {[is_leaf_buffer $target]} {
+      lappend leaves $target
+    } else {
+      set leaves {}
+      break
+    }
+  }
+  if {$leaves eq {}} {
+    continue
+  }
+  set xs [lmap leaf $leaves {lindex [$leaf getLocation] 0}]
+  set ys [lmap leaf $leaves {lindex [$leaf getLocation] 1}]
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) <= 20 * $dbu} {
+    continue
+  }
+  set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    list [expr {abs($leaf_x - $centre_x) + abs($leaf_y - $centre_y)}] $leaf
+  }]] 0 1]
+  foreach cell [concat [list $inst] $dummies] {
+    $cell setLocation {*}[$nearest getLocation]
+  }
+  puts [format "%s moved %.1f um to %s" [$inst getName] \
+    [expr {double(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}] [$nearest getName]]
+  incr moved
+}
+puts "clock buffers moved to their leaves: $moved"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -440,13 +506,19 @@ dict for {name entry} $hung {
 close $channel
 
 # clk_scan branches
-# Each mux gets a branch buffer of its own at the clk_scan port. The shorter
-# branches are then padded at their mux to the longest, so that the trees
-# keep their balance in shift mode.
+# Each mux gets a branch buffer of its own at the clk_scan port, a BUFx6f,
+# whose small input leaves the loaded port faster than three BUFx12f did
+# (7 ps at SS on the extracted layout). A branch shorter than the clk_core
+# branch is then padded at its mux to that one, so that the trees keep their
+# balance in shift mode. The clk_core branch is never padded, because its
+# tree holds the latest registers and sets the shift-mode insertion, and on
+# the extracted layout the clk_cfg and clk_pcs trees arrived over 20 ps
+# ahead of it, which a longer clk_pcs branch only narrows.
+set branch_buffer BUFx6f_ASAP7_75t_SL
 set pin_box [[lindex [[$block findBTerm clk_scan] getBPins] 0] getBBox]
 set branch_location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([[$block getCoreArea] yMax]) / $dbu - 1.0}]]
 dict for {port mux} $root_mux {
-  insert_buffer -net clk_scan -load_pins [get_pins [$mux getName]/B1] -buffer_cell $clock_root_buffer \
+  insert_buffer -net clk_scan -load_pins [get_pins [$mux getName]/B1] -buffer_cell $branch_buffer \
     -location $branch_location -buffer_name clk_scan_branch_$port -net_name clk_scan_$port
   set buffer [[driver_iterm [[$mux findITerm B1] getNet]] getInst]
   $buffer setLocation {*}[lmap value $branch_location {expr {round($value * $dbu)}}]
@@ -460,14 +532,10 @@ proc branch_arrival {mux} {
   return [get_property [get_pins [$mux getName]/B1] arrival_max_rise]
 }
 
-set branches {}
-dict for {port mux} $root_mux {
-  dict set branches $port [branch_arrival $mux]
-}
-set longest [tcl::mathfunc::max {*}[dict values $branches]]
+set core_branch [branch_arrival [dict get $root_mux clk_core]]
 dict for {port mux} $root_mux {
   set branch [[[$mux findITerm B1] getNet] getName]
-  pad_net $branch [location_of $mux] clk_scan_$port $longest [list branch_arrival $mux]
+  pad_net $branch [location_of $mux] clk_scan_$port $core_branch [list branch_arrival $mux]
 }
 set channel [open $report_dir/cts_tree.txt a]
 puts $channel "clk_scan at the mux inputs (SS, estimated parasitics, from the clk_scan port)"

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 read_libraries ss
-read_db $build_dir/5_route.odb
+read_db $build_dir/$::env(FINISH_FROM).odb
 
 # fill
 # Every row is filled after routing. The fill cells carry only the rails,

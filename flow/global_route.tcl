@@ -34,7 +34,7 @@ stage_report grt_first
 # repair on global route parasitics
 # Each repair moves cells, so the changed nets are routed again.
 global_route -start_incremental
-repair_design
+repair_electrical
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
 

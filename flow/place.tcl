@@ -11,7 +11,7 @@ source flow/scan_stitch.tcl
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # detailed placement
 detailed_placement

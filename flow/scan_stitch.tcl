@@ -279,14 +279,37 @@ proc free_output {name} {
   return [port_net $name]
 }
 
+# port buffers
+# buffer_ports ran before the chains existed, so each scan port gets its
+# buffer here, beside its pin on the east edge.
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
+set core [$block getCoreArea]
+
+proc place_at_port {inst port} {
+  global block core
+  set master [$inst getMaster]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {[$core xMax] - [$master getWidth]}]
+  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc port_buffer {port input output} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_[string map {[ _ ] {}} $port]]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  place_at_port $buffer $port
+}
+
 # stitching
 # SI is taken off the flop's own QN, where the scan replacement left it.
 # Each scan_out passes an AND with scan_mode, which keeps the port at 0 in
 # functional operation.
-set db [ord::get_db]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_$primary_vt]
 set scan_mode_net [port_net scan_mode]
-set core [$block getCoreArea]
 
 set hop_lengths [dict create]
 set report [open $report_dir/scan_chains.txt w]
@@ -294,7 +317,8 @@ puts $report [format "%-5s %-8s %6s %-6s %s %s" chain domain length parity first
 set index 0
 foreach entry $chains {
   lassign $entry domain chain
-  set previous [port_net "scan_in\[$index\]"]
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  port_buffer "scan_in\[$index\]" [port_net "scan_in\[$index\]"] $previous
   set hops 0.0
   foreach inst $chain {
     set si [$inst findITerm SI]
@@ -312,15 +336,13 @@ foreach entry $chains {
   dict lappend hop_lengths $domain [expr {$hops / [$block getDbUnitsPerMicron] / max([llength $chain] - 1, 1)}]
 
   set out_net [free_output "scan_out\[$index\]"]
+  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm Y] connect $out_net
-  set pin_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
-  set x [expr {[$core xMax] - [$gate_master getWidth]}]
-  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$gate_master getHeight]))}]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  [$gate findITerm Y] connect $gated_net
+  place_at_port $gate "scan_out\[$index\]"
+  port_buffer "scan_out\[$index\]" $gated_net $out_net
 
   set length [llength $chain]
   set parity [expr {$length % 2 ? "odd" : "even"}]
@@ -334,6 +356,16 @@ dict for {domain lengths} $hop_lengths {
     [expr {[tcl::mathop::+ {*}$lengths] / [llength $lengths]}]]
 }
 puts "scan stitch: $index chains written to $report_dir/scan_chains.txt"
+
+# scan_mode reaches the clock muxes and the scan_out gates through a buffer,
+# which electrical repair can then split for slew
+set scan_mode_loads [$scan_mode_net getITerms]
+set scan_mode_buffered [odb::dbNet_create $block scan_mode_buffered]
+foreach iterm $scan_mode_loads {
+  $iterm disconnect
+  $iterm connect $scan_mode_buffered
+}
+port_buffer scan_mode $scan_mode_net $scan_mode_buffered
 
 # the new gates take their supplies
 global_connect

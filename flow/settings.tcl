@@ -115,6 +115,14 @@ proc read_libraries {corner_list} {
   }
 }
 
+# extraction, as sign-off makes it
+proc extract_layout {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
 # views of the constraints
 # The flow times the functional mode with scan_en left free, so that the
 # scan paths keep their hold checks.
@@ -147,12 +155,28 @@ set status_band_density 0.40
 set min_clock_layer M5
 
 # timing repair
-# Hold is repaired with a margin for sign-off, which reads one corner at a
-# time on extracted parasitics. It is kept at 10 ps because most scan hops
-# sit at 15 to 20 ps of hold slack, and a margin of 20 ps would put a delay
-# cell on every one of them, about 10% of the cell area.
-set setup_margin 0.0
+# Setup is repaired with a margin of 30 ps, because the extracted layout
+# read the clock-gate enables from the core reset 25 to 40 ps worse at SS
+# than global route had. Hold is repaired with a margin for sign-off, which
+# reads one corner at a time on extracted parasitics. It is kept at 10 ps
+# because most scan hops sit at 15 to 20 ps of hold slack, and a margin of
+# 20 ps would put a delay cell on every one of them, about 10% of the cell
+# area.
+set setup_margin 30.0
 set hold_margin 10.0
+
+# The ECO on the routed layout reads sign-off's own parasitics, and needs
+# little margin for setup.
+set eco_setup_margin 5.0
+
+# Electrical repair passes over nets under case analysis, so scan_mode, which
+# reaches the three clock muxes and every scan_out gate, is released for it
+# and held at 0 again after.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
+}
 
 # The delay cells serve hold repair alone, which may use them and BUFx2 only.
 proc repair_hold {} {

@@ -5,12 +5,14 @@ read_libraries $corner
 read_db $build_dir/6_final.odb
 read_spef $views_dir/$design.spef
 
-# The model is timed without the driving cells of the ports, which
-# write_timing_model would add to every arc.
+# The model is timed without the ports' driving cells and the load on the
+# inputs, which write_timing_model would add to every arc and to the input
+# pins' capacitance. The top gives its own.
 set channel [open [dict get $sdc_files func]]
 set constraints [string map [list "\\\n" " "] [read $channel]]
 close $channel
-set constraints [join [lsearch -all -inline -not -regexp [split $constraints \n] {^\s*set_driving_cell}] \n]
+set constraints [join [lsearch -all -inline -not -regexp [split $constraints \n] \
+  {^\s*(set_driving_cell|set_load .*all_inputs)}] \n]
 set model_sdc $views_dir/func_model.sdc
 set channel [open $model_sdc w]
 puts $channel $constraints

@@ -22,9 +22,7 @@ write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 
 # parasitics
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views_dir/$design.spef
+extract_layout $views_dir/$design.spef
 if {![file exists $views_dir/$design.spef]} {
   error "no SPEF written, the database has no extracted wires"
 }

@@ -10,7 +10,7 @@ CHECK_LINES := ^(ok|FAIL|PASS|note|slack|class|macros|crossings|scan|ports|other
 FLOORPLAN_DB ?= $(BUILD)/3_place.odb
 FLOORPLAN_STAGE ?= place
 SCAN_DB ?= $(BUILD)/3_place.odb
-CLOCK_DB ?= $(BUILD)/4_cts.odb
+CLOCK_DB ?= $(BUILD)/6_final.odb
 HOLD_DB ?= $(BUILD)/6_final.odb
 CHAIN_REPORT := $(BUILD)/reports/scan_chains.txt
 

@@ -29,11 +29,9 @@ if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics "from $::env(SPEF)"
 } elseif {$routed > 0} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef build/checks/spef/[file rootname [file tail $::env(DB)]]_${corner}_$mode.spef
   file mkdir [file dirname $spef]
-  write_spef $spef
+  extract_layout $spef
   read_spef $spef
   set parasitics "extracted into $spef"
 } elseif {[info exists ::env(ESTIMATE)]} {
