@@ -62,6 +62,18 @@ before the clock tree.
      - 37,240 cells, 3,145 taps
      - 5,711
 
+   * - `second-full-pass`_
+     - ``cab93b0``
+     - GDS and sign-off
+     - +29.0 (``clk_core``)
+     - 0
+     - +22.7 (func), +21.6 (shift)
+     - 0
+     - 0
+     - 37,222 cells
+     - 5,709
+
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
 .. _first-full-pass: first_full_pass.rst
+.. _second-full-pass: second_full_pass.rst

@@ -10,34 +10,32 @@ handed to the switch top as a hard macro.
 
 ![routed layout, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/layout.png)
 
-The design is not signed off. The first full sign-off run on the routed GDS (commit `33954ad`,
-RTL frozen at `b5853dc`) passed 26 checks and failed two: `slack`, on four setup endpoints and one
-shift-mode hold path, and `electrical`, on the unbuffered test inputs. Each miss stands in
-`signoff/pending` with its figure. Of the project's own scripts on the routed database, the clock
-report misses the 350 ps insertion limit in shift mode at SS by 0.9 ps, and the hold accounting,
-scan shift simulation and SLVT share pass. Figures at SS rest on the typical-only SRAM views with a 10% derate, so they are
-estimates.
+The design is not signed off. The second full sign-off run on the routed GDS (commit `cab93b0`,
+RTL frozen at `b5853dc`) passed 26 checks and failed one, `electrical`, on 13 pins over the slew
+limit at SS. Setup and hold pass in both modes at every corner. The miss stands in
+`signoff/pending` with its figure. The project's own scripts on the routed database pass. Figures
+at SS rest on the typical-only SRAM views with a 10% derate, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack at SS with 5% OCV, functional mode | at least 0 | -33.6 ps (4 endpoints, clock-gate enables behind the core reset) | [first full pass](runs/first_full_pass.rst) |
-| setup slack at TT and FF, and in shift mode | at least 0 | +250.2 ps (TT), +303.8 ps (FF), +889.0 ps (shift, SS) | [first full pass](runs/first_full_pass.rst) |
-| hold slack, functional mode | at least 0 at SS, TT and FF | +10.1, +13.5 and +5.0 ps | [first full pass](runs/first_full_pass.rst) |
-| hold slack, shift mode | at least 0 at SS, TT and FF | -8.3, -5.0 and -3.1 ps (one scan input) | [first full pass](runs/first_full_pass.rst) |
-| skew per domain, both modes | at most 80 ps | 64.8 ps at worst (`clk_core` and `clk_scan`, SS) | [first full pass](runs/first_full_pass.rst) |
-| insertion delay per domain, both modes | at most 350 ps | 350.9 ps in shift mode at SS (own clock report), 307.2 ps at most in functional mode | [first full pass](runs/first_full_pass.rst) |
-| slew, capacitance, fanout | the Liberty and SDC limits | 9 pins over on the `scan_mode` net (0.364 against 0.32 ns), 22 test ports without a buffer | [first full pass](runs/first_full_pass.rst) |
-| SLVT share | at most 35% of instances | 6.3% of logic cells | [first full pass](runs/first_full_pass.rst) |
-| hold buffers | at most 10% of standard-cell area | 4.37% routed (scan 2.82%, other 1.17%, ports 0.33%, macros 0.04%, crossings 0) | [first full pass](runs/first_full_pass.rst) |
-| static IR drop | at most 3% per rail | 1.83% (estimate: typical-only SRAM power) | [first full pass](runs/first_full_pass.rst) |
-| DRC, LVS, routing | clean | 0 violations on 40 of 200 windows, LVS pass, 0 router violations | [first full pass](runs/first_full_pass.rst) |
+| setup slack at SS with 5% OCV, functional mode | at least 0 | +29.0 ps | [second full pass](runs/second_full_pass.rst) |
+| setup slack at TT and FF, and in shift mode | at least 0 | +222.8 ps (TT), +284.4 ps (FF), +897.1 ps (shift, SS) | [second full pass](runs/second_full_pass.rst) |
+| hold slack, functional mode | at least 0 at SS, TT and FF | +22.7, +11.7 and +6.2 ps | [second full pass](runs/second_full_pass.rst) |
+| hold slack, shift mode | at least 0 at SS, TT and FF | +21.6, +11.7 and +6.2 ps | [second full pass](runs/second_full_pass.rst) |
+| skew per domain, both modes | at most 80 ps | 45.3 ps at worst (`clk_scan`, SS, own clock report) | [second full pass](runs/second_full_pass.rst) |
+| insertion delay per domain, both modes | at most 350 ps | 304.8 ps at worst (`clk_scan`, SS), 277.2 ps in functional mode | [second full pass](runs/second_full_pass.rst) |
+| slew, capacitance, fanout | the Liberty and SDC limits | 13 pins over the slew limit at SS (0.375 against 0.32 ns at worst), every port buffered | [second full pass](runs/second_full_pass.rst) |
+| SLVT share | at most 35% of instances | 6.5% of logic cells | [second full pass](runs/second_full_pass.rst) |
+| hold buffers | at most 10% of standard-cell area | 4.25% routed (scan 2.71%, other 1.12%, ports 0.38%, macros 0.04%, crossings 0) | [second full pass](runs/second_full_pass.rst) |
+| static IR drop | at most 3% per rail | 1.24% (estimate: typical-only SRAM power) | [second full pass](runs/second_full_pass.rst) |
+| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router violations | [second full pass](runs/second_full_pass.rst) |
 | starting utilization | 53% | 53.1% placed, 55.8% routed | [trial synthesis](runs/trial_synthesis.rst) |
-| placed instances | about 50,000 | 37,240 cells and 3,145 taps routed | [trial synthesis](runs/trial_synthesis.rst) |
+| placed instances | about 50,000 | 37,222 cells routed, with taps | [trial synthesis](runs/trial_synthesis.rst) |
 | throughput | at least 495 records per 1,000 core cycles | 497 (`test=workload`) | bench |
 | receive FIFO read to transmit FIFO write | at most 12 core cycles | 9 (`test=latency`) | bench |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | bench |
 | line and branch coverage | 90% | 99.7% and 98.9% | bench |
-| scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [first full pass](runs/first_full_pass.rst) |
+| scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [second full pass](runs/second_full_pass.rst) |
 
 Documents
 ---------
@@ -70,7 +68,10 @@ project's floorplan and scan check with its bad-input case.
 Other targets: `make place` (synthesis to detailed placement), `make cts`, `make route`,
 `make finish`, `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
 both modes), `make signoff` (the whole sign-off run and the own checks) and `make model` (the
-Murphi models, outside CI). `make views` and `make signoff` have not yet been seen to finish.
+Murphi models, outside CI). `make eco` repairs the routed layout on its own extraction, and
+`make finish FINISH_FROM=5_eco` streams its result. Its detailed route has not yet been seen to
+finish, so the default chain leaves it out. `make views` was run on the routed database of the
+second pass. `make signoff` has not been run as one target, and its parts were run one by one.
 
 RTL freeze
 ----------
