@@ -501,7 +501,7 @@ Port context (138 bits, words 0 to 4, word 4 holds bits 137:128):
    * - ``[56]``
      - consensus reached in the current state (``POLL_CONFIG``, ``CFG_COMPLETE``, ``REC_RCVRCFG``)
    * - ``[57]``
-     - every lane requested a speed change at that consensus
+     - every lane requested a speed change at the last consensus in ``REC_RCVRCFG``
    * - ``[58]``
      - TS2 SENT request tag, inverted at each request and kept across state changes
    * - ``[63:59]``

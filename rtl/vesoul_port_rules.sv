@@ -496,10 +496,10 @@ module vesoul_port_rules
       end
       if (found && state == STATE_REC_RCVRCFG) begin
         port_out.common_rates = common_rates;
+        port_out.speed_asked = consensus[SUMMARY_SPEED_BIT];
       end
       if (found && handshake) begin
         port_out.handshake_agreed = 1'b1;
-        port_out.speed_asked = consensus[SUMMARY_SPEED_BIT];
       end
       if (answered) begin
         port_out.ts2_reported = 1'b1;

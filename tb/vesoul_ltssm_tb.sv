@@ -2273,20 +2273,23 @@ module vesoul_ltssm_tb;
         set_port_state(1, POLL_CONFIG);
         send_port(1, KIND_TS1, PAD, 1'b0, 8'h02, 8'h00, 8'h00, 8'h00, '{1});
         for (int k = 0; k < 8; k++)
-          send(make_ts(agree_first + k, KIND_TS2, 8'd8, PAD, PAD));
+          send(make_ts(agree_first + k, KIND_TS2, 8'd8, PAD, PAD, 8'h82));
         for (int k = 0; k < 8; k++)
           send(make_ts(disagree_first + k, KIND_TS1, 8'd8, PAD, PAD));
         for (int k = 0; k < 7; k++)
-          send(make_ts(disagree_first + k, KIND_TS2, 8'd8, PAD, PAD));
+          send(make_ts(disagree_first + k, KIND_TS2, 8'd8, PAD, PAD, 8'h82));
         wait_rx_idle();
         wait_core(60);
         if (status_seen[1][4:0] != POLL_CONFIG)
           fail("x16 port left POLL_CONFIG without every lane agreeing");
-        send(make_ts(disagree_first + 7, KIND_TS2, 8'd8, PAD, PAD));
+        send(make_ts(disagree_first + 7, KIND_TS2, 8'd8, PAD, PAD, 8'h82));
         wait_rx_idle();
         wait_core(60);
         if (status_seen[1][4:0] != POLL_CONFIG)
           fail("x16 port left POLL_CONFIG before its TS2 SENT report");
+
+        // every lane asks for a speed change, which only a consensus in REC_RCVRCFG stores
+        check_read(port_word(1, 1));
         report_sent(1);
         wait_status(1, CFG_LINKWIDTH, 2000);
         drain();

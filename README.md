@@ -16,8 +16,11 @@ stage, passed 21 checks and failed 5. Setup passes at every corner, functional h
 TT and FF, and the slew class of the second pass is closed by layer RC fitted to the extraction.
 One scan input misses hold in shift mode by up to 20.7 ps, clock pins behind the port
 configuration clock gates break the clock-slew limit, and the own clock report finds `clk_core`
-skew and `clk_scan` insertion over their limits. Both netlists fail `test=random` with one seed
-that the RTL bench does not run. The ECO stage repairs the hold miss on the
+skew and `clk_scan` insertion over their limits. Both netlists fail `test=random` from one random
+start, and so does the RTL of that pass with the same seed. It stored the speed request bit of
+the port context at a consensus in every handshake state, where the Vesoul-LTSSM interface
+(Training rules) stores it only in `REC_RCVRCFG`. The RTL has been corrected since, and no layout
+has been made from it yet. The ECO stage repairs the hold miss on the
 extraction, but its detailed route did not finish in time for sign-off. Each miss stands in
 `signoff/pending` with its figure. Figures at SS rest on the typical-only SRAM views with a 10%
 derate, so they are estimates.
