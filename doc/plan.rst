@@ -667,7 +667,7 @@ time-out of five minutes each.
    * - model
      - size
      - states
-     - time (4 threads)
+     - time
      - left out
    * - ``ts_exchange.m``
      - one x2 port against a partner that follows the same port rules
@@ -676,9 +676,13 @@ time-out of five minutes each.
      - rates above 8 GT/s, lane errors, the EQ log and attempt count, software writes outside L0 and L1; repeat milestones from 16 to 128 count as repeat 8
    * - ``pipeline.m``
      - one port of two lanes, one wheel of two slots, a transmit FIFO of two
-     - 6,551,616
-     - 110 s (3 threads)
+     - 1,637,904
+     - 71 s (2 threads)
      - window reads, port context window writes and calendar window access, x16 consensus passes, resets, sweep overrun, the second wheel and so two fires in one cycle; waiting timeouts and CSR accesses get every second slot instead of one in 16, with CSR accesses first; the wheel moves at most once while a timeout is undecided or in the pipeline; the drop of an eligible timeout on a later write of the timer fields, and the round-robin order over ports
+
+The pipeline model gives the generation bits and the reach counts one two-valued scalarset, so
+states that differ only by flipping all of them are counted once. Its stages shift every cycle
+and never stall, so operations carry no issue tag.
 
 Each forwarding path, the E5 timer re-check, the transmit-room stall and the arm buffer has a
 constant that removes it, and each removal gives a counterexample (a lost lane or port write, a

@@ -27,9 +27,12 @@ type
   slot_t: 0..SLOTS-1;
   delay_t: 1..SLOTS-1;
   stage_t: 1..6;
-  tag_t: 0..1;
   wait_t: 0..3;
-  reach_t: 0..1;
+
+  -- generations and reach counts share one two-valued scalarset. the rules only compare and
+  -- flip them, so flipping every one at once gives an equivalent state, and the verifier keeps
+  -- one of each pair.
+  parity_t: scalarset(2);
 
   op_kind_t: enum { LANE_RECORD, TIMEOUT, PORT_CTRL, LANE_WRITE, PORT_WRITE };
   port_state_t: enum { TRAIN, UP };
@@ -43,25 +46,24 @@ type
     state: port_state_t;
     armed: boolean;
     slot: slot_t;
-    generation: boolean;
+    generation: parity_t;
   end;
 
   op_t: record
     valid: boolean;
     kind: op_kind_t;
-    tag: tag_t;
     lane: lane_t;
     qualifies: boolean;
     slot: slot_t;
-    generation: boolean;
-    reach: reach_t;
+    generation: parity_t;
+    reach: parity_t;
     lane_context: lane_context_t;
     port_context: port_context_t;
     others: boolean;
     attempt: boolean;
     target: slot_t;
-    target_generation: boolean;
-    target_reach: reach_t;
+    target_generation: parity_t;
+    target_reach: parity_t;
     applied: boolean;
     command: boolean;
     arm: boolean;
@@ -70,8 +72,8 @@ type
   request_t: record
     valid: boolean;
     slot: slot_t;
-    generation: boolean;
-    reach: reach_t;
+    generation: parity_t;
+    reach: parity_t;
   end;
 
   csr_t: record
@@ -92,8 +94,6 @@ var
   summary: array[lane_t] of boolean;
 
   -- issue
-  issued: tag_t;
-  retired: tag_t;
   share: 0..SHARE-1;
   csr: csr_t;
   timeout: request_t;
@@ -103,33 +103,47 @@ var
   -- calendar
   wheel: array[slot_t] of boolean;
   current: slot_t;
-  generation: boolean;
+  generation: parity_t;
   due: boolean;
   moved: boolean;
 
   -- how often each slot has been reached, counted apart from the generation. an arm
   -- expects the next reach of its slot and a timeout carries the reach that fired it.
-  reaches: array[slot_t] of reach_t;
-  armed_reach: reach_t;
+  reaches: array[slot_t] of parity_t;
+  armed_reach: parity_t;
   arm_request: request_t;
   arm_buffer: request_t;
 
 -- functions
 
-function writes_lane(x: op_t): boolean;
+-- operations go by reference, because the verifier copies a value parameter bit by bit
+function writes_lane(var x: op_t): boolean;
 begin
   return x.valid & (x.kind = LANE_RECORD | x.kind = LANE_WRITE);
 end;
 
-function writes_port(x: op_t): boolean;
+function writes_port(var x: op_t): boolean;
 begin
   return x.valid & (x.kind = LANE_RECORD | x.kind = TIMEOUT | x.kind = PORT_CTRL
                     | x.kind = PORT_WRITE);
 end;
 
-function may_command(x: op_t): boolean;
+function may_command(var x: op_t): boolean;
 begin
   return x.valid & (x.kind = LANE_RECORD | x.kind = TIMEOUT | x.kind = PORT_CTRL);
+end;
+
+-- the other parity value
+function flip(v: parity_t): parity_t;
+var
+  w: parity_t;
+begin
+  for u: parity_t do
+    if u != v then
+      w := u;
+    end;
+  end;
+  return w;
 end;
 
 function other(l: lane_t): lane_t;
@@ -155,18 +169,18 @@ begin
        & (!a.armed | (a.slot = b.slot & a.generation = b.generation));
 end;
 
-function armed_as(p: port_context_t; slot: slot_t; g: boolean): boolean;
+function armed_as(p: port_context_t; slot: slot_t; g: parity_t): boolean;
 begin
   return p.armed & p.slot = slot & (!GENERATION | p.generation = g);
 end;
 
 -- the generation in which the wheel next reaches a slot
-function next_generation(slot: slot_t): boolean;
+function next_generation(slot: slot_t): parity_t;
 begin
   if slot > current | (slot = current & due) then
     return generation;
   else
-    return !generation;
+    return flip(generation);
   end;
 end;
 
@@ -239,20 +253,20 @@ end;
 
 -- retire
 
-procedure retire(x: op_t);
+procedure retire(var x: op_t);
 var
   y: op_t;
   l: lane_context_t;
   p: port_context_t;
 begin
-  assert "operations retire in issue order" x.tag = retired;
-  retired := 1 - retired;
+  -- operations carry no issue tag. the stages shift every cycle and never stall, so the
+  -- retire order is the issue order by construction.
 
   -- the same operation applied to the SRAM contents left by every older one
   y := x;
   if isundefined(y.target) then
     y.target := 0;
-    y.target_generation := false;
+    y.target_generation := generation;
   end;
   p := port_ram;
   if writes_lane(x) then
@@ -315,8 +329,6 @@ begin
   undefine x;
   x.valid := true;
   x.kind := k;
-  x.tag := issued;
-  issued := 1 - issued;
   if k != TIMEOUT & k != PORT_CTRL & k != PORT_WRITE then
     x.lane := l;
   end;
@@ -378,7 +390,7 @@ end;
 
 -- one timeout per port. a fire replaces the held timeout unless only the held one matches
 -- the armed copy, and it is decided after the operations in flight have written back.
-procedure fire(slot: slot_t; g: boolean; id: reach_t; in_flight: wait_t);
+procedure fire(slot: slot_t; g: parity_t; id: parity_t; in_flight: wait_t);
 var
   matches: boolean;
   held_matches: boolean;
@@ -403,7 +415,7 @@ end;
 procedure sweep(in_flight: wait_t);
 begin
   due := false;
-  reaches[current] := (reaches[current] + 1) % 2;
+  reaches[current] := flip(reaches[current]);
   if wheel[current] then
     wheel[current] := false;
     fire(current, generation, reaches[current], in_flight);
@@ -452,25 +464,19 @@ end;
 
 procedure even_cycle(delay: delay_t);
 var
-  old: array[stage_t] of op_t;
   l: lane_context_t;
   p: port_context_t;
   in_flight: wait_t;
 begin
-  old := stage;
-  for s: stage_t do
-    empty(stage[s]);
-  end;
-
   -- E5 port rules and timer re-check
-  if old[5].valid then
-    alias x: old[5] do
+  if stage[5].valid then
+    alias x: stage[5] do
       x.target := (current + delay) % SLOTS;
       x.target_generation := generation;
       if GENERATION & current + delay >= SLOTS then
-        x.target_generation := !generation;
+        x.target_generation := flip(generation);
       end;
-      x.target_reach := (reaches[x.target] + 1) % 2;
+      x.target_reach := flip(reaches[x.target]);
       if writes_port(x) then
         p := x.port_context;
         port_rules(x, p, E5_RECHECK);
@@ -490,15 +496,19 @@ begin
       if x.kind = TIMEOUT then
         cover "stale timeout dropped at E5" !x.applied;
       end;
+
+      -- retire works both out again from the SRAM contents, so they are dropped here
+      undefine x.others;
+      undefine x.attempt;
     end;
   end;
 
   -- E3 lane rules without port state, with the E4 changes of the operation ahead
-  if old[3].valid then
-    alias x: old[3] do
-      if E4_BYPASS & writes_lane(old[5]) & writes_lane(x) & old[5].lane = x.lane then
-        cover "E4 lane bypass" old[5].lane_context.attempts != x.lane_context.attempts;
-        x.lane_context.attempts := old[5].lane_context.attempts;
+  if stage[3].valid then
+    alias x: stage[3] do
+      if E4_BYPASS & writes_lane(stage[5]) & writes_lane(x) & stage[5].lane = x.lane then
+        cover "E4 lane bypass" stage[5].lane_context.attempts != x.lane_context.attempts;
+        x.lane_context.attempts := stage[5].lane_context.attempts;
       end;
       if writes_lane(x) then
         l := x.lane_context;
@@ -512,8 +522,8 @@ begin
   end;
 
   -- E1 read
-  if old[1].valid then
-    alias x: old[1] do
+  if stage[1].valid then
+    alias x: stage[1] do
       if writes_lane(x) then
         x.lane_context := lane_ram[x.lane];
       end;
@@ -525,61 +535,58 @@ begin
 
   in_flight := 0;
   for s: stage_t do
-    if old[s].valid then
+    if stage[s].valid then
       in_flight := in_flight + 1;
     end;
   end;
   calendar(in_flight);
 
-  stage[2] := old[1];
-  stage[4] := old[3];
-  stage[6] := old[5];
+  stage[6] := stage[5];
+  stage[4] := stage[3];
+  stage[2] := stage[1];
+  empty(stage[5]);
+  empty(stage[3]);
+  empty(stage[1]);
   odd := true;
 end;
 
 procedure odd_cycle(record_ready: boolean; lane: lane_t; q: boolean);
 var
-  old: array[stage_t] of op_t;
   l: lane_context_t;
   in_flight: 0..3;
 begin
-  old := stage;
-  for s: stage_t do
-    empty(stage[s]);
-  end;
-
   -- E0, against the armed identifiers before this cycle's write
   in_flight := 0;
   for s: stage_t do
-    if may_command(old[s]) then
+    if may_command(stage[s]) then
       in_flight := in_flight + 1;
     end;
   end;
   arbitrate(stage[1], in_flight, record_ready, lane, q);
 
   -- E2 read data, E3 register of the operation ahead, E6 register of the one before it
-  if old[2].valid then
-    alias x: old[2] do
-      if E6_BYPASS & writes_port(old[6]) & writes_port(x) then
-        x.port_context := old[6].port_context;
+  if stage[2].valid then
+    alias x: stage[2] do
+      if E6_BYPASS & writes_port(stage[6]) & writes_port(x) then
+        x.port_context := stage[6].port_context;
       end;
       if writes_lane(x) then
-        if E6_BYPASS & writes_lane(old[6]) & old[6].lane = x.lane then
-          cover "E6 lane bypass" !(LANE_FORWARD & writes_lane(old[4]) & old[4].lane = x.lane);
-          x.lane_context := old[6].lane_context;
+        if E6_BYPASS & writes_lane(stage[6]) & stage[6].lane = x.lane then
+          cover "E6 lane bypass" !(LANE_FORWARD & writes_lane(stage[4]) & stage[4].lane = x.lane);
+          x.lane_context := stage[6].lane_context;
         end;
-        if LANE_FORWARD & writes_lane(old[4]) & old[4].lane = x.lane then
-          x.lane_context := old[4].lane_context;
+        if LANE_FORWARD & writes_lane(stage[4]) & stage[4].lane = x.lane then
+          x.lane_context := stage[4].lane_context;
         end;
       end;
     end;
   end;
 
   -- E4 port forwarding and lane rules with port state
-  if old[4].valid then
-    alias x: old[4] do
-      if PORT_FORWARD & writes_port(old[6]) & writes_port(x) then
-        x.port_context := old[6].port_context;
+  if stage[4].valid then
+    alias x: stage[4] do
+      if PORT_FORWARD & writes_port(stage[6]) & writes_port(x) then
+        x.port_context := stage[6].port_context;
       end;
       if x.kind = LANE_RECORD then
         x.others := summary[other(x.lane)];
@@ -591,12 +598,15 @@ begin
   end;
 
   -- E6 write
-  if old[6].valid then
-    retire(old[6]);
+  if stage[6].valid then
+    retire(stage[6]);
   end;
 
-  stage[3] := old[2];
-  stage[5] := old[4];
+  stage[3] := stage[2];
+  stage[5] := stage[4];
+  empty(stage[2]);
+  empty(stage[4]);
+  empty(stage[6]);
   odd := false;
 end;
 
@@ -632,6 +642,8 @@ end;
 
 -- start
 
+-- one start for each parity value, so the start is symmetric too
+ruleset first: parity_t do
 startstate "after the reset sweep"
 begin
   odd := true;
@@ -648,8 +660,6 @@ begin
   port_ram.armed := false;
   undefine port_ram.slot;
   undefine port_ram.generation;
-  issued := 0;
-  retired := 0;
   share := 0;
   undefine csr;
   csr.waiting := false;
@@ -660,15 +670,16 @@ begin
     wheel[s] := false;
   end;
   current := 0;
-  generation := false;
+  generation := first;
   due := false;
   moved := false;
   for s: slot_t do
-    reaches[s] := 0;
+    reaches[s] := first;
   end;
   undefine armed_reach;
   empty_request(arm_request);
   empty_request(arm_buffer);
+end;
 end;
 
 -- clock, with the inputs that arrive during the cycle
@@ -701,7 +712,7 @@ ruleset delay: delay_t; arrival: 0..2; tick: boolean; credit: boolean do
       end;
       current := (current + 1) % SLOTS;
       if GENERATION & current = 0 then
-        generation := !generation;
+        generation := flip(generation);
       end;
       due := true;
     end;
