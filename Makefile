@@ -183,9 +183,25 @@ $(BUILD_DIR)/5_4_eco_shift.odb: $(STAMPS)/eco_shift
 $(STAMPS)/eco_route: FORCE $(BUILD_DIR)/5_4_eco_shift.odb
 	@$(STAMP) $@ flow/eco_route.tcl $(SETTINGS) $(BUILD_DIR)/5_4_eco_shift.odb
 
+# Up to three incremental attempts, each taking up the pins that DRT-1231
+# named in the one before.
+ECO_BLOCKED_PINS := $(BUILD_DIR)/eco_route_blocked_pins.txt
+
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco_route
-	( $(call run,ECO_ROUTE=incremental $(OPENROAD) flow/eco_route.tcl,5_5_eco_route) ) || \
-	  ( $(call run,ECO_ROUTE=full $(OPENROAD) flow/eco_route.tcl,5_5_eco_route_full) )
+	@rm -f $(ECO_BLOCKED_PINS); touch $(ECO_BLOCKED_PINS); routed=0; \
+	for attempt in 1 2 3; do \
+	  if ( $(call run,ECO_ROUTE=incremental ECO_BLOCKED_PINS=$(ECO_BLOCKED_PINS) $(OPENROAD) flow/eco_route.tcl,5_5_eco_route_$$attempt) ); then \
+	    routed=1; break; \
+	  fi; \
+	  before=$$(sort -u $(ECO_BLOCKED_PINS) | wc -l); \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_5_eco_route_$$attempt.log >> $(ECO_BLOCKED_PINS); \
+	  after=$$(sort -u $(ECO_BLOCKED_PINS) | wc -l); \
+	  echo "eco route attempt $$attempt stopped, blocked pins $$before before and $$after now"; \
+	  [ $$after -gt $$before ] || break; \
+	done; \
+	if [ $$routed = 0 ]; then \
+	  $(call run,ECO_ROUTE=full $(OPENROAD) flow/eco_route.tcl,5_5_eco_route_full); \
+	fi
 	@cat $(REPORTS)/eco_route_summary.txt
 
 # fill, final database and GDS

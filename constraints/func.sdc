@@ -85,7 +85,9 @@ set_input_delay {*}$outside -max 556 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # resets
-# a reset port is asynchronous and enters only its own reset synchronizer
+# A reset port is asynchronous and enters reset synchronizers only: its own
+# domain's, and through an AND gate with rst_core_n those of the two-clock
+# link and FIFO structures.
 set_max_delay 1111 -ignore_clock_latency -from $reset_ports
 # the synchronizer takes the release on its own clock, so the port has no hold check
 set_false_path -hold -from $reset_ports

@@ -3,7 +3,7 @@ read_libraries {ss ff}
 read_db $build_dir/3_place.odb
 read_sdc [dict get $sdc_files func]
 set_layer_parasitics
-set_wire_rc -clock -layer $min_clock_layer
+set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use [dont_use_lib_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
@@ -80,10 +80,15 @@ foreach net [lsort -unique $scan_nets] {
 # trees
 # SLVT clock buffers. The clock gates get a tree of their own from the
 # builder, and clustering them 16 to a leaf keeps that tree at three levels.
+# Register leaves span at most 25 um. The builder's own choice of 50 um let
+# the leaves behind the port configuration clock gates, whose registers lie
+# spread over 50 um, run 146 um of M2 and M3, and their clock pins reached
+# 130 ps of slew at TT on the extraction.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
   -repair_clock_nets -apply_ndr none
 
 # buffers left behind macros
@@ -547,10 +552,11 @@ delete_clock [get_clocks clk_scan]
 
 # clock nets
 # Every net of the trees and branches takes the clock type and a rule of
-# double spacing on M5 to M7. The width stays at the minimum, because the width tables of M4 to M7 allow only the
-# minimum and five times it, and a double-width wire broke the RECTONLY rule
-# on M5 at more than 2,000 places in detailed routing.
-create_ndr -name clock_spacing -spacing [list $min_clock_layer:$max_routing_layer *2]
+# double spacing on M5 to M7. The width stays at the minimum, because the
+# width tables of M4 to M7 allow only the minimum and five times it, and a
+# double-width wire broke the RECTONLY rule on M5 at more than 2,000 places in
+# detailed routing.
+create_ndr -name clock_spacing -spacing [list $clock_spacing_layers *2]
 set rule [$block findNonDefaultRule clock_spacing]
 set clock_nets [sta::find_all_clk_nets]
 dict for {port mux} $root_mux {

@@ -5,10 +5,12 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # The incremental route keeps every wire in place and routes the nets that the
-# repair changed. It has stopped with DRT-1231 on a pin of an untouched net
-# beside a new cell, whose neighbours' wires leave it no access point. The
-# whole route then runs again in a session of its own with every wire removed
-# and the guides kept.
+# repair changed. It can stop with DRT-1231 on a pin of an untouched net beside
+# a new cell, whose neighbours' wires leave it no access point. The pins that
+# earlier attempts named are listed in ECO_BLOCKED_PINS, and their nets lose
+# their wires too, so that the router takes them up again. As a last resort
+# the whole route runs in a session of its own with every wire removed and the
+# guides kept.
 set route_mode $::env(ECO_ROUTE)
 if {$route_mode eq "full"} {
   set removed 0
@@ -19,7 +21,26 @@ if {$route_mode eq "full"} {
     }
   }
   puts "eco route: wires of $removed nets removed, guides kept"
-} elseif {$route_mode ne "incremental"} {
+} elseif {$route_mode eq "incremental"} {
+  set blocked {}
+  if {[info exists ::env(ECO_BLOCKED_PINS)] && [file exists $::env(ECO_BLOCKED_PINS)]} {
+    set channel [open $::env(ECO_BLOCKED_PINS)]
+    set blocked [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+  }
+  foreach pin $blocked {
+    set separator [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco route: no instance for the blocked pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco route: wire of [$net getName] removed for $pin"
+    }
+  }
+} else {
   error "eco route: ECO_ROUTE must be incremental or full"
 }
 

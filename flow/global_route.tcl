@@ -49,5 +49,7 @@ global_connect
 # reports
 estimate_parasitics -global_routing
 stage_report grt
+clock_summary grt
+clock_detours grt
 
 write_db $build_dir/5_1_1_grt.odb

@@ -143,3 +143,40 @@ proc write_port_slacks {file} {
   }
   close $channel
 }
+
+# clock nets whose global route runs far beyond their pins' bounding box
+proc clock_detours {stage} {
+  global report_dir
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getGuides]] == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set length [tcl::mathop::+ 0.0 {*}[dict values [layer_lengths $net]]]
+    lappend rows [list [$net getName] [llength $xs] $span $length]
+  }
+  set channel [open $report_dir/${stage}_clock_detours.txt w]
+  puts $channel "clock nets by global-route length over the half perimeter of their pins"
+  foreach row [lrange [lsort -real -decreasing -index 0 [lmap row $rows {
+    lassign $row name pins span length
+    list [expr {$length - 2.0 * $span}] {*}$row
+  }]] 0 19] {
+    lassign $row excess name pins span length
+    puts $channel [format "%-60s pins %4d  half perimeter %6.1f um  routed %6.1f um" $name $pins $span $length]
+  }
+  close $channel
+}

@@ -176,8 +176,14 @@ set place_density 0.60
 set status_band_density 0.40
 
 # clock routing
-# Clock wires run on M5 to M7 at double width and spacing.
-set min_clock_layer M5
+# The tree's own nets run on M4 to M7, and on M5 to M7 at double spacing. With
+# M5 to M7 alone, M6 was their only horizontal layer, and where M6 was full
+# between the FIFO and port-context macros a trunk net of 70 um took a 212 um
+# detour along the core's lower edge (100 ps of clk_core skew on the
+# extraction). The trees are estimated on M5, where most of their wire lies.
+set min_clock_layer M4
+set clock_estimate_layer M5
+set clock_spacing_layers M5:M7
 
 # timing repair
 # Setup is repaired with a margin of 20 ps. On the worst 100 endpoints of

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_sdc [dict get $sdc_files shift]
 set_propagated_clock [all_clocks]
 set_layer_parasitics
-set_wire_rc -clock -layer $min_clock_layer
+set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use [concat [dont_use_lib_cells] [get_lib_cells HB*_ASAP7_75t_*]]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -$parasitics

@@ -51,6 +51,7 @@ set domains [dict get {func {clk_core clk_cfg clk_pcs} shift {clk_scan}} $mode]
 set failed {}
 foreach domain $domains {
   set arrivals {}
+  set pins {}
   set macro_arrivals {}
   foreach pin [all_registers -clock [get_clocks $domain] -clock_pins -edge_triggered] {
     set arrival [get_property $pin arrival_max_rise]
@@ -63,6 +64,7 @@ foreach domain $domains {
       lappend macro_arrivals $arrival
     } else {
       lappend arrivals $arrival
+      lappend pins [list [get_full_name $pin] $arrival]
     }
   }
   if {$arrivals eq {}} {
@@ -76,6 +78,8 @@ foreach domain $domains {
   set ok [expr {$skew <= $max_skew && $latest <= $max_insertion}]
   puts [format "%-4s %-8s %-5s %-2s registers %5d  insertion %6.1f ps  skew %5.1f ps  mean %6.1f ps" \
     [expr {$ok ? "ok" : "FAIL"}] $domain $mode $corner [llength $arrivals] $latest $skew $mean]
+  set order [lsort -real -index 1 $pins]
+  puts [format "     earliest %s at %.1f ps, latest %s at %.1f ps" {*}[lindex $order 0] {*}[lindex $order end]]
   if {!$ok} {
     lappend failed $domain
   }
