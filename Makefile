@@ -6,7 +6,7 @@ DESIGN := vesoul_ltssm
 BUILD_DIR ?= build/$(DESIGN)
 LANES_PER_PASS ?= 16
 VT ?= LVT RVT SLVT
-THREADS ?= 8
+THREADS ?= 12
 
 RTL ?= $(filter-out rtl/vesoul_clock_mux.sv rtl/vesoul_clock_gate.sv,$(wildcard rtl/*.sv))
 CELLS := $(wildcard flow/cells/*.v)
@@ -279,10 +279,14 @@ $(TRIAL_RUNS): integration-trial-%:
 
 # Both parts run whatever the other gives, and either failing fails the target.
 # The sign-off run records its figures in runs/signoff.csv.
+# The own checks run beside the sign-off run, two at a time.
 signoff: finish views
-	@status=0; \
+	@status=0; mkdir -p $(LOGS); \
+	$(MAKE) -k -j 2 BUILD=$(BUILD_DIR) check-floorplan check-scan check-four-state check-clocks check-hold check-slvt \
+	  integration-trial > $(LOGS)/9_own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN).toml --record -j 6 || status=1; \
-	$(MAKE) -k BUILD=$(BUILD_DIR) check-floorplan check-scan check-four-state check-clocks check-hold check-slvt integration-trial || status=1; \
+	wait $$checks || status=1; \
+	cat $(LOGS)/9_own_checks.log; \
 	exit $$status
 
 clean:

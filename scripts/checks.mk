@@ -100,7 +100,7 @@ check-clocks: $(CLOCK_RUNS)
 
 $(CLOCK_RUNS): check-clocks-%:
 	$(call openroad_check,scripts/clock_report.tcl,$(CHECKS)/clocks/$*.log,\
-	  DB=$(CLOCK_DB) CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)))
+	  DB=$(CLOCK_DB) SPEF=$(HOLD_SPEF) CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)))
 
 check-clocks-bad:
 	$(call apply_case,$@,tests/cases/clock_late_flop.tcl,$(CLOCK_DB),$(CHECKS)/clocks_bad/late_flop.odb)
