@@ -47,6 +47,14 @@ set_input_delay {*}$outside -min 0 [concat $scan_inputs $functional_inputs]
 set_output_delay {*}$outside -max 3000 [concat $scan_outputs $functional_outputs]
 set_output_delay {*}$outside -min 0 [concat $scan_outputs $functional_outputs]
 
+# The flow's own view (SDC_VIEW=flow) asks 15 ps more hold of the scan inputs.
+# The first flop of a chain can hang on any tree while its delay counts from
+# the clk_scan mean, and on one layout the extraction read that hop 27 ps
+# worse than global route, against 10 ps of repair margin.
+if {[info exists ::env(SDC_VIEW)] && $::env(SDC_VIEW) eq "flow"} {
+  set_input_delay {*}$outside -min -15 [get_ports scan_in*]
+}
+
 # resets
 # A reset port is asynchronous and enters reset synchronizers only: its own
 # domain's, and through an AND gate with rst_core_n those of the two-clock
