@@ -95,8 +95,8 @@ is seen at the ports, of Vesoul-LTSSM interface.
      - ``test=timers``, ``model/pipeline.m`` (without ``GENERATION`` a timeout is applied to an arm of another revolution)
    * - The TS exchange model puts a port against a partner that follows the same rules. A port leaves ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` on eight received TS2, however few it has sent, so the partner can be left short of eight and time out. A port can also pass a state on records that arrived before it entered, a port in L0 above 2.5 GT/s does not see its partner retrain at 2.5 GT/s, and L1 entry is one-sided.
      - serious
-     - The first TS2 record in ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` sends the state's TS2 again with the report bit, and the port leaves only after the aggregator's TS2 SENT report (16 TS2 sent) and a consensus, which is kept once found. Each lane has an entry flag, cleared when the port changes state, and qualifies only on a record received after the entry. ``CFG_LINKWIDTH`` and ``CFG_LANENUM`` also accept the partner's next state. An EIDLE report moves ``L0`` to ``REC_RCVRLOCK`` at any rate, and ``L1_ENTRY`` enters ``L1`` only on the partner's EIDLE. The partner moving ahead in equalization at 8 GT/s is still ended by ``T_EQ``.
-     - ``model/ts_exchange.m`` with ``STRICT`` in ``make model`` (2.5 and 5 GT/s), ``test=handshake`` (not yet written)
+     - The first TS2 record in ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` sends the state's TS2 again with the report bit, and the port leaves only after the aggregator's TS2 SENT report (16 TS2 sent) and a consensus, which is kept once found. Each lane has an entry flag, cleared when the port changes state, and qualifies only on a record received after the entry. ``CFG_LINKWIDTH`` and ``CFG_LANENUM`` also accept the partner's next state. An EIDLE report moves ``L0`` to ``REC_RCVRLOCK`` at any rate, and ``L1_ENTRY`` enters ``L1`` only on the partner's EIDLE. Each equalization state also qualifies on the TS1 of the partner's next phase (EC 2 in ``REC_EQ1``, EC 3 in ``REC_EQ2``, EC 0 in ``REC_EQ3``), and ``REC_RCVRLOCK`` qualifies on a TS1 only with EC 0.
+     - ``model/ts_exchange.m`` with ``STRICT`` in ``make model`` (2.5, 5 and 8 GT/s, 1,840,236 states), ``test=handshake`` (a partner one phase ahead in each equalization state fails on the earlier rules)
    * - A x1 port in ``REC_EQ2`` has a ``T_EQ`` timeout eligible while software reads the register windows back to back for more than one revolution, so a window access waits at every shared slot and the timeout is never issued. A record then moves the port to ``REC_EQ3`` and arms ``T_EQ``, which records the same wheel, slot and generation. The copy does not change, the old timeout stays eligible and is applied about 100 slots early. With short training timers on low-numbered ports, port order alone starves a high-numbered port in the same way.
      - serious
      - An eligible timeout is dropped once any arm, cancel or timer window write of its port is applied after its decision, whatever identifier it leaves. E6 flags such writes to the issue stage, and a timeout up to three slots behind one goes on without effect. Register requests and timeouts take turns at the shared slot, and timeouts are served round robin, so a decided timeout is issued within 2,400 core cycles with transmit room, against 4,096 for the shortest revolution.

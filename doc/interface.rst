@@ -572,15 +572,15 @@ equals the port's and the lane number equals the offset.
    * - ``CFG_COMPLETE``
      - TS2, ``run8`` and ``match``
    * - ``REC_RCVRLOCK``
-     - TS1 or TS2, ``run8`` and ``match``
+     - TS1 with EC 0 or TS2, ``run8`` and ``match``
    * - ``REC_RCVRCFG``
      - TS2, ``run8`` and ``match``
    * - ``REC_EQ1``
-     - TS1, ``run2``, EC 1
+     - TS1, ``run2``, EC 1 or 2
    * - ``REC_EQ2``
-     - any, with the lane's equalization done
+     - any, with the lane's equalization done, or TS1, ``run2``, EC 3
    * - ``REC_EQ3``
-     - TS1, ``run2``, EC 3
+     - TS1, ``run2``, EC 3 or 0
 
 The port reaches consensus when every lane of the port qualifies, the lane of the current record
 included with its new summary. Consensus is judged when a TS1, TS2 or EIEOS record of the port is
@@ -591,10 +591,21 @@ and a x1 port needs at least one record after the entry. A window write to a lan
 recomputes that lane's summary and leaves its entry flag as it was. Records that wait in the
 receive FIFO when the port's rate changes are evaluated at the new rate.
 
+The two sides of a link enter equalization at different times, because each leaves
+``REC_SPEED`` on its own timer, so the partner can be one phase ahead of the port. Each
+equalization state therefore also qualifies on the TS1 of the partner's next phase (EC 2 in
+``REC_EQ1``, EC 3 in ``REC_EQ2`` and EC 0, sent from ``REC_RCVRLOCK``, in ``REC_EQ3``), as the
+downstream and upstream port rules of Recovery.Equalization in the PCI Express Base
+Specification let a port follow its partner. In ``REC_RCVRLOCK`` a TS1 qualifies only with EC 0,
+as in Recovery.RcvrLock of the same specification at 8 GT/s and above, so a partner still in
+phase 3 cannot move the port on to ``REC_RCVRCFG``. A partner following these rules sends EC 0
+outside equalization at every rate. A port that follows the partner into ``REC_EQ2`` keeps the FS
+and LF of the last TS1 with EC 1, because TS1 with EC 2 carry coefficients in those symbols.
+
 Lane rules that read the port state:
 
-- In ``REC_EQ1``, a TS1 with EC 1 stores FS and LF, and clears the attempts, the best figure of
-  merit, the best coefficients and the done bit.
+- In ``REC_EQ1``, a TS1 with EC 1 stores FS and LF. A TS1 with EC 1 or 2 clears the attempts,
+  the best figure of merit, the best coefficients and the done bit.
 - In ``REC_EQ2``, a TS1 with EC 2 on a lane that is not done is an attempt. It is legal when
   pre + cursor + post equals the lane's FS and cursor - pre - post is at least its LF. A legal
   attempt writes the EQ log entry of the current attempt number, increments the attempts, keeps
@@ -1010,9 +1021,10 @@ Handshake model
 ~~~~~~~~~~~~~~~
 
 ``make model`` checks the TS exchange of one x2 port against a partner that follows the same
-rules, with timeouts allowed only once nothing else can happen (``STRICT``). It runs at 2.5 and
-5 GT/s and leaves out equalization, lane errors, the EQ log, ``DISABLE`` and software writes
-outside ``L0`` and ``L1``. It also leaves out the request tag, because with ``STRICT`` no timeout
+rules, with timeouts allowed only once nothing else can happen (``STRICT``). It runs at 2.5, 5
+and 8 GT/s, with the three equalization phases and each attempt reduced to a miss, an illegal
+attempt or the last attempt, and it leaves out lane errors, the EQ log, ``DISABLE`` and software
+writes outside ``L0`` and ``L1``. It also leaves out the request tag, because with ``STRICT`` no timeout
 comes while a report is due, so no report outlives the visit that asked for it. ``L1_ENTER`` is
 written to one side in ``L0``, with or without the L1 accept bit set on the other side, so both
 the accepting partner and the partner that retrains are covered. The partner hears every lane at once, and the repeat milestones from
@@ -1027,8 +1039,8 @@ timers:
 - lanes are deskewed, so no lane's record of a new run overtakes another lane's older record
 
 A training timeout is accepted only when the partner is in ``DISABLED`` or ``DETECT`` or runs at
-another rate. At 8 GT/s the model still shows a port left in ``REC_EQ1`` (or ``REC_EQ3``) by a
-partner that has moved to the next phase, which ``T_EQ`` ends. The run without ``STRICT`` did not
+another rate. The run with ``STRICT`` explores 1,840,236 states in about 140 s on four threads.
+The run without ``STRICT`` did not
 finish within five minutes after the report and entry flags were added, and it is not part of
 ``make model``.
 

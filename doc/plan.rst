@@ -671,8 +671,8 @@ time-out of five minutes each.
      - left out
    * - ``ts_exchange.m``
      - one x2 port against a partner that follows the same port rules
-     - 223,110
-     - 21 s (3 threads)
+     - 1,840,236
+     - 132 s
      - rates above 8 GT/s, lane errors, the EQ log and attempt count, software writes outside L0 and L1; repeat milestones from 16 to 128 count as repeat 8
    * - ``pipeline.m``
      - one port of two lanes, one wheel of two slots, a transmit FIFO of two
@@ -721,7 +721,7 @@ The self-checking testbench is written from the specification, in at most 12 run
    * - ``test=training``
      - x1 to x16 ports through Polling, Configuration, L0, speed change with equalization, L1 entry and exit
    * - ``test=handshake``
-     - the TS2 SENT request and report in ``POLL_CONFIG``, ``CFG_COMPLETE`` and ``REC_RCVRCFG``, reports left from an earlier visit, entry flags, L1 entry by ``L1_ENTER`` and by the L1 accept bit, the rate field of EIOS commands
+     - the TS2 SENT request and report in ``POLL_CONFIG``, ``CFG_COMPLETE`` and ``REC_RCVRCFG``, reports left from an earlier visit, entry flags, L1 entry by ``L1_ENTER`` and by the L1 accept bit, the rate field of EIOS commands, a partner one phase ahead in each equalization state
    * - ``test=malformed``
      - each kind of malformed and unowned record, with its counter
    * - ``test=resets``

@@ -4,10 +4,7 @@ LIMIT := 300
 
 models := ts_exchange_strict pipeline
 
-# the STRICT run stops at 5 GT/s, so the equalization covers go with it
-strict_edits := -e 's/^  STRICT: false;/  STRICT: true;/' -e 's/^  MAX_RATE: 2;/  MAX_RATE: 1;/' \
-  -e '/cover "REC_SPEED timeout into equalization"/d' -e '/cover "REC_EQ[123] /d' \
-  -e '/cover "DISABLE"/d' -e '/cover "link up at 8 GT\/s/,/equalized;$$/d'
+strict_edits := -e 's/^  STRICT: false;/  STRICT: true;/' -e '/cover "DISABLE"/d'
 
 # one verifier at a time, each on its own threads
 .NOTPARALLEL:

@@ -1,4 +1,4 @@
--- cut down to rates up to 8 GT/s (5 GT/s with STRICT), with no lane errors, EQ log or
+-- cut down to rates up to 8 GT/s, with no lane errors, EQ log or
 -- attempt count, and with software writes beyond START only in L0 and L1. the repeat
 -- milestones from 16 to 128 are any number of repeat-8 records. the partner hears every
 -- lane at once.
@@ -188,15 +188,15 @@ begin
   case CFG_COMPLETE:
     return x.kind = TS2 & run8 & match;
   case REC_RCVRLOCK:
-    return run8 & match;
+    return run8 & match & (x.kind = TS2 | x.ec = 0);
   case REC_RCVRCFG:
     return x.kind = TS2 & run8 & match;
   case REC_EQ1:
-    return x.kind = TS1 & run2 & x.ec = 1;
+    return x.kind = TS1 & run2 & (x.ec = 1 | x.ec = 2);
   case REC_EQ2:
-    return done;
+    return done | (x.kind = TS1 & run2 & x.ec = 3);
   case REC_EQ3:
-    return x.kind = TS1 & run2 & x.ec = 3;
+    return x.kind = TS1 & run2 & (x.ec = 3 | x.ec = 0);
   else
     return false;
   end;
@@ -838,7 +838,7 @@ begin
     end;
 
     attempt := false;
-    if port[0].state = REC_EQ1 & x.kind = TS1 & x.ec = 1 then
+    if port[0].state = REC_EQ1 & x.kind = TS1 & (x.ec = 1 | x.ec = 2) then
       c.done := false;
     end;
     if port[0].state = REC_EQ2 & x.kind = TS1 & x.ec = 2 & !c.done & x.attempt != ILLEGAL then

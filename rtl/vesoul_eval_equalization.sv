@@ -22,6 +22,7 @@ module vesoul_eval_equalization
   logic       ts1;
   logic       ts;
   logic       phase1;
+  logic       phase1_restart;
   logic       attempt;
   logic [7:0] coefficient_sum;
   logic [8:0] eye_margin;
@@ -38,6 +39,7 @@ module vesoul_eval_equalization
   assign ts1 = operation.kind == OP_RECORD && operation.record_kind == KIND_TS1;
   assign ts = operation.kind == OP_RECORD && (operation.record_kind == KIND_TS1 || operation.record_kind == KIND_TS2);
   assign phase1 = port_state == STATE_REC_EQ1 && ts1 && ec == 2'd1;
+  assign phase1_restart = port_state == STATE_REC_EQ1 && ts1 && (ec == 2'd1 || ec == 2'd2);
   assign attempt = port_state == STATE_REC_EQ2 && ts1 && ec == 2'd2 && !lane_in.eq_done;
 
   // attempt rules
@@ -76,6 +78,10 @@ module vesoul_eval_equalization
     if (phase1) begin
       lane_out.fs = lane_in.symbols[8*SYMBOL_EQ_PRE-8 +: 6];
       lane_out.lf = lane_in.symbols[8*SYMBOL_EQ_CURSOR-8 +: 6];
+    end
+
+    // a partner already in phase 2 carries coefficients, not FS and LF, so only the done state restarts
+    if (phase1_restart) begin
       lane_out.eq_attempts = 3'd0;
       lane_out.best_fom = 8'd0;
       lane_out.best_pre = 6'd0;

@@ -289,7 +289,7 @@ module vesoul_evaluator
 
   always_comb begin
     summary_final = stage3_summary;
-    summary_final[QUAL_REC_EQ2] = lane_equalized.eq_done;
+    summary_final[QUAL_REC_EQ2] = stage3_summary[QUAL_REC_EQ2] || lane_equalized.eq_done;
   end
 
   // entry flags

@@ -76,11 +76,11 @@ module vesoul_lane_rules
     summary[QUAL_CFG_LINKWIDTH] = ts1 && run2 && link_equal && (lane_pad || lane_equal);
     summary[QUAL_CFG_LANENUM] = (ts1 || ts2) && run2 && match;
     summary[QUAL_CFG_COMPLETE] = ts2 && run8 && match;
-    summary[QUAL_REC_RCVRLOCK] = (ts1 || ts2) && run8 && match;
+    summary[QUAL_REC_RCVRLOCK] = ((ts1 && ec == 2'd0) || ts2) && run8 && match;
     summary[QUAL_REC_RCVRCFG] = ts2 && run8 && match;
-    summary[QUAL_REC_EQ1] = ts1 && run2 && ec == 2'd1;
-    summary[QUAL_REC_EQ2] = lane_out.eq_done;
-    summary[QUAL_REC_EQ3] = ts1 && run2 && ec == 2'd3;
+    summary[QUAL_REC_EQ1] = ts1 && run2 && (ec == 2'd1 || ec == 2'd2);
+    summary[QUAL_REC_EQ2] = ts1 && run2 && ec == 2'd3;
+    summary[QUAL_REC_EQ3] = ts1 && run2 && (ec == 2'd3 || ec == 2'd0);
     summary[SUMMARY_RATES_LSB +: 5] = rate_symbol[5:1];
     summary[SUMMARY_SPEED_BIT] = rate_symbol[7];
   end

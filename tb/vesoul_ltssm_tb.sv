@@ -46,6 +46,8 @@ module vesoul_ltssm_tb;
   // inputs that the sequences set reach the pins through this process, because a
   // write from a class method does not wake the block's combinational logic
   logic        core_reset_n = 1'b0;
+  logic        scan_select = 1'b0;
+  logic        scan_clock = 1'b0;
   logic        cfg_reset_n = 1'b0;
   logic        pcs_reset_n = 1'b0;
   logic [15:0] m_axi_awaddr = '0;
@@ -60,9 +62,11 @@ module vesoul_ltssm_tb;
 
   initial
     forever begin
-      @(core_reset_n or cfg_reset_n or pcs_reset_n or m_axi_awaddr or m_axi_awvalid or m_axi_wdata
+      @(core_reset_n or scan_select or scan_clock or cfg_reset_n or pcs_reset_n or m_axi_awaddr or m_axi_awvalid or m_axi_wdata
         or m_axi_wstrb or m_axi_wvalid or m_axi_bready or m_axi_araddr or m_axi_arvalid or m_axi_rready);
       rst_core_n = core_reset_n;
+      scan_mode = scan_select;
+      clk_scan = scan_clock;
       rst_cfg_n = cfg_reset_n;
       rst_pcs_n = pcs_reset_n;
       s_axi_awaddr = m_axi_awaddr;
@@ -3173,7 +3177,7 @@ module vesoul_ltssm_tb;
       check_port_context(4);
       for (int l = 24; l < 26; l++)
         check_lane_context(l);
-      equalization_phase_skipped();
+      equalization_partner_ahead();
     endtask
 
     int milestones[8] = '{1, 2, 8, 16, 32, 64, 128, 255};
@@ -3293,20 +3297,30 @@ module vesoul_ltssm_tb;
       bit [7:0] link;
       lane = model.first_lane(q);
       link = model.link_number(q);
-      configure_port(q, lane, 2, link, 1);
+      speed_refused(q, lane, 2, 0);
+
+      // the refusing lane is not the report's lane, so its stored summary decides
+      speed_refused(q, lane & ~7, 3, lane % 8);
+      configure_port(q, lane, 0, link, 0);
+    endtask
+
+    // SPEED in L0 with every lane but one asking for the speed change
+    task automatic speed_refused(input int q, input int first, input int width_code, input int quiet);
+      bit [7:0] link;
+      link = model.link_number(q);
+      configure_port(q, first, width_code, link, 1);
       set_port_state(q, L0);
       port_control(q, 6'b000100);
       wait_status(q, REC_RCVRLOCK, 2000);
-      for (int k = 0; k < 4; k++)
-        send(make_ts(lane + k, KIND_TS1, 8'd8, link, 8'(k), k == 0 ? 8'h06 : 8'h86));
+      for (int k = 0; k < 1 << width_code; k++)
+        send(make_ts(first + k, KIND_TS1, 8'd8, link, 8'(k), k == quiet ? 8'h06 : 8'h86));
       wait_status(q, REC_RCVRCFG, 2000);
-      for (int k = 0; k < 4; k++)
-        send(make_ts(lane + k, KIND_TS2, 8'd8, link, 8'(k), k == 0 ? 8'h06 : 8'h86));
+      for (int k = 0; k < 1 << width_code; k++)
+        send(make_ts(first + k, KIND_TS2, 8'd8, link, 8'(k), k == quiet ? 8'h06 : 8'h86));
       report_sent(q);
       wait_status(q, L0, 2000);
       drain();
       check_port_context(q);
-      configure_port(q, lane, 0, link, 0);
     endtask
 
     // a x1 lane whose run reaches 255 as the port enters POLL_CONFIG makes no request
@@ -3445,9 +3459,8 @@ module vesoul_ltssm_tb;
       check_port_context(r);
     endtask
 
-    // A partner that reached phase 2 first sends TS1 with EC 2 only. The port should follow it,
-    // and today it waits in REC_EQ1 until T_EQ.
-    task automatic equalization_phase_skipped();
+    // a partner one phase ahead in every equalization state, and its phase 3 TS1 in REC_RCVRLOCK
+    task automatic equalization_partner_ahead();
       int r = 4;
       bit [7:0] link = 8'h44;
 
@@ -3463,14 +3476,36 @@ module vesoul_ltssm_tb;
         send(make_ts(24 + k, KIND_TS2, 8'd8, link, 8'(k), 8'h8E));
       report_sent(4);
       wait_status(r, REC_EQ1, 64 * 2 + 2000);
-      for (int n = 0; n < 3; n++)
+
+      // phase 2 TS1 in REC_EQ1
+      for (int n = 1; n <= 2; n++)
         for (int k = 0; k < 2; k++)
-          send(make_ts(24 + k, KIND_TS1, n == 0 ? 8'd1 : n == 1 ? 8'd2 : 8'd8, link, 8'(k), 8'h0E, 8'h02));
-      wait_rx_idle();
-      wait_core(150);
-      if (status_seen[r][4:0] == REC_EQ1)
-        fail($sformatf("port %0d stays in REC_EQ1 with TS1 EC 2 on every lane, which only T_EQ ends (open equalization case)", r));
-      wait_status(r, DETECT, 64 * 30 + 2000);
+          send(make_ts(24 + k, KIND_TS1, 8'(n), link, 8'(k), 8'h0E, 8'h02));
+      settle_in(r, REC_EQ2, "with TS1 EC 2 on every lane in REC_EQ1");
+      for (int k = 0; k < 2; k++)
+        check_lane_context(24 + k);
+
+      // phase 3 TS1 in REC_EQ2, with no lane done
+      for (int n = 1; n <= 2; n++)
+        for (int k = 0; k < 2; k++)
+          send(make_ts(24 + k, KIND_TS1, 8'(n), link, 8'(k), 8'h0E, 8'h03));
+      settle_in(r, REC_EQ3, "with TS1 EC 3 on every lane in REC_EQ2");
+
+      // phase 3 TS1 do not end REC_RCVRLOCK, and TS1 with EC 0 do
+      for (int n = 1; n <= 2; n++)
+        for (int k = 0; k < 2; k++)
+          send(make_ts(24 + k, KIND_TS1, 8'(n), link, 8'(k), 8'h0E));
+      settle_in(r, REC_RCVRLOCK, "with TS1 EC 0 on every lane in REC_EQ3");
+      for (int k = 0; k < 2; k++)
+        send(make_ts(24 + k, KIND_TS1, 8'd8, link, 8'(k), 8'h0E, 8'h03));
+      settle_in(r, REC_RCVRLOCK, "with TS1 EC 3 of eight or more on every lane");
+      for (int k = 0; k < 2; k++)
+        send(make_ts(24 + k, KIND_TS1, 8'd8, link, 8'(k), 8'h0E));
+      settle_in(r, REC_RCVRCFG, "with TS1 EC 0 of eight or more on every lane");
+      for (int k = 0; k < 2; k++)
+        send(make_ts(24 + k, KIND_TS2, 8'd8, link, 8'(k), 8'h0E));
+      report_sent(r);
+      wait_status(r, L0, 2000);
       drain();
       check_port_context(r);
     endtask
@@ -3756,6 +3791,37 @@ module vesoul_ltssm_tb;
         check_read(ADDR_ID);
     endtask
 
+    // In scan mode every domain runs on clk_scan. The switch is made while all three functional
+    // clocks are low, and with the block idle, so the one clk_scan edge reaches no transfer.
+    task automatic scan_mode_reset();
+      wait_rx_idle();
+      while (axi_busy)
+        @(posedge clk_cfg);
+      wait_core(20);
+      if (port_status == '0)
+        fail("no port status to clear before the reset in scan mode");
+      while (clk_core || clk_cfg || clk_pcs)
+        #0.05;
+      scan_select = 1'b1;
+      core_reset_assert();
+      #0.2;
+      if (port_status == '0)
+        fail("port_status cleared in scan mode before any clk_scan edge");
+      scan_clock = 1'b1;
+      #0.1;
+      if (port_status != '0)
+        fail("port_status not cleared at the first rising clk_scan edge with rst_core_n low in scan mode");
+      #0.4;
+      scan_clock = 1'b0;
+      #0.1;
+      while (clk_core || clk_cfg || clk_pcs)
+        #0.05;
+      scan_select = 1'b0;
+      wait_core(40);
+      core_reset_release();
+      wait_core(300);
+    endtask
+
     task automatic test_resets();
       int holds[$] = '{128, 127, 1, 0};
       bit [31:0] value;
@@ -3763,6 +3829,9 @@ module vesoul_ltssm_tb;
       bit [31:0] new_value;
       bit [1:0] resp;
       bit aborted;
+
+      setup_reset_ports();
+      scan_mode_reset();
 
       // core reset with the aggregator holding 128, 127, 1 and 0 credits
       setup_reset_ports();

@@ -410,11 +410,11 @@ package vesoul_ref_pkg;
         CFG_LINKWIDTH: return s.kind == KIND_TS1 && run2 && s.link_equal && (s.lane_pad || s.lane_equal);
         CFG_LANENUM:   return ts && run2 && match;
         CFG_COMPLETE:  return s.kind == KIND_TS2 && run8 && match;
-        REC_RCVRLOCK:  return ts && run8 && match;
+        REC_RCVRLOCK:  return ((s.kind == KIND_TS1 && s.ec == 2'd0) || s.kind == KIND_TS2) && run8 && match;
         REC_RCVRCFG:   return s.kind == KIND_TS2 && run8 && match;
-        REC_EQ1:       return s.kind == KIND_TS1 && run2 && s.ec == 2'd1;
-        REC_EQ2:       return s.done;
-        REC_EQ3:       return s.kind == KIND_TS1 && run2 && s.ec == 2'd3;
+        REC_EQ1:       return s.kind == KIND_TS1 && run2 && (s.ec == 2'd1 || s.ec == 2'd2);
+        REC_EQ2:       return s.done || (s.kind == KIND_TS1 && run2 && s.ec == 2'd3);
+        REC_EQ3:       return s.kind == KIND_TS1 && run2 && (s.ec == 2'd3 || s.ec == 2'd0);
         default:       return 1'b0;
       endcase
     endfunction
@@ -653,6 +653,8 @@ package vesoul_ref_pkg;
       if (state == REC_EQ1 && kind == KIND_TS1 && symbol[6][1:0] == 2'd1) begin
         ctx[133:128] = symbol[7][5:0];
         ctx[139:134] = symbol[8][5:0];
+      end
+      if (state == REC_EQ1 && kind == KIND_TS1 && (symbol[6][1:0] == 2'd1 || symbol[6][1:0] == 2'd2)) begin
         ctx[100:98] = 3'd0;
         ctx[108:101] = 8'd0;
         ctx[126:109] = 18'd0;
