@@ -689,7 +689,8 @@ module vesoul_ltssm_tb;
       @(posedge clk_core);
       core_cycle++;
       #0.5;
-      if (core_cycle > 3 && scan_out != 16'h0000)
+      // scan_out carries the chains in scan mode once the layout has stitched them
+      if (core_cycle > 3 && !scan_mode && scan_out != 16'h0000)
         fail($sformatf("scan_out %04h with scan_mode 0", scan_out));
       if (core_cycle >= core_reset_at && (core_release_at == NEVER || core_cycle <= core_release_at + 256)) begin
         if (core_cycle >= core_reset_at + 3 && port_status != '0)
