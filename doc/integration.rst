@@ -126,11 +126,12 @@ Vesoul-LTSSM plan, section Pins.
 Power
 -----
 
-``VDD`` and ``VSS`` are M7 straps across the block. The switch top connects them from its M8 and
-M9 grid, and may route over the block on M8 and M9. The static IR-drop limit is 3% per rail
-for the two levels together. The block claims 1.5% from its M7 pins, and the switch top must hold
-its own drop down to those pins within the other 1.5%. The macros are planned at 41 mW, an
-estimate from their typical views. The power of the logic comes from the workload run.
+``VDD`` and ``VSS`` are M7 straps across the block, 0.544 um wide at a pitch of 8.64 um, with M5
+and M6 straps below them. The switch top connects them from its M8 and M9 grid, and may route
+over the block on M8 and M9 only. The static IR-drop limit is 3% per rail for the two levels
+together. With ideal supplies at its 23 pin shapes per rail, the block drops 1.26%, so the switch
+top must hold its own drop down to those pins within the remaining 1.74%. The block draws 93.8 mW
+at TT in the workload run, of which the macros take 78.4 mW, an estimate from their typical views.
 
 Clocks
 ------
@@ -186,64 +187,62 @@ assignment of chains to ``scan_in`` bits and their lengths come with the stitche
 Measured figures
 ----------------
 
-The views have not yet been built from a routed database that passed sign-off, so the figures
-below are not yet measured on them. The planned values are those of Vesoul-LTSSM plan, and the
-sign-off figures of the latest routed layout are in runs, third full pass. Each figure below is taken from the run that produces it. Paths are relative to
-``build/vesoul_ltssm`` except those under ``build/checks`` and ``build/signoff``, and figures
-marked as estimates rest on the typical SRAM views.
+The figures below come from the fourth full pass (commit ``26e6d68``, runs, fourth full pass),
+whose layout is not signed off: 21 clock pins behind the port configuration clock gates exceed the
+60 ps clock-slew limit at TT (66.6 ps). Figures that involve a macro rest on the typical-only SRAM
+views and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - planned
-     - source
-     - estimate
-   * - outline and utilization
-     - 195 x 97 um core, 53%
-     - ``reports/final_func_ss_summary.txt`` (``make views``)
-     - no
-   * - placed instances and standard-cell area
-     - about 50,000
-     - ``reports/final_func_ss_summary.txt``
-     - no
-   * - setup and hold slack per clock group, mode and corner
-     - 0 ps or better
-     - ``reports/final_MODE_CORNER_summary.txt``
-     - yes
-   * - clock insertion delay and skew per domain, mode and corner
-     - at most 350 ps and 80 ps
-     - ``build/checks/clocks/CORNER-MODE.log`` (``make check-clocks``) and ``reports/final_MODE_CORNER_clocks.txt``
-     - yes, for the macros' clock pins
-   * - early and late clock arrival at the register that stands for the mean, per clock and corner
-     - 
-     - ``reference`` lines of ``logs/7_sdc_MODE_CORNER.log``, which the hand-off SDC adds to its port delays
-     - no
-   * - port slacks with the block's constraints and with the hand-off SDC
-     - 
-     - ``views/check/MODE_CORNER_reference.txt`` and ``views/check/MODE_CORNER_handoff.txt``
-     - yes
-   * - port slacks at the trial top
-     - 
-     - ``trial/MODE_CORNER_ports.txt`` and ``logs/9_trial_CORNER-MODE.log`` (``make integration-trial``)
-     - yes
+     - value
+   * - outline, utilization
+     - 194.51 x 98.82 um (19,221.3 um2), 57.8% after routing
+   * - logic cells, standard-cell area
+     - 39,917, 6,085.5 um2, with 12 macros of 4,569.3 um2
+   * - setup slack, functional mode, SS / TT / FF
+     - +30.1 / +212.8 / +272.8 ps
+   * - hold slack, functional mode, SS / TT / FF
+     - +24.1 / +13.0 / +6.1 ps
+   * - hold slack, shift mode, SS / TT / FF
+     - +24.1 / +13.0 / +6.0 ps
+   * - hold buffers
+     - 4.52% of standard-cell area inserted, 0.49%, 1.01% and 1.94% needed at SS, TT and FF (runs, hold accounting)
    * - static IR drop from the M7 pins
-     - 1.5%
-     - ``ir_drop_pct`` in ``build/signoff/vesoul_ltssm/report.json`` (``make signoff``)
-     - yes
-   * - block power
-     - 41 mW for the macros, logic not yet known
-     - ``power_mw`` and ``macro_power_mw`` in the same report
-     - yes
-   * - hold-buffer area by class, inserted and needed per corner, and its share of standard-cell area
-     - at most 10% of standard-cell area
-     - ``build/checks/hold/hold_accounting.rst`` (``make check-hold``)
-     - yes
-   * - worst hold slack per clock group, mode and corner, with its endpoint
-     - 0 ps or better
-     - ``build/checks/hold/hold_accounting.rst``
-     - yes
-   * - Liberty arcs through the macros
-     - 
-     - ``views/vesoul_ltssm_MODE_CORNER.lib``
-     - yes
+     - 1.26% (8.8 mV) of the 3% limit
+   * - power at TT, workload run
+     - 93.8 mW, of which the macros 78.4 mW (estimate)
+
+Clock insertion delay and skew at the register clock pins, from the clock port, on the extracted
+layout (``make check-clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - insertion SS / TT / FF (ps)
+     - skew SS / TT / FF (ps)
+   * - ``clk_core``
+     - func
+     - 309.5 / 235.5 / 198.1
+     - 58.6 / 48.7 / 43.6
+   * - ``clk_cfg``
+     - func
+     - 290.5 / 214.5 / 173.2
+     - 3.6 / 3.3 / 3.3
+   * - ``clk_pcs``
+     - func
+     - 303.7 / 226.2 / 185.2
+     - 20.0 / 18.0 / 18.3
+   * - ``clk_scan``
+     - shift
+     - 330.4 / 250.3 / 209.5
+     - 59.1 / 48.7 / 43.6
+
+The hand-off SDC counts the port delays from one register near the mean arrival of each clock.
+Its late arrivals at SS are 281.0 ps for ``clk_core`` and 288.4 ps for ``clk_cfg``, so the
+``clk_cfg`` tree reaches its registers 7.4 ps after ``clk_core`` (3.1 ps at TT, 1.0 ps earlier at
+FF). This is the phase that the block adds inside itself, and the top must deliver the two clocks
+with their rising edges aligned at the block's pins.

@@ -95,9 +95,21 @@ before the clock tree.
      - 40,964 logic cells
      - 6,228
 
+   * - `fourth-full-pass`_ (``make signoff`` from a clean clone)
+     - ``26e6d68``
+     - GDS, ECO stage, views, sign-off and own checks
+     - +30.1 (``clk_core``)
+     - 0
+     - +6.1 (func, FF), +6.0 (shift, FF)
+     - 0
+     - 0
+     - 39,917 logic cells
+     - 6,086
+
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
 .. _first-full-pass: first_full_pass.rst
 .. _second-full-pass: second_full_pass.rst
 .. _estimate-against-extraction: estimate_against_extraction.rst
 .. _third-full-pass: third_full_pass.rst
+.. _fourth-full-pass: fourth_full_pass.rst

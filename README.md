@@ -8,45 +8,48 @@ entry, forms per-port lane consensus, runs the training timers and returns trans
 the aggregator. The block is implemented flat in ASAP7 at 900 MHz with 12 SRAM macros and is
 handed to the switch top as a hard macro.
 
-![routed layout of the third full pass, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/layout.png)
+![routed layout of the fourth full pass, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/layout.png)
 
-The design is not signed off, and no release has been made. The third full pass (flow commit `ff94ac8`, RTL with the timer generation and the training
-handshakes) was routed clean, and the whole `signoff run` on its GDS, streamed without the ECO
-stage, passed 21 checks and failed 5. Setup passes at every corner, functional hold passes at SS,
-TT and FF, and the slew class of the second pass is closed by layer RC fitted to the extraction.
-One scan input misses hold in shift mode by up to 20.7 ps, clock pins behind the port
-configuration clock gates break the clock-slew limit, and the own clock report finds `clk_core`
-skew and `clk_scan` insertion over their limits. Both netlists fail `test=random` from one random
-start, and so does the RTL of that pass with the same seed. It stored the speed request bit of
-the port context at a consensus in every handshake state, where the Vesoul-LTSSM interface
-(Training rules) stores it only in `REC_RCVRCFG`. The RTL has been corrected since, and no layout
-has been made from it yet. The ECO stage repairs the hold miss on the
-extraction, but its detailed route did not finish in time for sign-off. Each miss stands in
-`signoff/pending` with its figure. Figures at SS rest on the typical-only SRAM views with a 10%
-derate, so they are estimates.
+The design is not signed off, and release 1.0 has not been made. The fourth full pass ran
+`make signoff` end to end from a clean clone of commit `26e6d68` (135 minutes at 12 threads):
+synthesis to GDS with the ECO stage, the views, the whole `signoff run --record` and the own
+checks. Setup and hold pass at SS, TT and FF in both modes, and the own checks (clock report, hold
+accounting, scan shift, four-state, SLVT, floorplan, integration trial) all pass. Sign-off ended
+with 25 checks passed and two failed. Twenty-one clock pins behind the port configuration clock
+gates reach 66.6 ps of slew at TT, against a limit of 60 ps, and stay open in `signoff/pending`.
+The gate-level failure of `test=resets` was a testbench fault, corrected since (runs, fourth full
+pass). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate and are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack at SS with 5% OCV, functional mode | at least 0 | +19.8 ps | [third full pass](runs/third_full_pass.rst) |
-| setup slack at TT and FF, and in shift mode | at least 0 | +197.7 ps (TT), +262.7 ps (FF), +926.4 ps (shift, SS) | [third full pass](runs/third_full_pass.rst) |
-| hold slack, functional mode | at least 0 at SS, TT and FF | +21.0, +10.1 and +0.1 ps | [third full pass](runs/third_full_pass.rst) |
-| hold slack, shift mode | at least 0 at SS, TT and FF | -16.9, -16.2 and -20.7 ps, one endpoint (`scan_in[2]`), repaired by the ECO stage whose route did not finish | [third full pass](runs/third_full_pass.rst) |
-| skew per domain, both modes | at most 80 ps | 99.9 ps (`clk_core` and `clk_scan`, SS, own clock report), `clk_cfg` 5.3 ps, `clk_pcs` 18.7 ps | [third full pass](runs/third_full_pass.rst) |
-| insertion delay per domain, both modes | at most 350 ps | 357.3 ps (`clk_scan`, SS), 336.2 ps (`clk_core`, SS) | [third full pass](runs/third_full_pass.rst) |
-| clock-pin slew at TT | at most 60 ps | 130.2 ps, 53 pins behind the port configuration clock gates | [third full pass](runs/third_full_pass.rst) |
-| slew, capacitance, fanout | the Liberty and SDC limits | none over, every port buffered | [third full pass](runs/third_full_pass.rst) |
-| SLVT share | at most 35% of instances | 6.5% of logic cells | [third full pass](runs/third_full_pass.rst) |
-| hold buffers | at most 10% of standard-cell area | 4.67% at global route (2,851 cells, 290.9 um2); the routed accounting by class was not rerun | [third full pass](runs/third_full_pass.rst) |
-| static IR drop | at most 3% per rail | 1.15% (estimate: typical-only SRAM power) | [third full pass](runs/third_full_pass.rst) |
-| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router violations | [third full pass](runs/third_full_pass.rst) |
-| die area | at most 19,222 um2 | 19,221.3 um2 (194.51 x 98.82 um), 55.2% placed, 58.6% routed | [third full pass](runs/third_full_pass.rst) |
-| placed instances | about 50,000, an estimate | 39,703 placed with taps, 40,964 logic cells routed | [third full pass](runs/third_full_pass.rst) |
-| throughput | at least 495 records per 1,000 core cycles | 497 (`test=workload`) | bench |
-| receive FIFO read to transmit FIFO write | at most 12 core cycles | 9 (`test=latency`) | bench |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | bench |
-| line and branch coverage | 90% | 99.7% (1,366 of 1,370) and 99.0% (596 of 602) | bench |
-| scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [third full pass](runs/third_full_pass.rst) |
-| power | none set | 93.9 mW at TT, of which macros 78.4 mW (estimate) | [third full pass](runs/third_full_pass.rst) |
+| setup slack at SS with 5% OCV, functional mode | at least 0 | +30.1 ps | [fourth full pass](runs/fourth_full_pass.rst) |
+| setup slack at TT and FF, and in shift mode | at least 0 | +212.8 ps (TT), +272.8 ps (FF), +931.5 ps (shift, SS) | [fourth full pass](runs/fourth_full_pass.rst) |
+| hold slack, functional mode | at least 0 at SS, TT and FF | +24.1, +13.0 and +6.1 ps | [fourth full pass](runs/fourth_full_pass.rst) |
+| hold slack, shift mode | at least 0 at SS, TT and FF | +24.1, +13.0 and +6.0 ps | [fourth full pass](runs/fourth_full_pass.rst) |
+| skew per domain, both modes | at most 80 ps | 59.1 ps worst (`clk_scan`, SS), `clk_core` 58.6 ps, `clk_pcs` 20.0 ps, `clk_cfg` 3.6 ps | [fourth full pass](runs/fourth_full_pass.rst) |
+| insertion delay per domain, both modes | at most 350 ps | 330.4 ps (`clk_scan`, SS), 309.5 ps (`clk_core`, SS) | [fourth full pass](runs/fourth_full_pass.rst) |
+| clock-pin slew at TT | at most 60 ps | 66.6 ps, 21 pins behind the port configuration clock gates (open) | [fourth full pass](runs/fourth_full_pass.rst) |
+| slew, capacitance, fanout | the Liberty and SDC limits | none over, every port buffered | [fourth full pass](runs/fourth_full_pass.rst) |
+| SLVT share | at most 35% of instances | 5.8% of logic cells | [fourth full pass](runs/fourth_full_pass.rst) |
+| hold buffers | at most 10% of standard-cell area | 4.52% inserted, 1.94% needed at FF | [hold accounting](runs/hold_accounting.rst) |
+| static IR drop | at most 3% per rail | 1.26% (estimate: typical-only SRAM power) | [fourth full pass](runs/fourth_full_pass.rst) |
+| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router violations | [fourth full pass](runs/fourth_full_pass.rst) |
+| die area | at most 19,222 um2 | 19,221.3 um2 (194.51 x 98.82 um), 55.1% placed, 57.8% routed | [fourth full pass](runs/fourth_full_pass.rst) |
+| placed instances | about 50,000, an estimate | 39,353 placed with taps, 39,917 logic cells routed | [fourth full pass](runs/fourth_full_pass.rst) |
+| throughput | at least 495 records per 1,000 core cycles | 497 (`test=workload`) | [fourth full pass](runs/fourth_full_pass.rst) |
+| receive FIFO read to transmit FIFO write | at most 12 core cycles | 9 (`test=latency`) | [fourth full pass](runs/fourth_full_pass.rst) |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | [fourth full pass](runs/fourth_full_pass.rst) |
+| line and branch coverage | 90% | 99.6% (1,364 of 1,370) and 99.0% (596 of 602) | [fourth full pass](runs/fourth_full_pass.rst) |
+| scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [fourth full pass](runs/fourth_full_pass.rst) |
+| power | none set | 93.8 mW at TT, of which macros 78.4 mW (estimate) | [fourth full pass](runs/fourth_full_pass.rst) |
+
+Closed on this pass: shift-mode hold, clock skew and insertion, and the gate-level `test=random`
+failure. Open, each in `signoff/pending` with its figure: the clock-pin slew above, the review's
+timer cases that have no bench case yet, and the parts of the training rules that are not
+modelled (a port in L1 has no exit-from-idle report). Five mutants survive, and the sign-off
+report names them. The ECO stage found no repair on this pass, so its route of a change has not
+been seen to finish.
 
 Documents
 ---------
@@ -88,7 +91,7 @@ estimate against the extraction), `make signoff` (the whole chain, the sign-off 
 RTL freeze
 ----------
 
-The RTL was frozen at commit `b5853dc`. Three changes came after it, each with its reason:
+The RTL was frozen at commit `b5853dc`. Five changes came after it, each with its reason:
 
 - The timer identifier carries a generation bit, a held timeout is decided once the operations
   issued before its fire have written back, and any later write of its port's armed timer drops
@@ -99,6 +102,13 @@ The RTL was frozen at commit `b5853dc`. Three changes came after it, each with i
   model with `STRICT` and the design review rows on the training handshakes.
 - `LANES_PER_PASS` is 16, whose placed count came nearer the planned size (Vesoul-LTSSM plan,
   Implementation).
+- The speed-change request of the port context is stored only at a consensus in `REC_RCVRCFG`,
+  as the Vesoul-LTSSM interface (Training rules) says. The reason is the gate-level failure of
+  `test=random` from one random start, which the RTL repeats with the same stimulus seed, and a
+  case of `test=collisions` that fails on the RTL before the change.
+- In equalization a port follows a partner one phase ahead, and `REC_RCVRLOCK` takes a TS1 only
+  with EC 0. The reason is the TS exchange model with `STRICT` at 8 GT/s, whose counterexamples
+  are cases of `test=handshake` that fail on the RTL before the change.
 
 The outline is fixed as figures in `flow/settings.tcl`. It follows from the scan netlist of the
 freeze commit, in which standard cells take
