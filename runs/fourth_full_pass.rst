@@ -45,7 +45,18 @@ The gate-level failure was a fault of the testbench. Its monitor required ``scan
 every core clock edge, also during the new scan-mode reset case, where the stitched chains of the
 final netlist drive it. The RTL ties ``scan_out`` to 0, so only the final netlist could show it.
 The monitor now judges ``scan_out`` only while ``scan_mode`` is 0 (commit ``386daeb``), and the
-RTL bench passes all 18 items with it. The release run below repeats gatesim on the same netlists.
+RTL bench passes all 18 items with it. The release run below repeated gatesim on the same
+netlists, and it passed.
+
+``signoff run --release`` then ran on the same build at commit ``3abc707``, with the corrected
+testbench and the clock-pin slew listed as open::
+
+    PASS  gatesim      24 of 24 items passed, 1089 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL vesoul_ltssm (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars allow no open item, so the clock-pin slew fails it. The lock check is not
+applicable in a clone outside the project's own checkout, where the locked limits are compared.
 
 Every own check passed on the same database: floorplan, scan shift through the 16 chains,
 four-state outputs after reset, clock report at SS, TT and FF in both modes, hold accounting,

@@ -17,8 +17,9 @@ checks. Setup and hold pass at SS, TT and FF in both modes, and the own checks (
 accounting, scan shift, four-state, SLVT, floorplan, integration trial) all pass. Sign-off ended
 with 25 checks passed and two failed. Twenty-one clock pins behind the port configuration clock
 gates reach 66.6 ps of slew at TT, against a limit of 60 ps, and stay open in `signoff/pending`.
-The gate-level failure of `test=resets` was a testbench fault, corrected since (runs, fourth full
-pass). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate and are
+The gate-level failure of `test=resets` was a testbench fault. With the testbench corrected,
+`signoff run --release` on the same build passed 27 checks and failed only `clocks` (runs, fourth
+full pass). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate and are
 estimates.
 
 | target | limit | measured | run |
