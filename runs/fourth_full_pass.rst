@@ -55,8 +55,9 @@ testbench and the clock-pin slew listed as open::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL vesoul_ltssm (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The release bars allow no open item, so the clock-pin slew fails it. The lock check is not
-applicable in a clone outside the project's own checkout, where the locked limits are compared.
+The release bars allow no open item, so the clock-pin slew fails it. The lock check compares the
+project with its locked limits beside the checkout, which this clone does not have, so it did not
+apply.
 
 Every own check passed on the same database: floorplan, scan shift through the 16 chains,
 four-state outputs after reset, clock report at SS, TT and FF in both modes, hold accounting,
