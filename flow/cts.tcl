@@ -157,6 +157,84 @@ foreach inst [$block getInsts] {
 }
 puts "clock buffers moved to their leaves: $moved"
 
+# wide leaves
+# The builder clusters the registers behind a clock gate by its own rule,
+# which the clustering options above do not reach. Behind each port
+# configuration gate, 13 registers spread over 28 x 18 um shared one leaf,
+# whose net ran about 78 um on M2 and M3 (leaf nets take the signal layers),
+# and their clock pins reached 66.6 ps of slew at TT on the extraction. A
+# leaf whose registers span more than 24 um (half perimeter) is split at the
+# median of its longer side, and the second half gets a copy of the leaf
+# buffer in parallel, on the same input. Each buffer stands at the centre of
+# its half.
+set leaf_span_limit 24.0
+proc register_load {iterm} {
+  set inst [$iterm getInst]
+  expr {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"
+    && [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+proc centre_of {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {![register_load $iterm]} {
+      set leaf 0
+      break
+    }
+    lappend loads $iterm
+  }
+  if {!$leaf || [llength $loads] < 4} {
+    continue
+  }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {double($span_x + $span_y) / $dbu <= $leaf_span_limit} {
+    continue
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set ordered [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set half [expr {[llength $ordered] / 2}]
+  set first [lmap entry [lrange $ordered 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set second [lmap entry [lrange $ordered $half end] {lindex $entry 1}]
+
+  set master [$inst getMaster]
+  set copy [odb::dbInst_create $block $master [$inst getName]_split]
+  set net [odb::dbNet_create $block [$output getName]_split]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [centre_of $first] x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  lassign [centre_of $second] x y
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $copy setPlacementStatus PLACED
+  puts [format "%s split: %d registers over %.1f um" [$inst getName] [llength $loads] \
+    [expr {double($span_x + $span_y) / $dbu}]]
+  incr split
+}
+puts "wide leaves split: $split"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
