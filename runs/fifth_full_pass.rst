@@ -4,7 +4,7 @@ Fifth full pass
 The fifth pass repeated the end-to-end run, ``make signoff`` from a clean clone with an empty
 build folder at 12 threads, on commit ``034ece6``, which adds one flow change to the fourth pass:
 wide clock leaves are split. Before the sign-off step the clone was advanced to ``93595dd``,
-which only takes the clock-pin slew out of ``signoff/pending``. The run took RUNTIME.
+which only takes the clock-pin slew out of ``signoff/pending``.
 
 Split leaves
 ------------
@@ -58,3 +58,15 @@ read as follows (the same script reads the fourth pass's extraction as sign-off 
 
 The split costs skew and insertion, which stay within their limits of 80 ps and 350 ps but with
 less room. Setup at SS fell from +30.1 to +14.4 ps on the extraction.
+
+ECO route and what did not finish
+---------------------------------
+
+The functional ECO put one buffer on a net over the slew limit and moved 67 of its loads, so two
+nets had to be routed again. The first incremental attempt stopped after 11 minutes with
+DRT-1231 on ``u_csr.state[1]/SE``, a pin of an untouched net. The second attempt, with that
+net's wires removed, passed the point where the first had stopped and reached 126 violations
+after its first iteration, in 22 minutes. The final database, the views, ``signoff run`` and the
+own checks of this pass had not run when this record was written, so the layout is not signed
+off and the figures above stand only as the extraction's. The README and the views still rest on
+the fourth pass.

@@ -106,6 +106,17 @@ before the clock tree.
      - 39,917 logic cells
      - 6,086
 
+   * - `fifth-full-pass`_ (split clock leaves)
+     - ``034ece6``
+     - extraction, ECO route unfinished
+     - +14.4 (``clk_core``, extraction)
+     - 0
+     - +6.3 (func and shift, SS and FF)
+     - 0
+     - not run
+     - 39,962 logic cells
+     - 6,105
+
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
 .. _first-full-pass: first_full_pass.rst
@@ -113,3 +124,4 @@ before the clock tree.
 .. _estimate-against-extraction: estimate_against_extraction.rst
 .. _third-full-pass: third_full_pass.rst
 .. _fourth-full-pass: fourth_full_pass.rst
+.. _fifth-full-pass: fifth_full_pass.rst

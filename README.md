@@ -30,7 +30,7 @@ estimates.
 | hold slack, shift mode | at least 0 at SS, TT and FF | +24.1, +13.0 and +6.0 ps | [fourth full pass](runs/fourth_full_pass.rst) |
 | skew per domain, both modes | at most 80 ps | 59.1 ps worst (`clk_scan`, SS), `clk_core` 58.6 ps, `clk_pcs` 20.0 ps, `clk_cfg` 3.6 ps | [fourth full pass](runs/fourth_full_pass.rst) |
 | insertion delay per domain, both modes | at most 350 ps | 330.4 ps (`clk_scan`, SS), 309.5 ps (`clk_core`, SS) | [fourth full pass](runs/fourth_full_pass.rst) |
-| clock-pin slew at TT | at most 60 ps | 66.6 ps, 21 pins behind the port configuration clock gates (open) | [fourth full pass](runs/fourth_full_pass.rst) |
+| clock-pin slew at TT | at most 60 ps | 66.6 ps, 21 pins behind the port configuration clock gates (open); 32.3 ps, none over, on the fifth pass's extraction | [fourth full pass](runs/fourth_full_pass.rst), [fifth full pass](runs/fifth_full_pass.rst) |
 | slew, capacitance, fanout | the Liberty and SDC limits | none over, every port buffered | [fourth full pass](runs/fourth_full_pass.rst) |
 | SLVT share | at most 35% of instances | 5.8% of logic cells | [fourth full pass](runs/fourth_full_pass.rst) |
 | hold buffers | at most 10% of standard-cell area | 4.52% inserted, 1.94% needed at FF | [hold accounting](runs/hold_accounting.rst) |
@@ -45,7 +45,13 @@ estimates.
 | scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [fourth full pass](runs/fourth_full_pass.rst) |
 | power | none set | 93.8 mW at TT, of which macros 78.4 mW (estimate) | [fourth full pass](runs/fourth_full_pass.rst) |
 
-Closed on this pass: shift-mode hold, clock skew and insertion, and the gate-level `test=random`
+A fifth pass splits the wide clock leaves (commit `034ece6`). On its extraction, before the ECO,
+the worst clock pin at TT reads 32.3 ps with none over the limit, and skew and insertion stay
+within their limits (72.9 ps and 339.5 ps for `clk_scan` at SS). Its ECO route, views and
+sign-off had not finished at the time of writing (runs, fifth full pass), so the table and the
+views rest on the fourth pass.
+
+Closed on the fourth pass: shift-mode hold, clock skew and insertion, and the gate-level `test=random`
 failure. Open, each in `signoff/pending` with its figure: the clock-pin slew above, the review's
 timer cases that have no bench case yet, and the parts of the training rules that are not
 modelled (a port in L1 has no exit-from-idle report). Five mutants survive, and the sign-off
