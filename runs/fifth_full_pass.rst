@@ -3,8 +3,8 @@ Fifth full pass
 
 The fifth pass repeated the end-to-end run, ``make signoff`` from a clean clone with an empty
 build folder at 12 threads, on commit ``034ece6``, which adds one flow change to the fourth pass:
-wide clock leaves are split. Before the sign-off step the clone was advanced to ``93595dd``,
-which only takes the clock-pin slew out of ``signoff/pending``.
+wide clock leaves are split. During detailed route the clone was advanced to ``93595dd``, which
+only takes the clock-pin slew out of ``signoff/pending`` and changes no input of the flow.
 
 Split leaves
 ------------
