@@ -65,8 +65,11 @@ ECO route and what did not finish
 The functional ECO put one buffer on a net over the slew limit and moved 67 of its loads, so two
 nets had to be routed again. The first incremental attempt stopped after 11 minutes with
 DRT-1231 on ``u_csr.state[1]/SE``, a pin of an untouched net. The second attempt, with that
-net's wires removed, passed the point where the first had stopped and reached 126 violations
-after its first iteration, in 22 minutes. The final database, the views, ``signoff run`` and the
-own checks of this pass had not run when this record was written, so the layout is not signed
-off and the figures above stand only as the extraction's. The README and the views still rest on
-the fourth pass.
+net's wires removed, routed the three nets with 0 violations in 33 minutes::
+
+    eco route (incremental): 3 nets routed, 0 violations
+
+This is the first time the ECO route has been seen to finish with a change to route. The final
+database, the views, ``signoff run`` and the own checks of this pass were still running when this
+record was written, so the layout is not signed off and the figures above stand only as the
+extraction's. The README and the views still rest on the fourth pass.

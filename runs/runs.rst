@@ -108,7 +108,7 @@ before the clock tree.
 
    * - `fifth-full-pass`_ (split clock leaves)
      - ``034ece6``
-     - extraction, ECO route unfinished
+     - ECO route, sign-off unfinished
      - +14.4 (``clk_core``, extraction)
      - 0
      - +6.3 (func and shift, SS and FF)

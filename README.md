@@ -47,16 +47,15 @@ estimates.
 
 A fifth pass splits the wide clock leaves (commit `034ece6`). On its extraction, before the ECO,
 the worst clock pin at TT reads 32.3 ps with none over the limit, and skew and insertion stay
-within their limits (72.9 ps and 339.5 ps for `clk_scan` at SS). Its ECO route, views and
-sign-off had not finished at the time of writing (runs, fifth full pass), so the table and the
-views rest on the fourth pass.
+within their limits (72.9 ps and 339.5 ps for `clk_scan` at SS). Its ECO route finished on the
+second attempt with 0 violations, but its views and sign-off had not finished at the time of
+writing (runs, fifth full pass), so the table and the views rest on the fourth pass.
 
 Closed on the fourth pass: shift-mode hold, clock skew and insertion, and the gate-level `test=random`
 failure. Open, each in `signoff/pending` with its figure: the clock-pin slew above, the review's
 timer cases that have no bench case yet, and the parts of the training rules that are not
 modelled (a port in L1 has no exit-from-idle report). Five mutants survive, and the sign-off
-report names them. The ECO stage found no repair on this pass, so its route of a change has not
-been seen to finish.
+report names them. The ECO route of a change finished on the fifth pass, on its second attempt.
 
 Documents
 ---------
