@@ -69,7 +69,12 @@ net's wires removed, routed the three nets with 0 violations in 33 minutes::
 
     eco route (incremental): 3 nets routed, 0 violations
 
-This is the first time the ECO route has been seen to finish with a change to route. The final
-database, the views, ``signoff run`` and the own checks of this pass were still running when this
-record was written, so the layout is not signed off and the figures above stand only as the
-extraction's. The README and the views still rest on the fourth pass.
+This is the first time the ECO route has been seen to finish with a change to route.
+
+The final database and the views were built, and ``signoff run --record`` was still running when
+this record was written (08:52 UTC). By then 17 of its checks had passed and none had failed,
+among them ``clocks`` (16 of 16, so no clock pin over the slew limit at TT), ``slack``
+(42 of 42), ``electrical``, ``ir``, ``lvs`` and ``routing``. ``macros``, ``rtl``, ``drc``,
+``gatesim``, ``mutants`` and ``record`` had not reported, so the layout is not signed off. The
+own checks had passed the clock report and hold accounting at all 12 corner and mode runs. The
+README table and the views still rest on the fourth pass.

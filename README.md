@@ -48,8 +48,9 @@ estimates.
 A fifth pass splits the wide clock leaves (commit `034ece6`). On its extraction, before the ECO,
 the worst clock pin at TT reads 32.3 ps with none over the limit, and skew and insertion stay
 within their limits (72.9 ps and 339.5 ps for `clk_scan` at SS). Its ECO route finished on the
-second attempt with 0 violations, but its views and sign-off had not finished at the time of
-writing (runs, fifth full pass), so the table and the views rest on the fourth pass.
+second attempt with 0 violations, and its sign-off run had passed 17 checks, `clocks` among them,
+with none failed, but had not ended at the time of writing (runs, fifth full pass). The table and
+the views therefore rest on the fourth pass.
 
 Closed on the fourth pass: shift-mode hold, clock skew and insertion, and the gate-level `test=random`
 failure. Open, each in `signoff/pending` with its figure: the clock-pin slew above, the review's
