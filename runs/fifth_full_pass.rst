@@ -71,10 +71,15 @@ net's wires removed, routed the three nets with 0 violations in 33 minutes::
 
 This is the first time the ECO route has been seen to finish with a change to route.
 
-The final database and the views were built, and ``signoff run --record`` was still running when
-this record was written (08:52 UTC). By then 17 of its checks had passed and none had failed,
-among them ``clocks`` (16 of 16, so no clock pin over the slew limit at TT), ``slack``
-(42 of 42), ``electrical``, ``ir``, ``lvs`` and ``routing``. ``macros``, ``rtl``, ``drc``,
-``gatesim``, ``mutants`` and ``record`` had not reported, so the layout is not signed off. The
-own checks had passed the clock report and hold accounting at all 12 corner and mode runs. The
-README table and the views still rest on the fourth pass.
+The final database and the views were built, and ``make signoff`` ended with exit 0 after
+11,931 s. Its sign-off run, with ``--record``, ended::
+
+    PASS  clocks       16 of 16 items passed, 1099 s
+    PASS  slack        42 of 42 items passed, 519 s
+    PASS  gatesim      24 of 24 items passed, 1314 s
+    SIGNOFF PASS vesoul_ltssm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed on the same database (clock report, hold accounting with 4.43% inserted,
+SLVT 6.1%, scan shift, four-state, floorplan, integration trial at 3 corners and 2 modes). The
+README table and the views described in the integration notes still give the fourth pass's
+figures, which this pass has not yet replaced there.

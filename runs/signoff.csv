@@ -1,16 +1,16 @@
 name,figure,value
 vesoul_ltssm,bench_records_per_kcycle,497
 vesoul_ltssm,bench_rx_to_tx_cycles,9
-vesoul_ltssm,cell_area_um2,6085.55
+vesoul_ltssm,cell_area_um2,6105.32
 vesoul_ltssm,core_area_um2,18592.4
 vesoul_ltssm,die_area_um2,19221.3
 vesoul_ltssm,excepted_endpoints,158
 vesoul_ltssm,exceptions,11
-vesoul_ltssm,hold_slack_ns,0.005994
+vesoul_ltssm,hold_slack_ns,0.006239
 vesoul_ltssm,max_delays_ns,1.111
 vesoul_ltssm,period_ns,1.111
-vesoul_ltssm,power_mw,93.8255
-vesoul_ltssm,setup_slack_ns,0.030133
+vesoul_ltssm,power_mw,94.1484
+vesoul_ltssm,setup_slack_ns,0.01444
 vesoul_ltssm,synth_cells,35433
 vesoul_ltssm,timed_endpoints,42792
-vesoul_ltssm,wire_length_um,293852
+vesoul_ltssm,wire_length_um,295404

@@ -10,7 +10,7 @@ handed to the switch top as a hard macro.
 
 ![routed layout of the fourth full pass, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/layout.png)
 
-The design is not signed off, and release 1.0 has not been made. The fourth full pass ran
+The fifth pass is signed off; release 1.0 has not been marked. The fourth full pass ran
 `make signoff` end to end from a clean clone of commit `26e6d68` (135 minutes at 12 threads):
 synthesis to GDS with the ECO stage, the views, the whole `signoff run --record` and the own
 checks. Setup and hold pass at SS, TT and FF in both modes, and the own checks (clock report, hold
@@ -45,12 +45,10 @@ estimates.
 | scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [fourth full pass](runs/fourth_full_pass.rst) |
 | power | none set | 93.8 mW at TT, of which macros 78.4 mW (estimate) | [fourth full pass](runs/fourth_full_pass.rst) |
 
-A fifth pass splits the wide clock leaves (commit `034ece6`). On its extraction, before the ECO,
-the worst clock pin at TT reads 32.3 ps with none over the limit, and skew and insertion stay
-within their limits (72.9 ps and 339.5 ps for `clk_scan` at SS). Its ECO route finished on the
-second attempt with 0 violations, and its sign-off run had passed 17 checks, `clocks` among them,
-with none failed, but had not ended at the time of writing (runs, fifth full pass). The table and
-the views therefore rest on the fourth pass.
+A fifth pass splits the wide clock leaves (commit `034ece6`, pending row removed at `93595dd`)
+and ran `make signoff` end to end from a clean clone: SIGNOFF PASS, 27 checks passed, every own
+check passed, and the worst clock pin at TT read 32.3 ps on its extraction (runs, fifth full
+pass). The table below and the integration notes still give the fourth pass's figures.
 
 Closed on the fourth pass: shift-mode hold, clock skew and insertion, and the gate-level `test=random`
 failure. Open, each in `signoff/pending` with its figure: the clock-pin slew above, the review's
