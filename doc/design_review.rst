@@ -127,7 +127,7 @@ is seen at the ports, of Vesoul-LTSSM interface.
      - ``test=resets`` (``rst_pcs_n`` alone with a request outstanding in each of the three states)
    * - A port in ``L1`` at 16 GT/s whose partner is reset returns through Detect at 2.5 GT/s, which the aggregator cannot decode, and ``L1`` has no timer. A port in ``REC_RCVRCFG`` whose partner goes to electrical idle after the consensus enters ``L0`` on its report and stays there.
      - moderate
-     - The outcomes are stated. Clearing the kept consensus on an EIDLE report in ``REC_RCVRCFG`` was not taken, because a partner going to Recovery.Speed sends EIOS there and the speed change would be lost. An exit-from-idle report of the aggregator would close the ``L1`` case and is left open.
+     - The outcomes are stated. Clearing the kept consensus on an EIDLE report in ``REC_RCVRCFG`` was not taken, because a partner going to Recovery.Speed sends EIOS there and the speed change would be lost. The records carry no exit from electrical idle, so the switch top writes ``L1_EXIT`` when the PHY reports one for a port in ``L1`` (Vesoul-LTSSM integration, section Link power states). The block itself still has no exit-from-idle input.
      - ``test=handshake`` (EIDLE report in ``REC_RCVRCFG`` after the consensus, then the report; port stays in ``L1`` under records of another rate)
    * - A port in ``L0`` at 16 GT/s sees its partner retrain at 2.5 GT/s. ``T_REC`` sends it to ``DETECT`` with EIOS, but only the RATE opcode was said to change the aggregator's rate, so the port can cycle through ``DETECT`` at 16 GT/s.
      - moderate

@@ -173,6 +173,18 @@ clears both port interfaces, the credit counts and both FIFOs. The core then kee
 issues no record or timeout until the transmit FIFO is out of reset. The exact behaviour, including
 when each port accepts a transfer again, is given in Vesoul-LTSSM interface, section Resets.
 
+Link power states
+-----------------
+
+A port in ``L1`` leaves it on a TS1 or EIEOS record of its partner, on ``L1_EXIT`` or on
+``DISABLE``. It runs no timer there, and the records give no exit from electrical idle. A partner
+that is reset while the link is in ``L1`` above 2.5 GT/s returns through Detect at 2.5 GT/s, whose
+ordered sets the aggregator cannot decode at the port's rate, so the port stays in ``L1``. The
+switch top must therefore write ``L1_EXIT`` to ``PORT_CTRL`` of a port whose ``port_status`` shows
+``L1`` once the PHY reports an exit from electrical idle on one of its lanes. The port then goes
+to ``REC_RCVRLOCK`` and sends TS1, and if the partner is not found at the port's rate ``T_REC``
+takes it to ``DETECT`` at 2.5 GT/s (Vesoul-LTSSM interface, section Training rules).
+
 Scan
 ----
 
