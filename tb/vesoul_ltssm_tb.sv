@@ -1984,6 +1984,14 @@ module vesoul_ltssm_tb;
         set_port_state(q, CFG_COMPLETE);
         window_step(q, make_ts(0, KIND_TS2, 8'd8, 8'h40 + 8'(q), 8'd0), L0);
       end
+
+      // In CFG_COMPLETE the TS2 SENT report arrives on the first lane, the one written through the
+      // window, and recomputes its summary as a record. The summary that the window write left is
+      // therefore judged in CFG_LANENUM, where the record of the other lane decides the consensus.
+      for (int q = 0; q < PORTS; q++) begin
+        set_port_state(q, CFG_LANENUM);
+        window_step(q, make_ts(0, KIND_TS1, 8'd2, 8'h40 + 8'(q), 8'd0), CFG_COMPLETE);
+      end
       drain();
     endtask
 
