@@ -3668,12 +3668,24 @@ module vesoul_ltssm_tb;
     // and the room check alone keeps it from overflowing. The block may still hold up to 250
     // credits when the stream starts, which the first commands use up.
     task automatic command_stream();
+      bit [31:0] records_before;
+      bit [31:0] records_after;
+      bit [31:0] timeouts_before;
+      bit [31:0] timeouts_after;
+      bit [1:0] resp;
+      bit aborted;
+      longint sent_before;
+      longint waiting;
+
       for (int p = 0; p < 16; p++) begin
         port_control(p, 6'b100000);
         configure_port(p, 4 * p, 0, 8'h50 + 8'(p), 0);
         set_port_state(p, L0);
       end
       drain();
+      axi_read_full(ADDR_REC_COUNT, records_before, resp, aborted, 1'b0);
+      axi_read_full(ADDR_TIMEOUTS, timeouts_before, resp, aborted, 1'b0);
+      sent_before = tx_used;
       overdue_check = 1'b0;
       backpressure = 1'b1;
       tx_mode = TX_WITHHOLD;
@@ -3685,6 +3697,16 @@ module vesoul_ltssm_tb;
           else
             send(make_ts(4 * p, round % 4 == 2 ? KIND_TS2 : KIND_TS1, 8'd8, 8'h50 + 8'(p), 8'd0));
       wait_receive_full(300);
+
+      // the stalled block holds exactly one full transmit FIFO of commands that have not been sent
+      axi_read_full(ADDR_REC_COUNT, records_after, resp, aborted, 1'b0);
+      axi_read_full(ADDR_TIMEOUTS, timeouts_after, resp, aborted, 1'b0);
+      waiting = longint'(records_after - records_before) + longint'(timeouts_after - timeouts_before)
+                - (tx_used - sent_before);
+      note($sformatf("transmit FIFO stalled with %0d commands waiting", waiting));
+      if (waiting != 128)
+        fail($sformatf("%0d commands wait in the stalled transmit FIFO, its depth is 128", waiting));
+
       tx_mode = TX_SCARCE;
       wait_rx_idle(200000);
       tx_mode = TX_FREE;
