@@ -1223,9 +1223,11 @@ module vesoul_ltssm_tb;
 
     // With uncertain set, records in flight may or may not be evaluated. The bench then
     // sends only records that change lane context, and the model marks those lanes.
-    task automatic pcs_reset_assert(input bit uncertain = 1'b0);
-      @(posedge clk_pcs);
-      #0.3;
+    task automatic pcs_reset_assert(input bit uncertain = 1'b0, input bit immediate = 1'b0);
+      if (!immediate) begin
+        @(posedge clk_pcs);
+        #0.3;
+      end
       pcs_reset_n = 1'b0;
       pcs_reset_at = pcs_cycle;
       pcs_release_at = NEVER;
@@ -4091,6 +4093,79 @@ module vesoul_ltssm_tb;
       for (int p = 0; p < 8; p++)
         check_port_context(p);
       requests_across_pcs_reset();
+      pcs_reset_at_command_write();
+    endtask
+
+    // rst_pcs_n lands in the second half of a core cycle, at every delay after a RETRAIN that forms a
+    // TS1 command. A command written in that cycle must still be sent whole after the reset, so each
+    // trial carries its own NFTS to tell it from whatever the transmit FIFO held before.
+    task automatic pcs_reset_at_command_write();
+      int p = 12;
+      int kept = 0;
+      int lost = 0;
+      realtime pcs_origin;
+      realtime pcs_period;
+      realtime phase;
+      realtime offset;
+
+      @(posedge clk_pcs);
+      pcs_origin = $realtime;
+      @(posedge clk_pcs);
+      pcs_period = $realtime - pcs_origin;
+      set_timer(T_REC, 255, 1'b1);
+      configure_port(p, 48, 1, 8'h6C, 0);
+      tx_mode = TX_FREE;
+
+      for (int delay = 0; delay < 32; delay++) begin
+        axi_write(ADDR_NFTS, 32'h80 + 32'(delay));
+        set_port_state(p, L0);
+        drain(20);
+        fork
+          port_control(p, 6'b000010);
+        join_none
+        wait (axi_writes_open == 1);
+        repeat (delay)
+          @(posedge clk_core);
+
+        // clear of the edges at which the bench drives and samples clk_pcs signals
+        @(negedge clk_core);
+        offset = 0.0;
+        do begin
+          #(core_period / 20.0);
+          offset += core_period / 20.0;
+          phase = $realtime - pcs_origin;
+          phase -= pcs_period * $floor(phase / pcs_period);
+        end while ((phase < 0.15 || (phase > 0.45 && phase < 0.55) || phase > pcs_period - 0.05)
+                   && offset < core_period * 0.4);
+        if (clk_core != 1'b0)
+          fail("rst_pcs_n trial left the low phase of clk_core");
+        pcs_reset_assert(1'b0, 1'b1);
+        repeat (10)
+          @(posedge clk_pcs);
+        pcs_reset_release();
+        while (axi_busy)
+          @(posedge clk_cfg);
+        wait_core(300);
+
+        if (observed_command[p].size() > 0) begin
+          fail($sformatf("after rst_pcs_n %0d core cycles after a RETRAIN, command %s matches no command formed",
+                         delay, command_text(observed_command[p][0])));
+          observed_command[p].delete();
+          observed_command_time[p].delete();
+          observed_command_index[p].delete();
+        end
+        if (model.commands[p].size() > 0)
+          lost++;
+        else
+          kept++;
+        purge_maybe_lost();
+        drain(20);
+      end
+      note($sformatf("rst_pcs_n after a RETRAIN: command sent %0d times, lost in the FIFO %0d times", kept, lost));
+      if (kept == 0 || lost == 0)
+        fail("the rst_pcs_n trials did not reach both sides of the transmit FIFO write");
+      port_control(p, 6'b100000);
+      drain();
     endtask
 
     // A request made before rst_pcs_n whose report never comes: the port makes no new request
