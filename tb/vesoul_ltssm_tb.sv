@@ -1223,9 +1223,11 @@ module vesoul_ltssm_tb;
 
     // With uncertain set, records in flight may or may not be evaluated. The bench then
     // sends only records that change lane context, and the model marks those lanes.
-    task automatic pcs_reset_assert(input bit uncertain = 1'b0);
-      @(posedge clk_pcs);
-      #0.3;
+    task automatic pcs_reset_assert(input bit uncertain = 1'b0, input bit immediate = 1'b0);
+      if (!immediate) begin
+        @(posedge clk_pcs);
+        #0.3;
+      end
       pcs_reset_n = 1'b0;
       pcs_reset_at = pcs_cycle;
       pcs_release_at = NEVER;
@@ -1983,6 +1985,14 @@ module vesoul_ltssm_tb;
         configure_port(q, 2 * q, 1, 8'h40 + 8'(q), 0);
         set_port_state(q, CFG_COMPLETE);
         window_step(q, make_ts(0, KIND_TS2, 8'd8, 8'h40 + 8'(q), 8'd0), L0);
+      end
+
+      // In CFG_COMPLETE the TS2 SENT report arrives on the first lane, the one written through the
+      // window, and recomputes its summary as a record. The summary that the window write left is
+      // therefore judged in CFG_LANENUM, where the record of the other lane decides the consensus.
+      for (int q = 0; q < PORTS; q++) begin
+        set_port_state(q, CFG_LANENUM);
+        window_step(q, make_ts(0, KIND_TS1, 8'd2, 8'h40 + 8'(q), 8'd0), CFG_COMPLETE);
       end
       drain();
     endtask
@@ -3660,12 +3670,24 @@ module vesoul_ltssm_tb;
     // and the room check alone keeps it from overflowing. The block may still hold up to 250
     // credits when the stream starts, which the first commands use up.
     task automatic command_stream();
+      bit [31:0] records_before;
+      bit [31:0] records_after;
+      bit [31:0] timeouts_before;
+      bit [31:0] timeouts_after;
+      bit [1:0] resp;
+      bit aborted;
+      longint sent_before;
+      longint waiting;
+
       for (int p = 0; p < 16; p++) begin
         port_control(p, 6'b100000);
         configure_port(p, 4 * p, 0, 8'h50 + 8'(p), 0);
         set_port_state(p, L0);
       end
       drain();
+      axi_read_full(ADDR_REC_COUNT, records_before, resp, aborted, 1'b0);
+      axi_read_full(ADDR_TIMEOUTS, timeouts_before, resp, aborted, 1'b0);
+      sent_before = tx_used;
       overdue_check = 1'b0;
       backpressure = 1'b1;
       tx_mode = TX_WITHHOLD;
@@ -3677,6 +3699,16 @@ module vesoul_ltssm_tb;
           else
             send(make_ts(4 * p, round % 4 == 2 ? KIND_TS2 : KIND_TS1, 8'd8, 8'h50 + 8'(p), 8'd0));
       wait_receive_full(300);
+
+      // the stalled block holds exactly one full transmit FIFO of commands that have not been sent
+      axi_read_full(ADDR_REC_COUNT, records_after, resp, aborted, 1'b0);
+      axi_read_full(ADDR_TIMEOUTS, timeouts_after, resp, aborted, 1'b0);
+      waiting = longint'(records_after - records_before) + longint'(timeouts_after - timeouts_before)
+                - (tx_used - sent_before);
+      note($sformatf("transmit FIFO stalled with %0d commands waiting", waiting));
+      if (waiting != 128)
+        fail($sformatf("%0d commands wait in the stalled transmit FIFO, its depth is 128", waiting));
+
       tx_mode = TX_SCARCE;
       wait_rx_idle(200000);
       tx_mode = TX_FREE;
@@ -4061,6 +4093,79 @@ module vesoul_ltssm_tb;
       for (int p = 0; p < 8; p++)
         check_port_context(p);
       requests_across_pcs_reset();
+      pcs_reset_at_command_write();
+    endtask
+
+    // rst_pcs_n lands in the second half of a core cycle, at every delay after a RETRAIN that forms a
+    // TS1 command. A command written in that cycle must still be sent whole after the reset, so each
+    // trial carries its own NFTS to tell it from whatever the transmit FIFO held before.
+    task automatic pcs_reset_at_command_write();
+      int p = 12;
+      int kept = 0;
+      int lost = 0;
+      realtime pcs_origin;
+      realtime pcs_period;
+      realtime phase;
+      realtime offset;
+
+      @(posedge clk_pcs);
+      pcs_origin = $realtime;
+      @(posedge clk_pcs);
+      pcs_period = $realtime - pcs_origin;
+      set_timer(T_REC, 255, 1'b1);
+      configure_port(p, 48, 1, 8'h6C, 0);
+      tx_mode = TX_FREE;
+
+      for (int delay = 0; delay < 32; delay++) begin
+        axi_write(ADDR_NFTS, 32'h80 + 32'(delay));
+        set_port_state(p, L0);
+        drain(20);
+        fork
+          port_control(p, 6'b000010);
+        join_none
+        wait (axi_writes_open == 1);
+        repeat (delay)
+          @(posedge clk_core);
+
+        // clear of the edges at which the bench drives and samples clk_pcs signals
+        @(negedge clk_core);
+        offset = 0.0;
+        do begin
+          #(core_period / 20.0);
+          offset += core_period / 20.0;
+          phase = $realtime - pcs_origin;
+          phase -= pcs_period * $floor(phase / pcs_period);
+        end while ((phase < 0.15 || (phase > 0.45 && phase < 0.55) || phase > pcs_period - 0.05)
+                   && offset < core_period * 0.4);
+        if (clk_core != 1'b0)
+          fail("rst_pcs_n trial left the low phase of clk_core");
+        pcs_reset_assert(1'b0, 1'b1);
+        repeat (10)
+          @(posedge clk_pcs);
+        pcs_reset_release();
+        while (axi_busy)
+          @(posedge clk_cfg);
+        wait_core(300);
+
+        if (observed_command[p].size() > 0) begin
+          fail($sformatf("after rst_pcs_n %0d core cycles after a RETRAIN, command %s matches no command formed",
+                         delay, command_text(observed_command[p][0])));
+          observed_command[p].delete();
+          observed_command_time[p].delete();
+          observed_command_index[p].delete();
+        end
+        if (model.commands[p].size() > 0)
+          lost++;
+        else
+          kept++;
+        purge_maybe_lost();
+        drain(20);
+      end
+      note($sformatf("rst_pcs_n after a RETRAIN: command sent %0d times, lost in the FIFO %0d times", kept, lost));
+      if (kept == 0 || lost == 0)
+        fail("the rst_pcs_n trials did not reach both sides of the transmit FIFO write");
+      port_control(p, 6'b100000);
+      drain();
     endtask
 
     // A request made before rst_pcs_n whose report never comes: the port makes no new request
