@@ -309,8 +309,9 @@ The block sends a command only while it holds a credit, and each command spends 
 in which ``tx_credit`` is 1 gives it one credit. The count is kept on ``clk_pcs`` and cleared
 only by ``rst_pcs_n``. The aggregator may give any number of credits, up to 255 outstanding.
 Commands leave in the order in which they were formed. No command is lost to back-pressure.
-When the transmit FIFO cannot take every command that operations in flight may form, the
-evaluator issues no further record or timeout, and the receive FIFO fills.
+The transmit FIFO holds 128 commands. When it cannot take every command that operations in
+flight may form, the evaluator issues no further record or timeout, and the receive FIFO fills.
+With no credit given, the block thus holds exactly 128 formed commands that have not been sent.
 
 Port status
 -----------
