@@ -80,6 +80,11 @@ The final database and the views were built, and ``make signoff`` ended with exi
     SIGNOFF PASS vesoul_ltssm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Every own check passed on the same database (clock report, hold accounting with 4.43% inserted,
-SLVT 6.1%, scan shift, four-state, floorplan, integration trial at 3 corners and 2 modes). The
-README table and the views described in the integration notes still give the fourth pass's
-figures, which this pass has not yet replaced there.
+SLVT 6.1%, scan shift, four-state, floorplan, integration trial at 3 corners and 2 modes).
+
+``signoff run signoff/vesoul_ltssm.toml --release`` then ran on the same build, from the clone
+advanced to ``28e3ed8``, whose changes since ``034ece6`` are documents, the pending list and
+``runs/signoff.csv``. It judged the release bars and ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vesoul_ltssm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

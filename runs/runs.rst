@@ -106,15 +106,15 @@ before the clock tree.
      - 39,917 logic cells
      - 6,086
 
-   * - `fifth-full-pass`_ (split clock leaves)
+   * - `fifth-full-pass`_ (split clock leaves, ``make signoff`` from a clean clone)
      - ``034ece6``
-     - ECO route, sign-off unfinished
-     - +14.4 (``clk_core``, extraction)
+     - GDS, ECO stage, views, sign-off and own checks; SIGNOFF PASS, and PASS with ``--release``
+     - +14.4 (``clk_core``)
      - 0
-     - +6.3 (func and shift, SS and FF)
+     - +6.2 (func and shift, FF)
      - 0
-     - not run
-     - 39,962 logic cells
+     - 0
+     - 39,963 logic cells
      - 6,105
 
 .. _trial-synthesis: trial_synthesis.rst
