@@ -2891,6 +2891,7 @@ module vesoul_ltssm_tb;
       start_traffic(TRAFFIC_EIEOS, 1);
       timeout_under_reads(p);
       round_robin_bound();
+      timer_rules();
       stop_traffic();
       drain();
       check_counters();
@@ -3028,6 +3029,243 @@ module vesoul_ltssm_tb;
       end
       if (status_log.size() < count)
         fail($sformatf("%0d status changes seen, expected %0d", status_log.size(), count));
+    endtask
+
+    // fine wheel grid of the timer rule cases, from the first timeout seen after a known slot fired
+    int     tick_cycles = 16;
+    int     grid_slot = 0;
+    longint grid_at = 0;
+    int     served_last = -1;
+
+    task automatic set_tick(input int cycles);
+      axi_write(ADDR_FINE_TICK, 32'(cycles));
+      tick_cycles = cycles;
+    endtask
+
+    // the wheel stands still between ticks, so an arm of known length gives its slot
+    task automatic fine_position(input int p, output int slot);
+      bit [31:0] value;
+      set_timer(T_DETECT, 128, 1'b0);
+      port_control(p, 6'b100001);
+      axi_read(port_word(p, 0), value);
+      slot = (int'(value[20:13]) - 128) & 255;
+      port_control(p, 6'b100000);
+    endtask
+
+    // the first fine slot whose timeouts show at least 'needed' cycles from now
+    function automatic bit [7:0] slot_after(longint needed, output longint due);
+      longint steps;
+      steps = (core_cycle + needed - grid_at) / tick_cycles + 1;
+      due = grid_at + steps * tick_cycles;
+      return 8'(grid_slot + steps);
+    endfunction
+
+    // ports armed on one fine slot through the window, and the slot's mask written
+    task automatic gather(input bit [7:0] slot, input bit [31:0] ports, input bit [4:0] state = DETECT);
+      bit [31:0] value;
+      value = '0;
+      value[4:0] = state;
+      value[11] = 1'b1;
+      value[20:13] = slot;
+      for (int q = 0; q < PORTS; q++)
+        if (ports[q])
+          axi_write(port_word(q, 0), value, 4'b0111);
+      axi_write(ADDR_FINE_WHEEL + 16'(4 * slot), ports);
+    endtask
+
+    task automatic wait_until(input longint at);
+      while (core_cycle < at)
+        @(posedge clk_core);
+    endtask
+
+    function automatic int count_port(status_event_t events[$], int p);
+      int count;
+      count = 0;
+      foreach (events[k])
+        if (events[k].port == p)
+          count++;
+      return count;
+    endfunction
+
+    // Every port times out from one slot with nothing else to issue. The timeouts take consecutive
+    // slots in round-robin order, from the port after the one served last.
+    task automatic order_when_idle(input bit [7:0] slot, input longint due);
+      status_event_t events[$];
+      int first;
+
+      status_log.delete();
+      log_status = 1'b1;
+      gather(slot, 32'hFFFF_FFFF);
+      if (core_cycle > due - 100)
+        fail($sformatf("fine slot %0d reached before every port was armed on it", slot));
+      wait_until(due + 200);
+      log_status = 1'b0;
+      foreach (status_log[e])
+        if (status_log[e].value[4:0] == POLL_ACTIVE)
+          events.push_back(status_log[e]);
+      if (events.size() != PORTS) begin
+        fail($sformatf("%0d of %0d timeouts applied from fine slot %0d with nothing else waiting", events.size(), PORTS, slot));
+        return;
+      end
+      first = (served_last + 1) % PORTS;
+      foreach (events[k]) begin
+        if (events[k].port != (first + k) % PORTS)
+          fail($sformatf("timeout of port %0d applied in position %0d of a slot's timeouts, port %0d was served last",
+                         events[k].port, k, served_last));
+        if (k > 0 && events[k].at - events[k - 1].at != 2)
+          fail($sformatf("timeout of port %0d applied %0d cycles after the one before it, with nothing else waiting",
+                         events[k].port, events[k].at - events[k - 1].at));
+      end
+      grid_slot = slot;
+      grid_at = events[0].at;
+      served_last = events[PORTS - 1].port;
+    endtask
+
+    // A window write of port p's word 0 that keeps its timer lands one to three slots ahead of p's
+    // timeout, which was decided long before. The timeout goes on without effect. Each round
+    // moves the write two cycles earlier, and the slot left empty between the timeouts of
+    // p - 1 and p + 1 shows how far ahead it came.
+    task automatic rewrite_ahead();
+      bit [31:0] value;
+      bit [31:0] timeouts_start;
+      bit [31:0] timeouts_end;
+      bit [1:0] resp;
+      bit aborted;
+      bit [2:0] reached;
+      longint latency;
+
+      // write latency, from the call to the status
+      value = '0;
+      value[4:0] = L1;
+      axi_write_full(port_word(3, 0), value, 4'b0001, 0, resp, aborted);
+      wait_core(40);
+      latency = core_cycle;
+      value[4:0] = DETECT;
+      axi_write_full(port_word(3, 0), value, 4'b0001, 0, resp, aborted);
+      latency = status_change_time[3] - latency;
+
+      reached = '0;
+      for (int round = 0; round < 7; round++) begin
+        bit [7:0] slot;
+        longint due;
+        longint start;
+        longint written_at;
+        longint hole;
+        string place;
+        int p;
+        int distance;
+        int applied;
+        status_event_t events[$];
+
+        slot = slot_after(1800, due);
+        axi_read(ADDR_TIMEOUTS, timeouts_start);
+        status_log.delete();
+        log_status = 1'b1;
+        gather(slot, 32'hFFFF_FFFF);
+        p = (served_last + 1 + 24) % PORTS;
+        value = '0;
+        value[4:0] = L1_ENTRY;
+        value[11] = 1'b1;
+        value[20:13] = slot;
+
+        // without the write, the timeout of p shows 48 cycles after the first of the slot
+        start = due + 50 - latency - 2 * round;
+        if (core_cycle >= start) begin
+          fail($sformatf("rewrite round %0d cannot start in time", round));
+          log_status = 1'b0;
+          continue;
+        end
+        // the model cannot order a write against a timeout that races it
+        capture[p] = 1'b1;
+        wait_until(start);
+        axi_write_full(port_word(p, 0), value, 4'b0111, 0, resp, aborted);
+        wait_until(due + 200);
+        log_status = 1'b0;
+        foreach (observed_status[p][k])
+          if (observed_status[p][k][4:0] == POLL_ACTIVE) begin
+            model.timeout_count++;
+            model.port_ctx[p][37:30] = model.saturated(model.port_ctx[p][37:30]);
+            model.port_ctx[p][53:38] = model.port_ctx[p][53:38] + 16'd1;
+          end
+        axi_read(ADDR_TIMEOUTS, timeouts_end);
+        observed_status[p].delete();
+        observed_status_time[p].delete();
+        observed_command[p].delete();
+        observed_command_time[p].delete();
+        observed_command_index[p].delete();
+        model.clear_statuses(p);
+        model.commands[p].delete();
+        capture[p] = 1'b0;
+
+        written_at = -1;
+        applied = 0;
+        foreach (status_log[e])
+          if (status_log[e].port == p) begin
+            if (status_log[e].value[4:0] == L1_ENTRY)
+              written_at = status_log[e].at;
+            else if (written_at >= 0)
+              fail($sformatf("port %0d went to %s after a window write ahead of its decided timeout kept its timer",
+                             p, state_name(status_log[e].value[4:0])));
+            else if (status_log[e].value[4:0] == POLL_ACTIVE)
+              applied = 1;
+          end else if (status_log[e].value[4:0] == POLL_ACTIVE)
+            events.push_back(status_log[e]);
+        if (written_at < 0 || events.size() != PORTS - 1) begin
+          fail($sformatf("rewrite round %0d: write seen %0b, %0d timeouts of other ports", round, written_at >= 0, events.size()));
+          continue;
+        end
+        if (timeouts_end - timeouts_start != 32'(PORTS - 1 + applied))
+          fail($sformatf("TIMEOUT_COUNT rose by %0d in rewrite round %0d, expected %0d", timeouts_end - timeouts_start, round, PORTS - 1 + applied));
+
+        // an empty slot between the timeouts is the one that the dropped timeout took
+        hole = -1;
+        for (int k = 1; k < events.size(); k++)
+          for (longint at = events[k - 1].at + 2; at < events[k].at; at += 2)
+            if (at != written_at)
+              hole = at;
+        distance = applied ? 0 : hole < 0 ? 4 : int'((hole - written_at) / 2);
+        if (distance >= 1 && distance <= 3)
+          reached[distance - 1] = 1'b1;
+        case (distance)
+          0: place = "behind its timeout";
+          1: place = "one slot ahead of its timeout";
+          2: place = "two slots ahead of its timeout";
+          3: place = "three slots ahead of its timeout";
+          default: place = "more than three slots ahead of its timeout";
+        endcase
+        note($sformatf("rewrite round %0d: port %0d written %0d cycles after the first timeout of slot %0d, %s",
+                       round, p, written_at - events[0].at, slot, place));
+        grid_slot = slot;
+        grid_at = events[0].at;
+        served_last = events[PORTS - 2].port;
+      end
+      if (reached != 3'b111)
+        fail($sformatf("window writes one to three slots ahead of a decided timeout not all reached (%03b)", reached));
+    endtask
+
+    // timer rules of the issue stage and the calendar, on a fine tick of 3,000 cycles
+    task automatic timer_rules();
+      int position;
+      longint due;
+      bit [7:0] slot;
+
+      stop_traffic();
+      wait_rx_idle();
+      set_tick(3000);
+      fine_position(9, position);
+      slot = 8'(position + 2);
+
+      // port 9 alone, so that the round robin starts at port 10
+      gather(slot, 32'd1 << 9);
+      wait_status(9, POLL_ACTIVE, 2 * 3000 + 400);
+      grid_slot = slot;
+      grid_at = status_change_time[9];
+      served_last = 9;
+
+      slot = slot_after(1800, due);
+      order_when_idle(slot, due);
+      rewrite_ahead();
+      drain();
     endtask
 
     // records for lanes first to last of a port, each at its own offset
