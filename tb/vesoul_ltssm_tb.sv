@@ -3243,6 +3243,96 @@ module vesoul_ltssm_tb;
         fail($sformatf("window writes one to three slots ahead of a decided timeout not all reached (%03b)", reached));
     endtask
 
+    // Port p has its bit on slot X with no timer armed, and a window write arms X on it at times
+    // around the fire. The slot's first timeout, from ports 8 to 11 and due on the grid of earlier
+    // fires, marks the fire. A write issued before the fire is still in flight when p's timeout
+    // would be decided, so the timeout is kept and applied. A write issued after the decision
+    // comes too late.
+    task automatic window_write_at_decision(input int p);
+      bit [31:0] value;
+      bit [31:0] markers;
+      bit [1:0] resp;
+      bit aborted;
+      longint latency;
+      bit seen_applied;
+      bit seen_dropped;
+      int offsets[$] = '{-24, -18, -16, -14, -12, -10, -6, 0, 6, 10, 14};
+
+      markers = 32'h0000_0F00;
+      value = '0;
+      value[4:0] = L1;
+      axi_write_full(port_word(p, 0), value, 4'b0111, 0, resp, aborted);
+      wait_core(40);
+      latency = core_cycle;
+      value[4:0] = DETECT;
+      axi_write_full(port_word(p, 0), value, 4'b0111, 0, resp, aborted);
+      latency = status_change_time[p] - latency;
+
+      seen_applied = 1'b0;
+      seen_dropped = 1'b0;
+      foreach (offsets[round]) begin
+        bit [7:0] slot;
+        longint due;
+        longint start;
+        longint written_at;
+        longint delta;
+        bit applied;
+
+        slot = slot_after(1000, due);
+        value = '0;
+        value[4:0] = L1;
+        axi_write(port_word(p, 0), value, 4'b0111);
+        gather(slot, markers);
+        axi_write(ADDR_FINE_WHEEL + 16'(4 * slot), markers | (32'd1 << p));
+        value[4:0] = L1_ENTRY;
+        value[11] = 1'b1;
+        value[20:13] = slot;
+        start = due - latency + offsets[round];
+        if (core_cycle >= start) begin
+          fail($sformatf("window write round %0d cannot start in time", round));
+          continue;
+        end
+        status_log.delete();
+        log_status = 1'b1;
+        wait_until(start);
+        axi_write_full(port_word(p, 0), value, 4'b0111, 0, resp, aborted);
+        wait_until(due + 100);
+        log_status = 1'b0;
+        written_at = -1;
+        applied = 1'b0;
+        foreach (status_log[e])
+          if (status_log[e].port == p && status_log[e].value[4:0] == L1_ENTRY)
+            written_at = status_log[e].at;
+          else if (status_log[e].port == p && status_log[e].value[4:0] == REC_RCVRLOCK)
+            applied = 1'b1;
+        if (written_at < 0) begin
+          fail($sformatf("window write round %0d: no status for the write", round));
+          continue;
+        end
+        delta = written_at - due;
+        if (applied)
+          seen_applied = 1'b1;
+        else
+          seen_dropped = 1'b1;
+        note($sformatf("window write round %0d: port %0d armed on fine slot %0d %0d cycles from the first timeout, %s",
+                       round, p, slot, delta, applied ? "applied" : "dropped"));
+        // the decision may fall up to 8 cycles after the fire, and a write issued meanwhile goes either way
+        if (delta <= -12 && !applied)
+          fail($sformatf("timeout of port %0d dropped although the window write that armed it came %0d cycles before the first timeout",
+                         p, -delta));
+        if (delta >= 10 && applied)
+          fail($sformatf("timeout of port %0d applied although the window write that armed it came %0d cycles after the first timeout",
+                         p, delta));
+        grid_slot = slot;
+        grid_at = due;
+      end
+      if (!seen_applied || !seen_dropped)
+        fail("window writes around the decision did not reach both outcomes");
+      value = '0;
+      value[4:0] = DETECT;
+      axi_write(port_word(p, 0), value, 4'b0111);
+    endtask
+
     // timer rules of the issue stage and the calendar, on a fine tick of 3,000 cycles
     task automatic timer_rules();
       int position;
@@ -3265,6 +3355,7 @@ module vesoul_ltssm_tb;
       slot = slot_after(1800, due);
       order_when_idle(slot, due);
       rewrite_ahead();
+      window_write_at_decision(20);
       drain();
     endtask
 
