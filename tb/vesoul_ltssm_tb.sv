@@ -3333,6 +3333,57 @@ module vesoul_ltssm_tb;
       axi_write(port_word(p, 0), value, 4'b0111);
     endtask
 
+    // A window write of a wheel slot replaces its mask, so it removes an arm of that slot issued
+    // before it, and the port keeps an armed timer that never fires. Bits written into the slot
+    // that the wheel stands at fire nothing until the next revolution.
+    task automatic wheel_writes(input int p, input int q);
+      bit [31:0] value;
+      bit [31:0] mask;
+      bit [7:0] slot;
+      bit [7:0] current;
+      longint due;
+
+      // an arm, then a write of its slot without the port
+      set_timer(T_DETECT, 1, 1'b0);
+      slot = slot_after(400, due);
+      wait_until(due - tick_cycles + 100);
+      port_control(p, 6'b100001);
+      axi_read(port_word(p, 0), value);
+      if (value[20:13] != slot || !value[11])
+        fail($sformatf("port %0d armed one fine slot ahead on word 0 %08h, expected slot %0d", p, value, slot));
+      axi_read(ADDR_FINE_WHEEL + 16'(4 * slot), mask);
+      if (!mask[p])
+        fail($sformatf("fine slot %0d mask %08h lacks port %0d after its arm", slot, mask, p));
+      axi_write(ADDR_FINE_WHEEL + 16'(4 * slot), mask & ~(32'd1 << p));
+      model.timer_high[p] = NEVER;
+      if (core_cycle > due - 50)
+        fail("the arm and the write did not both come before the slot");
+
+      // q on the slot that the wheel stands at, armed through the window, then its bit written there
+      wait_until(due + 20);
+      current = slot;
+      value = '0;
+      value[4:0] = DETECT;
+      value[11] = 1'b1;
+      value[20:13] = current;
+      axi_write(port_word(q, 0), value, 4'b0111);
+      axi_read(ADDR_FINE_WHEEL + 16'(4 * current), mask);
+      axi_write(ADDR_FINE_WHEEL + 16'(4 * current), mask | (32'd1 << q));
+      wait_until(due + tick_cycles - 100);
+      expect_state(p, DETECT, "after its slot was written without it");
+      axi_read(port_word(p, 0), value);
+      if (value[4:0] != DETECT || !value[11] || value[20:13] != slot)
+        fail($sformatf("port %0d word 0 %08h after its slot was written without it, expected DETECT armed on slot %0d",
+                       p, value, slot));
+      expect_state(q, DETECT, "after its bit was written into the slot that the wheel stands at");
+      axi_read(ADDR_FINE_WHEEL + 16'(4 * current), mask);
+      if (!mask[q])
+        fail($sformatf("fine slot %0d mask %08h lost the bit of port %0d written after its sweep", current, mask, q));
+      axi_write(ADDR_FINE_WHEEL + 16'(4 * current), mask & ~(32'd1 << q));
+      set_port_state(p, DISABLED);
+      set_port_state(q, DISABLED);
+    endtask
+
     // timer rules of the issue stage and the calendar, on a fine tick of 3,000 cycles
     task automatic timer_rules();
       int position;
@@ -3356,6 +3407,7 @@ module vesoul_ltssm_tb;
       order_when_idle(slot, due);
       rewrite_ahead();
       window_write_at_decision(20);
+      wheel_writes(4, 6);
       drain();
     endtask
 
