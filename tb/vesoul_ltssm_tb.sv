@@ -3243,6 +3243,89 @@ module vesoul_ltssm_tb;
         fail($sformatf("window writes one to three slots ahead of a decided timeout not all reached (%03b)", reached));
     endtask
 
+    bit dropped_ports[PORTS];
+
+    // Every port times out from one slot while records take 15 of every 16 slots. After the first
+    // timeout, the ports served last have their timers written again with the same identifier, or
+    // are disabled and then written back to DETECT with it. The write comes after the decision and
+    // ahead of the timeout, which is dropped. The ports left alone are served next time round.
+    task automatic rewrite_after_decision(input int rewrites, input bit cancel_first);
+      string how;
+      bit [31:0] value;
+      bit [31:0] timeouts_start;
+      bit [31:0] timeouts_end;
+      bit [7:0] slot;
+      bit rewritten[PORTS];
+      longint due;
+      int first;
+      int waited;
+      status_event_t events[$];
+
+      how = cancel_first ? "cancelled and written back" : "written again";
+      slot = slot_after(3200, due);
+      axi_read(ADDR_TIMEOUTS, timeouts_start);
+      status_log.delete();
+      log_status = 1'b1;
+      gather(slot, 32'hFFFF_FFFF);
+      if (core_cycle > due - 100)
+        fail($sformatf("fine slot %0d reached before every port was armed on it under records", slot));
+      waited = 0;
+      first = -1;
+      while (first < 0 && waited < 3 * tick_cycles) begin
+        @(posedge clk_core);
+        waited++;
+        foreach (status_log[e])
+          if (first < 0 && status_log[e].value[4:0] == POLL_ACTIVE)
+            first = status_log[e].port;
+      end
+      if (first < 0) begin
+        fail($sformatf("no timeout from fine slot %0d under records", slot));
+        log_status = 1'b0;
+        return;
+      end
+
+      value = '0;
+      value[4:0] = DETECT;
+      value[11] = 1'b1;
+      value[20:13] = slot;
+      for (int q = 0; q < PORTS; q++)
+        rewritten[q] = 1'b0;
+      for (int k = PORTS - 1; k >= PORTS - rewrites; k--) begin
+        int q;
+        q = (first + k) % PORTS;
+        rewritten[q] = 1'b1;
+        if (cancel_first) begin
+          port_control(q, 6'b100000);
+          axi_write(port_word(q, 0), value, 4'b0111);
+        end else
+          axi_write(port_word(q, 0), value, 4'b0110);
+      end
+      wait_until(due + 2 * 64 * PORTS + 400);
+      log_status = 1'b0;
+      axi_read(ADDR_TIMEOUTS, timeouts_end);
+
+      foreach (status_log[e])
+        if (status_log[e].value[4:0] == POLL_ACTIVE)
+          events.push_back(status_log[e]);
+      for (int q = 0; q < PORTS; q++)
+        if (rewritten[q] && count_port(events, q) != 0)
+          fail($sformatf("timeout of port %0d applied although its timer was %s after the decision", q, how));
+        else if (!rewritten[q] && count_port(events, q) != 1)
+          fail($sformatf("timeout of port %0d applied %0d times from one slot under records", q, count_port(events, q)));
+      if (timeouts_end - timeouts_start != 32'(PORTS - rewrites))
+        fail($sformatf("TIMEOUT_COUNT rose by %0d, expected %0d with %0d timeouts dropped", timeouts_end - timeouts_start,
+                       PORTS - rewrites, rewrites));
+      for (int q = 0; q < PORTS; q++)
+        expect_state(q, rewritten[q] ? DETECT : POLL_ACTIVE, "after one slot's timeouts under records");
+      if (events.size() > 0)
+        served_last = events[events.size() - 1].port;
+      for (int q = 0; q < PORTS; q++)
+        if (rewritten[q])
+          dropped_ports[q] = 1'b1;
+      note($sformatf("%0d timeouts applied from fine slot %0d under records, %0d dropped after their timers were %s",
+                     events.size(), slot, rewrites, how));
+    endtask
+
     // Port p has its bit on slot X with no timer armed, and a window write arms X on it at times
     // around the fire. The slot's first timeout, from ports 8 to 11 and due on the grid of earlier
     // fires, marks the fire. A write issued before the fire is still in flight when p's timeout
@@ -3408,6 +3491,19 @@ module vesoul_ltssm_tb;
       rewrite_ahead();
       window_write_at_decision(20);
       wheel_writes(4, 6);
+
+      // three rounds of 14 reach every port, because each starts after the last port applied
+      start_traffic(TRAFFIC_EIEOS, 1);
+      for (int q = 0; q < PORTS; q++)
+        dropped_ports[q] = 1'b0;
+      for (int round = 0; round < 3; round++)
+        rewrite_after_decision(14, 1'b0);
+      for (int q = 0; q < PORTS; q++)
+        if (!dropped_ports[q])
+          fail($sformatf("no timeout of port %0d was written again after its decision", q));
+      rewrite_after_decision(6, 1'b1);
+      stop_traffic();
+      wait_rx_idle();
       drain();
     endtask
 
