@@ -3326,6 +3326,72 @@ module vesoul_ltssm_tb;
                      events.size(), slot, rewrites, how));
     endtask
 
+    // An arm of 200 fine slots made while the wheel stands at slot 100 records slot 44 of the next
+    // generation. It must not fire when its bit is set, although the wheel passed slot 44 earlier,
+    // and it fires after 200 moves of the wheel.
+    task automatic arm_across_wrap(input int p);
+      bit [31:0] value;
+      int position;
+      int tries;
+      int lead;
+      longint released;
+      longint fired;
+
+      // run the wheel at 16 cycles a slot and park it on slot 100, learning how far it overshoots
+      set_tick(60000);
+      fine_position(p, position);
+      tries = 0;
+      lead = 60;
+      while (position != 100 && tries < 6) begin
+        int moves;
+        moves = (100 - position) & 255;
+        if (moves < 8)
+          moves += 256;
+        set_tick(16);
+        wait_core(moves * 16 - lead);
+        set_tick(60000);
+        fine_position(p, position);
+        lead += ((((position - 100) & 255) + 128) % 256 - 128) * 16;
+        tries++;
+      end
+      if (position != 100) begin
+        fail($sformatf("fine wheel parked at slot %0d, not 100", position));
+        return;
+      end
+
+      // the model times a fine slot by the tick at the arm, which changes under it here
+      capture[p] = 1'b1;
+      set_timer(T_DETECT, 200, 1'b0);
+      port_control(p, 6'b100001);
+      axi_read(port_word(p, 0), value);
+      if (value[4:0] != DETECT || !value[11] || value[12] || value[20:13] != 8'd44)
+        fail($sformatf("arm of 200 fine slots from slot 100 left word 0 at %08h, expected DETECT armed on fine slot 44", value));
+      wait_core(200);
+      expect_state(p, DETECT, "200 cycles after an arm of 200 slots from slot 100");
+      released = core_cycle;
+      set_tick(16);
+      wait_status(p, POLL_ACTIVE, 200 * 16 + 600);
+      fired = status_change_time[p];
+      if (status_seen[p][4:0] == POLL_ACTIVE) begin
+        if (fired - released < 199 * 16)
+          fail($sformatf("arm of 200 fine slots from slot 100 fired %0d cycles after the wheel was released", fired - released));
+        note($sformatf("arm of 200 fine slots from slot 100 fired %0d cycles after the wheel was released", fired - released));
+      end
+
+      // the model takes the timeout as seen, once its command has come
+      wait_core(300);
+      if (status_seen[p][4:0] == POLL_ACTIVE)
+        model.timeout(p, fired);
+      observed_status[p].delete();
+      observed_status_time[p].delete();
+      observed_command[p].delete();
+      observed_command_time[p].delete();
+      observed_command_index[p].delete();
+      model.clear_statuses(p);
+      model.commands[p].delete();
+      capture[p] = 1'b0;
+    endtask
+
     // Port p has its bit on slot X with no timer armed, and a window write arms X on it at times
     // around the fire. The slot's first timeout, from ports 8 to 11 and due on the grid of earlier
     // fires, marks the fire. A write issued before the fire is still in flight when p's timeout
@@ -3504,6 +3570,7 @@ module vesoul_ltssm_tb;
       rewrite_after_decision(6, 1'b1);
       stop_traffic();
       wait_rx_idle();
+      arm_across_wrap(7);
       drain();
     endtask
 
