@@ -2899,6 +2899,7 @@ module vesoul_ltssm_tb;
     endtask
 
     bit reading = 1'b0;
+    int reads_done = 0;
 
     // After the sweep the coarse wheel first moves when the fine wheel goes from 255 to 0, so a
     // coarse timer of one slot armed early waits for most of 256 fine slots of 64 cycles.
@@ -2924,6 +2925,7 @@ module vesoul_ltssm_tb;
       fork
         while (reading) begin
           axi_read(port_word(5, 1), value);
+          reads_done++;
           @(posedge clk_cfg);
         end
       join_none
@@ -2968,6 +2970,8 @@ module vesoul_ltssm_tb;
       bit [31:0] mask;
       bit [7:0] slot;
       int victim;
+      int reads_start;
+      int reads_end;
       longint first_at;
       longint last_at;
       status_event_t events[$];
@@ -2998,7 +3002,9 @@ module vesoul_ltssm_tb;
       end
       victim = (status_log[0].port + PORTS - 1) % PORTS;
       axi_write(port_word(victim, 0), value, 4'b0110);
+      reads_start = reads_done;
       wait_core(3000);
+      reads_end = reads_done;
       stop_reads();
       log_status = 1'b0;
       events = status_log;
@@ -3008,8 +3014,14 @@ module vesoul_ltssm_tb;
       foreach (events[k]) begin
         if (events[k].port == victim)
           fail($sformatf("stale timeout of port %0d applied after its armed timer was written again", victim));
+        // a read takes every other shared slot, which comes once in 16 slots of two cycles
+        if (k > 0 && (events[k].at - events[k - 1].at < 62 || events[k].at - events[k - 1].at > 66))
+          fail($sformatf("timeout of port %0d applied %0d cycles after the one before it, not two shared slots while reads waited",
+                         events[k].port, events[k].at - events[k - 1].at));
         last_at = events[k].at;
       end
+      if (reads_end - reads_start < (last_at - first_at) / 64 - 2)
+        fail($sformatf("%0d window reads completed while %0d timeouts took their turns", reads_end - reads_start, events.size()));
       if (events.size() != PORTS - 1)
         fail($sformatf("%0d of %0d timeouts applied from one slot under window reads", events.size(), PORTS - 1));
       if (last_at - first_at > 2400)
