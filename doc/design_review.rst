@@ -92,7 +92,7 @@ is seen at the ports, of Vesoul-LTSSM interface.
    * - A port's timer fires while operations of that port are in flight. The issue stage holds the timeout, neither issued nor dropped, until the port has a cycle with nothing in flight, because one of those operations may still arm the slot that fired. Under a continuous stream of one port's records it is held for as long as the stream lasts. An arm of the same wheel and slot one revolution later then matches the held timeout, which is applied about 255 slots early. The identifier of a timer (wheel and slot) is not unique over time.
      - serious
      - A timer is identified by wheel, slot and a generation bit per wheel that changes at every revolution, and an arm past slot 255 records the next generation. A fired timeout is decided once the operations issued before its fire have written back, and it is dropped on a mismatch unless a window write of its port context is still in flight. The E5 re-check compares the generation too.
-     - ``test=timers``, ``model/pipeline.m`` (without ``GENERATION`` a timeout is applied to an arm of another revolution)
+     - ``test=timers`` (a window write of the port context that arms the fired slot, issued before the fire or after the decision), ``model/pipeline.m`` (without ``GENERATION`` a timeout is applied to an arm of another revolution)
    * - The TS exchange model puts a port against a partner that follows the same rules. A port leaves ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` on eight received TS2, however few it has sent, so the partner can be left short of eight and time out. A port can also pass a state on records that arrived before it entered, a port in L0 above 2.5 GT/s does not see its partner retrain at 2.5 GT/s, and L1 entry is one-sided.
      - serious
      - The first TS2 record in ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` sends the state's TS2 again with the report bit, and the port leaves only after the aggregator's TS2 SENT report (16 TS2 sent) and a consensus, which is kept once found. Each lane has an entry flag, cleared when the port changes state, and qualifies only on a record received after the entry. ``CFG_LINKWIDTH`` and ``CFG_LANENUM`` also accept the partner's next state. An EIDLE report moves ``L0`` to ``REC_RCVRLOCK`` at any rate, and ``L1_ENTRY`` enters ``L1`` only on the partner's EIDLE. Each equalization state also qualifies on the TS1 of the partner's next phase (EC 2 in ``REC_EQ1``, EC 3 in ``REC_EQ2``, EC 0 in ``REC_EQ3``), and ``REC_RCVRLOCK`` qualifies on a TS1 only with EC 0.
@@ -100,7 +100,7 @@ is seen at the ports, of Vesoul-LTSSM interface.
    * - A x1 port in ``REC_EQ2`` has a ``T_EQ`` timeout eligible while software reads the register windows back to back for more than one revolution, so a window access waits at every shared slot and the timeout is never issued. A record then moves the port to ``REC_EQ3`` and arms ``T_EQ``, which records the same wheel, slot and generation. The copy does not change, the old timeout stays eligible and is applied about 100 slots early. With short training timers on low-numbered ports, port order alone starves a high-numbered port in the same way.
      - serious
      - An eligible timeout is dropped once any arm, cancel or timer window write of its port is applied after its decision, whatever identifier it leaves. E6 flags such writes to the issue stage, and a timeout up to three slots behind one goes on without effect. Register requests and timeouts take turns at the shared slot, and timeouts are served round robin, so a decided timeout is issued within 2,400 core cycles with transmit room, against 4,096 for the shortest revolution.
-     - ``test=timers`` (window-read loop held for more than one revolution, then a re-arm that records the held identifier), ``test=storm`` (round-robin order). ``model/pipeline.m`` has one port and does not model the rule
+     - ``test=timers`` (window-read loop held for more than one revolution, then a re-arm that records the held identifier, a timer window write one, two and three slots ahead of a decided timeout, the decided timeout of every port written again or cancelled and written back under records, timeouts and window reads taking turns at the shared slot, and the round-robin order of one slot's timeouts with nothing else waiting), ``test=storm`` (round-robin order). ``model/pipeline.m`` has one port and does not model the rule
    * - The coarse wheel "moves each time the fine wheel passes slot 0" can mean the fine move from 255 to 0 or from 0 to 1, and every coarse timer shifts by 255 fine slots between the two.
      - minor
      - The coarse wheel moves once for every fine move from slot 255 to slot 0, before the next fine move.
@@ -108,7 +108,7 @@ is seen at the ports, of Vesoul-LTSSM interface.
    * - The identifier of an arm depends on the wheel position when the arm is evaluated, which no port shows. "A target slot already reached" can be read without the generation. A window write to a wheel slot has no stated order against the sweep of that slot or against an arm of that slot.
      - minor
      - The wheel position is the one three core cycles before ``port_status`` shows the arming transition. Only an arm of one slot whose wheel moves before the arm reaches the calendar fires at once. Wheel window writes and arms are applied in issue order, and the sweep goes first in the cycle of their arrival.
-     - ``test=timers`` (arms of one slot across a tick, an arm of 200 slots from slot 100, a window write to the slot being swept, a window write that clears an armed bit)
+     - ``test=timers`` (arms of one slot across a tick, an arm of 200 slots from slot 100 that records slot 44 of the next generation, a wheel write that clears an arm issued before it, a bit written into the slot that the wheel stands at). A wheel write that meets the sweep of its slot in one cycle is not told apart at the ports from one that comes a cycle later
    * - Moving a timer through the window seems to need two writes, one for the armed bit, wheel and slot and one for the generation, and a timeout decided between them sees a mixed identifier.
      - minor
      - None needed. The generation is not mapped and is set by the write of word 0 itself, so one write with bytes 1 and 2 selected moves the whole identifier. A write of only one byte is stated to leave the rest.
