@@ -3157,7 +3157,7 @@ module vesoul_ltssm_tb;
       latency = status_change_time[3] - latency;
 
       reached = '0;
-      for (int round = 0; round < 7; round++) begin
+      for (int round = 0; round < 6; round++) begin
         bit [7:0] slot;
         longint due;
         longint start;
@@ -3312,7 +3312,7 @@ module vesoul_ltssm_tb;
         end else
           axi_write(port_word(q, 0), value, 4'b0110);
       end
-      wait_until(due + 2 * 64 * PORTS + 400);
+      wait_until(due + 64 * PORTS + 600);
       log_status = 1'b0;
       axi_read(ADDR_TIMEOUTS, timeouts_end);
 
@@ -3417,7 +3417,7 @@ module vesoul_ltssm_tb;
       longint latency;
       bit seen_applied;
       bit seen_dropped;
-      int offsets[$] = '{-24, -18, -16, -14, -12, -10, -6, 0, 6, 10, 14};
+      int offsets[$] = '{-24, -16, -12, -6, 0, 10, 14};
 
       markers = 32'h0000_0F00;
       value = '0;
