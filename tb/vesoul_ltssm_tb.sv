@@ -2901,6 +2901,7 @@ module vesoul_ltssm_tb;
       start_traffic(TRAFFIC_EIEOS, 1);
       timeout_under_reads(p);
       round_robin_bound();
+      timer_rules();
       stop_traffic();
       drain();
       check_counters();
@@ -2908,6 +2909,7 @@ module vesoul_ltssm_tb;
     endtask
 
     bit reading = 1'b0;
+    int reads_done = 0;
 
     // After the sweep the coarse wheel first moves when the fine wheel goes from 255 to 0, so a
     // coarse timer of one slot armed early waits for most of 256 fine slots of 64 cycles.
@@ -2933,6 +2935,7 @@ module vesoul_ltssm_tb;
       fork
         while (reading) begin
           axi_read(port_word(5, 1), value);
+          reads_done++;
           @(posedge clk_cfg);
         end
       join_none
@@ -2977,6 +2980,8 @@ module vesoul_ltssm_tb;
       bit [31:0] mask;
       bit [7:0] slot;
       int victim;
+      int reads_start;
+      int reads_end;
       longint first_at;
       longint last_at;
       status_event_t events[$];
@@ -3007,7 +3012,9 @@ module vesoul_ltssm_tb;
       end
       victim = (status_log[0].port + PORTS - 1) % PORTS;
       axi_write(port_word(victim, 0), value, 4'b0110);
+      reads_start = reads_done;
       wait_core(3000);
+      reads_end = reads_done;
       stop_reads();
       log_status = 1'b0;
       events = status_log;
@@ -3017,8 +3024,14 @@ module vesoul_ltssm_tb;
       foreach (events[k]) begin
         if (events[k].port == victim)
           fail($sformatf("stale timeout of port %0d applied after its armed timer was written again", victim));
+        // a read takes every other shared slot, which comes once in 16 slots of two cycles
+        if (k > 0 && (events[k].at - events[k - 1].at < 62 || events[k].at - events[k - 1].at > 66))
+          fail($sformatf("timeout of port %0d applied %0d cycles after the one before it, not two shared slots while reads waited",
+                         events[k].port, events[k].at - events[k - 1].at));
         last_at = events[k].at;
       end
+      if (reads_end - reads_start < (last_at - first_at) / 64 - 2)
+        fail($sformatf("%0d window reads completed while %0d timeouts took their turns", reads_end - reads_start, events.size()));
       if (events.size() != PORTS - 1)
         fail($sformatf("%0d of %0d timeouts applied from one slot under window reads", events.size(), PORTS - 1));
       if (last_at - first_at > 2400)
@@ -3038,6 +3051,549 @@ module vesoul_ltssm_tb;
       end
       if (status_log.size() < count)
         fail($sformatf("%0d status changes seen, expected %0d", status_log.size(), count));
+    endtask
+
+    // fine wheel grid of the timer rule cases, from the first timeout seen after a known slot fired
+    int     tick_cycles = 16;
+    int     grid_slot = 0;
+    longint grid_at = 0;
+    int     served_last = -1;
+
+    task automatic set_tick(input int cycles);
+      axi_write(ADDR_FINE_TICK, 32'(cycles));
+      tick_cycles = cycles;
+    endtask
+
+    // the wheel stands still between ticks, so an arm of known length gives its slot
+    task automatic fine_position(input int p, output int slot);
+      bit [31:0] value;
+      set_timer(T_DETECT, 128, 1'b0);
+      port_control(p, 6'b100001);
+      axi_read(port_word(p, 0), value);
+      slot = (int'(value[20:13]) - 128) & 255;
+      port_control(p, 6'b100000);
+    endtask
+
+    // the first fine slot whose timeouts show at least 'needed' cycles from now
+    function automatic bit [7:0] slot_after(longint needed, output longint due);
+      longint steps;
+      steps = (core_cycle + needed - grid_at) / tick_cycles + 1;
+      due = grid_at + steps * tick_cycles;
+      return 8'(grid_slot + steps);
+    endfunction
+
+    // ports armed on one fine slot through the window, and the slot's mask written
+    task automatic gather(input bit [7:0] slot, input bit [31:0] ports, input bit [4:0] state = DETECT);
+      bit [31:0] value;
+      value = '0;
+      value[4:0] = state;
+      value[11] = 1'b1;
+      value[20:13] = slot;
+      for (int q = 0; q < PORTS; q++)
+        if (ports[q])
+          axi_write(port_word(q, 0), value, 4'b0111);
+      axi_write(ADDR_FINE_WHEEL + 16'(4 * slot), ports);
+    endtask
+
+    task automatic wait_until(input longint at);
+      while (core_cycle < at)
+        @(posedge clk_core);
+    endtask
+
+    function automatic int count_port(status_event_t events[$], int p);
+      int count;
+      count = 0;
+      foreach (events[k])
+        if (events[k].port == p)
+          count++;
+      return count;
+    endfunction
+
+    // Every port times out from one slot with nothing else to issue. The timeouts take consecutive
+    // slots in round-robin order, from the port after the one served last.
+    task automatic order_when_idle(input bit [7:0] slot, input longint due);
+      status_event_t events[$];
+      int first;
+
+      status_log.delete();
+      log_status = 1'b1;
+      gather(slot, 32'hFFFF_FFFF);
+      if (core_cycle > due - 100)
+        fail($sformatf("fine slot %0d reached before every port was armed on it", slot));
+      wait_until(due + 200);
+      log_status = 1'b0;
+      foreach (status_log[e])
+        if (status_log[e].value[4:0] == POLL_ACTIVE)
+          events.push_back(status_log[e]);
+      if (events.size() != PORTS) begin
+        fail($sformatf("%0d of %0d timeouts applied from fine slot %0d with nothing else waiting", events.size(), PORTS, slot));
+        return;
+      end
+      first = (served_last + 1) % PORTS;
+      foreach (events[k]) begin
+        if (events[k].port != (first + k) % PORTS)
+          fail($sformatf("timeout of port %0d applied in position %0d of a slot's timeouts, port %0d was served last",
+                         events[k].port, k, served_last));
+        if (k > 0 && events[k].at - events[k - 1].at != 2)
+          fail($sformatf("timeout of port %0d applied %0d cycles after the one before it, with nothing else waiting",
+                         events[k].port, events[k].at - events[k - 1].at));
+      end
+      grid_slot = slot;
+      grid_at = events[0].at;
+      served_last = events[PORTS - 1].port;
+    endtask
+
+    // A window write of port p's word 0 that keeps its timer lands one to three slots ahead of p's
+    // timeout, which was decided long before. The timeout goes on without effect. Each round
+    // moves the write two cycles earlier, and the slot left empty between the timeouts of
+    // p - 1 and p + 1 shows how far ahead it came.
+    task automatic rewrite_ahead();
+      bit [31:0] value;
+      bit [31:0] timeouts_start;
+      bit [31:0] timeouts_end;
+      bit [1:0] resp;
+      bit aborted;
+      bit [2:0] reached;
+      longint latency;
+
+      // write latency, from the call to the status
+      value = '0;
+      value[4:0] = L1;
+      axi_write_full(port_word(3, 0), value, 4'b0001, 0, resp, aborted);
+      wait_core(40);
+      latency = core_cycle;
+      value[4:0] = DETECT;
+      axi_write_full(port_word(3, 0), value, 4'b0001, 0, resp, aborted);
+      latency = status_change_time[3] - latency;
+
+      reached = '0;
+      for (int round = 0; round < 6; round++) begin
+        bit [7:0] slot;
+        longint due;
+        longint start;
+        longint written_at;
+        longint hole;
+        string place;
+        int p;
+        int distance;
+        int applied;
+        status_event_t events[$];
+
+        slot = slot_after(1800, due);
+        axi_read(ADDR_TIMEOUTS, timeouts_start);
+        status_log.delete();
+        log_status = 1'b1;
+        gather(slot, 32'hFFFF_FFFF);
+        p = (served_last + 1 + 24) % PORTS;
+        value = '0;
+        value[4:0] = L1_ENTRY;
+        value[11] = 1'b1;
+        value[20:13] = slot;
+
+        // without the write, the timeout of p shows 48 cycles after the first of the slot
+        start = due + 50 - latency - 2 * round;
+        if (core_cycle >= start) begin
+          fail($sformatf("rewrite round %0d cannot start in time", round));
+          log_status = 1'b0;
+          continue;
+        end
+        // the model cannot order a write against a timeout that races it
+        capture[p] = 1'b1;
+        wait_until(start);
+        axi_write_full(port_word(p, 0), value, 4'b0111, 0, resp, aborted);
+        wait_until(due + 200);
+        log_status = 1'b0;
+        foreach (observed_status[p][k])
+          if (observed_status[p][k][4:0] == POLL_ACTIVE) begin
+            model.timeout_count++;
+            model.port_ctx[p][37:30] = model.saturated(model.port_ctx[p][37:30]);
+            model.port_ctx[p][53:38] = model.port_ctx[p][53:38] + 16'd1;
+          end
+        axi_read(ADDR_TIMEOUTS, timeouts_end);
+        observed_status[p].delete();
+        observed_status_time[p].delete();
+        observed_command[p].delete();
+        observed_command_time[p].delete();
+        observed_command_index[p].delete();
+        model.clear_statuses(p);
+        model.commands[p].delete();
+        capture[p] = 1'b0;
+
+        written_at = -1;
+        applied = 0;
+        foreach (status_log[e])
+          if (status_log[e].port == p) begin
+            if (status_log[e].value[4:0] == L1_ENTRY)
+              written_at = status_log[e].at;
+            else if (written_at >= 0)
+              fail($sformatf("port %0d went to %s after a window write ahead of its decided timeout kept its timer",
+                             p, state_name(status_log[e].value[4:0])));
+            else if (status_log[e].value[4:0] == POLL_ACTIVE)
+              applied = 1;
+          end else if (status_log[e].value[4:0] == POLL_ACTIVE)
+            events.push_back(status_log[e]);
+        if (written_at < 0 || events.size() != PORTS - 1) begin
+          fail($sformatf("rewrite round %0d: write seen %0b, %0d timeouts of other ports", round, written_at >= 0, events.size()));
+          continue;
+        end
+        if (timeouts_end - timeouts_start != 32'(PORTS - 1 + applied))
+          fail($sformatf("TIMEOUT_COUNT rose by %0d in rewrite round %0d, expected %0d", timeouts_end - timeouts_start, round, PORTS - 1 + applied));
+
+        // an empty slot between the timeouts is the one that the dropped timeout took
+        hole = -1;
+        for (int k = 1; k < events.size(); k++)
+          for (longint at = events[k - 1].at + 2; at < events[k].at; at += 2)
+            if (at != written_at)
+              hole = at;
+        distance = applied ? 0 : hole < 0 ? 4 : int'((hole - written_at) / 2);
+        if (distance >= 1 && distance <= 3)
+          reached[distance - 1] = 1'b1;
+        case (distance)
+          0: place = "behind its timeout";
+          1: place = "one slot ahead of its timeout";
+          2: place = "two slots ahead of its timeout";
+          3: place = "three slots ahead of its timeout";
+          default: place = "more than three slots ahead of its timeout";
+        endcase
+        note($sformatf("rewrite round %0d: port %0d written %0d cycles after the first timeout of slot %0d, %s",
+                       round, p, written_at - events[0].at, slot, place));
+        grid_slot = slot;
+        grid_at = events[0].at;
+        served_last = events[PORTS - 2].port;
+      end
+      if (reached != 3'b111)
+        fail($sformatf("window writes one to three slots ahead of a decided timeout not all reached (%03b)", reached));
+    endtask
+
+    bit dropped_ports[PORTS];
+
+    // Every port times out from one slot while records take 15 of every 16 slots. After the first
+    // timeout, the ports served last have their timers written again with the same identifier, or
+    // are disabled and then written back to DETECT with it. The write comes after the decision and
+    // ahead of the timeout, which is dropped. The ports left alone are served next time round.
+    task automatic rewrite_after_decision(input int rewrites, input bit cancel_first);
+      string how;
+      bit [31:0] value;
+      bit [31:0] timeouts_start;
+      bit [31:0] timeouts_end;
+      bit [7:0] slot;
+      bit rewritten[PORTS];
+      longint due;
+      int first;
+      int waited;
+      status_event_t events[$];
+
+      how = cancel_first ? "cancelled and written back" : "written again";
+      slot = slot_after(3200, due);
+      axi_read(ADDR_TIMEOUTS, timeouts_start);
+      status_log.delete();
+      log_status = 1'b1;
+      gather(slot, 32'hFFFF_FFFF);
+      if (core_cycle > due - 100)
+        fail($sformatf("fine slot %0d reached before every port was armed on it under records", slot));
+      waited = 0;
+      first = -1;
+      while (first < 0 && waited < 3 * tick_cycles) begin
+        @(posedge clk_core);
+        waited++;
+        foreach (status_log[e])
+          if (first < 0 && status_log[e].value[4:0] == POLL_ACTIVE)
+            first = status_log[e].port;
+      end
+      if (first < 0) begin
+        fail($sformatf("no timeout from fine slot %0d under records", slot));
+        log_status = 1'b0;
+        return;
+      end
+
+      value = '0;
+      value[4:0] = DETECT;
+      value[11] = 1'b1;
+      value[20:13] = slot;
+      for (int q = 0; q < PORTS; q++)
+        rewritten[q] = 1'b0;
+      for (int k = PORTS - 1; k >= PORTS - rewrites; k--) begin
+        int q;
+        q = (first + k) % PORTS;
+        rewritten[q] = 1'b1;
+        if (cancel_first) begin
+          port_control(q, 6'b100000);
+          axi_write(port_word(q, 0), value, 4'b0111);
+        end else
+          axi_write(port_word(q, 0), value, 4'b0110);
+      end
+      wait_until(due + 64 * PORTS + 600);
+      log_status = 1'b0;
+      axi_read(ADDR_TIMEOUTS, timeouts_end);
+
+      foreach (status_log[e])
+        if (status_log[e].value[4:0] == POLL_ACTIVE)
+          events.push_back(status_log[e]);
+      for (int q = 0; q < PORTS; q++)
+        if (rewritten[q] && count_port(events, q) != 0)
+          fail($sformatf("timeout of port %0d applied although its timer was %s after the decision", q, how));
+        else if (!rewritten[q] && count_port(events, q) != 1)
+          fail($sformatf("timeout of port %0d applied %0d times from one slot under records", q, count_port(events, q)));
+      if (timeouts_end - timeouts_start != 32'(PORTS - rewrites))
+        fail($sformatf("TIMEOUT_COUNT rose by %0d, expected %0d with %0d timeouts dropped", timeouts_end - timeouts_start,
+                       PORTS - rewrites, rewrites));
+      for (int q = 0; q < PORTS; q++)
+        expect_state(q, rewritten[q] ? DETECT : POLL_ACTIVE, "after one slot's timeouts under records");
+      if (events.size() > 0)
+        served_last = events[events.size() - 1].port;
+      for (int q = 0; q < PORTS; q++)
+        if (rewritten[q])
+          dropped_ports[q] = 1'b1;
+      note($sformatf("%0d timeouts applied from fine slot %0d under records, %0d dropped after their timers were %s",
+                     events.size(), slot, rewrites, how));
+    endtask
+
+    // An arm of 200 fine slots made while the wheel stands at slot 100 records slot 44 of the next
+    // generation. It must not fire when its bit is set, although the wheel passed slot 44 earlier,
+    // and it fires after 200 moves of the wheel.
+    task automatic arm_across_wrap(input int p);
+      bit [31:0] value;
+      int position;
+      int tries;
+      int lead;
+      longint released;
+      longint fired;
+
+      // run the wheel at 16 cycles a slot and park it on slot 100, learning how far it overshoots
+      set_tick(60000);
+      fine_position(p, position);
+      tries = 0;
+      lead = 60;
+      while (position != 100 && tries < 6) begin
+        int moves;
+        moves = (100 - position) & 255;
+        if (moves < 8)
+          moves += 256;
+        set_tick(16);
+        wait_core(moves * 16 - lead);
+        set_tick(60000);
+        fine_position(p, position);
+        lead += ((((position - 100) & 255) + 128) % 256 - 128) * 16;
+        tries++;
+      end
+      if (position != 100) begin
+        fail($sformatf("fine wheel parked at slot %0d, not 100", position));
+        return;
+      end
+
+      // the model times a fine slot by the tick at the arm, which changes under it here
+      capture[p] = 1'b1;
+      set_timer(T_DETECT, 200, 1'b0);
+      port_control(p, 6'b100001);
+      axi_read(port_word(p, 0), value);
+      if (value[4:0] != DETECT || !value[11] || value[12] || value[20:13] != 8'd44)
+        fail($sformatf("arm of 200 fine slots from slot 100 left word 0 at %08h, expected DETECT armed on fine slot 44", value));
+      wait_core(200);
+      expect_state(p, DETECT, "200 cycles after an arm of 200 slots from slot 100");
+      released = core_cycle;
+      set_tick(16);
+      wait_status(p, POLL_ACTIVE, 200 * 16 + 600);
+      fired = status_change_time[p];
+      if (status_seen[p][4:0] == POLL_ACTIVE) begin
+        if (fired - released < 199 * 16)
+          fail($sformatf("arm of 200 fine slots from slot 100 fired %0d cycles after the wheel was released", fired - released));
+        note($sformatf("arm of 200 fine slots from slot 100 fired %0d cycles after the wheel was released", fired - released));
+      end
+
+      // the model takes the timeout as seen, once its command has come
+      wait_core(300);
+      if (status_seen[p][4:0] == POLL_ACTIVE)
+        model.timeout(p, fired);
+      observed_status[p].delete();
+      observed_status_time[p].delete();
+      observed_command[p].delete();
+      observed_command_time[p].delete();
+      observed_command_index[p].delete();
+      model.clear_statuses(p);
+      model.commands[p].delete();
+      capture[p] = 1'b0;
+    endtask
+
+    // Port p has its bit on slot X with no timer armed, and a window write arms X on it at times
+    // around the fire. The slot's first timeout, from ports 8 to 11 and due on the grid of earlier
+    // fires, marks the fire. A write issued before the fire is still in flight when p's timeout
+    // would be decided, so the timeout is kept and applied. A write issued after the decision
+    // comes too late.
+    task automatic window_write_at_decision(input int p);
+      bit [31:0] value;
+      bit [31:0] markers;
+      bit [1:0] resp;
+      bit aborted;
+      longint latency;
+      bit seen_applied;
+      bit seen_dropped;
+      int offsets[$] = '{-24, -16, -12, -6, 0, 10, 14};
+
+      markers = 32'h0000_0F00;
+      value = '0;
+      value[4:0] = L1;
+      axi_write_full(port_word(p, 0), value, 4'b0111, 0, resp, aborted);
+      wait_core(40);
+      latency = core_cycle;
+      value[4:0] = DETECT;
+      axi_write_full(port_word(p, 0), value, 4'b0111, 0, resp, aborted);
+      latency = status_change_time[p] - latency;
+
+      seen_applied = 1'b0;
+      seen_dropped = 1'b0;
+      foreach (offsets[round]) begin
+        bit [7:0] slot;
+        longint due;
+        longint start;
+        longint written_at;
+        longint delta;
+        bit applied;
+
+        slot = slot_after(1000, due);
+        value = '0;
+        value[4:0] = L1;
+        axi_write(port_word(p, 0), value, 4'b0111);
+        gather(slot, markers);
+        axi_write(ADDR_FINE_WHEEL + 16'(4 * slot), markers | (32'd1 << p));
+        value[4:0] = L1_ENTRY;
+        value[11] = 1'b1;
+        value[20:13] = slot;
+        start = due - latency + offsets[round];
+        if (core_cycle >= start) begin
+          fail($sformatf("window write round %0d cannot start in time", round));
+          continue;
+        end
+        status_log.delete();
+        log_status = 1'b1;
+        wait_until(start);
+        axi_write_full(port_word(p, 0), value, 4'b0111, 0, resp, aborted);
+        wait_until(due + 100);
+        log_status = 1'b0;
+        written_at = -1;
+        applied = 1'b0;
+        foreach (status_log[e])
+          if (status_log[e].port == p && status_log[e].value[4:0] == L1_ENTRY)
+            written_at = status_log[e].at;
+          else if (status_log[e].port == p && status_log[e].value[4:0] == REC_RCVRLOCK)
+            applied = 1'b1;
+        if (written_at < 0) begin
+          fail($sformatf("window write round %0d: no status for the write", round));
+          continue;
+        end
+        delta = written_at - due;
+        if (applied)
+          seen_applied = 1'b1;
+        else
+          seen_dropped = 1'b1;
+        note($sformatf("window write round %0d: port %0d armed on fine slot %0d %0d cycles from the first timeout, %s",
+                       round, p, slot, delta, applied ? "applied" : "dropped"));
+        // the decision may fall up to 8 cycles after the fire, and a write issued meanwhile goes either way
+        if (delta <= -12 && !applied)
+          fail($sformatf("timeout of port %0d dropped although the window write that armed it came %0d cycles before the first timeout",
+                         p, -delta));
+        if (delta >= 10 && applied)
+          fail($sformatf("timeout of port %0d applied although the window write that armed it came %0d cycles after the first timeout",
+                         p, delta));
+        grid_slot = slot;
+        grid_at = due;
+      end
+      if (!seen_applied || !seen_dropped)
+        fail("window writes around the decision did not reach both outcomes");
+      value = '0;
+      value[4:0] = DETECT;
+      axi_write(port_word(p, 0), value, 4'b0111);
+    endtask
+
+    // A window write of a wheel slot replaces its mask, so it removes an arm of that slot issued
+    // before it, and the port keeps an armed timer that never fires. Bits written into the slot
+    // that the wheel stands at fire nothing until the next revolution.
+    task automatic wheel_writes(input int p, input int q);
+      bit [31:0] value;
+      bit [31:0] mask;
+      bit [7:0] slot;
+      bit [7:0] current;
+      longint due;
+
+      // an arm, then a write of its slot without the port
+      set_timer(T_DETECT, 1, 1'b0);
+      slot = slot_after(400, due);
+      wait_until(due - tick_cycles + 100);
+      port_control(p, 6'b100001);
+      axi_read(port_word(p, 0), value);
+      if (value[20:13] != slot || !value[11])
+        fail($sformatf("port %0d armed one fine slot ahead on word 0 %08h, expected slot %0d", p, value, slot));
+      axi_read(ADDR_FINE_WHEEL + 16'(4 * slot), mask);
+      if (!mask[p])
+        fail($sformatf("fine slot %0d mask %08h lacks port %0d after its arm", slot, mask, p));
+      axi_write(ADDR_FINE_WHEEL + 16'(4 * slot), mask & ~(32'd1 << p));
+      model.timer_high[p] = NEVER;
+      if (core_cycle > due - 50)
+        fail("the arm and the write did not both come before the slot");
+
+      // q on the slot that the wheel stands at, armed through the window, then its bit written there
+      wait_until(due + 20);
+      current = slot;
+      value = '0;
+      value[4:0] = DETECT;
+      value[11] = 1'b1;
+      value[20:13] = current;
+      axi_write(port_word(q, 0), value, 4'b0111);
+      axi_read(ADDR_FINE_WHEEL + 16'(4 * current), mask);
+      axi_write(ADDR_FINE_WHEEL + 16'(4 * current), mask | (32'd1 << q));
+      wait_until(due + tick_cycles - 100);
+      expect_state(p, DETECT, "after its slot was written without it");
+      axi_read(port_word(p, 0), value);
+      if (value[4:0] != DETECT || !value[11] || value[20:13] != slot)
+        fail($sformatf("port %0d word 0 %08h after its slot was written without it, expected DETECT armed on slot %0d",
+                       p, value, slot));
+      expect_state(q, DETECT, "after its bit was written into the slot that the wheel stands at");
+      axi_read(ADDR_FINE_WHEEL + 16'(4 * current), mask);
+      if (!mask[q])
+        fail($sformatf("fine slot %0d mask %08h lost the bit of port %0d written after its sweep", current, mask, q));
+      axi_write(ADDR_FINE_WHEEL + 16'(4 * current), mask & ~(32'd1 << q));
+      set_port_state(p, DISABLED);
+      set_port_state(q, DISABLED);
+    endtask
+
+    // timer rules of the issue stage and the calendar, on a fine tick of 3,000 cycles
+    task automatic timer_rules();
+      int position;
+      longint due;
+      bit [7:0] slot;
+
+      stop_traffic();
+      wait_rx_idle();
+      set_tick(3000);
+      fine_position(9, position);
+      slot = 8'(position + 2);
+
+      // port 9 alone, so that the round robin starts at port 10
+      gather(slot, 32'd1 << 9);
+      wait_status(9, POLL_ACTIVE, 2 * 3000 + 400);
+      grid_slot = slot;
+      grid_at = status_change_time[9];
+      served_last = 9;
+
+      slot = slot_after(1800, due);
+      order_when_idle(slot, due);
+      rewrite_ahead();
+      window_write_at_decision(20);
+      wheel_writes(4, 6);
+
+      // three rounds of 14 reach every port, because each starts after the last port applied
+      start_traffic(TRAFFIC_EIEOS, 1);
+      for (int q = 0; q < PORTS; q++)
+        dropped_ports[q] = 1'b0;
+      for (int round = 0; round < 3; round++)
+        rewrite_after_decision(14, 1'b0);
+      for (int q = 0; q < PORTS; q++)
+        if (!dropped_ports[q])
+          fail($sformatf("no timeout of port %0d was written again after its decision", q));
+      rewrite_after_decision(6, 1'b1);
+      stop_traffic();
+      wait_rx_idle();
+      arm_across_wrap(7);
+      drain();
     endtask
 
     // records for lanes first to last of a port, each at its own offset
