@@ -129,8 +129,8 @@ Power
 ``VDD`` and ``VSS`` are M7 straps across the block, 0.544 um wide at a pitch of 8.64 um, with M5
 and M6 straps below them. The switch top connects them from its M8 and M9 grid, and may route
 over the block on M8 and M9 only. The static IR-drop limit is 3% per rail for the two levels
-together. With ideal supplies at its 23 pin shapes per rail, the block drops 1.26%, so the switch
-top must hold its own drop down to those pins within the remaining 1.74%. The block draws 93.8 mW
+together. With ideal supplies at its 23 pin shapes per rail, the block drops 1.23%, so the switch
+top must hold its own drop down to those pins within the remaining 1.77%. The block draws 94.1 mW
 at TT in the workload run, of which the macros take 78.4 mW, an estimate from their typical views.
 
 Clocks
@@ -199,10 +199,9 @@ assignment of chains to ``scan_in`` bits and their lengths come with the stitche
 Measured figures
 ----------------
 
-The figures below come from the fourth full pass (commit ``26e6d68``, runs, fourth full pass),
-whose layout is not signed off: 21 clock pins behind the port configuration clock gates exceed the
-60 ps clock-slew limit at TT (66.6 ps). Figures that involve a macro rest on the typical-only SRAM
-views and are estimates.
+The figures below come from the release run of commit ``5a26264`` (runs, sixth full pass), which
+ended with SIGNOFF PASS. Its layout is the fifth pass's, rebuilt unchanged from the same flow
+inputs. Figures that involve a macro rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -210,21 +209,23 @@ views and are estimates.
    * - figure
      - value
    * - outline, utilization
-     - 194.51 x 98.82 um (19,221.3 um2), 57.8% after routing
+     - 194.51 x 98.82 um (19,221.3 um2), 57.9% after routing
    * - logic cells, standard-cell area
-     - 39,917, 6,085.5 um2, with 12 macros of 4,569.3 um2
+     - 39,963, 6,105.3 um2, with 12 macros of 4,569.3 um2
    * - setup slack, functional mode, SS / TT / FF
-     - +30.1 / +212.8 / +272.8 ps
+     - +14.4 / +207.4 / +267.5 ps
    * - hold slack, functional mode, SS / TT / FF
-     - +24.1 / +13.0 / +6.1 ps
+     - +25.6 / +14.7 / +6.2 ps
    * - hold slack, shift mode, SS / TT / FF
-     - +24.1 / +13.0 / +6.0 ps
+     - +14.4 / +14.7 / +6.2 ps
    * - hold buffers
-     - 4.52% of standard-cell area inserted, 0.49%, 1.01% and 1.94% needed at SS, TT and FF (runs, hold accounting)
+     - 4.43% of standard-cell area inserted, 0.49%, 0.95% and 1.84% needed at SS, TT and FF (runs, hold accounting)
+   * - worst clock-pin slew at TT
+     - 32.3 ps, against 60 ps
    * - static IR drop from the M7 pins
-     - 1.26% (8.8 mV) of the 3% limit
+     - 1.23% (8.6 mV) of the 3% limit
    * - power at TT, workload run
-     - 93.8 mW, of which the macros 78.4 mW (estimate)
+     - 94.1 mW, of which the macros 78.4 mW (estimate)
 
 Clock insertion delay and skew at the register clock pins, from the clock port, on the extracted
 layout (``make check-clocks``):
@@ -238,23 +239,23 @@ layout (``make check-clocks``):
      - skew SS / TT / FF (ps)
    * - ``clk_core``
      - func
-     - 309.5 / 235.5 / 198.1
-     - 58.6 / 48.7 / 43.6
+     - 315.2 / 238.4 / 199.7
+     - 69.0 / 56.6 / 51.0
    * - ``clk_cfg``
      - func
-     - 290.5 / 214.5 / 173.2
-     - 3.6 / 3.3 / 3.3
+     - 290.3 / 214.3 / 173.0
+     - 3.3 / 3.0 / 2.9
    * - ``clk_pcs``
      - func
-     - 303.7 / 226.2 / 185.2
-     - 20.0 / 18.0 / 18.3
+     - 313.8 / 235.1 / 193.9
+     - 24.0 / 23.1 / 24.0
    * - ``clk_scan``
      - shift
-     - 330.4 / 250.3 / 209.5
-     - 59.1 / 48.7 / 43.6
+     - 339.5 / 254.3 / 211.2
+     - 72.9 / 57.5 / 51.0
 
 The hand-off SDC counts the port delays from one register near the mean arrival of each clock.
-Its late arrivals at SS are 281.0 ps for ``clk_core`` and 288.4 ps for ``clk_cfg``, so the
-``clk_cfg`` tree reaches its registers 7.4 ps after ``clk_core`` (3.1 ps at TT, 1.0 ps earlier at
-FF). This is the phase that the block adds inside itself, and the top must deliver the two clocks
-with their rising edges aligned at the block's pins.
+Its late arrivals at SS are 284.8 ps for ``clk_core`` and 288.4 ps for ``clk_cfg``, so the
+``clk_cfg`` tree reaches its registers 3.6 ps after ``clk_core`` (0.3 ps after at TT, 3.6 ps
+earlier at FF). This is the phase that the block adds inside itself, and the top must deliver the
+two clocks with their rising edges aligned at the block's pins.

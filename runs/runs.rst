@@ -117,6 +117,17 @@ before the clock tree.
      - 39,963 logic cells
      - 6,105
 
+   * - `sixth-full-pass`_ (release, ``make signoff`` from a clean clone)
+     - ``5a26264``
+     - GDS, ECO stage, views, sign-off and own checks; SIGNOFF PASS, layout equal to the fifth pass
+     - +14.4 (``clk_core``)
+     - 0
+     - +6.2 (func and shift, FF)
+     - 0
+     - 0
+     - 39,963 logic cells
+     - 6,105
+
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
 .. _first-full-pass: first_full_pass.rst
@@ -125,3 +136,4 @@ before the clock tree.
 .. _third-full-pass: third_full_pass.rst
 .. _fourth-full-pass: fourth_full_pass.rst
 .. _fifth-full-pass: fifth_full_pass.rst
+.. _sixth-full-pass: sixth_full_pass.rst

@@ -8,53 +8,53 @@ entry, forms per-port lane consensus, runs the training timers and returns trans
 the aggregator. The block is implemented flat in ASAP7 at 900 MHz with 12 SRAM macros and is
 handed to the switch top as a hard macro.
 
-![routed layout of the fourth full pass, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/layout.png)
+![routed layout of the release run, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/layout.png)
 
-The fifth pass is signed off; release 1.0 has not been marked. The fourth full pass ran
-`make signoff` end to end from a clean clone of commit `26e6d68` (135 minutes at 12 threads):
-synthesis to GDS with the ECO stage, the views, the whole `signoff run --record` and the own
-checks. Setup and hold pass at SS, TT and FF in both modes, and the own checks (clock report, hold
-accounting, scan shift, four-state, SLVT, floorplan, integration trial) all pass. Sign-off ended
-with 25 checks passed and two failed. Twenty-one clock pins behind the port configuration clock
-gates reach 66.6 ps of slew at TT, against a limit of 60 ps, and stay open in `signoff/pending`.
-The gate-level failure of `test=resets` was a testbench fault. With the testbench corrected,
-`signoff run --release` on the same build passed 27 checks and failed only `clocks` (runs, fourth
-full pass). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate and are
-estimates.
+Release 1.0 is signed off. `make signoff` ran end to end from a clean clone with an empty build
+folder at 12 threads: synthesis to GDS with the ECO stage, the views, the whole `signoff run
+--record` and the own checks. Its stages ran at `28e3ed8`, whose flow inputs are those of the
+fifth pass, and gave a final layout equal to the fifth pass's byte for byte. The sign-off run and
+the own checks ran at `5a26264`, which adds testbench cases and documents and changes no flow
+input. The result was SIGNOFF PASS with 27 checks passed, and every own check passed (runs,
+sixth full pass). Figures that involve a macro rest on the typical-only SRAM views with a 10%
+derate and are estimates. Every figure below comes from that run, at commit `5a26264`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack at SS with 5% OCV, functional mode | at least 0 | +30.1 ps | [fourth full pass](runs/fourth_full_pass.rst) |
-| setup slack at TT and FF, and in shift mode | at least 0 | +212.8 ps (TT), +272.8 ps (FF), +931.5 ps (shift, SS) | [fourth full pass](runs/fourth_full_pass.rst) |
-| hold slack, functional mode | at least 0 at SS, TT and FF | +24.1, +13.0 and +6.1 ps | [fourth full pass](runs/fourth_full_pass.rst) |
-| hold slack, shift mode | at least 0 at SS, TT and FF | +24.1, +13.0 and +6.0 ps | [fourth full pass](runs/fourth_full_pass.rst) |
-| skew per domain, both modes | at most 80 ps | 59.1 ps worst (`clk_scan`, SS), `clk_core` 58.6 ps, `clk_pcs` 20.0 ps, `clk_cfg` 3.6 ps | [fourth full pass](runs/fourth_full_pass.rst) |
-| insertion delay per domain, both modes | at most 350 ps | 330.4 ps (`clk_scan`, SS), 309.5 ps (`clk_core`, SS) | [fourth full pass](runs/fourth_full_pass.rst) |
-| clock-pin slew at TT | at most 60 ps | 66.6 ps, 21 pins behind the port configuration clock gates (open); 32.3 ps, none over, on the fifth pass's extraction | [fourth full pass](runs/fourth_full_pass.rst), [fifth full pass](runs/fifth_full_pass.rst) |
-| slew, capacitance, fanout | the Liberty and SDC limits | none over, every port buffered | [fourth full pass](runs/fourth_full_pass.rst) |
-| SLVT share | at most 35% of instances | 5.8% of logic cells | [fourth full pass](runs/fourth_full_pass.rst) |
-| hold buffers | at most 10% of standard-cell area | 4.52% inserted, 1.94% needed at FF | [hold accounting](runs/hold_accounting.rst) |
-| static IR drop | at most 3% per rail | 1.26% (estimate: typical-only SRAM power) | [fourth full pass](runs/fourth_full_pass.rst) |
-| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router violations | [fourth full pass](runs/fourth_full_pass.rst) |
-| die area | at most 19,222 um2 | 19,221.3 um2 (194.51 x 98.82 um), 55.1% placed, 57.8% routed | [fourth full pass](runs/fourth_full_pass.rst) |
-| placed instances | about 50,000, an estimate | 39,353 placed with taps, 39,917 logic cells routed | [fourth full pass](runs/fourth_full_pass.rst) |
-| throughput | at least 495 records per 1,000 core cycles | 497 (`test=workload`) | [fourth full pass](runs/fourth_full_pass.rst) |
-| receive FIFO read to transmit FIFO write | at most 12 core cycles | 9 (`test=latency`) | [fourth full pass](runs/fourth_full_pass.rst) |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | [fourth full pass](runs/fourth_full_pass.rst) |
-| line and branch coverage | 90% | 99.6% (1,364 of 1,370) and 99.0% (596 of 602) | [fourth full pass](runs/fourth_full_pass.rst) |
-| scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [fourth full pass](runs/fourth_full_pass.rst) |
-| power | none set | 93.8 mW at TT, of which macros 78.4 mW (estimate) | [fourth full pass](runs/fourth_full_pass.rst) |
+| setup slack at SS with 5% OCV, functional mode | at least 0 | +14.4 ps | [sixth full pass](runs/sixth_full_pass.rst) |
+| setup slack at TT and FF, and in shift mode | at least 0 | +207.4 ps (TT), +267.5 ps (FF), +929.4 ps (shift, SS) | [sixth full pass](runs/sixth_full_pass.rst) |
+| hold slack, functional mode | at least 0 at SS, TT and FF | +25.6, +14.7 and +6.2 ps | [sixth full pass](runs/sixth_full_pass.rst) |
+| hold slack, shift mode | at least 0 at SS, TT and FF | +14.4, +14.7 and +6.2 ps | [sixth full pass](runs/sixth_full_pass.rst) |
+| skew per domain, both modes | at most 80 ps | 72.9 ps worst (`clk_scan`, SS), `clk_core` 69.0 ps, `clk_pcs` 24.0 ps, `clk_cfg` 3.3 ps | [sixth full pass](runs/sixth_full_pass.rst) |
+| insertion delay per domain, both modes | at most 350 ps | 339.5 ps (`clk_scan`, SS), 315.2 ps (`clk_core`, SS) | [sixth full pass](runs/sixth_full_pass.rst) |
+| clock-pin slew at TT | at most 60 ps | 32.3 ps, none over | [sixth full pass](runs/sixth_full_pass.rst) |
+| slew, capacitance, fanout | the Liberty and SDC limits | none over, every port buffered | [sixth full pass](runs/sixth_full_pass.rst) |
+| SLVT share | at most 35% of instances | 6.1% of logic cells | [sixth full pass](runs/sixth_full_pass.rst) |
+| hold buffers | at most 10% of standard-cell area | 4.43% inserted, 1.84% needed at FF | [hold accounting](runs/hold_accounting.rst) |
+| static IR drop | at most 3% per rail | 1.23% (estimate: typical-only SRAM power) | [sixth full pass](runs/sixth_full_pass.rst) |
+| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router violations | [sixth full pass](runs/sixth_full_pass.rst) |
+| die area | at most 19,222 um2 | 19,221.3 um2 (194.51 x 98.82 um), 57.9% routed | [sixth full pass](runs/sixth_full_pass.rst) |
+| placed instances | about 50,000, an estimate | 39,963 logic cells routed | [sixth full pass](runs/sixth_full_pass.rst) |
+| throughput | at least 495 records per 1,000 core cycles | 497 (`test=workload`) | [sixth full pass](runs/sixth_full_pass.rst) |
+| receive FIFO read to transmit FIFO write | at most 12 core cycles | 9 (`test=latency`) | [sixth full pass](runs/sixth_full_pass.rst) |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | [sixth full pass](runs/sixth_full_pass.rst) |
+| line and branch coverage | 90% | 99.7% (1,366 of 1,370) and 99.2% (597 of 602) | [sixth full pass](runs/sixth_full_pass.rst) |
+| scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [sixth full pass](runs/sixth_full_pass.rst) |
+| power | none set | 94.1 mW at TT, of which macros 78.4 mW (estimate) | [sixth full pass](runs/sixth_full_pass.rst) |
 
-A fifth pass splits the wide clock leaves (commit `034ece6`, pending row removed at `93595dd`)
-and ran `make signoff` end to end from a clean clone: SIGNOFF PASS, 27 checks passed, every own
-check passed, and the worst clock pin at TT read 32.3 ps on its extraction (runs, fifth full
-pass). The table below and the integration notes still give the fourth pass's figures.
+The requirements' 50,000 instances is an estimate made before the architecture. The design lands
+near 40,000 because the lane and port contexts, the timer calendar, the EQ log and both FIFOs sit
+in the 12 macros and one evaluator pipeline serves every lane in turn. Nothing was added to reach
+a count (Vesoul-LTSSM plan, Implementation).
 
-Closed on the fourth pass: shift-mode hold, clock skew and insertion, and the gate-level `test=random`
-failure. Open, each in `signoff/pending` with its figure: the clock-pin slew above, the review's
-timer cases that have no bench case yet, and the parts of the training rules that are not
-modelled (a port in L1 has no exit-from-idle report). Five mutants survive, and the sign-off
-report names them. The ECO route of a change finished on the fifth pass, on its second attempt.
+Closed: every sign-off check, setup and hold at every corner in both modes, the clock-pin slew
+(split clock leaves), the ECO stage in the default chain, and all 50 mutants of the draw. Open,
+each in `signoff/pending`: a wheel write that meets the sweep of its slot in one cycle and a
+port-context write inside the eight-cycle window of a timeout decision are not told apart at the
+ports, `model/pipeline.m` models one port only, the TS exchange model without `STRICT` does not
+finish in five minutes, and a port in `L1` has no exit-from-idle input, so the switch top must
+write `L1_EXIT` when the PHY reports an exit from electrical idle (Vesoul-LTSSM integration,
+section Link power states).
 
 Documents
 ---------
