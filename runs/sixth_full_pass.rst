@@ -121,6 +121,19 @@ same way. Legalizing each delay buffer before the next one is measured would let
 the rise. The layout meets its insertion limit without that (313.8 ps at SS against 350 ps), and
 the flow was not changed for the release.
 
+Release bars
+------------
+
+``signoff run signoff/vesoul_ltssm.toml --release`` then ran on the same build from the clone
+advanced to ``7f61162``, which adds the records of this run to ``5a26264``::
+
+    PASS  gatesim      24 of 24 items passed, 1044 s
+    PASS  mutants      2 of 2 items passed, 1161 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vesoul_ltssm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` passed on a clean clone of ``7f61162`` with an empty home folder.
+
 Estimate against extraction
 ---------------------------
 

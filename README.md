@@ -56,6 +56,16 @@ finish in five minutes, and a port in `L1` has no exit-from-idle input, so the s
 write `L1_EXIT` when the PHY reports an exit from electrical idle (Vesoul-LTSSM integration,
 section Link power states).
 
+Release 1.0
+-----------
+
+Release 1.0 is tag `v1.0`. The sign-off run and the own checks above ran at `5a26264`, and
+`signoff run signoff/vesoul_ltssm.toml --release` on the same build at `7f61162`, which adds only
+the records of that run, ended SIGNOFF PASS with 28 checks passed. The tagged commit adds this
+section and the record of the release bars. The views that the switch top receives (GDS, LEF,
+Liberty at SS, TT and FF, the hand-off SDC of each mode, netlist and SPEF) are rebuilt by
+`make views` from the release database and are not committed (Vesoul-LTSSM integration, Views).
+
 Documents
 ---------
 
