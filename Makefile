@@ -276,6 +276,7 @@ $(TRIAL_RUNS): integration-trial-%:
 
 # release run: the full sign-off command and the project's own checks
 -include scripts/checks.mk
+include eco/eco.mk
 
 # Both parts run whatever the other gives, and either failing fails the target.
 # The sign-off run records its figures in runs/signoff.csv.

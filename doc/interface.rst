@@ -326,7 +326,8 @@ Registers
 
 Every register is 32 bits wide at a word-aligned address. Reserved bits read 0. An access to an
 unmapped address gets ``SLVERR``, and a write there changes nothing. ``s_axi_wstrb`` selects the
-bytes written in every register and window word. All counters saturate.
+bytes written in every register and window word, except in the counters and ``LATENCY_MAX``
+(see `Counters`_). All counters saturate.
 
 .. list-table::
    :header-rows: 1
@@ -361,16 +362,16 @@ bytes written in every register and window word. All counters saturate.
      - timer delays: bits 7:0 slots (1 to 255), bit 8 wheel (0 fine, 1 coarse) (reset ``001h``)
    * - ``0040h``
      - ``REC_COUNT``
-     - RO
-     - records evaluated
+     - RW
+     - records evaluated; a write clears it
    * - ``0044h``
      - ``MALFORMED_COUNT``
-     - RO
-     - records dropped as malformed
+     - RW
+     - records dropped as malformed; a write clears it
    * - ``0048h``
      - ``UNOWNED_COUNT``
-     - RO
-     - records dropped because no enabled port owns their lane
+     - RW
+     - records dropped because no enabled port owns their lane; a write clears it
    * - ``004Ch``
      - ``DROP_COUNT``
      - RO
@@ -381,8 +382,8 @@ bytes written in every register and window word. All counters saturate.
      - bits 7:0, most core cycles from a receive FIFO read to the transmit FIFO write of the command that the record caused; a write clears it
    * - ``0054h``
      - ``TIMEOUT_COUNT``
-     - RO
-     - timeouts applied
+     - RW
+     - timeouts applied; a write clears it
    * - ``0100h + 4p``
      - ``PORT_CFG[p]``
      - RW
@@ -422,6 +423,42 @@ A ``PORT_CTRL`` write is an operation of the evaluator, applied in issue order w
 timeouts. Its effect is given in `Training rules`_. Several bits in one write act in the order
 DISABLE, START, SPEED, RETRAIN, L1_ENTER, L1_EXIT, one after another. The write response is
 returned after the operation has been applied.
+
+Counters
+~~~~~~~~
+
+``REC_COUNT``, ``MALFORMED_COUNT``, ``UNOWNED_COUNT`` and ``TIMEOUT_COUNT`` count up by one for
+each event that the register table names, and stop at ``FFFFFFFFh``. ``LATENCY_MAX`` keeps the
+largest latency sample. A write to any of these five registers clears it, whatever
+``s_axi_wdata`` and ``s_axi_wstrb`` hold, a write with no strobe set included. The clear is
+applied in the core cycle in which the core takes the write, before its response is returned, so
+a read issued after the write response returns the events counted since the clear. Events of
+earlier core cycles are lost with the clear, and events of later ones are counted normally.
+
+Where a clear meets another request, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a clear and an event in the same core cycle
+     - the event is kept, so a counter reads 1 and ``LATENCY_MAX`` holds that sample
+   * - a clear of a counter that has stopped at ``FFFFFFFFh``
+     - the counter reads 0, or 1 with an event in the same cycle, and counts again from there
+   * - a clear while ``rst_core_n`` is asserted or during the SRAM sweep that follows
+     - no clear is taken, because ``s_axi_awready`` is 0 from the first ``clk_cfg`` edge after the reset is asserted until the sweep ends; a write taken at that first edge is answered with ``SLVERR``, and the counters are 0 and count nothing until the sweep ends
+   * - a clear in progress when ``rst_cfg_n`` is asserted
+     - the clear is either applied in full or not at all, and which one is free; its response is dropped, and events are counted normally in either case
+   * - a clear of ``DROP_COUNT``
+     - not possible; a write to ``DROP_COUNT`` is answered with ``OKAY`` and changes nothing
+
+``DROP_COUNT`` is kept on ``clk_pcs`` and is cleared only by ``rst_pcs_n``, because a clear from
+the register side would need a further crossing into that asynchronous domain.
+
+Release 1.0 has no clear for the four counters. There they are read-only, and a write to them
+is answered with ``OKAY`` and changes nothing. ``LATENCY_MAX`` is cleared by a write in both
+releases.
 
 Window accesses
 ~~~~~~~~~~~~~~~
@@ -1059,7 +1096,7 @@ released synchronously inside the block, two cycles of its own clock after the p
    * - ``rst_core_n``
      - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records that arrive from the start of the reset to the end of the sweep are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. No command is sent. ``s_axi_awready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR``.
    * - ``rst_cfg_n``
-     - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. ``s_axi_awready`` and ``s_axi_arready`` stay 0 until that has happened and the core is out of reset.
+     - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready`` and ``s_axi_arready`` stay 0 until that has happened and the core is out of reset.
    * - ``rst_pcs_n``
      - The receive and transmit ports, both credit counts and both FIFOs are reset, and the records and commands in the FIFOs are lost. Commands formed by operations already issued when the reset arrives are kept and sent after it ends. The evaluator issues no record or timeout until the transmit FIFO is out of reset. Training state in the core is kept. A port whose TS2 request command or TS2 SENT report was lost keeps its requested bit, makes no new request and leaves ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` by its timer for ``DETECT``. A report that the aggregator still sends for a request applied before the reset carries the current tag and is taken.
 

@@ -1,0 +1,99 @@
+include = "signoff/vesoul_ltssm.limits.toml"
+name = "vesoul_ltssm_eco"
+design = "build/vesoul_ltssm_eco/source/design.json"
+patience = 4
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/vesoul_ltssm_eco/1_synth.v"
+odb = "build/vesoul_ltssm_eco/6_final.odb"
+gds = "build/vesoul_ltssm_eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains by the layout flow"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# scan_in is held in functional operation and reaches no timed pin there
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the byte offset is not decoded"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_pcs_n"]
+modes = ["func"]
+reason = "each reset port enters only reset synchronizers, with asynchronous assertion and a two-stage release on the clock of the logic it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_pcs_n"]
+modes = ["shift"]
+reason = "in shift mode the same reset synchronizers run on clk_scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready"]
+reason = "the end of the core reset sweep, into the clk_pcs side of both FIFOs through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["drop_count_gray"]
+reason = "the Gray-coded DROP_COUNT from clk_pcs, two flops per bit on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.u_write_pointer_sync.gray_in", "u_rx_fifo.pop_pointer_gray", "u_rx_fifo.pop_pointer[7]", "u_tx_fifo.u_write_pointer_sync.gray_in", "u_tx_fifo.pop_pointer_gray", "u_tx_fifo.pop_pointer[7]"]
+gated_by = ["core_ready_pcs", "core_ready"]
+reason = "Gray pointers of the two-clock FIFOs, two flops per bit, cleared while the core sweeps; the top bit of a Gray count equals the binary one, which synthesis merges"
