@@ -106,7 +106,9 @@ The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awrea
 ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
 ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``,
 ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
-``s_axi_rvalid`` and ``s_axi_rready``. ``scan_mode`` and ``scan_en`` are 0 in functional
+``s_axi_rvalid`` and ``s_axi_rready``. The slave serves one transaction at a time. It takes no
+address or data while a transaction is in progress or its response waits, and a write whose
+address or data it already holds is served before a read. ``scan_mode`` and ``scan_en`` are 0 in functional
 operation, and ``scan_out`` is 0 while ``scan_mode`` is 0.
 
 Receive records
@@ -429,11 +431,14 @@ Counters
 
 ``REC_COUNT``, ``MALFORMED_COUNT``, ``UNOWNED_COUNT`` and ``TIMEOUT_COUNT`` count up by one for
 each event that the register table names, and stop at ``FFFFFFFFh``. ``LATENCY_MAX`` keeps the
-largest latency sample. A write to any of these five registers clears it, whatever
-``s_axi_wdata`` and ``s_axi_wstrb`` hold, a write with no strobe set included. The clear is
-applied in the core cycle in which the core takes the write, before its response is returned, so
-a read issued after the write response returns the events counted since the clear. Events of
-earlier core cycles are lost with the clear, and events of later ones are counted normally.
+largest latency sample. All five are 0 after reset. A write to any of them clears it, whatever ``s_axi_wdata`` and
+``s_axi_wstrb`` hold, a write with no strobe set included. The core takes the write once both
+its address and its data handshake have completed, and applies the clear in that core cycle,
+before the response is returned. Events of earlier core cycles are lost with the clear, and
+events of later ones are counted normally. Seen at the ports, the clear falls between the later
+of the two handshakes and the write response. A read issued after the response therefore
+returns at least the events counted after the response and at most those counted after that
+handshake.
 
 Where a clear meets another request, the outcome is as follows.
 
@@ -447,7 +452,7 @@ Where a clear meets another request, the outcome is as follows.
    * - a clear of a counter that has stopped at ``FFFFFFFFh``
      - the counter reads 0, or 1 with an event in the same cycle, and counts again from there
    * - a clear while ``rst_core_n`` is asserted or during the SRAM sweep that follows
-     - no clear is taken, because ``s_axi_awready`` is 0 from the first ``clk_cfg`` edge after the reset is asserted until the sweep ends; a write taken at that first edge is answered with ``SLVERR``, and the counters are 0 and count nothing until the sweep ends
+     - no clear is applied, because ``s_axi_awready`` and ``s_axi_arready`` are 0 from the first ``clk_cfg`` edge after the reset is asserted until the sweep ends; a write whose address or data was taken before the reset or at that first edge is answered with ``SLVERR`` and clears nothing, and the counters are 0 and count nothing until the sweep ends
    * - a clear in progress when ``rst_cfg_n`` is asserted
      - the clear is either applied in full or not at all, and which one is free; its response is dropped, and events are counted normally in either case
    * - a clear of ``DROP_COUNT``
@@ -1098,7 +1103,7 @@ released synchronously inside the block, two cycles of its own clock after the p
    * - ``rst_cfg_n``
      - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready`` and ``s_axi_arready`` stay 0 until that has happened and the core is out of reset.
    * - ``rst_pcs_n``
-     - The receive and transmit ports, both credit counts and both FIFOs are reset, and the records and commands in the FIFOs are lost. Commands formed by operations already issued when the reset arrives are kept and sent after it ends. The evaluator issues no record or timeout until the transmit FIFO is out of reset. Training state in the core is kept. A port whose TS2 request command or TS2 SENT report was lost keeps its requested bit, makes no new request and leaves ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` by its timer for ``DETECT``. A report that the aggregator still sends for a request applied before the reset carries the current tag and is taken.
+     - The receive and transmit ports, both credit counts and both FIFOs are reset, and the records and commands in the FIFOs are lost. Commands formed by operations already issued when the reset arrives are kept and sent after it ends. The evaluator issues no record or timeout until the transmit FIFO is out of reset. Training state and every core register are kept, the counters and ``LATENCY_MAX`` included. A port whose TS2 request command or TS2 SENT report was lost keeps its requested bit, makes no new request and leaves ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` by its timer for ``DETECT``. A report that the aggregator still sends for a request applied before the reset carries the current tag and is taken.
 
 The first transfer after a reset ends may come in the first cycle in which the ready signal or
 credit allows it, and is served normally.

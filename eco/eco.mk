@@ -2,7 +2,7 @@ ECO_DIR := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := eco/counter_clear_rtl.patch $(wildcard eco/counter_clear_bench.patch)
 
-.PHONY: eco-source
+.PHONY: eco-source eco-lef eco-four-state
 
 # patched copy of the RTL, bench and design file
 # The copy's design file names its own RTL and bench, and keeps the
@@ -18,3 +18,81 @@ $(ECO_SOURCE)/design.json: design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.
 	done
 	@sed -i -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' $@
 	@echo "patched copy in $(ECO_SOURCE)"
+
+# The ECO keeps the pins and the outline, so its abstract must equal the
+# release's.
+eco-lef:
+	@if cmp -s build/$(DESIGN)/views/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef; then \
+	  echo "PASS eco-lef: the ECO abstract equals the release abstract"; \
+	else \
+	  echo "FAIL eco-lef: the ECO abstract differs from the release abstract"; \
+	  diff build/$(DESIGN)/views/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef | head -n 20; \
+	  exit 1; \
+	fi
+
+# four-state simulation of the patched RTL
+eco-four-state: $(ECO_SOURCE)/design.json
+	scripts/four_state_sim $(ECO_DIR)/checks/four_state --replace rtl/vesoul_csr.sv=$(ECO_SOURCE)/rtl/vesoul_csr.sv
+
+# The chain after the detailed route runs the release's rules in a make of
+# its own with BUILD_DIR set to the ECO folder, so the rules below are left
+# out there.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_REPORTS := $(ECO_DIR)/reports
+eco_run = mkdir -p $(ECO_DIR)/logs; $(1) > $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/$(2).log; false; }
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+
+.PHONY: eco-synth eco-estimate eco-layout
+
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-estimate: $(ECO_DIR)/functional_patch.tcl
+eco-layout: $(ECO_DIR)/5_route.odb
+	$(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/5_route.odb finish views
+
+# resynthesis of the patched copy with the release script
+$(ECO_STAMPS)/resynth: FORCE $(ECO_SOURCE)/design.json
+	@$(STAMP) $@ flow/synth.tcl $(SETTINGS) $(ECO_RTL) $(CELLS) -- "lanes $(LANES_PER_PASS)" "vt $(VT)"
+
+$(ECO_DIR)/1_synth.v: $(ECO_STAMPS)/resynth
+	$(call eco_run,BUILD_DIR=$(ECO_DIR) SOURCES="$(ECO_RTL) $(CELLS)" yosys -c flow/synth.tcl,1_synth)
+	@cat $(ECO_REPORTS)/synth_vt.txt
+
+# registers whose next state the patch changes, by proof on the two RTL versions
+$(ECO_STAMPS)/changed: FORCE $(ECO_SOURCE)/design.json
+	@$(STAMP) $@ flow/changed_registers.tcl $(SETTINGS) $(RTL) $(ECO_RTL) $(CELLS) -- "lanes $(LANES_PER_PASS)"
+
+$(ECO_DIR)/changed_registers.txt: $(ECO_STAMPS)/changed
+	$(call eco_run,BUILD_DIR=$(ECO_DIR) SOURCES_GOLD="$(RTL) $(CELLS)" SOURCES_GATE="$(ECO_RTL) $(CELLS)" \
+	  yosys -c flow/changed_registers.tcl,1_changed_registers)
+	@grep -c '^  Unproven' $@ | sed 's/^/registers changed /'
+
+# estimate from the two netlists, and the patch against the release database
+$(ECO_DIR)/functional_patch.tcl: $(ECO_DIR)/1_synth.v $(ECO_DIR)/changed_registers.txt $(BUILD_DIR)/6_final.odb \
+  flow/functional_patch.py
+	$(call eco_run,python3 flow/functional_patch.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_DIR)/changed_registers.txt \
+	  $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(ECO_REPORTS)/eco_estimate.txt $@,1_functional_patch)
+	@head -n 3 $(ECO_REPORTS)/eco_estimate.txt
+
+# patch, placement and global route on the release database
+$(ECO_STAMPS)/patch: FORCE $(ECO_DIR)/functional_patch.tcl
+	@$(STAMP) $@ flow/functional_eco.tcl $(SETTINGS) $(ECO_DIR)/functional_patch.tcl $(BUILD_DIR)/6_final.odb
+
+$(ECO_DIR)/5_1_patch.odb: $(ECO_STAMPS)/patch
+	$(call eco_run,RELEASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/functional_eco.tcl,5_1_patch)
+	@mkdir -p $(ECO_REPORTS)
+	@cp $(REPORTS)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
+	@cat $(ECO_REPORTS)/functional_eco_changes.txt
+
+# detailed route of the patch's nets; the rest of the chain (extraction,
+# repair in both modes, route of the repair, fill, GDS and views) is the
+# release's, run on the ECO folder
+$(ECO_STAMPS)/patch_route: FORCE $(ECO_DIR)/5_1_patch.odb
+	@$(STAMP) $@ flow/functional_eco_route.tcl $(SETTINGS) $(ECO_DIR)/5_1_patch.odb
+
+$(ECO_DIR)/5_route.odb: $(ECO_STAMPS)/patch_route
+	$(call eco_run,BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/functional_eco_route.tcl,5_2_patch_route)
+	@cat $(ECO_REPORTS)/functional_eco_route_summary.txt
+
+endif

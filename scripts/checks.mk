@@ -9,7 +9,7 @@ CHECK_LINES := ^(ok|FAIL|PASS|note|slack|class|macros|crossings|scan|ports|other
 
 FLOORPLAN_DB ?= $(BUILD)/3_place.odb
 FLOORPLAN_STAGE ?= place
-SCAN_DB ?= $(BUILD)/3_place.odb
+SCAN_DB ?= $(BUILD)/6_final.odb
 CLOCK_DB ?= $(BUILD)/6_final.odb
 HOLD_DB ?= $(BUILD)/6_final.odb
 HOLD_SPEF ?= $(BUILD)/views/vesoul_ltssm.spef

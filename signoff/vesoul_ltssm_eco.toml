@@ -97,3 +97,19 @@ scheme = "synchroniser"
 from = ["u_rx_fifo.u_write_pointer_sync.gray_in", "u_rx_fifo.pop_pointer_gray", "u_rx_fifo.pop_pointer[7]", "u_tx_fifo.u_write_pointer_sync.gray_in", "u_tx_fifo.pop_pointer_gray", "u_tx_fifo.pop_pointer[7]"]
 gated_by = ["core_ready_pcs", "core_ready"]
 reason = "Gray pointers of the two-clock FIFOs, two flops per bit, cleared while the core sweeps; the top bit of a Gray count equals the binary one, which synthesis merges"
+
+# The ECO starts from the release database that make builds, and keeps its
+# ports, pins, outline, clock trees and placement.
+[frozen]
+start = "build/vesoul_ltssm/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 is a functional ECO on the signed-off release 1.0 layout"
+
+# twice the estimate of the ECO's run record, from the resynthesized netlist
+[[goal]]
+figure = "cells_added"
+max = 1176
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1510
