@@ -6,7 +6,9 @@ who had no part in it. They worked concrete cases through it step by step and re
 that they could show with a failing case. A second reading of the revised plan on the same terms
 found five more cases, all of which held. The two changes that added the timer generation and
 brought the training handshakes to the Base Specification were read again on the same terms, and
-the eleven cases found there are the last rows. Each fix below is part of Vesoul-LTSSM plan and, where it
+the eleven cases found there follow. The counter clear of release 1.1 was read on the same
+terms, on the requirements and the changed sections of Vesoul-LTSSM interface alone, and its
+eight cases are the last rows. Each fix below is part of Vesoul-LTSSM plan and, where it
 is seen at the ports, of Vesoul-LTSSM interface.
 
 .. list-table::
@@ -141,3 +143,35 @@ is seen at the ports, of Vesoul-LTSSM interface.
      - minor
      - Every row is a transition and counts, a window write clears no flag and no handshake bit, only a TS2 SENT report that answers the request judges consensus, records count from evaluation with up to 128 records of lag, and ``L1`` follows any EIDLE report. The earlier row wins where two apply.
      - ``test=handshake`` (transition count at a request and a COEFF, window-written ``POLL_CONFIG`` with the received bit set), ``test=registers``
+   * - A clear's write address is taken at one edge and its data 20 edges later. The clear could fall at either handshake, so events in between are counted under one reading and lost under the other.
+     - moderate
+     - The core takes a write once both handshakes have completed, and the clear falls in that core cycle. The AXI section now says that the slave serves one transaction at a time and serves a held write before a read.
+     - ``test=counters`` (clears whose data phase comes with the address or one cycle after it)
+   * - A clear meets an event in mid-traffic. No latency from the handshake to the clear is given, and events cross an asynchronous FIFO, so a block that loses a same-cycle event cannot be told apart at the ports from a correct one.
+     - moderate
+     - The Counters section bounds what a read after the response returns: at least the events after the response, at most those after the later handshake. The same-cycle rule (the event is kept) stays, and is not distinguishable at the ports.
+     - ``test=counters`` (events stepped across the clear on both core phases, outcomes 0 or 1 and straddling the event; the same-cycle outcome itself is not checked, see signoff/pending)
+   * - A read of a counter is issued while a clear of it is outstanding. AXI sets no order between the read and write channels, and only a read after the response was specified.
+     - moderate
+     - The slave takes no new address while a transaction or its response is outstanding, and a held write goes before a read, so the read returns the value after the clear.
+     - ``test=counters`` (read in the first cycle after each clear's response)
+   * - ``rst_pcs_n`` alone is asserted with counts standing. "Training state in the core is kept" did not cover the counters or ``LATENCY_MAX``.
+     - moderate
+     - The ``rst_pcs_n`` row now keeps every core register, the counters and ``LATENCY_MAX`` included. A ``DROP_COUNT`` read during that reset follows release 1.0 and is not changed by the ECO.
+     - ``test=counters`` (counts kept over ``rst_pcs_n``, a clear in the first cycle after it)
+   * - A write to a counter is taken at the first ``clk_cfg`` edge after ``rst_core_n`` is asserted, or its address was taken before and its data comes during the sweep. ``s_axi_wready`` was not mentioned.
+     - moderate
+     - The Counters table states that such a write is answered with ``SLVERR`` and clears nothing, and that no clear is applied until the sweep ends.
+     - ``test=counters`` (a clear held on ``s_axi_awvalid`` through a core reset and its sweep)
+   * - The ready signals after ``rst_core_n`` and ``rst_cfg_n`` have no stated edge at which they rise, so an access in the first cycle after a reset cannot be aimed at a fixed edge.
+     - minor
+     - None. The first access after a reset is defined by the first cycle in which ready allows it, which is how the testbench aims it. The rise edges are those of release 1.0 and the ECO leaves them alone.
+     - ``test=resets``, ``test=counters`` (a clear in the first cycle that ready allows after each reset)
+   * - ``LATENCY_MAX`` had no reset value, and its value after a clear was not stated.
+     - minor
+     - The Counters section states that the four counters and ``LATENCY_MAX`` are 0 after reset and after a clear.
+     - ``test=registers``, ``test=counters``
+   * - Nothing at the ports tells release 1.0 from release 1.1, since ``ID`` reads the same in both.
+     - minor
+     - None. A version register would add logic beyond the counters' fan-in to a signed-off layout. The two releases are told apart by the integration records, and the Counters section says how release 1.0 behaves.
+     - none
