@@ -2,7 +2,7 @@ ECO_DIR := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := eco/counter_clear_rtl.patch $(wildcard eco/counter_clear_bench.patch)
 
-.PHONY: eco-source eco-lef eco-four-state
+.PHONY: eco-source eco-lef eco-four-state worst-paths
 
 # patched copy of the RTL, bench and design file
 # The copy's design file names its own RTL and bench, and keeps the
@@ -29,6 +29,16 @@ eco-lef:
 	  diff build/$(DESIGN)/views/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef | head -n 20; \
 	  exit 1; \
 	fi
+
+# ten worst setup and hold endpoints per path group at SS and FF, for the run records
+worst-paths:
+	@for corner in ss ff; do \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode openroad -no_init -no_splash -exit scripts/worst_paths.tcl \
+	      > $(BUILD_DIR)/logs/9_worst_paths_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    grep '^PASS' $(BUILD_DIR)/logs/9_worst_paths_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done
 
 # four-state simulation of the patched RTL
 eco-four-state: $(ECO_SOURCE)/design.json
