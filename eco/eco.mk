@@ -2,7 +2,7 @@ ECO_DIR := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := eco/counter_clear_rtl.patch $(wildcard eco/counter_clear_bench.patch)
 
-.PHONY: eco-source eco-lef eco-four-state worst-paths
+.PHONY: eco-source eco-lef eco-four-state worst-paths cell-count
 
 # patched copy of the RTL, bench and design file
 # The copy's design file names its own RTL and bench, and keeps the
@@ -39,6 +39,10 @@ worst-paths:
 	    grep '^PASS' $(BUILD_DIR)/logs/9_worst_paths_$${mode}_$$corner.log || exit 1; \
 	  done; \
 	done
+
+# placed cells by kind on the final database
+cell-count:
+	@DB=$(BUILD_DIR)/6_final.odb openroad -no_init -no_splash -exit scripts/cell_count.tcl 2>&1 | grep '^placed'
 
 # four-state simulation of the patched RTL
 eco-four-state: $(ECO_SOURCE)/design.json

@@ -1,0 +1,27 @@
+source flow/settings.tcl
+read_db $::env(DB)
+set block [ord::get_db_block]
+
+# placed cells by kind; fill is left out, taps are counted apart
+set counts [dict create logic 0 clock_tree 0 hold_buffers 0 taps 0 macros 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {[$master isBlock]} {
+    dict incr counts macros
+  } elseif {[regexp {^TAPCELL} [$master getName]]} {
+    dict incr counts taps
+  } elseif {[regexp {^(clkbuf|clkload)} $name]} {
+    dict incr counts clock_tree
+  } elseif {[string match hold* $name] && [regexp {^(BUF|HB)} [$master getName]]} {
+    dict incr counts hold_buffers
+  } else {
+    dict incr counts logic
+  }
+}
+set placed [expr {[dict get $counts logic] + [dict get $counts clock_tree] + [dict get $counts hold_buffers]}]
+puts [format "placed cells %d: logic %d, clock tree %d, hold buffers %d; taps %d and macros %d apart" \
+  $placed {*}[dict values [dict filter $counts key logic clock_tree hold_buffers taps macros]]]
