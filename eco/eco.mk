@@ -2,7 +2,7 @@ ECO_DIR := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := eco/counter_clear_rtl.patch $(wildcard eco/counter_clear_bench.patch)
 
-.PHONY: eco-source eco-lef eco-four-state worst-paths cell-count
+.PHONY: eco-source eco-lef eco-four-state worst-paths cell-count eco-image
 
 # patched copy of the RTL, bench and design file
 # The copy's design file names its own RTL and bench, and keeps the
@@ -43,6 +43,14 @@ worst-paths:
 # placed cells by kind on the final database
 cell-count:
 	@DB=$(BUILD_DIR)/6_final.odb openroad -no_init -no_splash -exit scripts/cell_count.tcl 2>&1 | grep '^placed'
+
+# picture of the ECO layout with the added cells marked
+eco-image: $(ECO_DIR)/6_final.odb flow/eco_dump.tcl flow/eco_image.py
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	DB=$(ECO_DIR)/6_final.odb RELEASE_DEF=build/$(DESIGN)/6_final.def OUT=$(ECO_DIR)/reports/eco_instances.txt \
+	  openroad -no_init -no_splash -exit flow/eco_dump.tcl > $(ECO_DIR)/logs/9_eco_dump.log 2>&1
+	klayout -zz -rd instances=$(ECO_DIR)/reports/eco_instances.txt -rd png=$(ECO_DIR)/reports/eco_layout.png \
+	  -rd width=900 -r flow/eco_image.py
 
 # four-state simulation of the patched RTL
 eco-four-state: $(ECO_SOURCE)/design.json
