@@ -210,8 +210,8 @@ inputs. Figures that involve a macro rest on the typical-only SRAM views and are
      - value
    * - outline, utilization
      - 194.51 x 98.82 um (19,221.3 um2), 57.9% after routing
-   * - logic cells, standard-cell area
-     - 39,963, 6,105.3 um2, with 12 macros of 4,569.3 um2
+   * - placed cells, standard-cell area
+     - 39,963 (36,236 logic, 1,079 clock tree, 2,648 hold buffers), 6,105.3 um2, with 3,145 taps and 12 macros of 4,569.3 um2 apart
    * - setup slack, functional mode, SS / TT / FF
      - +14.4 / +207.4 / +267.5 ps
    * - hold slack, functional mode, SS / TT / FF

@@ -52,10 +52,14 @@ Sign-off
     PASS  mutants      2 of 2 items passed, 1510 s
     SIGNOFF PASS vesoul_ltssm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every own check passed on the same database: the floorplan check, the scan shift of 16 chains,
-four-state simulation, the clock report at SS, TT and FF in both modes, hold accounting (4.43% of
+Every own check passed: the floorplan check, the scan shift of 16 chains, four-state
+simulation, the clock report at SS, TT and FF in both modes, hold accounting (4.43% of
 standard-cell area inserted), SLVT (6.1%) and the integration trial at three corners and two
-modes. ``runs/signoff.csv`` from this run equals the fifth pass's.
+modes. The floorplan check and the scan shift simulation read the placed database
+(``3_place.odb``), before the clock trees, the 1,780 hold buffers of the scan class and the ECO
+stage, and the four-state simulation reads the RTL. The others read the final database. The
+scan shift simulation has since been moved to the final database, and passed there on the
+release database of the release 1.1 run (Release 1.1 ECO). ``runs/signoff.csv`` from this run equals the fifth pass's.
 
 .. list-table::
    :header-rows: 1
