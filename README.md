@@ -10,14 +10,14 @@ handed to the switch top as a hard macro.
 
 ![routed layout of the release run, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/layout.png)
 
-Release 1.0 is signed off. `make signoff` ran end to end from a clean clone with an empty build
-folder at 12 threads: synthesis to GDS with the ECO stage, the views, the whole `signoff run
---record` and the own checks. Its stages ran at `28e3ed8`, whose flow inputs are those of the
-fifth pass, and gave a final layout equal to the fifth pass's byte for byte. The sign-off run and
-the own checks ran at `5a26264`, which adds testbench cases and documents and changes no flow
-input. The result was SIGNOFF PASS with 27 checks passed, and every own check passed (runs,
-sixth full pass). Figures that involve a macro rest on the typical-only SRAM views with a 10%
-derate and are estimates. Every figure below comes from that run, at commit `5a26264`.
+Release 1.0 (commit `8b366fa`) is signed off: its clean-clone `make signoff` ended SIGNOFF PASS
+with every own check passing, and `signoff run --release` passed (runs, sixth full pass). The
+figures below come from that run, at commit `5a26264`. Figures that involve a macro rest on the
+typical-only SRAM views with a 10% derate and are estimates.
+
+Release 1.1 is not signed off yet. Its ECO database was built by `make signoff` from a clean
+clone, and the sign-off runs of that `make signoff` had not ended when this README was written
+(Release 1.1 ECO).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -56,15 +56,26 @@ finish in five minutes, and a port in `L1` has no exit-from-idle input, so the s
 write `L1_EXIT` when the PHY reports an exit from electrical idle (Vesoul-LTSSM integration,
 section Link power states).
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is tag `v1.0`. The sign-off run and the own checks above ran at `5a26264`, and
-`signoff run signoff/vesoul_ltssm.toml --release` on the same build at `7f61162`, which adds only
-the records of that run, ended SIGNOFF PASS with 28 checks passed. The tagged commit adds this
-section and the record of the release bars. The views that the switch top receives (GDS, LEF,
-Liberty at SS, TT and FF, the hand-off SDC of each mode, netlist and SPEF) are rebuilt by
-`make views` from the release database and are not committed (Vesoul-LTSSM integration, Views).
+Release 1.1 is the ECO of commit `2ce255e`, whose later commits add records and documents only. It makes `REC_COUNT`, `MALFORMED_COUNT`, `UNOWNED_COUNT` and
+`TIMEOUT_COUNT` clearable by a write, as `LATENCY_MAX` is (Vesoul-LTSSM interface, Counters),
+and was made as a functional ECO on the release 1.0 database. The RTL, constraints and flow
+scripts of release 1.0 are unchanged, so `make` still builds the release 1.0 database. The RTL,
+reference-model and testbench changes are patches in `eco/` that `make eco-source` applies to a
+copy, and the ECO stage (`make eco-layout`) patches the counters' cones from the resynthesized
+netlist into the release database, places the new cells beside their loads with every other cell
+locked, routes only the nets whose pins changed, and then runs the release's extraction, repair
+in both modes, route, fill and views on the ECO folder. `signoff/vesoul_ltssm_eco.toml` judges it,
+with a frozen table on the release database and the ECO's own goals (Release 1.1 ECO).
+
+Release 1.0 is commit `8b366fa`. The repository holds no tag for it. Its sign-off run and own
+checks ran at `5a26264`, and `signoff run signoff/vesoul_ltssm.toml --release` on the same build
+at `7f61162` ended SIGNOFF PASS with 28 checks passed (runs, sixth full pass). The views that the
+switch top receives (GDS, LEF, Liberty at SS, TT and FF, the hand-off SDC of each mode, netlist
+and SPEF) are rebuilt by `make views` from the release database, and by the ECO stage from the
+ECO database, and are not committed (Vesoul-LTSSM integration, Views).
 
 Documents
 ---------
@@ -72,6 +83,7 @@ Documents
 - `doc/plan.rst`: the specification, with units, memories, clocks, floorplan, power and budgets.
 - `doc/interface.rst`: ports, record and command formats, registers, training rules and resets.
 - `doc/design_review.rst`: the review table.
+- `eco/`: the patches of release 1.1 and the make rules of its ECO stage.
 - `doc/integration.rst`: what the switch top receives and must provide.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
 - `signoff/pending`: every open item with its figure.
@@ -91,8 +103,9 @@ Test command
 
 It runs `signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement with its gate on unconstrained endpoints, unmatched constraints,
-illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the
-project's floorplan and scan check with its bad-input case.
+illegal macros and unconnected supplies, `signoff run --early` on the placed database, the
+project's floorplan and scan check with its bad-input case, and on the patched copy of release
+1.1 `signoff run signoff/vesoul_ltssm_eco.toml --only lock,design,bench`.
 
 Other targets: `make place` (synthesis to detailed placement), `make cts`, `make route`,
 `make eco` (repair of the routed layout on its own extraction in both modes, and one route of
@@ -101,7 +114,13 @@ the nets that it changed), `make finish` (fill, final database and GDS, from the
 the hand-off SDC held to the block's port slacks), `make integration-trial` (the views read by a
 small top at each corner and mode), `make correlation` and `make layer-rc` (the global-route
 estimate against the extraction), `make signoff` (the whole chain, the sign-off run with
-`--record` and the own checks) and `make model` (the Murphi models, outside CI).
+`--record` and the own checks, for release 1.0 and for the ECO of release 1.1) and `make model`
+(the Murphi models, outside CI). The ECO of release 1.1 has `make eco-source` (the patched copy),
+`make eco-synth` (its synthesis with the release script), `make eco-estimate` (the changed
+registers, the estimate and the patch) and `make eco-layout` (the ECO database, GDS and views in
+`build/vesoul_ltssm_eco`). `make worst-paths`, `make cell-count` and `make eco-image` give the
+figures and picture of the run records. Note that `make eco` is the release's own repair of its
+routed layout, not the functional ECO.
 
 RTL freeze
 ----------
