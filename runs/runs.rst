@@ -128,6 +128,17 @@ before the clock tree.
      - 39,963 logic cells
      - 6,105
 
+   * - `release-1-1-eco`_ (functional ECO, ``make signoff`` from a clean clone)
+     - ``e95c5af``
+     - ECO stage on the release database, GDS, views, sign-off of both and own checks; SIGNOFF PASS for both
+     - +7.9 (``clk_core``)
+     - 0
+     - +6.2 (func and shift, FF)
+     - 0
+     - 0
+     - 40,137 placed cells
+     - 6,119
+
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
 .. _first-full-pass: first_full_pass.rst
@@ -137,3 +148,4 @@ before the clock tree.
 .. _fourth-full-pass: fourth_full_pass.rst
 .. _fifth-full-pass: fifth_full_pass.rst
 .. _sixth-full-pass: sixth_full_pass.rst
+.. _release-1-1-eco: release_1_1_eco.rst

@@ -8,48 +8,57 @@ entry, forms per-port lane consensus, runs the training timers and returns trans
 the aggregator. The block is implemented flat in ASAP7 at 900 MHz with 12 SRAM macros and is
 handed to the switch top as a hard macro.
 
-![routed layout of the release run, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/layout.png)
+![routed layout of release 1.1, 194.5 x 98.8 um: the register files in a row above the south pins, the core SRAMs along the north edge](runs/release_1_1_layout.png)
 
-Release 1.0 (commit `8b366fa`) is signed off: its clean-clone `make signoff` ended SIGNOFF PASS
-with every own check passing, and `signoff run --release` passed (runs, sixth full pass). The
-figures below come from that run, at commit `5a26264`. Figures that involve a macro rest on the
-typical-only SRAM views with a 10% derate and are estimates.
+Release 1.1 and release 1.0 are signed off. One `make signoff` from a clean clone with an empty
+build folder at 12 threads built the release 1.0 database at `8b366fa` (its final DEF equal byte
+for byte to the sixth pass's), ran the ECO stage of release 1.1 on it, and ran the whole `signoff
+run --record` and the own checks on both: SIGNOFF PASS with 27 checks for release 1.0 and 28 for
+the ECO, and every own check passed on both final databases. The ECO stage and the sign-off ran at
+`e95c5af`. `signoff run signoff/vesoul_ltssm_eco.toml --release` on that build then ended
+SIGNOFF PASS with 29 checks passed. Figures that involve a macro rest on the typical-only SRAM views with a 10% derate and
+are estimates. The release 1.1 figures below come from that run (Release 1.1 ECO), and the release
+1.0 figures from the sixth full pass at `5a26264`, which the same run repeated exactly.
 
-Release 1.1 is not signed off yet. Its ECO database was built by `make signoff` from a clean
-clone, and the sign-off runs of that `make signoff` had not ended when this README was written
-(Release 1.1 ECO).
+| target | limit | release 1.1 (ECO) | release 1.0 | run |
+|---|---|---|---|---|
+| setup slack at SS with 5% OCV, functional mode | at least 0 | +7.9 ps | +14.4 ps | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| setup slack at TT and FF, and in shift mode | at least 0 | +207.7 (TT), +268.0 (FF), +929.5 ps (shift, SS) | +207.4, +267.5, +929.4 ps | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| hold slack, functional mode | at least 0 at SS, TT and FF | +25.9, +14.9 and +6.2 ps | +25.6, +14.7 and +6.2 ps | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| hold slack, shift mode | at least 0 at SS, TT and FF | +14.5, +14.9 and +6.2 ps | +14.4, +14.7 and +6.2 ps | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| skew per domain, both modes | at most 80 ps | 73.1 ps worst (`clk_scan`, SS), `clk_core` 69.1 ps | 72.9 ps, `clk_core` 69.0 ps | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| insertion delay per domain, both modes | at most 350 ps | 339.9 ps (`clk_scan`, SS), 315.4 ps (`clk_core`, SS) | 339.5 ps, 315.2 ps | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| clock-pin slew at TT | at most 60 ps | 32.3 ps, none over | 32.3 ps | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| slew, capacitance, fanout | the Liberty and SDC limits | none over, every port buffered | the same | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| SLVT share | at most 35% of instances | 6.2% of placed cells | 6.1% | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| hold buffers | at most 10% of standard-cell area | 4.42% inserted, 1.83% needed at FF | 4.43%, 1.84% | [hold accounting, release 1.1](runs/release_1_1_hold_accounting.rst) |
+| static IR drop | at most 3% per rail | 1.23% (estimate: typical-only SRAM power) | 1.23% | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router violations | the same | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| die area | at most 19,222 um2 | 19,221.3 um2 (194.51 x 98.82 um), 58.0% routed | the same, 57.9% | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| placed instances | about 50,000, an estimate | 40,137 placed cells: 36,410 logic, 1,079 clock tree, 2,648 hold buffers (3,145 taps and 12 macros apart) | 39,963: 36,236, 1,079, 2,648 | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| ECO cells added (own goal) | at most 1,176, twice the estimate of 588 | 590 | not an ECO | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| ECO nets rerouted (own goal) | at most 1,510, twice the estimate of 755 | 1,218 | not an ECO | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| frozen ports, pins, pin order, outline, clock trees and placement | unchanged from the release database | 0 changes (416 removed gates listed) | not an ECO | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| throughput | at least 495 records per 1,000 core cycles | 497 (`test=workload`) | 497 | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| receive FIFO read to transmit FIFO write | at most 12 core cycles | 9 (`test=latency`) | 9 | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | the same | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| line and branch coverage | 90% | 99.7% (1,374 of 1,378) and 99.2% (601 of 606) | 99.7% and 99.2% | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| scan shift through every chain, on the final database | 16 chains | 16 chains shift with their lengths and parities | the same | [release 1.1 ECO](runs/release_1_1_eco.rst) |
+| power | none set | 94.2 mW at TT, of which macros 78.4 mW (estimate) | 94.1 mW | [release 1.1 ECO](runs/release_1_1_eco.rst) |
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup slack at SS with 5% OCV, functional mode | at least 0 | +14.4 ps | [sixth full pass](runs/sixth_full_pass.rst) |
-| setup slack at TT and FF, and in shift mode | at least 0 | +207.4 ps (TT), +267.5 ps (FF), +929.4 ps (shift, SS) | [sixth full pass](runs/sixth_full_pass.rst) |
-| hold slack, functional mode | at least 0 at SS, TT and FF | +25.6, +14.7 and +6.2 ps | [sixth full pass](runs/sixth_full_pass.rst) |
-| hold slack, shift mode | at least 0 at SS, TT and FF | +14.4, +14.7 and +6.2 ps | [sixth full pass](runs/sixth_full_pass.rst) |
-| skew per domain, both modes | at most 80 ps | 72.9 ps worst (`clk_scan`, SS), `clk_core` 69.0 ps, `clk_pcs` 24.0 ps, `clk_cfg` 3.3 ps | [sixth full pass](runs/sixth_full_pass.rst) |
-| insertion delay per domain, both modes | at most 350 ps | 339.5 ps (`clk_scan`, SS), 315.2 ps (`clk_core`, SS) | [sixth full pass](runs/sixth_full_pass.rst) |
-| clock-pin slew at TT | at most 60 ps | 32.3 ps, none over | [sixth full pass](runs/sixth_full_pass.rst) |
-| slew, capacitance, fanout | the Liberty and SDC limits | none over, every port buffered | [sixth full pass](runs/sixth_full_pass.rst) |
-| SLVT share | at most 35% of instances | 6.1% of logic cells | [sixth full pass](runs/sixth_full_pass.rst) |
-| hold buffers | at most 10% of standard-cell area | 4.43% inserted, 1.84% needed at FF | [hold accounting](runs/hold_accounting.rst) |
-| static IR drop | at most 3% per rail | 1.23% (estimate: typical-only SRAM power) | [sixth full pass](runs/sixth_full_pass.rst) |
-| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router violations | [sixth full pass](runs/sixth_full_pass.rst) |
-| die area | at most 19,222 um2 | 19,221.3 um2 (194.51 x 98.82 um), 57.9% routed | [sixth full pass](runs/sixth_full_pass.rst) |
-| placed instances | about 50,000, an estimate | 39,963 logic cells routed | [sixth full pass](runs/sixth_full_pass.rst) |
-| throughput | at least 495 records per 1,000 core cycles | 497 (`test=workload`) | [sixth full pass](runs/sixth_full_pass.rst) |
-| receive FIFO read to transmit FIFO write | at most 12 core cycles | 9 (`test=latency`) | [sixth full pass](runs/sixth_full_pass.rst) |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | [sixth full pass](runs/sixth_full_pass.rst) |
-| line and branch coverage | 90% | 99.7% (1,366 of 1,370) and 99.2% (597 of 602) | [sixth full pass](runs/sixth_full_pass.rst) |
-| scan shift through every chain | 16 chains | 16 chains shift with their lengths and parities | [sixth full pass](runs/sixth_full_pass.rst) |
-| power | none set | 94.1 mW at TT, of which macros 78.4 mW (estimate) | [sixth full pass](runs/sixth_full_pass.rst) |
+Sign-off's own count of logic cells is 32,813 for release 1.1 and 32,798 for release 1.0. It
+leaves out the buffers that synthesis and repair inserted, which the placed count above includes.
 
 The requirements' 50,000 instances is an estimate made before the architecture. The design lands
 near 40,000 because the lane and port contexts, the timer calendar, the EQ log and both FIFOs sit
 in the 12 macros and one evaluator pipeline serves every lane in turn. Nothing was added to reach
 a count (Vesoul-LTSSM plan, Implementation).
 
-Closed: every sign-off check, setup and hold at every corner in both modes, the clock-pin slew
-(split clock leaves), the ECO stage in the default chain, and all 50 mutants of the draw. Open,
-each in `signoff/pending`: a wheel write that meets the sweep of its slot in one cycle and a
+Closed: every sign-off check of both releases, setup and hold at every corner in both modes, the
+clock-pin slew (split clock leaves), the ECO stages, and all 50 mutants of the draw. Open, each in
+`signoff/pending`: for release 1.1, a clear of a saturated counter is not exercised, the
+same-cycle outcome of a clear and an event is not told apart at the ports, and reads after a
+clear in mid-traffic are judged as ranges. From release 1.0, a wheel write that meets the sweep of its slot in one cycle and a
 port-context write inside the eight-cycle window of a timeout decision are not told apart at the
 ports, `model/pipeline.m` models one port only, the TS exchange model without `STRICT` does not
 finish in five minutes, and a port in `L1` has no exit-from-idle input, so the switch top must
@@ -59,7 +68,7 @@ section Link power states).
 Releases
 --------
 
-Release 1.1 is the ECO of commit `2ce255e`, whose later commits add records and documents only. It makes `REC_COUNT`, `MALFORMED_COUNT`, `UNOWNED_COUNT` and
+Release 1.1 is commit `e95c5af`, at which its ECO stage and sign-off ran. Later commits add records and documents only. It makes `REC_COUNT`, `MALFORMED_COUNT`, `UNOWNED_COUNT` and
 `TIMEOUT_COUNT` clearable by a write, as `LATENCY_MAX` is (Vesoul-LTSSM interface, Counters),
 and was made as a functional ECO on the release 1.0 database. The RTL, constraints and flow
 scripts of release 1.0 are unchanged, so `make` still builds the release 1.0 database. The RTL,
