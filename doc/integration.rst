@@ -9,8 +9,12 @@ specified in Vesoul-LTSSM interface. Sizes, clocking and budgets are derived in 
 Views
 -----
 
-``make views`` builds the views from the final database into ``build/vesoul_ltssm/views``, and
-``make check-hold`` writes the hold accounting.
+``make views`` builds the views of release 1.0 from the final database into
+``build/vesoul_ltssm/views``, and ``make check-hold`` writes the hold accounting. The views of
+release 1.1 come from its ECO database: ``make eco-layout`` writes them into
+``build/vesoul_ltssm_eco/views``. Release 1.1 keeps the pins, the pin order and the outline of
+release 1.0, and its LEF is equal to release 1.0's (``make eco-lef``), so a top built on the
+release 1.0 abstract takes the release 1.1 views without change.
 
 .. list-table::
    :header-rows: 1
