@@ -92,7 +92,7 @@
    "+test=collisions",
    "+test=storm",
    "+test=backpressure",
-   "+test=registers",
+   "+test=registers +then=counters",
    "+test=random",
    "+test=timers",
    "+test=handshake"

@@ -92,6 +92,12 @@ package vesoul_ref_pkg;
   localparam bit [15:0] ADDR_EQ_LOG      = 16'h9800;
   localparam bit [31:0] ID_VALUE         = 32'h56534C31;
 
+  // the four counters that a write clears
+  localparam int COUNT_RECORDS   = 0;
+  localparam int COUNT_MALFORMED = 1;
+  localparam int COUNT_UNOWNED   = 2;
+  localparam int COUNT_TIMEOUTS  = 3;
+
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
@@ -183,6 +189,10 @@ package vesoul_ref_pkg;
     longint    malformed_count;
     longint    unowned_count;
     longint    timeout_count;
+    longint    cleared[4];
+    longint    count_early[4];
+    longint    count_late[4];
+    bit        count_settling[4];
     longint    drop_low;
     longint    drop_high;
     bit        latency_zero;
@@ -243,6 +253,10 @@ package vesoul_ref_pkg;
       other.malformed_count = malformed_count;
       other.unowned_count = unowned_count;
       other.timeout_count = timeout_count;
+      other.cleared = cleared;
+      other.count_early = count_early;
+      other.count_late = count_late;
+      other.count_settling = count_settling;
       other.drop_low = drop_low;
       other.drop_high = drop_high;
       other.latency_zero = latency_zero;
@@ -282,6 +296,12 @@ package vesoul_ref_pkg;
       malformed_count = 0;
       unowned_count = 0;
       timeout_count = 0;
+      foreach (cleared[c]) begin
+        cleared[c] = 0;
+        count_early[c] = 0;
+        count_late[c] = 0;
+        count_settling[c] = 1'b0;
+      end
       latency_zero = 1'b1;
       for (int l = 0; l < LANES; l++) begin
         lane_ctx[l] = '0;
@@ -940,6 +960,78 @@ package vesoul_ref_pkg;
       end_steps(p, steps);
     endfunction
 
+    // counter access by index
+    function int counter_index(bit [15:0] address);
+      case (address)
+        ADDR_REC_COUNT: return COUNT_RECORDS;
+        ADDR_MALFORMED: return COUNT_MALFORMED;
+        ADDR_UNOWNED:   return COUNT_UNOWNED;
+        ADDR_TIMEOUTS:  return COUNT_TIMEOUTS;
+        default:        return -1;
+      endcase
+    endfunction
+
+    function longint count_of(int c);
+      case (c)
+        COUNT_RECORDS:   return rec_count;
+        COUNT_MALFORMED: return malformed_count;
+        COUNT_UNOWNED:   return unowned_count;
+        default:         return timeout_count;
+      endcase
+    endfunction
+
+    function void set_count(int c, longint value);
+      case (c)
+        COUNT_RECORDS:   rec_count = value;
+        COUNT_MALFORMED: malformed_count = value;
+        COUNT_UNOWNED:   unowned_count = value;
+        default:         timeout_count = value;
+      endcase
+    endfunction
+
+    // events since the last core reset, clears or not
+    function longint events_of(int c);
+      return cleared[c] + count_of(c);
+    endfunction
+
+    // The model takes an event a few cycles away from the block, so the bench widens the
+    // reading around a clear: count_late holds events taken just before it, and while
+    // count_settling is set every event taken since may still precede it in the block.
+    function void clear_counter(int c);
+      cleared[c] += count_of(c);
+      set_count(c, 0);
+      if (c == COUNT_RECORDS)
+        rec_count_slack = 0;
+      count_early[c] = 0;
+      count_late[c] = 0;
+      count_settling[c] = 1'b0;
+    endfunction
+
+    function read_expectation counter_read(int c);
+      read_expectation expectation;
+      longint low;
+      longint high;
+      expectation = new();
+      expectation.care = '1;
+      expectation.resp = RESP_OKAY;
+      expectation.any_resp = 1'b0;
+      high = count_of(c) + count_late[c];
+      low = count_settling[c] ? 0 : count_of(c) - count_early[c];
+      if (c == COUNT_RECORDS)
+        low -= rec_count_slack;
+      if (low < 0)
+        low = 0;
+      if (high > 64'hFFFF_FFFF)
+        high = 64'hFFFF_FFFF;
+      if (low > 64'hFFFF_FFFF)
+        low = 64'hFFFF_FFFF;
+      expectation.data = 32'(high);
+      expectation.ranged = low != high;
+      expectation.low = low;
+      expectation.high = high;
+      return expectation;
+    endfunction
+
     // register writes, true when the address is mapped
     function bit write(bit [15:0] address, bit [31:0] data, bit [3:0] strobe, longint now, longint tag,
                        output bit any_response);
@@ -948,8 +1040,14 @@ package vesoul_ref_pkg;
       any_response = 1'b0;
       if (address[1:0] != 2'b00)
         return 1'b0;
-      if (address == ADDR_ID || (address >= ADDR_REC_COUNT && address <= ADDR_TIMEOUTS && address != ADDR_LATENCY_MAX)) begin
+      if (address == ADDR_ID) begin
         any_response = 1'b1;
+        return 1'b1;
+      end
+      if (address == ADDR_DROP_COUNT)
+        return 1'b1;
+      if (counter_index(address) >= 0) begin
+        clear_counter(counter_index(address));
         return 1'b1;
       end
       case (address)
@@ -1060,14 +1158,8 @@ package vesoul_ref_pkg;
         ADDR_NFTS:        begin expectation.data = nfts; return expectation; end
         ADDR_EQ_FS_LF:    begin expectation.data = eq_fs_lf; return expectation; end
         ADDR_FOM_TARGET:  begin expectation.data = fom_target; return expectation; end
-        ADDR_REC_COUNT: begin
-          expectation.ranged = 1'b1;
-          expectation.low = rec_count - rec_count_slack;
-          expectation.high = rec_count;
-          return expectation;
-        end
-        ADDR_MALFORMED:   begin expectation.data = 32'(malformed_count); return expectation; end
-        ADDR_UNOWNED:     begin expectation.data = 32'(unowned_count); return expectation; end
+        ADDR_REC_COUNT, ADDR_MALFORMED, ADDR_UNOWNED, ADDR_TIMEOUTS:
+          return counter_read(counter_index(address));
         ADDR_DROP_COUNT: begin
           expectation.ranged = 1'b1;
           expectation.low = drop_low > 65535 ? 65535 : drop_low;
@@ -1079,7 +1171,6 @@ package vesoul_ref_pkg;
           expectation.care = latency_zero ? 32'hFFFF_FFFF : 32'hFFFF_FF00;
           return expectation;
         end
-        ADDR_TIMEOUTS:    begin expectation.data = 32'(timeout_count); return expectation; end
         default: ;
       endcase
       if (address >= ADDR_T_DETECT && address <= ADDR_T_DETECT + 16'h18) begin
