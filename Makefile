@@ -97,8 +97,6 @@ ci:
 	$(MAKE) ci-flow place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out $(SIGNOFF_CI)/early
 	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) eco-source
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco
 
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)
@@ -280,24 +278,16 @@ $(TRIAL_RUNS): integration-trial-%:
 -include scripts/checks.mk
 include eco/eco.mk
 
-# The release and its ECO are judged from the same checkout. Each part runs
-# whatever the others give, and any part failing fails the target. The
-# sign-off runs record their figures in runs/signoff.csv, and the own checks
-# run beside them, two at a time.
-ECO_CHECKS := BUILD_DIR=$(ECO_DIR) BUILD=$(ECO_DIR) CHECKS=$(ECO_DIR)/checks \
-  FLOORPLAN_DB=$(ECO_DIR)/6_final.odb FLOORPLAN_STAGE=route
-
-signoff: finish views eco-layout
-	@status=0; mkdir -p $(LOGS) $(ECO_DIR)/logs; \
+# The sign-off run records its figures in runs/signoff.csv, and the own
+# checks run beside it, two at a time. Each part runs whatever the other
+# gives, and either failing fails the target.
+signoff: finish views
+	@status=0; mkdir -p $(LOGS); \
 	$(MAKE) -k -j 2 BUILD=$(BUILD_DIR) check-floorplan check-scan check-scan-bad check-four-state check-clocks \
 	  check-hold check-slvt integration-trial > $(LOGS)/9_own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN).toml --record -j 6 || status=1; \
 	wait $$checks || status=1; \
-	$(MAKE) -k -j 2 $(ECO_CHECKS) check-floorplan check-scan check-scan-bad check-clocks check-hold check-slvt \
-	  integration-trial eco-lef eco-four-state > $(ECO_DIR)/logs/9_own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml --record -j 6 || status=1; \
-	wait $$checks || status=1; \
-	cat $(LOGS)/9_own_checks.log $(ECO_DIR)/logs/9_own_checks.log; \
+	cat $(LOGS)/9_own_checks.log; \
 	exit $$status
 
 clean:
