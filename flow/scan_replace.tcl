@@ -30,3 +30,32 @@ foreach flop [$block getInsts] {
 }
 
 puts "scan flops: $replaced"
+
+# The clock gates of synthesis have their test enable tied low, and take
+# scan_en here, so that a shift clocks every flop behind them.
+set gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$gate findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    error "scan replace: [$gate getName]/SE is on [$net getName], neither scan_en nor tied low"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+
+puts "clock gates joined to scan_en: $gates"
+

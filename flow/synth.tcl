@@ -24,6 +24,37 @@ synth -top $design -run fine: -noabc -extra-map $carry_map
 chformal -remove
 opt -purge
 
+# clock gates
+# Registers that share an enable take one clock gate in place of a feedback
+# mux each. A synchronous reset that overrides the enable ($_SDFFE_) would
+# never be clocked in behind a gate on the enable alone, so those registers
+# are first turned into the form whose enable overrides the reset, with the
+# enable or the reset as the new enable. The gates' test enable is tied low
+# here and joins scan_en with the scan flops at the floorplan stage.
+set gate_min_registers 4
+proc register_classes {} {
+  set counts {}
+  foreach class {$_DFF_P_ $_DFFE_* $_SDFF_* $_SDFFE_* $_SDFFCE_* $_DFF_PN* $_DFFSR_*} {
+    lappend counts $class [lindex [tee -q -s result.string select -count t:$class] 0]
+  }
+  return $counts
+}
+set channel [open $report_dir/synth_clock_gates.txt w]
+puts $channel "registers by class before gating: [register_classes]"
+# A case of tests/cases/ may take the place of this conversion, to show that
+# the bench of the gated reset catches a gate on the enable alone.
+if {[info exists ::env(GATE_CONVERSION_CASE)]} {
+  source $::env(GATE_CONVERSION_CASE)
+} else {
+  dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 -cell \$_SDFF_PP?_ 01 -cell \$_SDFFCE_PP?P_ 01 \
+    -cell \$_DFF_PN?_ 01 -cell \$_DFFSR_PNN_ 01
+}
+opt_merge
+clockgate -pos ICGx1_ASAP7_75t_SL ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min_registers
+puts $channel "registers by class after gating: [register_classes]"
+puts $channel "clock gates: [lindex [tee -q -s result.string select -count t:ICGx1_ASAP7_75t_SL] 0]"
+close $channel
+
 # flop names
 splitnets
 yosys rename -wire t:\$_*DFF*

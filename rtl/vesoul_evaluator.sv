@@ -123,12 +123,14 @@ module vesoul_evaluator
 
   // the E2 forwarding selects are registered here, compared against the same two operations one stage earlier
   always_ff @(posedge clk) begin
-    stage1 <= operation;
-    stage1.cfg <= port_cfg[PORT_CFG_WIDTH*operation.port +: PORT_CFG_WIDTH];
-    stage1_lane_from_previous <= stage2_lane_write && stage2.lane == operation.lane;
-    stage1_lane_from_older <= stage4_lane_write && stage4.lane == operation.lane;
-    stage1_port_from_older <= stage4_port_write && stage4.port == operation.port;
-    stage1_log_from_older <= stage4_valid && stage4_log_write && stage4_log_index == operation.index;
+    if (operation.valid) begin
+      stage1 <= operation;
+      stage1.cfg <= port_cfg[PORT_CFG_WIDTH*operation.port +: PORT_CFG_WIDTH];
+      stage1_lane_from_previous <= stage2_lane_write && stage2.lane == operation.lane;
+      stage1_lane_from_older <= stage4_lane_write && stage4.lane == operation.lane;
+      stage1_port_from_older <= stage4_port_write && stage4.port == operation.port;
+      stage1_log_from_older <= stage4_valid && stage4_log_write && stage4_log_index == operation.index;
+    end
   end
 
   // SRAM ports
@@ -192,27 +194,29 @@ module vesoul_evaluator
 
   // a timeout behind an operation that writes its port's timer has no effect, so it goes on as a control operation without an action
   always_ff @(posedge clk) begin
-    stage2 <= stage1;
-    if (stage1.kind == OP_TIMEOUT && stage1_port_from_older && armed_written) begin
-      stage2.kind <= OP_CONTROL;
-    end
-    stage2_after_previous <= stage1_lane_from_previous;
-    if (stage1_lane_from_previous) begin
-      stage2_lane <= stage3_lane;
-    end else if (stage1_lane_from_older) begin
-      stage2_lane <= stage5_lane;
-    end else begin
-      stage2_lane <= lane_read_data;
-    end
-    if (stage1_port_from_older) begin
-      stage2_port <= stage5_port;
-    end else begin
-      stage2_port <= {generation_read, port_read_data};
-    end
-    if (stage1_log_from_older) begin
-      stage2_log <= stage5_log;
-    end else begin
-      stage2_log <= log_read_data;
+    if (stage1_valid) begin
+      stage2 <= stage1;
+      if (stage1.kind == OP_TIMEOUT && stage1_port_from_older && armed_written) begin
+        stage2.kind <= OP_CONTROL;
+      end
+      stage2_after_previous <= stage1_lane_from_previous;
+      if (stage1_lane_from_previous) begin
+        stage2_lane <= stage3_lane;
+      end else if (stage1_lane_from_older) begin
+        stage2_lane <= stage5_lane;
+      end else begin
+        stage2_lane <= lane_read_data;
+      end
+      if (stage1_port_from_older) begin
+        stage2_port <= stage5_port;
+      end else begin
+        stage2_port <= {generation_read, port_read_data};
+      end
+      if (stage1_log_from_older) begin
+        stage2_log <= stage5_log;
+      end else begin
+        stage2_log <= log_read_data;
+      end
     end
   end
 
@@ -247,17 +251,19 @@ module vesoul_evaluator
   );
 
   always_ff @(posedge clk) begin
-    stage3 <= stage2;
-    stage3_lane <= lane_updated;
-    stage3_port <= stage2_port;
-    stage3_log <= log_merged;
-    stage3_summary <= lane_summary;
-    stage3_pass <= first_pass;
-    stage3_port_from_previous <= stage4_port_write && stage4.port == stage2.port;
-    if (stage2.target == TARGET_EQ_LOG) begin
-      stage3_response <= log_current[32*stage2.word[0] +: 32];
-    end else begin
-      stage3_response <= lane_current[32*stage2.word +: 32];
+    if (stage2_valid) begin
+      stage3 <= stage2;
+      stage3_lane <= lane_updated;
+      stage3_port <= stage2_port;
+      stage3_log <= log_merged;
+      stage3_summary <= lane_summary;
+      stage3_pass <= first_pass;
+      stage3_port_from_previous <= stage4_port_write && stage4.port == stage2.port;
+      if (stage2.target == TARGET_EQ_LOG) begin
+        stage3_response <= log_current[32*stage2.word[0] +: 32];
+      end else begin
+        stage3_response <= lane_current[32*stage2.word +: 32];
+      end
     end
   end
 
@@ -330,29 +336,31 @@ module vesoul_evaluator
   );
 
   always_ff @(posedge clk) begin
-    stage4 <= stage3;
-    if (stage3.kind == OP_TIMEOUT && stage3_port_from_previous && armed_written) begin
-      stage4.kind <= OP_CONTROL;
-    end
-    stage4_lane <= lane_equalized;
-    stage4_port <= port_current;
-    stage4_summary <= summary_final & {SUMMARY_WIDTH{own_entry}};
-    if (stale && stage3.cfg.width != WIDTH_X1) begin
-      stage4_pass <= '0;
-    end else begin
-      stage4_pass <= stage3_pass & second_pass;
-    end
-    stage4_attempt_legal <= attempt_legal;
-    stage4_attempt_count <= attempt_count;
-    stage4_response <= stage3_response;
-    if (stage3.kind == OP_WINDOW) begin
-      stage4_log_write <= stage3.target == TARGET_EQ_LOG && stage3.write;
-      stage4_log_index <= stage3.index;
-      stage4_log <= stage3_log;
-    end else begin
-      stage4_log_write <= log_write_e4;
-      stage4_log_index <= log_index_e4;
-      stage4_log <= log_entry_e4;
+    if (stage3_valid) begin
+      stage4 <= stage3;
+      if (stage3.kind == OP_TIMEOUT && stage3_port_from_previous && armed_written) begin
+        stage4.kind <= OP_CONTROL;
+      end
+      stage4_lane <= lane_equalized;
+      stage4_port <= port_current;
+      stage4_summary <= summary_final & {SUMMARY_WIDTH{own_entry}};
+      if (stale && stage3.cfg.width != WIDTH_X1) begin
+        stage4_pass <= '0;
+      end else begin
+        stage4_pass <= stage3_pass & second_pass;
+      end
+      stage4_attempt_legal <= attempt_legal;
+      stage4_attempt_count <= attempt_count;
+      stage4_response <= stage3_response;
+      if (stage3.kind == OP_WINDOW) begin
+        stage4_log_write <= stage3.target == TARGET_EQ_LOG && stage3.write;
+        stage4_log_index <= stage3.index;
+        stage4_log <= stage3_log;
+      end else begin
+        stage4_log_write <= log_write_e4;
+        stage4_log_index <= log_index_e4;
+        stage4_log <= log_entry_e4;
+      end
     end
   end
 
@@ -415,23 +423,25 @@ module vesoul_evaluator
   assign port_words = {{(160-PORT_CONTEXT_WIDTH){1'b0}}, stage4_port[PORT_CONTEXT_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
-    stage5 <= stage4;
-    stage5_lane <= stage4_lane;
-    stage5_port <= port_result;
-    stage5_log_write <= stage4_log_write;
-    stage5_log_index <= stage4_log_index;
-    stage5_log <= stage4_log;
-    stage5_command <= command_next;
-    stage5_arm <= arm_next;
-    stage5_window_timer <= window_timer;
-    stage5_arm_wheel <= arm_wheel_next;
-    stage5_arm_slot <= arm_slot_next;
-    stage5_timeout_applied <= timeout_applied_next;
-    stage5_state_changed <= state_changed_next;
-    if (stage4.target == TARGET_PORT) begin
-      stage5_response <= stage4.write ? 32'd0 : port_words[32*stage4.word +: 32];
-    end else begin
-      stage5_response <= stage4.write ? 32'd0 : stage4_response;
+    if (stage4_valid) begin
+      stage5 <= stage4;
+      stage5_lane <= stage4_lane;
+      stage5_port <= port_result;
+      stage5_log_write <= stage4_log_write;
+      stage5_log_index <= stage4_log_index;
+      stage5_log <= stage4_log;
+      stage5_command <= command_next;
+      stage5_arm <= arm_next;
+      stage5_window_timer <= window_timer;
+      stage5_arm_wheel <= arm_wheel_next;
+      stage5_arm_slot <= arm_slot_next;
+      stage5_timeout_applied <= timeout_applied_next;
+      stage5_state_changed <= state_changed_next;
+      if (stage4.target == TARGET_PORT) begin
+        stage5_response <= stage4.write ? 32'd0 : port_words[32*stage4.word +: 32];
+      end else begin
+        stage5_response <= stage4.write ? 32'd0 : stage4_response;
+      end
     end
   end
 
