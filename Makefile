@@ -28,7 +28,8 @@ OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M KB' openroad -no_init
 # A stage's log is kept, and its tail printed when the stage fails.
 run = mkdir -p $(LOGS); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; false; }
 
-.PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc eco finish views signoff clean FORCE
+.PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc eco finish views signoff frozen-start \
+  clean FORCE
 
 all: place
 
@@ -276,15 +277,31 @@ $(TRIAL_RUNS): integration-trial-%:
 
 # release run: the full sign-off command and the project's own checks
 -include scripts/checks.mk
+include scripts/gate_reset.mk
 include eco/eco.mk
+
+# floorplan database of release 1.0, the start of sign-off's [frozen] table
+# It is built from that commit in a worktree of its own, because ports, pins,
+# pin order and outline must stay those of releases 1.0 and 1.1.
+RELEASE_1_0 := 8b366fa
+FROZEN_START := build/release_1_0/source/build/$(DESIGN)/2_floorplan.odb
+
+frozen-start: $(FROZEN_START)
+
+$(FROZEN_START):
+	@rm -rf build/release_1_0
+	@git worktree prune
+	git worktree add --detach build/release_1_0/source $(RELEASE_1_0)
+	$(MAKE) -C build/release_1_0/source BUILD_DIR=build/$(DESIGN) floorplan
 
 # The sign-off run records its figures in runs/signoff.csv, and the own
 # checks run beside it, two at a time. Each part runs whatever the other
 # gives, and either failing fails the target.
-signoff: finish views
+signoff: finish views $(FROZEN_START)
 	@status=0; mkdir -p $(LOGS); \
 	$(MAKE) -k -j 2 BUILD=$(BUILD_DIR) check-floorplan check-scan check-scan-bad check-four-state check-clocks \
-	  check-hold check-slvt integration-trial > $(LOGS)/9_own_checks.log 2>&1 & checks=$$!; \
+	  check-hold check-slvt check-gate-reset check-gate-reset-bad integration-trial > $(LOGS)/9_own_checks.log 2>&1 & \
+	  checks=$$!; \
 	signoff run signoff/$(DESIGN).toml --record -j 6 || status=1; \
 	wait $$checks || status=1; \
 	cat $(LOGS)/9_own_checks.log; \

@@ -8,6 +8,11 @@ synth = "build/vesoul_ltssm/1_synth.v"
 odb = "build/vesoul_ltssm/6_final.odb"
 gds = "build/vesoul_ltssm/6_final.gds"
 
+[frozen]
+start = "build/release_1_0/source/build/vesoul_ltssm/2_floorplan.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 replaces releases 1.0 and 1.1 in the switch top unchanged, so its ports, pin shapes, pin order and outline stay those of the release 1.0 floorplan"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -35,6 +40,12 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[extra_bench]]
+top = "vesoul_gate_reset_tb"
+files = ["tests/bench/vesoul_gate_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+first=MALFORMED_COUNT", "+first=LATENCY_MAX"]
 
 [[inserted]]
 hold = { scan_en = 0 }
