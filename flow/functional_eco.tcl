@@ -37,15 +37,15 @@ proc patch_net {target} {
   lassign $target kind name
   set net [find_net $name]
   if {$net eq "NULL"} {
-    if {![string match counter_clear_net* $name]} {
-      error "functional eco: no net $name in the routed database"
+    if {$kind ne "new"} {
+      error "functional eco: no net $name in the release database"
     }
     set net [odb::dbNet_create $block $name]
   }
   return $net
 }
 
-# patch cells and their connections
+# new cells
 source $build_dir/functional_patch.tcl
 set added {}
 foreach cell $patch_cells {
@@ -57,7 +57,37 @@ foreach cell $patch_cells {
   lappend added [odb::dbInst_create $block $master $name]
 }
 
+# spare gates
+# A spare gives up its tie inputs and its don't-touch before it takes the
+# cone's nets. The tie net keeps its own don't-touch, because it still ties
+# the other spares of the cluster.
 set touched [dict create]
+set reused {}
+foreach cell $patch_spares {
+  set name [lindex $cell 0]
+  set inst [find_inst $name]
+  if {![string match spare_* $name]} {
+    error "functional eco: $name is not a spare gate"
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    $net setDoNotTouch $held
+    dict set touched [$net getName] $net
+  }
+  lappend reused $inst
+}
+
 foreach entry $patch_pins {
   lassign $entry name pin target
   set net [patch_net $target]
@@ -203,7 +233,8 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $report_dir/functional_eco_congestion.rpt
 
 set channel [open $report_dir/functional_eco_changes.txt w]
-puts $channel "cells at start $start_cells (fill removed), added [llength $added], removed [llength $removed], registers with a new input [llength $patch_registers], nets routed again [dict size $touched]"
+puts $channel "cells at start $start_cells (fill removed), added [llength $added], spares used [llength $reused],\
+  removed [llength $removed], inputs changed [llength $patch_registers], nets routed again [dict size $touched]"
 close $channel
 puts [exec cat $report_dir/functional_eco_changes.txt]
 set channel [open $report_dir/functional_eco_removed.txt w]

@@ -1,35 +1,43 @@
 #!/usr/bin/env python3
-"""Functional patch of the routed block from the resynthesized netlist.
+"""Functional patch of the release database from a resynthesized netlist.
 
-usage: functional_patch.py LIBERTY_DIR RELEASE_NETLIST PATCHED_NETLIST RELEASE_DEF ESTIMATE PATCH_TCL
+usage: functional_patch.py [options] LIBERTY_DIR CHANGED_REGISTERS RELEASE_NETLIST NEW_NETLIST
+                           RELEASE_DEF ESTIMATE PATCH_TCL
 
-Nets of two netlists are taken as equal when they carry the same values in a
-bit-parallel simulation from the same random values on every register, macro
-output and input port. Registers whose inputs differ are the changed
-registers, and their fan-in cones in the patched netlist, down to nets that the
-other side already carries, are the cells to add. The estimate compares the
-patched netlist with the release netlist. The patch compares it with the routed
-database, so that every input of an added cell has a driver that the database
-holds. Equivalence of the result is proved by sign-off against the patched
-netlist.
+RELEASE_DEF and PATCH_TCL may be '-', in which case only the estimate and the
+match report against the release netlist are written.
+
+A net of the new netlist is reused from the release when a release net has the
+same function of nets already matched, found by structural hashing or proved by
+z3. A proof that z3 cannot decide within its bounds leaves the net unmatched.
+Equivalence of the patched database is proved by sign-off.
 """
 
+import argparse
 import collections
 import glob
 import gzip
+import os
 import random
-import subprocess
 import re
-import sys
+import subprocess
 
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 LOW_ENTROPY = 64
+CANDIDATES = 4
+WIDEST_KEY = 8
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
 CELL_LINE = re.compile(r"^\s+(\S+)\s+(\\\S+|\S+)\s+\($")
 PIN_LINE = re.compile(r"^\s+\.(\w+)\((.*)\),?$")
 PORT_LINE = re.compile(r"^\s+(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);$")
+DRIVE = re.compile(r"^(\w+?)x(\d*)(?:p(\d+))?([a-z]?)_ASAP7")
 HELD_LOW = {"scan_en", "scan_mode"}
+SPARE = "spare_"
+ZERO = "<0>"
+ONE = "<1>"
+COMPILED = {}
 
 
 def read_liberty(folder):
@@ -59,13 +67,18 @@ def read_liberty(folder):
                 found = re.match(r"\s*function\s*:\s*\"([^\"]+)\"", line)
                 if found and cell and pin:
                     cells[cell]["outputs"][pin] = found.group(1)
+    if not cells:
+        raise SystemExit(f"functional_patch: no Liberty file in {folder}")
     return cells
 
 
 def compile_function(text):
+    if text in COMPILED:
+        return COMPILED[text]
     expression = text.replace("!", " ~ ").replace("*", " & ").replace("+", " | ")
     expression = re.sub(r"\b([A-Z]\w*)\b", r"values['\1']", expression)
-    return compile(expression.strip(), text, "eval")
+    COMPILED[text] = compile(expression.strip(), text, "eval")
+    return COMPILED[text]
 
 
 def smt_of(text, pin_term):
@@ -122,6 +135,18 @@ def master_of(cell_type):
     return re.sub(r"_(L|R|SL)$", "", cell_type)
 
 
+def family_of(cell_type):
+    found = DRIVE.match(cell_type)
+    return found.group(1) if found else master_of(cell_type)
+
+
+def drive_of(cell_type):
+    found = DRIVE.match(cell_type)
+    if not found:
+        return 0.0
+    return float(f"{found.group(2) or 0}.{found.group(3) or 0}")
+
+
 def net_name(text):
     text = text.strip()
     if text.startswith("\\"):
@@ -133,6 +158,18 @@ def base_name(instance):
     return instance.split("$")[0]
 
 
+def projection(variables, index):
+    """Truth-table column of variable index over all rows of the variables."""
+    pattern = 0
+    for row in range(1 << variables):
+        if row >> index & 1:
+            pattern |= 1 << row
+    return pattern
+
+
+PROJECTIONS = [[projection(count, index) for index in range(count)] for count in range(WIDEST_KEY + 1)]
+
+
 class Netlist:
     def __init__(self, library):
         self.library = library
@@ -140,6 +177,8 @@ class Netlist:
         self.inputs = set()
         self.outputs = set()
         self.port_nets = {}
+        self.locations = {}
+        self.units = 1000
 
     def read_verilog(self, path):
         cell = None
@@ -173,6 +212,8 @@ class Netlist:
                 else:
                     for index, bit in enumerate(bits):
                         cell[2][f"{pin.group(1)}[{len(bits) - 1 - index}]"] = bit
+        if not self.cells:
+            raise SystemExit(f"functional_patch: no cell in {path}")
         self.connect()
 
     def read_def(self, path):
@@ -182,6 +223,9 @@ class Netlist:
             for line in handle:
                 words = line.split()
                 if not words:
+                    continue
+                if words[0] == "UNITS" and section is None:
+                    self.units = int(words[3])
                     continue
                 if words[0] in ("COMPONENTS", "PINS", "NETS") and section is None:
                     section = words[0]
@@ -198,6 +242,9 @@ class Netlist:
                 words = text.split()
                 if section == "COMPONENTS":
                     self.cells[words[1]] = (words[2], {})
+                    place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
+                    if place:
+                        self.locations[words[1]] = (int(place.group(1)), int(place.group(2)))
                 elif section == "PINS":
                     direction = re.search(r"\+ DIRECTION (\w+)", text)
                     if direction and direction.group(1) == "INPUT":
@@ -212,7 +259,12 @@ class Netlist:
                             self.cells[instance][1][pin] = name
                         else:
                             self.port_nets[pin] = name
+        if not self.cells:
+            raise SystemExit(f"functional_patch: no component in {path}")
         self.connect()
+
+    def master(self, name):
+        return self.library.get(master_of(self.cells[name][0]))
 
     def output_pins(self, name):
         cell_type, pins = self.cells[name]
@@ -238,9 +290,19 @@ class Netlist:
         return master is not None and not SEQUENTIAL.match(cell_type) \
             and any(master["outputs"].values())
 
+    def is_spare(self, name):
+        return name.startswith(SPARE)
+
     def inputs_of(self, name):
         outputs = set(self.output_pins(name))
         return {pin: net for pin, net in self.cells[name][1].items() if pin not in outputs}
+
+    def function(self, net):
+        """Liberty function, cell and input pins of the gate that drives net."""
+        source = self.driver.get(net)
+        if source is None or source[0] != "cell" or not self.is_combinational(source[1]):
+            return None
+        return self.master(source[1])["outputs"][source[2]], source[1], self.inputs_of(source[1])
 
     def anchor(self, net):
         source = self.driver.get(net)
@@ -259,19 +321,12 @@ class Netlist:
                 found = self.anchor(net)
                 if found is not None:
                     self.anchors[found] = net
-        if key not in self.anchors:
-            raise SystemExit(f"functional_patch: no net for {key}")
-        return self.anchors[key]
+        return self.anchors.get(key)
 
-    def simulate(self, seed):
-        """Values of every net, from values keyed by the anchors' names."""
-        values = {}
-
-        def anchor_value(key):
-            if key[0] == "port" and key[1] in HELD_LOW:
-                return 0
-            return random.Random(f"{seed} {key}").getrandbits(WIDTH)
-
+    def order(self):
+        """Combinational cells, every cell after the drivers of its inputs."""
+        if hasattr(self, "cell_order"):
+            return self.cell_order
         order = []
         state = {}
         for start in self.cells:
@@ -295,12 +350,24 @@ class Netlist:
                     state[name] = 2
                     order.append(name)
                     stack.pop()
+        self.cell_order = order
+        return order
+
+    def simulate(self, seed):
+        """Values of every net, from values keyed by the anchors' names."""
+        values = {}
+
+        def anchor_value(key):
+            if key[0] == "port" and key[1] in HELD_LOW:
+                return 0
+            return random.Random(f"{seed} {key}").getrandbits(WIDTH)
+
         for net in self.driver:
             key = self.anchor(net)
             if key is not None:
                 values[net] = anchor_value(key)
-        for name in order:
-            master = self.library[master_of(self.cells[name][0])]
+        for name in self.order():
+            master = self.master(name)
             inputs = {pin: values.get(net, 0) for pin, net in self.inputs_of(name).items()}
             for pin, function in master["outputs"].items():
                 net = self.cells[name][1].get(pin)
@@ -313,10 +380,40 @@ class Netlist:
                     values[net] = eval(code, {}, {"values": inputs}) & MASK
         return values
 
+    def clock_gate_of(self, name):
+        """Clock gate whose output reaches the clock pin of a register, past buffers."""
+        net = self.cells[name][1].get("CLK")
+        while net is not None:
+            source = self.driver.get(net)
+            if source is None or source[0] != "cell":
+                return None
+            cell_type = self.cells[source[1]][0]
+            if CLOCK_GATE.match(cell_type):
+                return source[1]
+            inputs = list(self.inputs_of(source[1]).values())
+            if not self.is_combinational(source[1]) or len(inputs) != 1:
+                return None
+            net = inputs[0]
+        return None
+
+    def gated_registers(self, gate):
+        """Registers that a clock gate reaches, past buffers and inverters."""
+        found = set()
+        work = [self.cells[gate][1][pin] for pin in self.output_pins(gate)]
+        while work:
+            net = work.pop()
+            for load, pin in self.loads.get(net, []):
+                if self.is_combinational(load) and len(self.inputs_of(load)) == 1:
+                    work.extend(self.cells[load][1][output] for output in self.output_pins(load))
+                elif SEQUENTIAL.match(self.cells[load][0]) and not CLOCK_GATE.match(self.cells[load][0]):
+                    found.add(base_name(load))
+        return found
+
 
 def registers_of(netlist):
     return {base_name(name): name for name, (cell_type, _) in netlist.cells.items()
-            if SEQUENTIAL.match(cell_type) and master_of(cell_type) in netlist.library}
+            if SEQUENTIAL.match(cell_type) and not CLOCK_GATE.match(cell_type)
+            and master_of(cell_type) in netlist.library}
 
 
 def informative(value):
@@ -324,127 +421,488 @@ def informative(value):
     return LOW_ENTROPY <= ones <= WIDTH - LOW_ENTROPY
 
 
+def gate_key(function, tokens):
+    """Function of a gate over the distinct nets on its pins, constants folded.
+
+    tokens maps each input pin to a release net or a constant. The key holds
+    the nets the function depends on, sorted, and its truth table over them,
+    so that pin order, drive, threshold voltage and cell choice do not matter.
+    """
+    variables = sorted({token for token in tokens.values() if token not in (ZERO, ONE)})
+    if len(variables) > WIDEST_KEY:
+        return None
+    code = compile_function(function) if function.strip() not in ("0", "1") else None
+
+    def table(names):
+        size = 1 << len(names)
+        mask = (1 << size) - 1
+        if code is None:
+            return mask if function.strip() == "1" else 0
+        columns = dict(zip(names, PROJECTIONS[len(names)]))
+        values = {}
+        for pin, token in tokens.items():
+            values[pin] = mask if token == ONE else columns.get(token, 0)
+        return eval(code, {}, {"values": values}) & mask
+
+    result = table(variables)
+    used = []
+    for index, name in enumerate(variables):
+        column = PROJECTIONS[len(variables)][index]
+        if (result & column) >> (1 << index) != result & ~column & ((1 << (1 << len(variables))) - 1):
+            used.append(name)
+    if len(used) < len(variables):
+        result = table(used)
+    return tuple(used), result
+
+
+def identity_of(key):
+    if key is not None and len(key[0]) == 1 and key[1] == 0b10:
+        return key[0][0]
+    if key is not None and not key[0]:
+        return ONE if key[1] == 1 else ZERO
+    return None
+
+
+class Release:
+    """Release netlist or database, indexed for matching."""
+
+    def __init__(self, netlist, values):
+        self.netlist = netlist
+        self.canonical = {}
+        self.structure = {}
+        self.constant_nets = {}
+        for name in netlist.order():
+            if netlist.is_spare(name):
+                continue
+            for pin in netlist.output_pins(name):
+                net = netlist.cells[name][1].get(pin)
+                function = netlist.master(name)["outputs"].get(pin)
+                if net is None or function is None:
+                    continue
+                tokens = {input_pin: self.token(input_net) for input_pin, input_net in netlist.inputs_of(name).items()}
+                key = gate_key(function, tokens)
+                same = identity_of(key)
+                if same is not None:
+                    self.canonical[net] = same
+                    if same in (ZERO, ONE):
+                        self.constant_nets.setdefault(same, net)
+                    continue
+                if key is not None:
+                    self.structure.setdefault(key, net)
+        self.by_value = collections.defaultdict(list)
+        for net, value in values.items():
+            source = netlist.driver.get(net)
+            if self.token(net) != net or source is None:
+                continue
+            if source[0] == "cell" and netlist.is_spare(source[1]):
+                continue
+            self.by_value[value].append(net)
+
+    def token(self, net):
+        return self.canonical.get(net, net)
+
+    def net_of(self, token):
+        if token in (ZERO, ONE):
+            return self.constant_nets.get(token)
+        return token
+
+
+def supports_of(netlist, index):
+    """Anchors in the fan-in of every net, as bit sets over a shared index."""
+    supports = {}
+    for net in netlist.driver:
+        key = netlist.anchor(net)
+        if key is not None:
+            supports[net] = 1 << index.setdefault(key, len(index))
+    for name in netlist.order():
+        support = 0
+        for net in netlist.inputs_of(name).values():
+            support |= supports.get(net, 0)
+        for pin in netlist.output_pins(name):
+            supports[netlist.cells[name][1].get(pin)] = support
+    return supports
+
+
+class Undecided(Exception):
+    pass
+
+
 class Prover:
-    """Proves two nets equal over shared anchors with z3."""
+    """Proves a new net equal to a release net with z3, within bounds.
 
-    CONE_LIMIT = 4000
+    Matched new nets stand for their release twins. The first proof cuts both
+    cones at those nets; a cut can only hide an equality, so a difference
+    found there is checked again on the whole cones down to the anchors.
+    """
 
-    def __init__(self, patched, other):
-        self.sides = {"p": patched, "o": other}
+    def __init__(self, new, release, matches, gate_limit, seconds):
+        self.new = new
+        self.release = release
+        self.matches = matches
+        self.gate_limit = gate_limit
+        self.seconds = seconds
         self.calls = 0
 
-    def cone(self, side, net, lines, declared, seen):
-        netlist = self.sides[side]
-        stack = [net]
+    def anchor_symbol(self, key, declared):
+        name = "|anchor " + " ".join(str(part) for part in key) + "|"
+        if name not in declared:
+            held = key[0] == "port" and key[1] in HELD_LOW
+            declared[name] = f"(define-fun {name} () Bool false)" if held else f"(declare-const {name} Bool)"
+        return name
+
+    def node(self, side, net, cut, declared):
+        """Term of one net and the nets it refers to."""
+        if side == "p":
+            key = self.new.anchor(net)
+            if key is not None:
+                return self.anchor_symbol(key, declared), []
+            if net in self.matches:
+                return f"|o {self.matches[net]}|", [("o", self.matches[net])]
+            found = self.new.function(net)
+        else:
+            if net in (ZERO, ONE):
+                return ("true" if net == ONE else "false"), []
+            token = self.release.token(net)
+            if token != net:
+                return f"|o {token}|", [("o", token)]
+            key = self.release.netlist.anchor(net)
+            if key is not None:
+                return self.anchor_symbol(key, declared), []
+            if net in cut:
+                name = f"|cut {net}|"
+                declared.setdefault(name, f"(declare-const {name} Bool)")
+                return name, []
+            found = self.release.netlist.function(net)
+        if found is None:
+            name = f"|open {side} {net}|"
+            declared.setdefault(name, f"(declare-const {name} Bool)")
+            return name, []
+        function, _, inputs = found
+        term = smt_of(function, lambda pin: f"|{side} {inputs[pin]}|")
+        return term, [(side, input_net) for input_net in inputs.values()]
+
+    def text(self, new_net, release_net, cut):
+        declared = {}
+        definitions = []
+        terms = {}
+        state = set()
+        gates = 0
+        stack = [("p", new_net, False), ("o", release_net, False)]
         while stack:
-            current = stack.pop()
-            if (side, current) in seen:
+            side, net, done = stack.pop()
+            if done:
+                definitions.append(f"(define-fun |{side} {net}| () Bool {terms[(side, net)]})")
                 continue
-            seen.add((side, current))
-            if len(seen) > self.CONE_LIMIT:
-                return False
-            symbol = f"|{side} {current}|"
-            key = netlist.anchor(current)
-            if key is not None or current not in netlist.driver:
-                name = "|anchor " + " ".join(str(part) for part in (key or ("open", side, current))) + "|"
-                if name not in declared:
-                    declared.add(name)
-                    held = key is not None and key[0] == "port" and key[1] in HELD_LOW
-                    lines.append(f"(define-fun {name} () Bool false)" if held
-                                 else f"(declare-const {name} Bool)")
-                lines.append(f"(define-fun {symbol} () Bool {name})")
+            if (side, net) in state:
                 continue
-            name, pin = netlist.driver[current][1], netlist.driver[current][2]
-            inputs = netlist.inputs_of(name)
-            function = netlist.library[master_of(netlist.cells[name][0])]["outputs"][pin]
-            lines.append((symbol, function, side, inputs))
-            stack.extend(inputs.values())
-        return True
+            state.add((side, net))
+            term, children = self.node(side, net, cut, declared)
+            if children and not term.startswith("|o "):
+                gates += 1
+                if gates > self.gate_limit:
+                    raise Undecided(f"cones over {self.gate_limit} gates")
+            terms[(side, net)] = term
+            stack.append((side, net, True))
+            stack.extend((child[0], child[1], False) for child in children if child not in state)
+        return "\n".join(["(set-logic QF_UF)", *declared.values(), *definitions,
+                          f"(assert (not (= |p {new_net}| |o {release_net}|)))", "(check-sat)"]), \
+            any(name.startswith("|cut ") for name in declared)
 
-    def equal(self, patched_net, other_net):
-        lines = []
-        declared = set()
-        seen = set()
-        if not self.cone("p", patched_net, lines, declared, seen) or \
-                not self.cone("o", other_net, lines, declared, seen):
-            return False
-        text = ["(set-logic QF_UF)"]
-        text += [line for line in lines if isinstance(line, str) and line.startswith("(declare")]
-        text += [line for line in lines if isinstance(line, str) and not line.startswith("(declare")]
-        definitions = [line for line in lines if not isinstance(line, str)]
-        defined = {line.split()[1] for line in text if line.startswith("(define-fun |")}
-        # definitions in dependency order
-        pending = definitions
-        while pending:
-            left = []
-            for symbol, function, side, inputs in pending:
-                needed = [f"|{side} {net}|" for net in inputs.values()]
-                if all(name in defined for name in needed):
-                    term = smt_of(function, lambda pin: f"|{side} {inputs[pin]}|")
-                    text.append(f"(define-fun {symbol} () Bool {term})")
-                    defined.add(symbol)
-                else:
-                    left.append((symbol, function, side, inputs))
-            if len(left) == len(pending):
+    def equal(self, new_net, release_net):
+        """True when proved equal, False when proved different."""
+        cut = set(self.matches.values())
+        for attempt in ("cut", "whole"):
+            text, used_cut = self.text(new_net, release_net, cut if attempt == "cut" else set())
+            self.calls += 1
+            try:
+                result = subprocess.run(["z3", "-in", f"-T:{self.seconds}"], input=text, capture_output=True,
+                                        text=True, timeout=self.seconds + 30)
+            except FileNotFoundError:
+                raise SystemExit("functional_patch: z3 not found")
+            except subprocess.TimeoutExpired:
+                raise Undecided(f"z3 gave no answer within {self.seconds} s")
+            verdict = result.stdout.strip()
+            if verdict == "unsat":
+                return True
+            if verdict in ("timeout", "unknown"):
+                raise Undecided(f"z3 gave {verdict} within {self.seconds} s")
+            if verdict != "sat":
+                raise SystemExit(f"functional_patch: z3 gave '{verdict}' {result.stderr.strip()}")
+            if not used_cut:
                 return False
-            pending = left
-        text.append(f"(assert (not (= |p {patched_net}| |o {other_net}|)))")
-        text.append("(check-sat)")
-        self.calls += 1
-        result = subprocess.run(["z3", "-in", "-T:60"], input="\n".join(text), capture_output=True, text=True)
-        verdict = result.stdout.strip()
-        if verdict not in ("sat", "unsat"):
-            raise SystemExit(f"functional_patch: z3 gave '{verdict}' {result.stderr.strip()}")
-        return verdict == "unsat"
+        return False
 
 
-def compare(patched, other, patched_values, other_values, changed):
-    """Cells of the changed registers' cones that the other netlist lacks.
+class Match:
+    """Match of the changed registers' cones in the new netlist to a release."""
 
-    A patched net whose simulated values some net of the other side carries is
-    taken from that side once z3 proves the two equal. The simulation only
-    proposes candidates, because a net that differs on rare inputs (a decoded
-    address, say) agrees on random ones.
-    """
-    candidates = collections.defaultdict(list)
-    for net, value in other_values.items():
-        source = other.driver.get(net)
-        if source is None or not informative(value):
-            continue
-        buffered = source[0] == "cell" and bool(re.match(r"^(BUF|HB)", other.cells[source[1]][0]))
-        candidates[value].append((buffered, net))
-    prover = Prover(patched, other)
-    registers = registers_of(patched)
-    cone = []
-    in_cone = set()
-    boundary = {}
-    seen = set()
-    work = [patched.cells[registers[base]][1][pin] for base, pins in changed.items() for pin in pins]
-    while work:
-        net = work.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        key = patched.anchor(net)
+    def __init__(self, new, new_values, release, targets, gate_limit, seconds):
+        self.new = new
+        self.new_values = new_values
+        self.release = release
+        self.matches = {}
+        self.how = {}
+        self.reasons = {}
+        self.prover = Prover(new, release, self.matches, gate_limit, seconds)
+        self.anchor_index = {}
+        self.new_supports = None
+        self.release_supports = None
+        self.cone = self.walk(target[0] for target in targets)
+        for net in self.cone:
+            self.match(net)
+        self.needed, self.copied, self.boundary = self.copy_set(target[0] for target in targets)
+
+    def walk(self, starts):
+        """Nets in the fan-in of the starts down to anchors, inputs first."""
+        order = []
+        state = {}
+        stack = list(starts)
+        while stack:
+            net = stack[-1]
+            if state.get(net) == 2:
+                stack.pop()
+                continue
+            state[net] = 1
+            found = None if self.new.anchor(net) is not None else self.new.function(net)
+            pending = False
+            if found is not None:
+                for input_net in found[2].values():
+                    if input_net not in state:
+                        stack.append(input_net)
+                        pending = True
+            if not pending:
+                state[net] = 2
+                order.append(net)
+                stack.pop()
+        return order
+
+    def match(self, net):
+        key = self.new.anchor(net)
         if key is not None:
-            boundary[net] = other.net_of_anchor(key)
-            continue
-        found = None
-        for _, other_net in sorted(candidates.get(patched_values.get(net), []))[:3]:
-            if prover.equal(net, other_net):
-                found = other_net
-                break
-        if found is not None:
-            boundary[net] = found
-            continue
-        source = patched.driver.get(net)
-        if source is None or source[0] != "cell" or not patched.is_combinational(source[1]):
-            raise SystemExit(f"functional_patch: net {net} of a changed cone has no counterpart")
-        if source[1] not in in_cone:
-            in_cone.add(source[1])
-            cone.append(source[1])
-            work.extend(patched.inputs_of(source[1]).values())
-    return cone, boundary, prover.calls
+            twin = self.release.netlist.net_of_anchor(key)
+            if twin is None:
+                self.reasons[net] = f"no equal net: {key[0]} {key[1]} is not in the release"
+                return
+            self.matches[net] = self.release.token(twin)
+            self.how[net] = "anchor"
+            return
+        found = self.new.function(net)
+        if found is None:
+            self.reasons[net] = "no equal net: undriven, or driven by a cell without a function"
+            return
+        function, _, inputs = found
+
+        # structure
+        if all(input_net in self.matches for input_net in inputs.values()):
+            key = gate_key(function, {pin: self.matches[input_net] for pin, input_net in inputs.items()})
+            same = identity_of(key)
+            if same is not None and self.release.net_of(same) is not None:
+                self.matches[net] = same
+                self.how[net] = "structure"
+                return
+            if key is not None and key in self.release.structure:
+                self.matches[net] = self.release.structure[key]
+                self.how[net] = "structure"
+                return
+
+        # proof
+        value = self.new_values.get(net)
+        candidates = list(self.release.by_value.get(value, []))
+        if not informative(value):
+            support = self.new_support(net)
+            candidates = [candidate for candidate in candidates
+                          if self.release_support(candidate) == support]
+        if not candidates:
+            self.reasons[net] = "no equal net: no release net with the same simulated values" + \
+                ("" if informative(value) else " and support")
+            return
+        disproved = 0
+        undecided = None
+        for candidate in sorted(candidates)[:CANDIDATES]:
+            try:
+                if self.prover.equal(net, candidate):
+                    self.matches[net] = candidate
+                    self.how[net] = "proof"
+                    return
+                disproved += 1
+            except Undecided as reason:
+                undecided = str(reason)
+        if undecided is not None:
+            self.reasons[net] = f"proof undecided: {undecided}"
+        else:
+            self.reasons[net] = f"no equal net: {disproved} candidate{'s' if disproved > 1 else ''} with the same " \
+                                "simulated values proved different"
+
+    def new_support(self, net):
+        if self.new_supports is None:
+            self.new_supports = supports_of(self.new, self.anchor_index)
+        return self.new_supports.get(net, 0)
+
+    def release_support(self, net):
+        if self.release_supports is None:
+            self.release_supports = supports_of(self.release.netlist, self.anchor_index)
+        return self.release_supports.get(net, 0)
+
+    def copy_set(self, starts):
+        """Unmatched nets that the changed inputs reach, their cells, and the matched nets they use."""
+        needed = []
+        copied = []
+        boundary = set()
+        seen = set()
+        work = list(starts)
+        while work:
+            net = work.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in self.matches:
+                boundary.add(net)
+                continue
+            found = self.new.function(net)
+            if found is None:
+                raise SystemExit(f"functional_patch: net {net} of a changed cone has no counterpart and no gate "
+                                 f"to copy ({self.reasons.get(net)})")
+            needed.append(net)
+            if found[1] not in copied:
+                copied.append(found[1])
+            work.extend(found[2].values())
+        return needed, copied, boundary
+
+
+def read_changed(path):
+    changed = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.search(r"Unproven \$equiv \S+ \\(\S+)\.d_gold(?: \[(\d+)\])?", line)
+            if found:
+                name = found.group(1) + (f"[{found.group(2)}]" if found.group(2) else "")
+                changed[name] = ["D"]
+    if not changed:
+        raise SystemExit(f"functional_patch: no changed register in {path}")
+    return changed
+
+
+def targets_of(new, release, changed):
+    """Inputs to patch: (new net, release instance, pin, label).
+
+    A changed register behind a clock gate may have a changed enable too. Its
+    gate's enable is patched only when the gate clocks changed registers alone,
+    because a shared gate would need a gate of its own.
+    """
+    new_registers = registers_of(new)
+    release_registers = registers_of(release)
+    targets = []
+    gates = {}
+    for base in sorted(changed):
+        if base not in new_registers or base not in release_registers:
+            raise SystemExit(f"functional_patch: changed register {base} is not in both netlists")
+        for pin in changed[base]:
+            targets.append((new.cells[new_registers[base]][1][pin], release_registers[base], pin, base))
+        new_gate = new.clock_gate_of(new_registers[base])
+        release_gate = release.clock_gate_of(release_registers[base])
+        if (new_gate is None) != (release_gate is None):
+            raise SystemExit(f"functional_patch: {base} is clock gated in one netlist only")
+        if new_gate is not None:
+            gates.setdefault(release_gate, (new_gate, base))
+    for release_gate, (new_gate, base) in sorted(gates.items()):
+        targets.append((new.cells[new_gate][1]["ENA"], release_gate, "ENA", f"{base} clock gate"))
+    return targets, gates
+
+
+class Spares:
+    """Free spare gates of the release database."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.free = []
+        self.flops = 0
+        self.total = 0
+        for name, (cell_type, pins) in sorted(netlist.cells.items()):
+            if not netlist.is_spare(name) or name not in netlist.locations:
+                continue
+            master = netlist.master(name)
+            if master is None or re.match(r"^TIE", cell_type):
+                continue
+            if SEQUENTIAL.match(cell_type):
+                self.flops += 1
+                continue
+            self.total += 1
+            used = any(netlist.loads.get(pins[pin]) for pin in netlist.output_pins(name) if pin in pins)
+            if not used and len(master["outputs"]) == 1:
+                self.free.append(name)
+        self.taken = set()
+        self.signatures = {}
+
+    def signature(self, cell_type):
+        """Function over the pin names, so that a spare's pins take the copied cell's nets by name."""
+        if cell_type not in self.signatures:
+            master = self.netlist.library.get(master_of(cell_type))
+            function = next(iter(master["outputs"].values())) if master and len(master["outputs"]) == 1 else None
+            self.signatures[cell_type] = None if function is None else \
+                gate_key(function, {pin: pin for pin in master["inputs"]})
+        return self.signatures[cell_type]
+
+    def nearest(self, cell_type, point, radius):
+        """Closest free spare of the same function and at least the same drive."""
+        wanted = self.signature(cell_type)
+        same = [name for name in self.free if wanted is not None
+                and self.signature(self.netlist.cells[name][0]) == wanted]
+        if not same:
+            return None, f"no spare of function {family_of(cell_type)}"
+        strong = [name for name in same if drive_of(self.netlist.cells[name][0]) >= drive_of(cell_type)]
+        if not strong:
+            return None, f"no spare of function {family_of(cell_type)} with drive {drive_of(cell_type):g} or more"
+        open_spares = [name for name in strong if name not in self.taken]
+        if not open_spares:
+            return None, f"every spare of function {family_of(cell_type)} is taken"
+        best = min(open_spares, key=lambda name: (self.distance(name, point), name))
+        distance = self.distance(best, point)
+        if distance > radius:
+            return None, f"no spare of function {family_of(cell_type)} within {radius:g} um " \
+                         f"(nearest free at {distance:.1f} um)"
+        self.taken.add(best)
+        return best, f"{self.netlist.cells[best][0]} at {distance:.1f} um"
+
+    def distance(self, name, point):
+        x, y = self.netlist.locations[name]
+        return (abs(x - point[0]) + abs(y - point[1])) / self.netlist.units
+
+
+def place_on_spares(new, match, targets, database, spares, radius):
+    """Each copied gate, loads first, onto the nearest free spare of its function."""
+    outputs = {}
+    for name in match.copied:
+        for pin in new.output_pins(name):
+            outputs[new.cells[name][1].get(pin)] = name
+    loads = collections.defaultdict(list)
+    for name in match.copied:
+        for net in new.inputs_of(name).values():
+            if net in outputs and net in match.needed:
+                loads[outputs[net]].append(("cell", name))
+    for net, instance, _, _ in targets:
+        if net in outputs and net in match.needed:
+            loads[outputs[net]].append(("release", instance))
+    points = {}
+    placement = {}
+    pending = list(match.copied)
+    while pending:
+        left = []
+        for name in pending:
+            if any(kind == "cell" and load not in points for kind, load in loads[name]):
+                left.append(name)
+                continue
+            spots = [points[load] if kind == "cell" else database.locations[load] for kind, load in loads[name]
+                     if kind == "cell" or load in database.locations]
+            if not spots:
+                raise SystemExit(f"functional_patch: copied cell {name} has no placed load")
+            point = (sum(spot[0] for spot in spots) / len(spots), sum(spot[1] for spot in spots) / len(spots))
+            spare, note = spares.nearest(new.cells[name][0], point, radius)
+            placement[name] = (spare, note)
+            points[name] = database.locations[spare] if spare else point
+        if len(left) == len(pending):
+            raise SystemExit("functional_patch: loop among the copied cells")
+        pending = left
+    return placement
 
 
 def dead_cells(netlist, registers, changed, gained):
@@ -467,40 +925,135 @@ def dead_cells(netlist, registers, changed, gained):
     return dead, lost - outputs
 
 
-def main():
-    liberty_dir, status_path, release_path, patched_path, def_path, estimate_path, patch_path = sys.argv[1:8]
+def anchor_names(match, bits):
+    names = {position: key for key, position in match.anchor_index.items()}
+    found = []
+    position = 0
+    while bits:
+        if bits & 1:
+            found.append(names[position][1])
+        bits >>= 1
+        position += 1
+    return found
 
-    # registers whose next state changed, from the equivalence of the two RTL versions
-    changed = {}
-    with open(status_path) as handle:
-        for line in handle:
-            found = re.search(r"Unproven \$equiv \S+ \\(\S+)\.d_gold(?: \[(\d+)\])?", line)
-            if found:
-                name = found.group(1) + (f"[{found.group(2)}]" if found.group(2) else "")
-                changed[name] = ["D"]
-    if not changed:
-        raise SystemExit(f"functional_patch: no changed register in {status_path}")
-    library = read_liberty(liberty_dir)
+
+def write_report(path, title, new, match, targets, placement, spares, radius):
+    counts = collections.Counter(match.how.values())
+    undecided = sum(1 for net in match.cone if match.reasons.get(net, "").startswith("proof undecided"))
+    unmatched = [net for net in match.cone if net not in match.matches]
+    on_spares = sum(1 for spare, _ in placement.values() if spare)
+    outputs = {}
+    for name in match.copied:
+        for pin in new.output_pins(name):
+            outputs[new.cells[name][1].get(pin)] = name
+
+    # each net under the first input that reaches it
+    sections = []
+    listed = {}
+    beyond_count = 0
+    for net, instance, pin, label in targets:
+        release_net = match.release.netlist.cells[instance][1].get(pin)
+        release_support = match.release_support(release_net) if release_net else 0
+        lines = []
+        shared = collections.Counter()
+        tally = collections.Counter()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in listed:
+                shared[listed[current]] += 1
+                continue
+            listed[current] = label
+            if current in match.matches:
+                tally["matched"] += 1
+                twin = match.release.net_of(match.matches[current])
+                lines.append(f"  matched   {current} = {twin} ({match.how[current]})")
+                continue
+            name = outputs.get(current)
+            if name is None:
+                continue
+            spare, note = placement.get(name, (None, "spares not searched"))
+            tally["on spares" if spare else "new"] += 1
+            cell = f"on {spare} {note}" if spare else f"new, {note}"
+            beyond = anchor_names(match, match.new_support(current) & ~release_support)
+            if beyond:
+                beyond_count += 1
+                inputs = f"{len(beyond)} inputs beyond the release cone ({', '.join(sorted(beyond)[:2])})"
+            else:
+                inputs = "no input beyond the release cone"
+            lines.append(f"  unmatched {current}: {match.reasons[current]}; {inputs}; "
+                         f"cell {new.cells[name][0]} {cell}")
+            stack.extend(new.inputs_of(name).values())
+        for other, count in sorted(shared.items()):
+            lines.append(f"  shared    {count} nets listed under {other}")
+        sections.append("")
+        sections.append(f"input {label} ({instance}/{pin}) from net {net}: matched {tally['matched']}, "
+                        f"copied on spares {tally['on spares']}, new cells {tally['new']}")
+        sections.extend(lines)
+
+    summary = [
+        title,
+        f"changed inputs {len(targets)}",
+        f"cone nets {len(match.cone)}: anchors {counts['anchor']}, gates {len(match.cone) - counts['anchor']}",
+        f"matched {len(match.matches)}: anchors {counts['anchor']}, structure {counts['structure']}, "
+        f"proof {counts['proof']}",
+        f"unmatched {len(unmatched)}: no equal net {len(unmatched) - undecided}, proof undecided {undecided}",
+        f"unmatched behind matched nets, not copied {len(unmatched) - len(match.needed)}",
+        f"unmatched and copied {len(match.needed)}: with inputs beyond the release cone {beyond_count}",
+        f"cells copied {len(match.copied)}: on spares {on_spares}, new {len(match.copied) - on_spares}",
+        f"proofs {match.prover.calls}",
+    ]
+    if spares is None:
+        summary.append("spares: not searched, no release database given")
+    else:
+        summary.append(f"spares: {len(spares.free)} free gates of {spares.total}, {spares.flops} flops not used, "
+                       f"search radius {radius:g} um")
+    with open(path, "w") as handle:
+        handle.write("\n".join(summary + sections) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="functional patch from a resynthesized netlist")
+    parser.add_argument("liberty_dir")
+    parser.add_argument("changed_registers")
+    parser.add_argument("release_netlist")
+    parser.add_argument("new_netlist")
+    parser.add_argument("release_def", help="routed release DEF, or - for none")
+    parser.add_argument("estimate")
+    parser.add_argument("patch_tcl", help="patch for flow/functional_eco.tcl, or - for none")
+    parser.add_argument("--report", help="match report, by default beside the estimate")
+    parser.add_argument("--prefix", default="eco", help="prefix of added cells and nets")
+    parser.add_argument("--spare-radius", type=float, default=20.0, help="largest distance to a spare, in um")
+    parser.add_argument("--proof-gates", type=int, default=2000, help="largest cones of one proof, in gates")
+    parser.add_argument("--proof-seconds", type=int, default=10, help="time limit of one proof")
+    arguments = parser.parse_args()
+    if (arguments.release_def == "-") != (arguments.patch_tcl == "-"):
+        parser.error("the release DEF and the patch go together")
+    report = arguments.report or os.path.join(os.path.dirname(arguments.estimate), "eco_match.txt")
+
+    changed = read_changed(arguments.changed_registers)
+    library = read_liberty(arguments.liberty_dir)
     release = Netlist(library)
-    release.read_verilog(release_path)
-    patched = Netlist(library)
-    patched.read_verilog(patched_path)
-    routed = Netlist(library)
-    routed.read_def(def_path)
-    patched_values = patched.simulate(1)
+    release.read_verilog(arguments.release_netlist)
+    new = Netlist(library)
+    new.read_verilog(arguments.new_netlist)
+    new_values = new.simulate(1)
 
     # estimate from the two netlists
-    for name in changed:
-        if name not in registers_of(patched) or name not in registers_of(release):
-            raise SystemExit(f"functional_patch: changed register {name} is not in both netlists")
-    cone, boundary, calls = compare(patched, release, patched_values, release.simulate(1), changed)
-    gained = set(boundary.values())
+    targets, _ = targets_of(new, release, changed)
+    reference = Release(release, release.simulate(1))
+    match = Match(new, new_values, reference, targets, arguments.proof_gates, arguments.proof_seconds)
+    gained = {reference.net_of(match.matches[net]) for net in match.boundary}
     dead, lost = dead_cells(release, registers_of(release), changed, gained)
-    new_nets = {patched.cells[name][1][pin] for name in cone for pin in patched.output_pins(name)}
-    with open(estimate_path, "w") as handle:
+    new_nets = set(match.needed)
+    with open(arguments.estimate, "w") as handle:
         handle.write(f"registers changed {len(changed)}\n")
-        handle.write(f"cells added {len(cone)}\n")
-        for cell_type, count in sorted(collections.Counter(patched.cells[name][0] for name in cone).items()):
+        handle.write(f"cells added {len(match.copied)}\n")
+        for cell_type, count in sorted(collections.Counter(new.cells[name][0] for name in match.copied).items()):
             handle.write(f"  {cell_type} {count}\n")
         handle.write(f"cells removed {len(dead)}\n")
         handle.write(f"nets added {len(new_nets)}\n")
@@ -510,16 +1063,52 @@ def main():
         handle.write("registers\n")
         for base in sorted(changed):
             handle.write(f"  {base} {' '.join(sorted(changed[base]))}\n")
+    if arguments.release_def == "-":
+        write_report(report, f"match of {arguments.new_netlist} against the release netlist "
+                     f"{arguments.release_netlist}", new, match, targets, {}, None, arguments.spare_radius)
+        print(open(arguments.estimate).read(), end="")
+        print("".join(open(report).readlines()[1:10]), end="")
+        return
 
-    # patch against the routed database
-    cone, boundary, calls = compare(patched, routed, patched_values, routed.simulate(1), changed)
-    routed_registers = registers_of(routed)
-    new_nets = {patched.cells[name][1][pin] for name in cone for pin in patched.output_pins(name)}
+    # patch against the release database
+    database = Netlist(library)
+    database.read_def(arguments.release_def)
+    targets, _ = targets_of(new, database, changed)
+    reference = Release(database, database.simulate(1))
+    match = Match(new, new_values, reference, targets, arguments.proof_gates, arguments.proof_seconds)
+
+    spares = Spares(database)
+    placement = place_on_spares(new, match, targets, database, spares, arguments.spare_radius)
+    write_report(report, f"match of {arguments.new_netlist} against the release database {arguments.release_def}",
+                 new, match, targets, placement, spares, arguments.spare_radius)
+
+    # an enable that the new netlist keeps needs nothing, a changed one a gate of its own
+    kept = []
+    for target in targets:
+        net, gate, pin, _ = target
+        if pin == "ENA":
+            if match.matches.get(net) == reference.token(database.cells[gate][1].get("ENA")):
+                continue
+            unchanged = database.gated_registers(gate) - set(changed)
+            if unchanged:
+                raise SystemExit(f"functional_patch: the enable of clock gate {gate} changes, and the gate also "
+                                 f"clocks registers that do not ({', '.join(sorted(unchanged)[:3])})")
+        kept.append(target)
+
+    def clean(name):
+        return re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
+
+    def instance(name):
+        spare = placement[name][0]
+        return spare if spare else f"{arguments.prefix}_{clean(name)}"
 
     def target(net):
-        if net in new_nets:
-            return ["net", "counter_clear_net" + net.strip("_")]
-        return ["net", boundary[net]]
+        if net in match.matches:
+            twin = reference.net_of(match.matches[net])
+            if twin is None:
+                raise SystemExit(f"functional_patch: the release database has no tie cell for net {net}")
+            return ["net", twin]
+        return ["new", f"{arguments.prefix}_net_{clean(net)}"]
 
     def tcl(words, last=None):
         items = ["{" + word + "}" for word in words]
@@ -527,25 +1116,30 @@ def main():
             items.append(last)
         return "{" + " ".join(items) + "}"
 
-    with open(patch_path, "w") as handle:
+    needed = set(match.needed)
+    with open(arguments.patch_tcl, "w") as handle:
         handle.write("# generated by flow/functional_patch.py\n")
         handle.write("set patch_cells {\n")
-        for name in cone:
-            handle.write("  " + tcl(["counter_clear" + name.strip("_"), patched.cells[name][0]]) + "\n")
+        for name in match.copied:
+            if not placement[name][0]:
+                handle.write("  " + tcl([instance(name), new.cells[name][0]]) + "\n")
+        handle.write("}\nset patch_spares {\n")
+        for name in match.copied:
+            if placement[name][0]:
+                handle.write("  " + tcl([instance(name), new.cells[name][0]]) + "\n")
         handle.write("}\nset patch_pins {\n")
-        for name in cone:
-            outputs = set(patched.output_pins(name))
-            for pin, net in sorted(patched.cells[name][1].items()):
-                words = ["net", "counter_clear_net" + net.strip("_")] if pin in outputs else target(net)
-                handle.write("  " + tcl(["counter_clear" + name.strip("_"), pin], tcl(words)) + "\n")
+        for name in match.copied:
+            outputs = set(new.output_pins(name))
+            for pin, net in sorted(new.cells[name][1].items()):
+                if pin in outputs and net not in needed:
+                    continue
+                handle.write("  " + tcl([instance(name), pin], tcl(target(net))) + "\n")
         handle.write("}\nset patch_registers {\n")
-        for base in sorted(changed):
-            for pin in sorted(changed[base]):
-                net = patched.cells[registers_of(patched)[base]][1][pin]
-                handle.write("  " + tcl([routed_registers[base], pin], tcl(target(net))) + "\n")
+        for net, name, pin, _ in kept:
+            handle.write("  " + tcl([name, pin], tcl(target(net))) + "\n")
         handle.write("}\n")
-    print(open(estimate_path).read(), end="")
-    print(f"patch: {sum(len(pins) for pins in changed.values())} register pins, {len(cone)} cells, {calls} proofs")
+    print(open(arguments.estimate).read(), end="")
+    print("".join(open(report).readlines()[1:10]), end="")
 
 
 if __name__ == "__main__":
