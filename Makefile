@@ -110,7 +110,8 @@ views: $(STAMPS)/views_done
 
 # clock trees, then hold repair in each mode
 $(STAMPS)/cts: FORCE $(BUILD_DIR)/3_place.odb
-	@$(STAMP) $@ flow/cts.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/3_place.odb -- "vt $(VT)"
+	@$(STAMP) $@ flow/cts.tcl flow/scan_restitch.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/3_place.odb \
+	  -- "vt $(VT)"
 
 $(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/cts
 	$(call run,$(OPENROAD) flow/cts.tcl,4_1_cts)

@@ -77,6 +77,102 @@ foreach net [lsort -unique $scan_nets] {
   }
 }
 
+# clock gate clones
+# A gate of synthesis serves every register of its enable, up to 600 for an
+# evaluator stage, and the tree builder put two or three levels below it:
+# clk_core then arrived 56 ps later than in release 1.1 (253 ps after the
+# mux against 198). Each gate is cloned, one clone for each group of its
+# registers found by halving the longer side of their spread until a group
+# has at most 20 registers within 24 um (half perimeter), as a register leaf
+# has. Each gate stands at the centre of its group and drives it with no
+# buffer, so the gate takes the place of a leaf buffer, and it is sized for
+# its group.
+set gate_group_size 20
+set gate_group_span 24.0
+set gate_sizes {8 ICGx2_ASAP7_75t_SL 14 ICGx3_ASAP7_75t_SL 20 ICGx4_ASAP7_75t_SL}
+
+proc centre_of {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc bisect {iterms limit span} {
+  global dbu
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $limit && double($span_x + $span_y) / $dbu <= $span)} {
+    return [list $iterms]
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set ordered [lmap entry [lsort -integer -index 0 [lmap iterm $iterms {
+    list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+  }]] {lindex $entry 1}]
+  set half [expr {[llength $ordered] / 2}]
+  concat [bisect [lrange $ordered 0 [expr {$half - 1}]] $limit $span] \
+    [bisect [lrange $ordered $half end] $limit $span]
+}
+
+proc place_gate {inst iterms} {
+  global gate_sizes
+  foreach {count master} $gate_sizes {
+    if {[llength $iterms] <= $count} {
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  lassign [centre_of $iterms] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+}
+
+set gate_clones 0
+set gated_nets {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [bisect $loads $gate_group_size $gate_group_span]
+  place_gate $gate [lindex $groups 0]
+  lappend gated_nets [$output getName]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+    set net [odb::dbNet_create $block [$output getName]_clone_$index]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_gate $clone $group
+    lappend gated_nets [$net getName]
+    incr index
+    incr gate_clones
+  }
+}
+global_connect
+puts "clock gates: [llength $gated_nets], of them clones $gate_clones"
+
+# The enables now reach every clone, so their nets are repaired for slew,
+# capacitance and fanout before the trees are built.
+estimate_parasitics -placement
+repair_electrical
+
 # trees
 # SLVT clock buffers. The clock gates get a tree of their own from the
 # builder, and clustering them 16 to a leaf keeps that tree at three levels.
@@ -86,7 +182,10 @@ foreach net [lsort -unique $scan_nets] {
 # 130 ps of slew at TT on the extraction.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# Only the nets of the root muxes are listed, so that no gate gets a tree
+# below it.
+set root_nets [lmap mux [dict values $root_mux] {[[$mux findITerm Y] getNet] getName}]
+clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
   -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
   -repair_clock_nets -apply_ndr none
@@ -172,12 +271,6 @@ proc register_load {iterm} {
   set inst [$iterm getInst]
   expr {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"
     && [[$iterm getMTerm] getName] eq "CLK"}
-}
-
-proc centre_of {iterms} {
-  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
-  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
 set split 0
@@ -396,11 +489,72 @@ while 1 {
 puts "delay buffers taken out of late gated branches: $removed"
 tree_report "after the late gated branches"
 
+proc mean_of {arrivals names} {
+  set values {}
+  foreach name $names {
+    if {[dict exists $arrivals $name]} {
+      lappend values [dict get $arrivals $name]
+    }
+  }
+  if {$values eq {}} {
+    return {}
+  }
+  return [mean $values]
+}
+
+
 # delay chains
 # A chain of buffers is grown at the driver of a net, one buffer at a time,
 # until the measured value is within half a step of its target. The first
-# step is taken as 15 ps, about one BUFx2 at SS.
+# step is taken as 15 ps, about one BUFx2 at SS. Each buffer is fixed in a
+# column of its own rows beside the location given, because legalization
+# spread a chain that stood on one point (13 ps more on the clk_pcs root).
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
+
+proc overlaps_fixed {x y width height} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < $x + $width && $x < [$box xMax] && [$box yMin] < $y + $height && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc fix_in_column {inst location slot} {
+  global dbu
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set row_height [$master getHeight]
+  set site_width [[lindex [$block getRows] 0] getSpacing]
+  set core [$block getCoreArea]
+  lassign $location x y
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set origin_x [$core xMin]
+  set origin_y [$core yMin]
+  set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
+  set row [expr {($y - $origin_y) / $row_height + $slot}]
+  if {$origin_y + ($row + 1) * $row_height > [$core yMax]} {
+    set row [expr {($y - $origin_y) / $row_height - $slot - 1}]
+  }
+  set y [expr {$origin_y + $row * $row_height}]
+  while {[overlaps_fixed $x $y [$master getWidth] $row_height]} {
+    incr x $site_width
+  }
+  foreach site_row [$block getRows] {
+    if {[[$site_row getBBox] yMin] == $y} {
+      $inst setOrient [$site_row getOrient]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 proc pad_net {net_name location prefix target measure} {
   global clock_delay_buffer
   set block [ord::get_db_block]
@@ -411,6 +565,11 @@ proc pad_net {net_name location prefix target measure} {
   while {$target - $now > $step / 2} {
     insert_buffer -net [[$driver getNet] getName] -buffer_cell $clock_delay_buffer -location $location \
       -buffer_name ${prefix}_delay_$count -net_name ${prefix}_delay_net_$count
+    foreach load [[$driver getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        fix_in_column [$load getInst] $location [expr {$count + 1}]
+      }
+    }
     estimate_parasitics -placement
     set before $now
     set now [{*}$measure]
@@ -426,6 +585,69 @@ proc location_of {inst} {
   lassign [$inst getLocation] x y
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+# register trees
+# The builder gives the registers that no gate serves a tree of their own
+# beside the gates' tree, and they arrived 26 ps before the gated registers
+# on the mean (250 against 276 ps in clk_core). The root of that tree is
+# delayed until the two means meet.
+proc gated_split {port} {
+  global block
+  set gated {}
+  set ungated {}
+  foreach name [dict keys [register_arrivals $port]] {
+    set driver [driver_iterm [[[$block findInst $name] findITerm CLK] getNet]]
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend gated $name
+    } else {
+      lappend ungated $name
+    }
+  }
+  list $gated $ungated
+}
+
+proc ungated_mean {port ungated} {
+  mean_of [register_arrivals $port] $ungated
+}
+
+foreach port {clk_core clk_cfg clk_pcs} {
+  set mux [dict get $root_mux $port]
+  set register_root {}
+  foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+      set register_root [$iterm getInst]
+    }
+  }
+  lassign [gated_split $port] gated ungated
+  if {$register_root eq {} || $gated eq {} || $ungated eq {}} {
+    continue
+  }
+  set target [mean_of [register_arrivals $port] $gated]
+  set head [$register_root findITerm A]
+  set count 0
+  set now [ungated_mean $port $ungated]
+  set step 15.0
+  while {$target - $now > $step / 2} {
+    set buffer_name ${port}_registers_delay_$count
+    insert_buffer -net [[$head getNet] getName] -load_pins [get_pins [[$head getInst] getName]/A] \
+      -buffer_cell $clock_delay_buffer -location [location_of $register_root] \
+      -buffer_name $buffer_name -net_name ${port}_registers_delay_net_$count
+    set head [$block findInst $buffer_name]
+    if {$head eq "NULL"} {
+      set head [[driver_iterm [[$register_root findITerm A] getNet]] getInst]
+    }
+    fix_in_column $head [location_of $register_root] [expr {$count + 1}]
+    set head [$head findITerm A]
+    estimate_parasitics -placement
+    set before $now
+    set now [ungated_mean $port $ungated]
+    set step [expr {$now - $before}]
+    incr count
+  }
+  puts [format "%s registers without a gate: %d delay buffers, mean %.1f ps for the gated mean of %.1f ps" \
+    $port $count $now $target]
+}
+tree_report "after the register trees"
 
 # common insertion
 # The trees meet at the mean of the slowest, so that they stay together
@@ -483,19 +705,6 @@ foreach inst [$block getInsts] {
 }
 foreach port {clk_core clk_pcs} {
   dict set port_arrivals $port [register_arrivals $port]
-}
-
-proc mean_of {arrivals names} {
-  set values {}
-  foreach name $names {
-    if {[dict exists $arrivals $name]} {
-      lappend values [dict get $arrivals $name]
-    }
-  }
-  if {$values eq {}} {
-    return {}
-  }
-  return [mean $values]
 }
 
 set macro_count 0
@@ -661,26 +870,20 @@ read_sdc [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan chains in the order of the clock tree
+source flow/scan_restitch.tcl
+
 # setup repair
 # The delay cells are kept for hold repair alone.
 set delay_cells [get_lib_cells HB*_ASAP7_75t_*]
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin $setup_margin
 
-# hold repair over SS and FF
-# The margin leaves room for sign-off, which reads one corner at a time.
-# Hold repair may use the delay cells and BUFx2 only.
-set other_buffers {}
-foreach cell [get_lib_cells BUF*_ASAP7_75t_*] {
-  if {![string match BUFx2_* [get_name $cell]]} {
-    lappend other_buffers $cell
-  }
-}
-unset_dont_use $delay_cells
-set_dont_use $other_buffers
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $other_buffers
-set_dont_use $delay_cells
+# Hold is repaired at global route, on the routes' parasitics. Repaired
+# here on placement parasitics with the chains as placement stitched them,
+# it put delay cells on scan hops that the re-stitch and the routed layout
+# did not need (1,780 buffers of the scan class, 0.62% of the cell area
+# needed of 2.97%).
 
 # legal positions
 detailed_placement

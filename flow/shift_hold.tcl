@@ -19,12 +19,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 estimate_parasitics -$parasitics
 
 # hold repair over SS and FF
+# Hold is repaired on global-route parasitics only. After the tree the
+# stage reports the shift mode as it stands.
 if {$parasitics eq "global_routing"} {
   global_route -start_incremental
-}
-repair_hold
-detailed_placement
-if {$parasitics eq "global_routing"} {
+  repair_hold
+  detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/${stage}_shift_congestion.rpt
 }
 check_placement -verbose
