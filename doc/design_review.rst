@@ -8,8 +8,9 @@ found five more cases, all of which held. The two changes that added the timer g
 brought the training handshakes to the Base Specification were read again on the same terms, and
 the eleven cases found there follow. The counter clear of release 1.1 was read on the same
 terms, on the requirements and the changed sections of Vesoul-LTSSM interface alone, and its
-eight cases are the last rows. Each fix below is part of Vesoul-LTSSM plan and, where it
-is seen at the ports, of Vesoul-LTSSM interface.
+eight cases follow those. The plan of release 1.2 was read on the same terms, and its six cases
+are the last rows. Each fix below is part of Vesoul-LTSSM plan and, where it is seen at the
+ports, of Vesoul-LTSSM interface.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,27 @@ is seen at the ports, of Vesoul-LTSSM interface.
      - minor
      - None. A version register would add logic beyond the counters' fan-in to a signed-off layout. The two releases are told apart by the integration records, and the Counters section says how release 1.0 behaves.
      - none
+   * - A clock gate takes the enable alone of a register whose synchronous reset overrides its enable, such as ``MALFORMED_COUNT``. ``rst_core_n`` is asserted in mid-traffic while the enable is low, the gated clock does not tick, and the counter keeps its count through the reset.
+     - serious
+     - Such a register is first rewritten into the form whose enable overrides the reset, and is gated on the enable or the reset.
+     - ``tests/bench/vesoul_gate_reset_tb.sv`` (``rst_core_n`` in mid-traffic while the enable of ``MALFORMED_COUNT`` is low, then a read in the first cycle that ready allows), run by sign-off on the RTL and by ``scripts/gate_reset_sim`` on the netlist. A netlist whose gates take the enable alone fails it (``make check-gate-reset-bad``)
+   * - The spare flops are created after the scan stitch, so they are on no chain, and their clock pins are tied. Flops off the chains or without a clock fail the floorplan check and the timing check at placement.
+     - moderate
+     - The spare flops are non-scan ``DFFHQNx1`` with D and CLK tied and kept out of repair. The floorplan check leaves out non-scan flops named ``spare_*`` with D and CLK tied, by a rule stated in Vesoul-LTSSM plan, section Spare cells. A functional scan flop off the chains still fails it.
+     - a trial placement judged by ``signoff run --early`` and ``--only logic``, and the bad-input case of the changed check (``tests/cases/floorplan_unchained_flop.tcl``, a functional flop skipped on one chain and a spare flop given a clock, both counted off the chains)
+   * - The recovery stage removes a list of hold buffers, each judged alone with the others in place. Buffers that are each unneeded alone can together be needed, and their removal breaks hold at FF.
+     - serious
+     - One buffer, or the set of one path, is removed at a time, and the design is re-timed at SS, TT and FF in both modes before the next removal.
+     - the re-timing of the removal script at every corner and mode, and sign-off hold at FF
+   * - A release run in a clone without the locked files never compares the testbench with the locked one, and the commands of releases 1.0 and 1.1 fail in a clone that has them.
+     - moderate
+     - Release 1.2 is run from a clone that sees the locked files, and releases 1.0 and 1.1 are rebuilt in a clone without them.
+     - the lock line of the release 1.2 run record, and the commands for releases 1.0 and 1.1 in the README
+   * - A comparison of the project's own of ports, pins, pin order and outline against release 1.0 would copy sign-off's ``[frozen]`` check.
+     - minor
+     - Sign-off's ``[frozen]`` table on the release 1.0 floorplan database keeps ports, pins, pin order and outline, and the project keeps no comparison of its own.
+     - the ``[frozen]`` table on the release 1.0 floorplan
+   * - A bubble leaves a stage register bank of the evaluator holding the last valid operation. A consumer that reads a stage register without its valid bit would see stale data.
+     - moderate
+     - Every consumer qualifies a stage register with that stage's valid bit or with a forwarding flag that implies it, and the forwarding flags are formed from write flags that include the valid bit.
+     - the locked bench, coverage and mutants on the changed RTL, and equivalence of the final netlist with the RTL

@@ -9,12 +9,15 @@ specified in Vesoul-LTSSM interface. Sizes, clocking and budgets are derived in 
 Views
 -----
 
-``make views`` builds the views of release 1.0 from the final database into
-``build/vesoul_ltssm/views``, and ``make check-hold`` writes the hold accounting. The views of
-release 1.1 come from its ECO database: ``make eco-layout`` writes them into
-``build/vesoul_ltssm_eco/views``. Release 1.1 keeps the pins, the pin order and the outline of
-release 1.0, and its LEF is equal to release 1.0's (``make eco-lef``), so a top built on the
-release 1.0 abstract takes the release 1.1 views without change.
+``make views`` builds the views of release 1.2 from the final database into
+``build/vesoul_ltssm/views``, and ``make check-hold`` writes the hold accounting. Release 1.2 is a
+drop-in replacement for releases 1.0 and 1.1. It keeps their ports, pins, pin order and outline,
+which sign-off's ``[frozen]`` table holds to the floorplan database of release 1.0, so a top built
+on the release 1.0 abstract takes the release 1.2 views without change.
+
+Releases 1.0 and 1.1 are rebuilt from their own commits in a clone without the locked files.
+There the views of release 1.1 come from its ECO database (``make eco-layout`` writes them into
+``build/vesoul_ltssm_eco/views``), and its LEF is equal to release 1.0's (``make eco-lef``).
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +38,8 @@ release 1.0 abstract takes the release 1.1 views without change.
      - the ``func`` and ``shift`` constraints at each corner, with every value resolved
    * - hold accounting
      - hold-buffer area by path class, inserted and needed at each corner, and the worst hold slack per clock group, mode and corner
+   * - spare list
+     - ``vesoul_ltssm_spares.txt``, the instance, cell and location of every spare cell, from release 1.2
 
 The SRAM macros inside the block have typical views only. Liberty arcs that pass through a macro,
 and the block's timing and power figures that include one, are estimates.
@@ -133,9 +138,10 @@ Power
 ``VDD`` and ``VSS`` are M7 straps across the block, 0.544 um wide at a pitch of 8.64 um, with M5
 and M6 straps below them. The switch top connects them from its M8 and M9 grid, and may route
 over the block on M8 and M9 only. The static IR-drop limit is 3% per rail for the two levels
-together. With ideal supplies at its 23 pin shapes per rail, the block drops 1.23%, so the switch
-top must hold its own drop down to those pins within the remaining 1.77%. The block draws 94.1 mW
-at TT in the workload run, of which the macros take 78.4 mW, an estimate from their typical views.
+together. With ideal supplies at its 23 pin shapes per rail, release 1.0 drops 1.23%, so the
+switch top must hold its own drop down to those pins within the remaining 1.77% (figure of release
+1.2 in the release 1.2 run record). Release 1.0 draws 94.1 mW at TT in the workload run, of which
+the macros take 78.4 mW, an estimate from their typical views.
 
 Clocks
 ------
@@ -198,14 +204,30 @@ All functional registers except the reset synchronizers are on 16 chains between
 mode. The scan flops have only an inverted output, and data inverts at each stage of a chain. The
 assignment of chains to ``scan_in`` bits and their lengths come with the stitched netlist.
 ``scan_mode`` is static and must be set before ``clk_scan`` starts. ``scan_en`` is timed on
-``clk_scan``.
+``clk_scan``, and is also the test enable of every clock gate, so that a shift clocks every flop.
+The spare flops are on no chain.
+
+Spare cells
+-----------
+
+Release 1.2 holds clusters of spare cells for a later metal-only change (Vesoul-LTSSM plan,
+section Spare cells). The spare list of the views gives the instance, cell and location of each,
+the location being its lower-left corner in um.
+
+A later change runs the ECO tooling from the release 1.2 database. Its patches are named in
+``ECO_PATCHES`` (``make eco-layout ECO_PATCHES="eco/NAME_rtl.patch ..."``). ``make eco-match``
+matches the changed cones against the release netlist, ``make eco-estimate`` gives the estimate
+and the patch, and ``make eco-layout`` builds the ECO database, GDS and views. Gates that must be
+copied are mapped onto the nearest spare cell of their function.
 
 Measured figures
 ----------------
 
 The figures below come from the release run of commit ``5a26264`` (runs, sixth full pass), which
 ended with SIGNOFF PASS. Its layout is the fifth pass's, rebuilt unchanged from the same flow
-inputs. Figures that involve a macro rest on the typical-only SRAM views and are estimates.
+inputs. Figures that involve a macro rest on the typical-only SRAM views and are estimates. These
+are the figures of release 1.0. Those of release 1.2 are given in its run record (runs, release
+1.2).
 
 .. list-table::
    :header-rows: 1

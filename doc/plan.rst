@@ -43,6 +43,22 @@ architecture. The design lands below it because the lane and port contexts, the 
 the EQ log and both FIFOs are held in the 12 macros rather than in flops, and one evaluator
 pipeline serves every lane in turn. No logic is added to reach a count.
 
+Releases
+~~~~~~~~
+
+The RTL of record includes the counter clear of release 1.1, which makes ``REC_COUNT``,
+``MALFORMED_COUNT``, ``UNOWNED_COUNT`` and ``TIMEOUT_COUNT`` clearable by a write
+(Vesoul-LTSSM interface, section Counters). Release 1.1 added the clear as an ECO on the release
+1.0 database, and it is now part of the RTL itself.
+
+Release 1.2 is a new implementation of the RTL of record on the outline, pins and pin order of
+release 1.0, and is a drop-in replacement for releases 1.0 and 1.1. Sign-off's ``[frozen]``
+table judges this against the floorplan database of release 1.0 (ports, pins, pin order and
+outline), and the project keeps no comparison of its own. Release 1.2 recovers standard-cell
+power and area with stage registers that load only behind their valid, clock gates from
+synthesis and a recovery stage after routing, and adds spare cells for a later metal-only change.
+Its goals are given in `Budgets`_.
+
 Units and data flow
 -------------------
 
@@ -158,6 +174,18 @@ the operations before it left them, which four forwarding paths provide.
      - context read before the older write lands
 
 The consensus passes leave out the operation's own lane, whose new summary is combined at E5.
+
+Each stage register bank (``stage1`` to ``stage5``, with its lane, port, log, response and
+forwarding fields) loads only when the operation entering that stage is valid. The enable is
+``operation.valid`` for E1, ``stage1_valid`` for E2, and so on down the pipeline. A bubble leaves
+the bank holding the last valid operation. The reason is power. About 2,700 registers of the
+evaluator loaded on every cycle, and with a gate on their valid they are clocked only for valid
+operations, which come at most once every two core cycles.
+
+A held value is never used. Every consumer of a stage register qualifies it with that stage's
+valid bit or with a forwarding flag that implies it, and the forwarding flags are formed from the
+write flags of valid operations only. The forwarding paths therefore compare and take valid
+operations alone, and the function at the ports is unchanged.
 
 Records take all slots while nothing else waits. While timeouts, window accesses or
 ``PORT_CTRL`` writes wait, one slot in 16 goes to them. Register requests, in arrival order, and
@@ -353,7 +381,7 @@ Clock plan
 Each functional clock passes through a clock mux at the root of its tree, which selects
 ``clk_scan`` when ``scan_mode`` is 1. The kit has no MUX2 cell, so the wrapper is built from AO22
 or NAND cells. Each domain then has a separate tree with SLVT clock buffers, clock wires on M5
-and above at double width and spacing, and any clock gates at the ends of the trunks.
+and above at double width and spacing, and its clock gates in place of leaf buffers.
 The targets are 80 ps of skew and 350 ps of insertion delay per domain, at every corner and in
 both modes. In shift mode the branch from ``clk_scan`` to the mux is part of the insertion delay.
 
@@ -397,18 +425,106 @@ longest shift branch, so the branches to the other two muxes are padded by delay
 The common tree target is thus 230 ps, which leaves 8 ps of margin in shift mode. With the
 ``clk_pcs`` mux beside its pin, the longest branch would be about 140 um (about 75 ps in the
 design review's estimate), and a tree of 270 ps would have put shift
-mode at about 425 ps. The ``clk_pcs`` registers lie along the south-west edge and have no clock
-gate, so their tree is padded at its root to the common target.
+mode at about 425 ps. The ``clk_pcs`` registers lie along the south-west edge, and their tree is
+padded at its root to the common target.
+
+The table was derived with each gate above a tree of its own. In release 1.2 a gate drives its
+registers directly and takes the place of a leaf buffer (`Clock gates`_).
 
 The ``clk_cfg`` tree is trimmed at its root to the mean ``clk_core`` latency at the 2:1 crossing
 registers. Because both shift branches are padded to the same delay, the two trees then also
 agree in shift mode.
 
+The root delay chains of ``clk_pcs`` and ``clk_cfg`` are fixed in a column of rows beside their
+mux. Legalization spread a chain that stood on one point, which added 13 ps on the ``clk_pcs``
+root in release 1.1.
+
 The macros' clock pins are left off during tree synthesis and connected afterwards to leaf nets of
 their domain's register tree, so that each arrives within 30 ps of the registers that drive it. The
 receive and transmit FIFO macros hang ``wclk`` and ``rclk`` on the trees of their writing and
-reading domains. Clock gates are ICG cells behind ``vesoul_clock_gate``, with the test enable on
-``scan_en``. They gate the lane summary file, the port configuration and the status bank.
+reading domains.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are ICG cells with the test enable on ``scan_en``, so that a shift clocks every flop.
+The RTL instantiates 128 of them behind ``vesoul_clock_gate``, for the lane summary file, the port
+configuration and the status bank. From release 1.2 synthesis adds the others. Registers that
+share an enable, at least 4 of them, get one ``ICGx1_ASAP7_75t_SL`` in place of a feedback mux
+each. The test enable of these gates is tied low in synthesis and joined to ``scan_en`` with the
+scan flops at the floorplan stage.
+
+A register whose synchronous reset overrides its enable is first rewritten into the form whose
+enable overrides the reset, with the enable or the reset as its new enable. A gate on the enable
+alone would never clock the reset in.
+
+Macro clocks get no gate. A compiled SRAM gates its own clock with its enable, and the clock pins
+of the two-clock macros are the first hold risk.
+
+Synthesis found 1,489 plain registers, 4,492 with an enable, 1,169 with a synchronous reset, 525
+whose reset overrides the enable and 267 whose enable overrides the reset. After gating, the 757
+registers of enable groups with fewer than 4 members keep their feedback mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before gating
+     - after gating
+   * - clock gates in the netlist
+     - 128
+     - 223 (95 added)
+   * - registers behind the added gates
+     - 0
+     - 4,528
+   * - synthesized cells
+     - 35,480
+     - 33,073
+
+Each gate is cloned before the trees are built, so that each copy serves a group of at most 20
+registers within 24 um of half perimeter. The groups are found by halving the longer side of the
+registers' spread until both bounds hold, and each copy stands at the centre of its group. A copy
+is sized by its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers served
+     - gate
+   * - up to 8
+     - ``ICGx2_ASAP7_75t_SL``
+   * - 9 to 14
+     - ``ICGx3_ASAP7_75t_SL``
+   * - 15 to 20
+     - ``ICGx4_ASAP7_75t_SL``
+
+The enable nets are repaired for slew and fanout after the cloning. The trees are then built from
+the nets of the three root muxes only (``clock_tree_synthesis -clk_nets``), so that no gate gets a
+tree below it and each gate takes the place of a leaf buffer.
+
+The builder gives the registers without a gate a tree of their own beside the gates' tree. The
+root of that tree is delayed with fixed ``BUFx2`` delay buffers until the mean arrivals of the
+two trees meet. In ``clk_core`` they were 26 ps apart before the delay. These buffers are fixed in
+a column of rows beside the mux, as the root delay chains are.
+
+On a trial placement, the ``clk_core`` tree as built read as follows at SS on estimated
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow of release 1.1
+     - release 1.2
+   * - mean arrival
+     - 278 ps
+     - 266 ps
+   * - skew
+     - 49 ps
+     - 50.6 ps
+   * - latest arrival
+     - 301 ps
+     - 288.5 ps
 
 Test
 ----
@@ -429,10 +545,35 @@ functional domain. No chain hops between trees.
    * - ``clk_core``
      - 13
 
-Chains of one domain are balanced by length. No chain ends on the first stage of a synchronizer.
-In shift mode all trees are clocked by ``clk_scan`` through their muxes. ``scan_mode`` is static and
-is set by case analysis, 0 in ``func`` and 1 in ``shift``. ``scan_en`` is timed as an input on
-``clk_scan`` in shift mode.
+Chains of one domain are balanced by length. No chain ends on a register that captures from
+another domain, such as the first stage of a synchronizer. In shift mode all trees are clocked by
+``clk_scan`` through their muxes. ``scan_mode`` is static and is set by case analysis, 0 in
+``func`` and 1 in ``shift``. ``scan_en`` is timed as an input on ``clk_scan`` in shift mode.
+
+The chains are stitched at placement by location. In release 1.2 they are stitched again after
+the clock trees are built, in the order of the clock tree (depth first down each domain's tree,
+nearest branch first), so that consecutive flops of a chain share a clock leaf where they can. The
+second stitch keeps each chain's domain, scan ports and length, and the rule on chain ends. On the
+placement of the release flow it gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stitched by location
+     - stitched in tree order
+   * - hops between different clock leaves, ``clk_core``
+     - 3,741
+     - 612
+   * - hops between different clock leaves, ``clk_cfg``
+     - 55
+     - 15
+   * - hops between different clock leaves, ``clk_pcs``
+     - 281
+     - 42
+   * - scan hops under 10 ps of hold slack at FF
+     - 1,331
+     - 62
 
 Floorplan
 ---------
@@ -519,6 +660,23 @@ A gap between two macros, or between a macro and the core edge, is either closed
 14 um wide, because a shorter row segment gets no tap cell. The three receive FIFO macros with two
 such gaps span about 53 um, which matches the receive pins below them.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed for a later metal-only change. They are created after global placement and
+after the scan stitch, in clusters on a regular grid over the standard-cell area, so that no point
+of that area lies more than 20 um from a cluster. Each cluster holds inverters, NAND2, NOR2, AOI
+and OAI gates, a buffer and two non-scan flops (``DFFHQNx1``), of the kinds that the design uses
+most. Their inputs are tied through tie cells and their outputs are left open. The gates are
+don't-touch, and the flops are kept out of repair because they sit on no timed path.
+
+Together the spares are at least 1% of the placed cells and at most 2% of the standard-cell area.
+They are left out of the area and power goals, and the views list them (Vesoul-LTSSM
+integration, section Spare cells).
+
+The floorplan and scan check of the project leaves out non-scan flops named ``spare_*`` whose D
+and CLK are tied. It still fails on a functional scan flop that is on no chain.
+
 Power grid
 ----------
 
@@ -533,6 +691,19 @@ The macros alone draw 41 mW over about 19,000 um2, more than 2 W/mm2 before any 
 ``fakeram_32x46`` at 3 mW and 0.7 V draws 4.3 mA, which loses about 1.3% in a single M5 strap and
 its vias. Each macro therefore gets at least three ``VDD`` and ``VSS`` strap pairs on M5 across its
 M4 supply stripes, which brings that loss to about 0.4%.
+
+Hold repair
+-----------
+
+Hold is repaired at global route, on the parasitics of the routes, in both modes at SS and FF
+with a margin of 10 ps. It is repaired again on the extraction of the routed layout (``make eco``)
+with no margin. Hold is no longer repaired after the clock trees on placement parasitics, as it
+was in releases 1.0 and 1.1.
+
+A recovery stage on the routed database downsizes cells on paths whose slack is above a margin,
+and removes hold buffers that no corner and mode needs. A single buffer, or the
+set of buffers of one path, is removed at a time, and the design is re-timed at SS, TT and FF in
+both modes before the next. Removals judged each alone, as one list, would break hold at FF.
 
 Budgets
 -------
@@ -576,6 +747,26 @@ all.
 The macros' logic-driven inputs need four to six hold buffers each at about 50 ps of macro hold,
 which is 5 to 6% of the cell area, and scan adds about 2%. Hanging the macro clock pins on the
 register tree's leaves is the first measure against macro hold.
+
+Release 1.2 adds goals of its own to the sign-off configuration. The locked limits are unchanged,
+and every other figure is held as at release. Spare cells are left out of the area and power
+goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal of release 1.2
+     - limit
+     - release 1.1
+   * - standard-cell power (``power_mw`` less ``macro_power_mw``) at TT in the workload run
+     - at most 14.17 mW, 10% below release 1.1
+     - 15.74 mW
+   * - standard-cell area without spare cells
+     - at most 5,935.8 um2, 3% below release 1.1
+     - 6,119.4 um2
+   * - hold buffers
+     - at most 2.5% of standard-cell area, with hold met at SS, TT and FF in both modes
+     - within the 10% limit
 
 Timing targets
 --------------
@@ -746,6 +937,13 @@ reset, and the targets that the sign-off command does not measure: skew and inse
 domain in both modes, the hold accounting by class and corner from the routed database with the
 worst hold slack per clock group and mode, and the SLVT share.
 
+A gate on the enable alone of a register with a synchronous reset would lose the reset. An extra
+bench (``tests/bench/vesoul_gate_reset_tb.sv``) covers this case. It asserts ``rst_core_n`` in
+mid-traffic while the enable of ``MALFORMED_COUNT`` is low, and then reads the counter in the
+first cycle that ready allows. Sign-off runs it on the RTL, and ``scripts/gate_reset_sim``
+runs it on the synthesized netlist. A netlist whose gates take the enable alone must fail it
+(``make check-gate-reset-bad``).
+
 Sign-off
 --------
 
@@ -756,3 +954,9 @@ design against the floorplan and scan targets. ``make signoff`` rebuilds the blo
 checkout to GDS and runs the full command with the project's scripts. The block is signed off when
 one such run gives SIGNOFF PASS in both modes at every corner within the hold-buffer budget. Until
 then each miss stands in ``signoff/pending`` with its figure.
+
+Release 1.2 is run from a clone that sees the locked files, so that the lock check compares the
+testbench with the locked one. Releases 1.0 and 1.1 are rebuilt in a clone without them, because
+their commands fail in a clone that sees them. The ``[frozen]`` table of the configuration starts
+from the floorplan database of release 1.0, which ``make`` builds from that release's commit in a
+worktree of its own.
