@@ -29,7 +29,7 @@ OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M KB' openroad -no_init
 run = mkdir -p $(LOGS); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; false; }
 
 .PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc eco finish views signoff frozen-start \
-  clean FORCE
+  spares clean FORCE
 
 all: place
 
@@ -71,7 +71,8 @@ $(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/global_place
 
 # repair and detailed placement
 $(STAMPS)/place: FORCE $(BUILD_DIR)/3_1_global_place.odb
-	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/3_1_global_place.odb -- "vt $(VT)"
+	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(SETTINGS) $(SDC) \
+	  $(BUILD_DIR)/3_1_global_place.odb -- "vt $(VT)"
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 	$(call run,$(OPENROAD) flow/place.tcl,3_place)
@@ -259,6 +260,15 @@ $(STAMPS)/views_done: $(STAMPS)/views
 	done
 	@touch $@
 
+# picture of the final layout with the spare clusters marked, and the spares'
+# leakage at TT, after make views
+spares: $(STAMPS)/views_done flow/layout_image.py scripts/spare_report.tcl
+	$(call run,klayout -zz -rd gds=$(BUILD_DIR)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$(REPORTS)/layout_spares.png -rd width=800 -rd spares=$(BUILD_DIR)/views/$(DESIGN)_spares.txt \
+	  -r flow/layout_image.py,9_spares_image)
+	$(call run,DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/spare_report.tcl,9_spares_report)
+	@grep -i 'spare' $(LOGS)/9_spares_report.log | grep -v '^\[' | tail -n 5
+
 # the views read by a small top, one corner and mode a session, after make views
 TRIAL_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),integration-trial-$(corner)-$(mode)))
 .PHONY: integration-trial $(TRIAL_RUNS)
@@ -298,7 +308,7 @@ $(FROZEN_START):
 # The sign-off run records its figures in runs/signoff.csv, and the own
 # checks run beside it, two at a time. Each part runs whatever the other
 # gives, and either failing fails the target.
-signoff: finish views $(FROZEN_START)
+signoff: finish views spares $(FROZEN_START)
 	@status=0; mkdir -p $(LOGS); \
 	$(MAKE) -k -j 2 BUILD=$(BUILD_DIR) check-floorplan check-scan check-scan-bad check-four-state check-clocks \
 	  check-hold check-slvt check-gate-reset check-gate-reset-bad integration-trial > $(LOGS)/9_own_checks.log 2>&1 & \

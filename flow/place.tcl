@@ -8,6 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # scan chains, ordered by the global placement
 source flow/scan_stitch.tcl
+source flow/spare_cells.tcl
 
 # reset synchronizer outputs
 # The second stage is an x1 flop with only QN, and each domain's reset reaches

@@ -483,6 +483,46 @@ if {$stage eq "floorplan"} {
     lappend chain_faults "[dict size $seen] of $scan_flops scan flops on the chains, $repeated on more than one"
   }
 
+  # flops off the chains
+  # The reset synchronizers (DFFASR) are not scanned. A non-scan flop named
+  # spare_ whose D and CLK are both driven by tie cells is a spare and is left
+  # out too. Every other flop must be on a chain.
+  set synchronizers 0
+  set spares 0
+  set unchained {}
+  foreach cell [all_registers -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    if {[string match DFFASR* $master]} {
+      incr synchronizers
+      continue
+    }
+    set tied 1
+    foreach pin {D CLK} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        set tied 0
+        continue
+      }
+      lassign [driver_of [$iterm getNet]] kind source
+      if {$kind ne "pin" || ![regexp {^TIE(LO|HI)} [[[$source getInst] getMaster] getName]]} {
+        set tied 0
+      }
+    }
+    if {$tied && [string match spare_* [$inst getName]] && ![string match SDF* $master]} {
+      incr spares
+    } else {
+      lappend unchained "[$inst getName] ($master)"
+    }
+  }
+  if {$unchained ne {}} {
+    lappend chain_faults "[llength $unchained] [expr {[llength $unchained] == 1 ? "flop" : "flops"}] off the chains\
+      that are neither reset synchronizers nor tied spares, such as [join [lrange $unchained 0 2] {, }]"
+  }
+
   # the chain report of the stitching must agree with the netlist
   set report_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$report_dir/scan_chains.txt"}]
   if {![file isfile $report_file]} {
@@ -508,7 +548,8 @@ if {$stage eq "floorplan"} {
     }
   }
   result chains [expr {$chain_faults eq {}}] [expr {$chain_faults eq {} ?
-    "16 chains over $scan_flops scan flops, one domain each (clk_cfg 1, clk_pcs 2, clk_core 13)" :
+    "16 chains over $scan_flops scan flops, one domain each (clk_cfg 1, clk_pcs 2, clk_core 13),\
+      $synchronizers reset synchronizers and $spares spare flops off the chains" :
     [join [lrange $chain_faults 0 5] ", "]}]
 }
 

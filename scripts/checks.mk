@@ -18,7 +18,7 @@ CHAIN_REPORT := $(BUILD)/reports/scan_chains.txt
 CLOCK_RUNS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),check-clocks-$(corner)-$(mode)))
 HOLD_RUNS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),check-hold-$(corner)-$(mode)))
 
-.PHONY: check-floorplan check-floorplan-bad check-floorplan-bad-pin check-floorplan-bad-layer \
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-bad-pin check-floorplan-bad-layer check-floorplan-bad-unchained \
   check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad \
   check-hold check-hold-bad check-slvt check-slvt-bad check-trial-bad $(CLOCK_RUNS) $(HOLD_RUNS)
 
@@ -59,10 +59,16 @@ check-floorplan:
 	$(call openroad_check,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/$(FLOORPLAN_STAGE).log,\
 	  STAGE=$(FLOORPLAN_STAGE) DB=$(FLOORPLAN_DB) CHAINS=$(CHAIN_REPORT))
 
-check-floorplan-bad:
+check-floorplan-bad: check-floorplan-bad-unchained
 	$(call apply_case,$@,tests/cases/floorplan_macro_south.tcl,$(BUILD)/3_place.odb,$(CHECKS)/floorplan_bad/macro_south.odb)
 	$(call expect_failure,$@,$(CHECKS)/floorplan_bad/macro_south.log,^FAIL orientation +not N or FN: .* S,\
 	  STAGE=place DB=$(CHECKS)/floorplan_bad/macro_south.odb CHAINS=$(CHAIN_REPORT) BUILD_DIR=$(BUILD) \
+	  THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+check-floorplan-bad-unchained:
+	$(call apply_case,$@,tests/cases/floorplan_unchained_flop.tcl,$(BUILD)/3_place.odb,$(CHECKS)/floorplan_bad/unchained_flop.odb)
+	$(call expect_failure,$@,$(CHECKS)/floorplan_bad/unchained_flop.log,^FAIL chains .* 2 flops off the chains .*spare_c00_dff_0,\
+	  STAGE=place DB=$(CHECKS)/floorplan_bad/unchained_flop.odb CHAINS=$(CHAIN_REPORT) BUILD_DIR=$(BUILD) \
 	  THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 
 check-floorplan-bad-pin:

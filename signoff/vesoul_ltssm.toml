@@ -107,3 +107,18 @@ scheme = "synchroniser"
 from = ["u_rx_fifo.u_write_pointer_sync.gray_in", "u_rx_fifo.pop_pointer_gray", "u_rx_fifo.pop_pointer[7]", "u_tx_fifo.u_write_pointer_sync.gray_in", "u_tx_fifo.pop_pointer_gray", "u_tx_fifo.pop_pointer[7]"]
 gated_by = ["core_ready_pcs", "core_ready"]
 reason = "Gray pointers of the two-clock FIFOs, two flops per bit, cleared while the core sweeps; the top bit of a Gray count equals the binary one, which synthesis merges"
+
+# release 1.2 goals, against release 1.1's sign-off figures (power_mw
+# 94.15 and macro_power_mw 78.41 on the workload at TT, cell_area_um2
+# 6119.4). The spare cells are left out of the area goal by the area that
+# flow/spare_cells.tcl prints for them, tie cells included. Their leakage
+# stays in the power goal, since sign-off reports no instance class apart.
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.17
+
+[[goal]]
+figure = "std_cell_area_without_spares_um2"
+value = "cell_area_um2 - 57.7"
+max = 5935.8
