@@ -6,6 +6,9 @@ set groups {func {clk_core clk_cfg clk_pcs} shift {clk_scan}}
 set classes {macros crossings scan ports other}
 set max_share 10.0
 
+# release 1.2 goal, tighter than the limit
+set goal_share 2.5
+
 proc fail {message} {
   puts "FAIL hold_table: $message"
   exit 1
@@ -102,7 +105,7 @@ set lines {}
 lappend lines "Hold buffers by path class" "--------------------------" ""
 lappend lines "The hold buffers were inserted once, so the inserted area is the same at every corner. A buffer" \
   "is needed at a corner where the hold slack through it, less its own delay there, is below zero" \
-  "in either mode. Shares are of [format %.1f $cell_area] um2 of standard-cell area, against a limit of [format %.0f $max_share]%." ""
+  "in either mode. Shares are of [format %.1f $cell_area] um2 of standard-cell area, against a limit of [format %.0f $max_share]% and a release 1.2 goal of [format %.1f $goal_share]%." ""
 lappend lines ".. list-table::" "   :header-rows: 1" "" \
   "   * - class" "     - buffers" "     - inserted (um2)" "     - share" \
   "     - needed at SS (um2)" "     - needed at TT (um2)" "     - needed at FF (um2)"
@@ -135,6 +138,10 @@ puts [join $lines \n]
 set total_share [expr {100.0 * [dict get $inserted total] / $cell_area}]
 if {$total_share > $max_share} {
   fail [format "hold buffers take %.2f%% of the standard-cell area, over %.0f%%" $total_share $max_share]
+}
+if {$total_share > $goal_share} {
+  fail [format "hold buffers take %.2f%% of the standard-cell area, over the release 1.2 goal of %.1f%%" \
+    $total_share $goal_share]
 }
 puts [format "PASS hold_table: %d hold buffers, %.2f%% of the standard-cell area inserted, table in %s" \
   [dict get $count total] $total_share $table]
