@@ -73,5 +73,27 @@ foreach check {max min} {
   puts $channel "\n$endpoints\n\n$paths"
   puts "worst_paths: $mode at $corner, $check: $expanded path groups expanded"
 }
+
+# endpoints near their bounds, the margin that closure left
+set bounds {10 20 50}
+puts $channel "\nendpoints within 10, 20 and 50 ps of their bound (slack in ps)"
+foreach check {max min} {
+  set paths [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max [lindex $bounds end]]
+  set counts {}
+  foreach bound $bounds {
+    set count 0
+    foreach path $paths {
+      if {[get_property $path slack] < $bound} {
+        incr count
+      }
+    }
+    lappend counts $count
+  }
+  set line [format "margin %s %s %s: %s" $mode $corner [dict get {max setup min hold} $check] \
+    [join [lmap bound $bounds count $counts {format "below %d ps %d" $bound $count}] ", "]]
+  puts $channel $line
+  puts $line
+}
 close $channel
 puts "PASS worst_paths: $report"
