@@ -489,6 +489,24 @@ module vesoul_gate_reset_tb;
     return 32'(first_lane) | 32'(width_code) << 6 | 32'(link) << 9 | 32'h0010_0000;
   endfunction
 
+  // release of rst_core_n, 32 core cycles after the main sequence asserts it,
+  // while that sequence issues its first read
+  event release_start;
+  bit   release_done;
+
+  initial begin
+    forever begin
+      @(release_start);
+      wait_core(32);
+      #0.4;
+      rst_core_n = 1'b1;
+      core_release_at = core_cycle;
+      wait_core(100);
+      traffic_on = 1'b0;
+      release_done = 1'b1;
+    end
+  end
+
   // the counters
   localparam int COUNTERS = 5;
   localparam bit [15:0] COUNTER_ADDRESS [COUNTERS] = '{ADDR_MALFORMED_COUNT, ADDR_UNOWNED_COUNT,
@@ -595,20 +613,11 @@ module vesoul_gate_reset_tb;
     core_release_at = NEVER;
     core_ready_at = NEVER;
     core_reset_watch = 1'b1;
-    fork
-      begin
-        repeat (4) @(posedge clk_cfg);
-        axi_read(first_address, first_data);
-      end
-      begin
-        wait_core(32);
-        #0.4;
-        rst_core_n = 1'b1;
-        core_release_at = core_cycle;
-        wait_core(100);
-        traffic_on = 1'b0;
-      end
-    join
+    release_done = 1'b0;
+    -> release_start;
+    repeat (4) @(posedge clk_cfg);
+    axi_read(first_address, first_data);
+    wait (release_done);
     if (core_ready_at == NEVER || read_accepted_at != core_ready_at)
       fail($sformatf("the first read of %s was not taken in the first cycle of AXI ready", first_name));
     else
