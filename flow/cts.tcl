@@ -506,51 +506,88 @@ proc mean_of {arrivals names} {
 # delay chains
 # A chain of buffers is grown at the driver of a net, one buffer at a time,
 # until the measured value is within half a step of its target. The first
-# step is taken as 15 ps, about one BUFx2 at SS. Each buffer is fixed in a
-# column of its own rows beside the location given, because legalization
-# spread a chain that stood on one point (13 ps more on the clk_pcs root).
+# step is taken as 15 ps, about one BUFx2 at SS. Each buffer is fixed on the
+# free row site nearest to the location given, one row further up for each
+# buffer, because legalization spread a chain that stood on one point (13 ps
+# more on the clk_pcs root).
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 
-proc overlaps_fixed {x y width height} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
+# fixed cells within reach of a point: taps, macros and the chains so far
+proc fixed_boxes_near {x y reach} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box xMin] < $x + $width && $x < [$box xMax] && [$box yMin] < $y + $height && $y < [$box yMax]} {
+    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc overlaps {boxes x y width height} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $x + $width && $x < $x1 && $y0 < $y + $height && $y < $y1} {
       return 1
     }
   }
   return 0
 }
 
+# The buffer takes the free site of a row nearest to the given point, moved
+# up by the slot in rows. Only rows are searched, because the channels
+# between macros have none, and a buffer fixed there had no rails.
 proc fix_in_column {inst location slot} {
   global dbu
   set block [ord::get_db_block]
   set master [$inst getMaster]
-  set row_height [$master getHeight]
-  set site_width [[lindex [$block getRows] 0] getSpacing]
-  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
   lassign $location x y
   set x [expr {round($x * $dbu)}]
-  set y [expr {round($y * $dbu)}]
-  set origin_x [$core xMin]
-  set origin_y [$core yMin]
-  set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
-  set row [expr {($y - $origin_y) / $row_height + $slot}]
-  if {$origin_y + ($row + 1) * $row_height > [$core yMax]} {
-    set row [expr {($y - $origin_y) / $row_height - $slot - 1}]
-  }
-  set y [expr {$origin_y + $row * $row_height}]
-  while {[overlaps_fixed $x $y [$master getWidth] $row_height]} {
-    incr x $site_width
-  }
-  foreach site_row [$block getRows] {
-    if {[[$site_row getBBox] yMin] == $y} {
-      $inst setOrient [$site_row getOrient]
+  set y [expr {round($y * $dbu) + $slot * $height}]
+  set reach [expr {round(30 * $dbu)}]
+  set boxes [fixed_boxes_near $x $y $reach]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {abs($row_y - $y) > $reach} {
+      continue
+    }
+    set site [$row getSpacing]
+    set low [$box xMin]
+    set high [expr {[$box xMax] - $width}]
+    if {$high < $low} {
+      continue
+    }
+    set start [expr {min(max($x, $low), $high)}]
+    set start [expr {$low + (($start - $low) / $site) * $site}]
+    for {set step 0} {$step * $site < $reach} {incr step} {
+      set found {}
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate >= $low && $candidate <= $high && ![overlaps $boxes $candidate $row_y $width $height]} {
+          set found $candidate
+          break
+        }
+      }
+      if {$found ne {}} {
+        set cost [expr {abs($found - $x) + abs($row_y - $y)}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+          set best [list $cost $found $row_y [$row getOrient]]
+        }
+        break
+      }
     }
   }
+  if {$best eq {}} {
+    error "no free site in a row within 30 um of [$inst getName]"
+  }
+  lassign $best cost x y orient
+  $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }
