@@ -204,9 +204,9 @@ set eco_setup_margin 5.0
 # Electrical repair passes over nets under case analysis, so scan_mode, which
 # reaches the three clock muxes and every scan_out gate, is released for it
 # and held at 0 again after.
-proc repair_electrical {{slew_margin 0}} {
+proc repair_electrical {} {
   unset_case_analysis [get_ports scan_mode]
-  repair_design -slew_margin $slew_margin
+  repair_design
   set_case_analysis 0 [get_ports scan_mode]
 }
 
