@@ -46,7 +46,11 @@ foreach inst [$block getInsts] {
 set hold_margin 0.0
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_electrical
+  # Sign-off's own extraction read a net of 100 um 9% over the slew limit
+  # where this stage read it under, so the repair keeps 15% of slew margin.
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 15
+  set_case_analysis 0 [get_ports scan_mode]
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
 repair_hold
