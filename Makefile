@@ -29,7 +29,7 @@ OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M KB' openroad -no_init
 run = mkdir -p $(LOGS); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; false; }
 
 .PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc eco finish views signoff frozen-start \
-  spares clean FORCE
+  spares power-breakdown clean FORCE
 
 all: place
 
@@ -268,6 +268,13 @@ spares: $(STAMPS)/views_done flow/layout_image.py scripts/spare_report.tcl
 	  -r flow/layout_image.py,9_spares_image)
 	$(call run,DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/spare_report.tcl,9_spares_report)
 	@grep -i 'spare' $(LOGS)/9_spares_report.log | grep -v '^\[' | tail -n 5
+
+# standard-cell power by class from sign-off's power report of the final database
+POWER_REPORT ?= build/signoff/$(DESIGN)/power/instances.tsv
+
+power-breakdown: $(BUILD_DIR)/6_final.odb
+	$(call run,DB=$(BUILD_DIR)/6_final.odb OUT=$(REPORTS)/power_classes.tsv $(OPENROAD) scripts/power_classes.tcl,9_power_classes)
+	python3 scripts/power_breakdown.py $(POWER_REPORT) $(REPORTS)/power_classes.tsv | tee $(REPORTS)/power_breakdown.txt
 
 # the views read by a small top, one corner and mode a session, after make views
 TRIAL_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),integration-trial-$(corner)-$(mode)))
