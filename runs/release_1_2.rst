@@ -91,3 +91,243 @@ the feedback muxes and the smaller logic (synthesis area of 9,387 um2 against 9,
 macros), about +100 um2 for the gate copies net of the leaf buffers that they replace, about
 -120 um2 of hold buffers (from 270 um2 to about 150 um2 once chains follow the tree and hold is
 repaired on routes' parasitics), and about -30 um2 of downsizing, so about 5,840 um2 (-4.6%).
+
+Baseline: the RTL of record on the release flow
+-----------------------------------------------
+
+The fold commit ``0edef87`` (the RTL of record with the release flow unchanged) ran in a worktree
+of its own at 6 threads through the views, and ``signoff run --only power,slack,placement,clocks``
+judged it (all four passed). Its layout is not release 1.1's, which was an ECO on release 1.0,
+and not byte-equal to any earlier run, but its figures sit beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (its record)
+     - baseline at ``0edef87``
+   * - setup slack, func, SS
+     - +7.9 ps
+     - +34.3 ps
+   * - hold slack, FF
+     - +6.2 ps
+     - +2.7 ps
+   * - power (of it standard cells)
+     - 94.15 mW (15.74)
+     - 94.02 mW (15.61)
+   * - standard-cell area
+     - 6,119.4 um2
+     - 6,105.3 um2
+   * - hold buffers
+     - 2,648 (4.42%)
+     - 2,648 (4.43%)
+
+The split by class (``make power-breakdown``, from ``power/instances.tsv``):
+
+::
+
+    class                        cells        mW
+    register_free                 6068     6.981
+    clock_tree_above_gates         459     5.811
+    logic                        25369     1.264
+    buffer                        2909     1.161
+    register_gated                1888     0.178
+    clock_gate                     128     0.081
+    clock_tree_below_gates         459     0.072
+    hold_buffer                   2648     0.064
+    standard cells                        15.611
+    registers behind a gate: 1888 of 7956 (23.7%)
+    registers free by synthesis form: DFF 2963 (3.691 mW), DFFE 1816 (1.824),
+      SDFF 565 (0.667), SDFFE 525 (0.570), SDFFCE 199 (0.230)
+    registers by unit: u_core.u_evaluator 3781 (3.635 mW), u_core.u_issue 973 (1.094),
+      top level 1875 (0.931), u_core 394 (0.560), u_core.u_calendar 246 (0.280), others below 0.25
+
+First release pass
+------------------
+
+``make signoff`` ran from a clean clone of ``27dec30`` beside the locked files, at the pinned 12
+threads, with an empty build folder. The flow took about 90 minutes to the views. Sign-off ended
+SIGNOFF FAIL with 23 checks passed and six failed:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 105 s
+    FAIL  grid         5 of 7 items passed, 67 s
+            fail connected/VDD: 2 pins and shapes are cut off: clk_core_registers_delay_07133/VDD, ...
+    FAIL  lvs          5 of 7 items passed, 155 s
+            fail wells: 1 n-wells reach no tap (fill every row): 102.843,53.6625 um
+    FAIL  electrical   11 of 13 items passed, 252 s
+            fail slew/func/SS: 6 pins over; worst place6463/A 0.3493 ns (at most 0.32), ...
+    ERROR coverage     1 of 2 items passed, 96 s
+            error run: ... error: '__Vfork_1__sync' was not declared in this scope; ...
+    ERROR mutants      0 of 1 items passed, 567 s
+    ERROR ir           0 of 2 items passed, 626 s
+            error drop/VDD: VDD is not in one piece; see the check grid
+    PASS  slack        42 of 42 items passed, 253 s
+    PASS  clocks       16 of 16 items passed, 506 s
+    PASS  power        5 of 5 items passed, 626 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL vesoul_ltssm (not signed off): 23 passed; failed: coverage, mutants, grid, ir, lvs, electrical
+
+Causes and fixes:
+
+- grid, LVS and IR: the delay buffer of the ungated registers' tree in ``clk_core`` was fixed at a
+  point found by arithmetic, which fell in the rowless channel between ROW_193_1 (ending at
+  101.0 um) and ROW_193_2 (starting at 138.3 um). It had no rails and no tap. The buffers of the
+  root and register-tree chains now take the nearest free site of a row (``978b788``).
+- electrical: ``status_value[4]`` (an x1 scan flop) drives a net of about 100 um to six loads,
+  which sign-off's extraction read at 349 ps of slew at SS against 320 ps, while the ECO stage's
+  repair had read it under the limit. The ECO repair now keeps 15% of slew margin (``22cc27f``).
+- coverage and mutants: Verilator could not compile the fork of the extra bench for coverage and
+  mutants. The release of ``rst_core_n`` now runs in a process of its own (``3197f57``), and
+  design, bench, coverage and mutants pass with it.
+
+The own checks passed, apart from the hold goal that the clone did not yet hold (added at
+``352d218``): the floorplan check, the scan shift of 16 chains and its bad case, the four-state
+simulation, the clock report at SS, TT and FF in both modes, hold accounting (3.08%), SLVT
+(5.9%), the integration trial at three corners in two modes, and the gated-reset simulation on
+the synthesized netlist with its bad case (the bad netlist failed with ``MALFORMED_COUNT reads
+00000005 in the first cycle after the core reset``).
+
+Results of the first pass
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - baseline (``0edef87``)
+     - first pass (``27dec30``)
+     - goal
+   * - standard-cell power (``power_mw - macro_power_mw``), TT, workload
+     - 15.61 mW
+     - 10.02 mW (-36%, -36% against release 1.1's 15.74)
+     - at most 14.17 mW
+   * - total power
+     - 94.02 mW
+     - 88.43 mW
+     -
+   * - standard-cell area without spares
+     - 6,105.3 um2
+     - 5,859.3 um2 (5,917.0 with 57.7 of spares; -4.3% against 6,119.4)
+     - at most 5,935.8 um2
+   * - hold buffers (share of standard-cell area)
+     - 2,648 (4.43%)
+     - 1,785 (3.08%)
+     - at most 2.5%
+   * - setup slack, SS, func
+     - +34.3 ps
+     - +9.8 ps
+     - at least 0
+   * - hold slack at SS, TT and FF (both modes)
+     - +18.4, not run, +2.7 ps
+     - +19.2, +11.8, +0.2 ps
+     - at least 0
+   * - ``clk_core`` skew and insertion, SS
+     - 52.4 ps, 312.7 ps
+     - 64.3 ps, 305.5 ps
+     - at most 80 and 350 ps
+   * - ``clk_scan`` insertion, SS (shift)
+     - 333.2 ps
+     - 326.7 ps
+     - at most 350 ps
+   * - clock-tree cells, clock gates
+     - 918, 128
+     - 252, 830
+     -
+   * - SLVT share
+     - 5.8%
+     - 5.9%
+     - at most 35%
+
+The split by class of the first pass:
+
+::
+
+    class                        cells        mW
+    clock_tree_above_gates         252     3.993
+    register_free                 1540     1.727
+    register_gated                6416     1.678
+    clock_gate                     830     1.277
+    buffer                        3345     0.696
+    logic                        23101     0.606
+    hold_buffer                   1785     0.045
+    spare                          560     0.000   (0.2 uW of leakage)
+    standard cells                        10.021
+    registers behind a gate: 6416 of 7956 (80.6%)
+
+Against the estimate: registers fell from 7.16 to 3.41 mW (-3.75, estimate -2.7), the tree from
+5.88 to 3.99 mW (-1.89, estimate -1.5), the gates cost +1.20 mW (estimate +0.7), and logic and
+buffers fell from 2.43 to 1.30 mW (-1.12, estimate -0.3), because the stage registers no longer
+drive their cones in bubbles. Standard-cell power came out at 10.02 mW against the estimate of
+11.9. Of the saving, the evaluator's stage enables (an RTL change) account for about 2.1 mW of
+register power (3.64 to 1.55 mW in ``u_core.u_evaluator``) and most of the logic's, and the gates
+on existing enables for the rest.
+
+Hold buffers by class (first pass, ``make check-hold``) against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1
+     - first pass
+     - needed at FF
+   * - scan
+     - 1,780 (2.97%)
+     - 124 (0.21%)
+     - 0.05%
+   * - macros
+     - not in its record by count
+     - 211 (0.36%)
+     - 0.31%
+   * - ports
+     - not in its record by count
+     - 269 (0.46%)
+     - 0.27%
+   * - other (same-domain functional paths)
+     - not in its record by count
+     - 1,180 (2.03%)
+     - 1.38%
+   * - total
+     - 2,648 (4.42%)
+     - 1,785 (3.08%)
+     - 2.01%
+
+The re-stitch in tree order and the repair at global route took the scan class from 2.97% to
+0.21%. What is left is the other class: register-to-register paths inside ``clk_core`` between
+gated and ungated leaves, whose skew rose from 52 to 64 ps with the gates. The recovery stage that
+removes the buffers that no corner and mode needs, one buffer or one path's set at a time, and
+downsizes cells with room (``flow/recover.tcl``) was not finished and tested in time for the
+release pass, so neither it nor the downsizing measure ran; the hold goal stays open in
+``signoff/pending`` at 3.08% (second pass below).
+
+Margin that closure left, endpoints within 10, 20 and 50 ps of their bound at SS and FF
+(``make worst-paths``; whole worst paths in ``runs/release_1_2_worst_paths.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - baseline (10 / 20 / 50 ps)
+     - first pass (10 / 20 / 50 ps)
+   * - setup, func, SS
+     - 0 / 0 / 36
+     - 1 / 1 / 47
+   * - setup, shift, SS
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+   * - hold, func, SS
+     - 0 / 2 / 4,396
+     - 0 / 1 / 5,373
+   * - hold, func, FF
+     - 96 / 4,441 / 12,244
+     - 87 / 5,599 / 12,626
+   * - hold, shift, FF
+     - 101 / 4,455 / 12,688
+     - 96 / 5,643 / 13,048
+
+The recovery spent some of the setup margin (worst +9.8 ps against +34.3, one endpoint under
+10 ps) and moved hold endpoints towards their bound at FF, where hold repair now stops at the
+bound instead of 10 ps above it on the scan hops.

@@ -139,6 +139,28 @@ before the clock tree.
      - 40,137 placed cells
      - 6,119
 
+   * - `release-1-2`_ baseline (RTL of record on the release flow, 6 threads)
+     - ``0edef87``
+     - views; sign-off power, slack, placement and clocks passed
+     - +34.3 (``clk_core``)
+     - 0
+     - +2.7 (func, FF)
+     - 0
+     - 0
+     - 39,928 logic cells
+     - 6,105
+
+   * - `release-1-2`_ first release pass (``make signoff`` from a clean clone)
+     - ``27dec30``
+     - GDS, views, sign-off and own checks; SIGNOFF FAIL (grid, LVS, IR, electrical, coverage, mutants)
+     - +9.8 (``clk_core``)
+     - 0
+     - +0.2 (func and shift, FF)
+     - 0
+     - 0
+     - 37,829 logic cells
+     - 5,917
+
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
 .. _first-full-pass: first_full_pass.rst
@@ -149,3 +171,4 @@ before the clock tree.
 .. _fifth-full-pass: fifth_full_pass.rst
 .. _sixth-full-pass: sixth_full_pass.rst
 .. _release-1-1-eco: release_1_1_eco.rst
+.. _release-1-2: release_1_2.rst
