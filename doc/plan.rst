@@ -55,8 +55,8 @@ Release 1.2 is a new implementation of the RTL of record on the outline, pins an
 release 1.0, and is a drop-in replacement for releases 1.0 and 1.1. Sign-off's ``[frozen]``
 table judges this against the floorplan database of release 1.0 (ports, pins, pin order and
 outline), and the project keeps no comparison of its own. Release 1.2 recovers standard-cell
-power and area with stage registers that load only behind their valid, clock gates from
-synthesis and a recovery stage after routing, and adds spare cells for a later metal-only change.
+power and area with stage registers that load only behind their valid and clock gates from
+synthesis, and adds spare cells for a later metal-only change.
 Its goals are given in `Budgets`_.
 
 Units and data flow
@@ -700,10 +700,11 @@ with a margin of 10 ps. It is repaired again on the extraction of the routed lay
 with no margin. Hold is no longer repaired after the clock trees on placement parasitics, as it
 was in releases 1.0 and 1.1.
 
-A recovery stage on the routed database downsizes cells on paths whose slack is above a margin,
-and removes hold buffers that no corner and mode needs. A single buffer, or the
-set of buffers of one path, is removed at a time, and the design is re-timed at SS, TT and FF in
-both modes before the next. Removals judged each alone, as one list, would break hold at FF.
+A recovery stage on the routed database, which would downsize cells on paths whose slack is
+above a margin and remove the hold buffers that no corner and mode needs, is not part of release
+1.2. Such a stage must remove a single buffer, or the set of buffers of one path, at a time, and
+re-time the design at SS, TT and FF in both modes before the next. Removals judged each alone, as
+one list, would break hold at FF.
 
 Budgets
 -------

@@ -299,8 +299,8 @@ The re-stitch in tree order and the repair at global route took the scan class f
 0.21%. What is left is the other class: register-to-register paths inside ``clk_core`` between
 gated and ungated leaves, whose skew rose from 52 to 64 ps with the gates. The recovery stage that
 removes the buffers that no corner and mode needs, one buffer or one path's set at a time, and
-downsizes cells with room (``flow/recover.tcl``) was not finished and tested in time for the
-release pass, so neither it nor the downsizing measure ran; the hold goal stays open in
+downsizes cells with room was begun but not finished and tested in time for the release pass,
+and is not in the repository, so neither it nor the downsizing measure ran; the hold goal stays open in
 ``signoff/pending`` at 3.08% (second pass below).
 
 Margin that closure left, endpoints within 10, 20 and 50 ps of their bound at SS and FF

@@ -39,7 +39,7 @@ on the typical-only SRAM views with a 10% derate and are estimates.
 
 Still open, each in `signoff/pending`: the hold-buffer goal (3.08% against 2.5%; 1,180 buffers
 on same-domain paths between gated and ungated clock leaves), the recovery stage and its
-downsizing (`flow/recover.tcl`, not finished and not in the flow), a release run that passes from
+downsizing (begun, not finished, not in the repository), a release run that passes from
 one clean clone at the release commit and `signoff run --release`, and the items of releases 1.0
 and 1.1.
 
