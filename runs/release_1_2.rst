@@ -331,3 +331,39 @@ Margin that closure left, endpoints within 10, 20 and 50 ps of their bound at SS
 The recovery spent some of the setup margin (worst +9.8 ps against +34.3, one endpoint under
 10 ps) and moved hold endpoints towards their bound at FF, where hold repair now stops at the
 bound instead of 10 ps above it on the scan hops.
+
+Second release pass, unfinished
+-------------------------------
+
+The clone of the first pass was advanced to ``22cc27f`` (the fixes above) and ``make route`` and
+then ``make signoff`` ran in it at 12 threads. Every stage from synthesis was rebuilt, since the
+stamps follow content and the settings had changed in between. When this record was written the
+ECO stage had run and its incremental route had stopped once on DRT-1231 and was routing again,
+so the final database, the views and sign-off of this pass were not reached, and none of its
+figures below is a sign-off figure. The flow's own reports at the ECO stage, on the extraction of
+the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass, after the ECO repair
+   * - setup WNS, ``clk_core``, SS
+     - +7.9 ps
+     - +5.5 ps
+   * - hold WNS, func, over SS and FF
+     - +0.1 ps
+     - +1.0 ps
+   * - hold buffers
+     - 1,785 (3.08%)
+     - 1,704 (2.94%)
+   * - standard-cell area (with spares)
+     - 5,917.0 um2
+     - 5,908.6 um2
+   * - ECO repair in the functional mode
+     - 55 cells, 32 nets
+     - 93 cells, 75 nets (the 15% slew margin)
+
+What was not run: sign-off of the second pass, ``signoff run --release``, the own checks on its
+final database, and a single ``make signoff`` from a clean clone at the release commit.
