@@ -16,7 +16,8 @@ gates from synthesis, evaluator stage registers that load only behind their vali
 re-stitched in clock-tree order, hold repaired on global-route parasitics, and 490 spare cells.
 Its first release pass (`make signoff` from a clean clone of `27dec30` beside the locked files,
 12 threads) passed 23 sign-off checks, lock and frozen among them, and failed six, each fixed
-since (runs, release 1.2). The table gives that pass's figures. Figures that involve a macro rest
+since (runs, release 1.2). A second pass with the fixes had reached its ECO route, and not its
+sign-off, when this was written. The table gives the first pass's figures. Figures that involve a macro rest
 on the typical-only SRAM views with a 10% derate and are estimates.
 
 | target | limit or goal | release 1.2, first pass | release 1.1 | run |
