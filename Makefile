@@ -28,7 +28,7 @@ OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M KB' openroad -no_init
 # A stage's log is kept, and its tail printed when the stage fails.
 run = mkdir -p $(LOGS); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; false; }
 
-.PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc eco finish views signoff frozen-start \
+.PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc recover eco finish views signoff frozen-start \
   spares power-breakdown clean FORCE
 
 all: place
@@ -98,14 +98,15 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/function
 	$(MAKE) ci-flow place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out $(SIGNOFF_CI)/early
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-spares-bad
 
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
-eco: $(BUILD_DIR)/5_eco.odb
+recover: $(BUILD_DIR)/5_2_recover.odb
+eco: $(BUILD_DIR)/5_closure.odb
 finish: $(BUILD_DIR)/6_final.gds $(REPORTS)/layout.png
 views: $(STAMPS)/views_done
 
@@ -152,7 +153,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 
 # extraction of the routed layout, in a session of its own
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/extract.tcl
-	$(call run,$(OPENROAD) flow/extract.tcl,5_3_extract)
+	$(call run,EXTRACT=5_route $(OPENROAD) flow/extract.tcl,5_3_extract)
 
 # setup slack of the worst endpoints, global-route estimate against extraction
 correlation: $(REPORTS)/correlation.txt
@@ -166,54 +167,105 @@ layer-rc: $(BUILD_DIR)/5_route.spef flow/layer_lengths.tcl flow/layer_rc_fit.py
 	$(call run,$(OPENROAD) flow/layer_lengths.tcl,5_7_layer_lengths)
 	python3 flow/layer_rc_fit.py $(BUILD_DIR)/5_route.spef $(REPORTS)/layer_lengths.txt | tee $(REPORTS)/layer_rc.txt
 
-# ECO on the routed layout: repair on its own extraction, in each mode
-$(STAMPS)/eco_func: FORCE $(BUILD_DIR)/5_route.spef
-	@$(STAMP) $@ flow/eco.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef -- "vt $(VT)"
+# recovery on the routed layout: downsizing and hold buffers that no corner
+# and mode needs, with the shift mode surveyed first and checked last
+RECOVER_INPUTS := flow/recover.tcl flow/touched_nets.tcl $(SETTINGS) $(SDC)
+
+$(STAMPS)/recover_survey: FORCE $(BUILD_DIR)/5_route.spef
+	@$(STAMP) $@ $(RECOVER_INPUTS) $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef -- "vt $(VT)"
+
+$(BUILD_DIR)/recover_survey.txt: $(STAMPS)/recover_survey
+	$(call run,RECOVER=survey $(OPENROAD) flow/recover.tcl,5_3_recover_survey)
+
+$(BUILD_DIR)/5_2_1_recover_func.odb: $(BUILD_DIR)/recover_survey.txt
+	$(call run,RECOVER=func $(OPENROAD) flow/recover.tcl,5_3_recover_func)
+
+$(BUILD_DIR)/5_2_recover.odb: $(BUILD_DIR)/5_2_1_recover_func.odb
+	$(call run,RECOVER=shift $(OPENROAD) flow/recover.tcl,5_3_recover_shift)
+	@cat $(REPORTS)/recover_summary.txt
+
+# ECO on the routed layout: repair on its own extraction, in each mode, then
+# route the changed nets. ECO_START=5_route leaves the recovery out.
+ECO_START ?= 5_2_recover
+export ECO_START
+ECO_INPUTS := flow/eco.tcl flow/touched_nets.tcl flow/reports.tcl $(SETTINGS) $(SDC)
+
+$(STAMPS)/eco_func: FORCE $(BUILD_DIR)/5_route.spef $(BUILD_DIR)/$(ECO_START).odb
+	@$(STAMP) $@ $(ECO_INPUTS) $(BUILD_DIR)/$(ECO_START).odb $(BUILD_DIR)/5_route.spef -- "vt $(VT)"
 
 $(BUILD_DIR)/5_3_eco_func.odb: $(STAMPS)/eco_func
-	$(call run,MODE=func $(OPENROAD) flow/eco.tcl,5_3_eco_func)
+	$(call run,ECO_PASS=eco MODE=func $(OPENROAD) flow/eco.tcl,5_4_eco_func)
 	@cat $(REPORTS)/eco_func_changes.txt $(REPORTS)/eco_func_summary.txt
 
 $(STAMPS)/eco_shift: FORCE $(BUILD_DIR)/5_3_eco_func.odb
-	@$(STAMP) $@ flow/eco.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/5_3_eco_func.odb -- "vt $(VT)"
+	@$(STAMP) $@ $(ECO_INPUTS) $(BUILD_DIR)/5_3_eco_func.odb -- "vt $(VT)"
 
 $(BUILD_DIR)/5_4_eco_shift.odb: $(STAMPS)/eco_shift
-	$(call run,MODE=shift $(OPENROAD) flow/eco.tcl,5_4_eco_shift)
+	$(call run,ECO_PASS=eco MODE=shift $(OPENROAD) flow/eco.tcl,5_4_eco_shift)
 	@cat $(REPORTS)/eco_shift_changes.txt $(REPORTS)/eco_shift_summary.txt
 
-# detailed route of the nets that both repairs changed, and of every net in a
-# session of its own when the incremental route stops
-$(STAMPS)/eco_route: FORCE $(BUILD_DIR)/5_4_eco_shift.odb
-	@$(STAMP) $@ flow/eco_route.tcl $(SETTINGS) $(BUILD_DIR)/5_4_eco_shift.odb
-
-# Up to three incremental attempts, each taking up the pins that DRT-1231
-# named in the one before.
-ECO_BLOCKED_PINS := $(BUILD_DIR)/eco_route_blocked_pins.txt
-
-$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco_route
-	@rm -f $(ECO_BLOCKED_PINS); touch $(ECO_BLOCKED_PINS); routed=0; \
+# detailed route of the nets that both modes changed, and of every net in a
+# session of its own when the incremental route stops. Up to three
+# incremental attempts, each taking up the pins that DRT-1231 named in the
+# one before.
+define eco_route
+	@rm -f $(BUILD_DIR)/$(1)_blocked_pins.txt; touch $(BUILD_DIR)/$(1)_blocked_pins.txt; routed=0; \
 	for attempt in 1 2 3; do \
-	  if ( $(call run,ECO_ROUTE=incremental ECO_BLOCKED_PINS=$(ECO_BLOCKED_PINS) $(OPENROAD) flow/eco_route.tcl,5_5_eco_route_$$attempt) ); then \
+	  if ( $(call run,ECO_PASS=$(1) ECO_ROUTE=incremental ECO_BLOCKED_PINS=$(BUILD_DIR)/$(1)_blocked_pins.txt $(OPENROAD) flow/eco_route.tcl,$(2)_$$attempt) ); then \
 	    routed=1; break; \
 	  fi; \
-	  before=$$(sort -u $(ECO_BLOCKED_PINS) | wc -l); \
-	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_5_eco_route_$$attempt.log >> $(ECO_BLOCKED_PINS); \
-	  after=$$(sort -u $(ECO_BLOCKED_PINS) | wc -l); \
-	  echo "eco route attempt $$attempt stopped, blocked pins $$before before and $$after now"; \
+	  before=$$(sort -u $(BUILD_DIR)/$(1)_blocked_pins.txt | wc -l); \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/$(2)_$$attempt.log >> $(BUILD_DIR)/$(1)_blocked_pins.txt; \
+	  after=$$(sort -u $(BUILD_DIR)/$(1)_blocked_pins.txt | wc -l); \
+	  echo "$(1) route attempt $$attempt stopped, blocked pins $$before before and $$after now"; \
 	  [ $$after -gt $$before ] || break; \
 	done; \
 	if [ $$routed = 0 ]; then \
-	  $(call run,ECO_ROUTE=full $(OPENROAD) flow/eco_route.tcl,5_5_eco_route_full); \
+	  $(call run,ECO_PASS=$(1) ECO_ROUTE=full $(OPENROAD) flow/eco_route.tcl,$(2)_full); \
 	fi
-	@cat $(REPORTS)/eco_route_summary.txt
+	@cat $(REPORTS)/$(1)_route_summary.txt
+endef
+
+$(STAMPS)/eco_route: FORCE $(BUILD_DIR)/5_4_eco_shift.odb
+	@$(STAMP) $@ flow/eco_route.tcl $(SETTINGS) $(BUILD_DIR)/5_4_eco_shift.odb
+
+$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco_route
+	$(call eco_route,eco,5_5_eco_route)
+
+# closure on the extraction of the ECO's layout
+# The repair estimates the nets that it changes, and the router then makes
+# them longer or shorter. A second pass repairs hold on the new extraction,
+# and routes only if it changed anything.
+$(BUILD_DIR)/5_eco.spef: $(BUILD_DIR)/5_eco.odb flow/extract.tcl
+	$(call run,EXTRACT=5_eco $(OPENROAD) flow/extract.tcl,5_6_extract)
+
+$(STAMPS)/closure_func: FORCE $(BUILD_DIR)/5_eco.spef
+	@$(STAMP) $@ $(ECO_INPUTS) $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef -- "vt $(VT)"
+
+$(BUILD_DIR)/5_6_closure_func.odb: $(STAMPS)/closure_func
+	$(call run,ECO_PASS=closure MODE=func $(OPENROAD) flow/eco.tcl,5_7_closure_func)
+	@cat $(REPORTS)/closure_func_changes.txt $(REPORTS)/closure_func_summary.txt
+
+$(STAMPS)/closure_shift: FORCE $(BUILD_DIR)/5_6_closure_func.odb
+	@$(STAMP) $@ $(ECO_INPUTS) $(BUILD_DIR)/5_6_closure_func.odb -- "vt $(VT)"
+
+$(BUILD_DIR)/5_7_closure_shift.odb: $(STAMPS)/closure_shift
+	$(call run,ECO_PASS=closure MODE=shift $(OPENROAD) flow/eco.tcl,5_7_closure_shift)
+	@cat $(REPORTS)/closure_shift_changes.txt $(REPORTS)/closure_shift_summary.txt
+
+$(STAMPS)/closure_route: FORCE $(BUILD_DIR)/5_7_closure_shift.odb
+	@$(STAMP) $@ flow/eco_route.tcl $(SETTINGS) $(BUILD_DIR)/5_7_closure_shift.odb
+
+$(BUILD_DIR)/5_closure.odb: $(STAMPS)/closure_route
+	$(call eco_route,closure,5_8_closure_route)
 
 # fill, final database and GDS
 # The fakeram and fakeregfile macros have no GDS and stay empty cells.
 CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The final database comes from the ECO stage. FINISH_FROM=5_route streams the
+# The final database comes from the closure pass. FINISH_FROM=5_route streams the
 # routed layout without it.
-FINISH_FROM ?= 5_eco
+FINISH_FROM ?= 5_closure
 export FINISH_FROM
 
 $(STAMPS)/finish: FORCE $(BUILD_DIR)/$(FINISH_FROM).odb

@@ -1,17 +1,27 @@
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/touched_nets.tcl
 set mode $::env(MODE)
-lassign [dict get {func {5_route.odb 5_3_eco_func.odb} shift {5_3_eco_func.odb 5_4_eco_shift.odb}} $mode] input output
+set pass $::env(ECO_PASS)
+set stage ${pass}_$mode
+lassign [dict get {
+  eco_func {ECO_START 5_route 5_3_eco_func}
+  eco_shift {5_3_eco_func 5_route 5_4_eco_shift}
+  closure_func {5_eco 5_eco 5_6_closure_func}
+  closure_shift {5_6_closure_func 5_eco 5_7_closure_shift}
+} $stage] input extraction output
+if {$input eq "ECO_START"} {
+  set input $::env(ECO_START)
+}
 read_libraries {ss ff}
-read_db $build_dir/$input
+read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 
 # parasitics
-# Both sessions read the extraction of the routed database, made as sign-off
-# makes it. Nets that the functional session adds have no parasitics in the
-# shift session.
+# Both sessions of a pass read the extraction of its routed database, made as
+# sign-off makes it.
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$extraction.spef
 }
 
 # constraints as sign-off reads them
@@ -22,30 +32,19 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_dont_use [concat [dont_use_lib_cells] [get_lib_cells HB*_ASAP7_75t_*]]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-stage_report eco_${mode}_before
+stage_report ${stage}_before
 
 # state of every cell before the repair
-proc cell_state {inst} {
-  set pins [lmap iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }]
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
+set before [cell_states $block]
 
 # repair
 # The routed cells keep their places, and only new and resized cells are
-# legalized around them. Setup is repaired in the functional mode only, and
-# hold in both. Hold takes no margin here, because these are sign-off's own
-# parasitics.
+# legalized around them. Setup and design rules are repaired in the first
+# pass and in the functional mode only, and hold in both passes and modes.
+# Hold takes no margin here, because these are sign-off's own parasitics.
 set hold_margin 0.0
 global_route -start_incremental
-if {$mode eq "func"} {
+if {$stage eq "eco_func"} {
   # Sign-off's own extraction read a net of 100 um 9% over the slew limit
   # where this stage read it under, so the repair keeps 15% of slew margin.
   unset_case_analysis [get_ports scan_mode]
@@ -53,24 +52,45 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
-repair_hold
+
+# nets changed since the extraction
+# The recovery stage and the functional session leave nets whose extracted
+# network is stale or missing, and the shift session estimates them.
+set earlier {}
+if {$pass eq "eco" && $::env(ECO_START) ne "5_route"} {
+  lappend earlier recover_func recover_shift
+}
+if {$mode eq "shift"} {
+  lappend earlier ${pass}_func
+}
+foreach name $earlier {
+  if {[file exists $report_dir/${name}_nets.txt]} {
+    estimate_nets [split [string trim [exec cat $report_dir/${name}_nets.txt]] \n]
+  }
+}
+
+# A net that a repair changed keeps the extracted network of its old form,
+# which read 29 fF on a net that the router then made 7 fF, and hid a hold
+# miss of 20 ps at FF on a macro input. Such nets are estimated from their
+# pins before hold is repaired, and again after each round.
+for {set round 1} {1} {incr round} {
+  lassign [touched_nets $block $before [resized_cells $block $before] [removed_cells $block $before]] changed touched
+  estimate_nets [dict keys $touched]
+  set worst [worst_slack -min]
+  puts [format "$stage hold round %d: %d nets estimated, worst hold slack %.1f ps" $round [dict size $touched] $worst]
+  if {$worst >= $hold_margin} {
+    break
+  }
+  if {$round > 3} {
+    error "eco: hold still misses by [format %.1f [expr {-$worst}]] ps after three rounds"
+  }
+  repair_hold
+}
 
 # New and resized cells are legalized around the others, which stay locked.
 # A cell whose only change is a pin on another net keeps its place.
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend resized $name
-  }
-}
-set removed {}
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    lappend removed $name
-  }
-}
-
+set resized [resized_cells $block $before]
+set removed [removed_cells $block $before]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
@@ -85,61 +105,12 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# nets that lose their wires
-# Every net of a new, resized, moved or removed cell, and both nets of a pin
-# that moved to another net.
-set touched [dict create]
-proc touch {name} {
-  global block touched
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-    dict set touched $name $net
-  }
-}
+lassign [touched_nets $block $before $resized $removed] changed touched
+remove_wires $touched
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+write_changes $stage $changed $resized $removed $touched
 
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [cell_state $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  set old_pins {}
-  if {[dict exists $before $name]} {
-    set old_pins [lindex [dict get $before $name] 3]
-  }
-  set whole [expr {$name in $resized || [lrange [dict get $before $name] 1 2] ne [lrange $now 1 2]}]
-  foreach pin [lindex $now 3] old $old_pins {
-    if {$whole || $pin ne $old} {
-      touch [lindex $pin 1]
-      touch [lindex $old 1]
-    }
-  }
-}
-foreach name $removed {
-  foreach pin [lindex [dict get $before $name] 3] {
-    touch [lindex $pin 1]
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
-set channel [open $report_dir/eco_${mode}_changes.txt w]
-puts $channel "cells changed or added $changed, of them new or resized [llength $resized], removed [llength $removed], nets routed again [dict size $touched]"
-close $channel
-puts [exec cat $report_dir/eco_${mode}_changes.txt]
+# timing after the repair, changed nets estimated
+stage_report $stage
 
-# The changed nets keep their guides and are routed by flow/eco_route.tcl,
-# once for both modes.
-set channel [open $report_dir/eco_${mode}_nets.txt w]
-puts $channel [join [dict keys $touched] \n]
-close $channel
-
-# timing after the repair, changed nets without parasitics
-stage_report eco_$mode
-
-write_db $build_dir/$output
+write_db $build_dir/$output.odb

@@ -1,6 +1,8 @@
 source flow/settings.tcl
 read_libraries ss
-read_db $build_dir/5_4_eco_shift.odb
+set pass $::env(ECO_PASS)
+lassign [dict get {eco {5_4_eco_shift 5_eco} closure {5_7_closure_shift 5_closure}} $pass] input output
+read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -51,17 +53,18 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "eco route ($route_mode): $unrouted nets to route"
+puts "$pass route ($route_mode): $unrouted nets to route"
 
+file delete $report_dir/${pass}_route_drc.rpt
 if {$unrouted > 0} {
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt -output_maze $build_dir/eco_route_maze.log \
+  detailed_route -output_drc $report_dir/${pass}_route_drc.rpt -output_maze $build_dir/${pass}_route_maze.log \
     -drc_report_iter_step 10 -verbose 1
 }
 
 # violations left by the router
 set violations 0
-if {[file exists $report_dir/eco_route_drc.rpt]} {
-  set channel [open $report_dir/eco_route_drc.rpt]
+if {[file exists $report_dir/${pass}_route_drc.rpt]} {
+  set channel [open $report_dir/${pass}_route_drc.rpt]
   foreach line [split [read $channel] \n] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr violations
@@ -69,12 +72,12 @@ if {[file exists $report_dir/eco_route_drc.rpt]} {
   }
   close $channel
 }
-set channel [open $report_dir/eco_route_summary.txt w]
-puts $channel "eco route ($route_mode): $unrouted nets routed, $violations violations"
+set channel [open $report_dir/${pass}_route_summary.txt w]
+puts $channel "$pass route ($route_mode): $unrouted nets routed, $violations violations"
 close $channel
-puts "eco route ($route_mode): $unrouted nets routed, $violations violations"
+puts "$pass route ($route_mode): $unrouted nets routed, $violations violations"
 if {$violations > 0} {
-  error "eco route: $violations violations left by the router in $report_dir/eco_route_drc.rpt"
+  error "eco route: $violations violations left by the router in $report_dir/${pass}_route_drc.rpt"
 }
 
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$output.odb

@@ -1,7 +1,8 @@
 source flow/settings.tcl
 read_libraries ss
-read_db $build_dir/5_route.odb
+set layout $::env(EXTRACT)
+read_db $build_dir/$layout.odb
 
 # Extraction drops the router's patch wires from the open database, so it
 # runs in a session of its own and the database is not written.
-extract_layout $build_dir/5_route.spef
+extract_layout $build_dir/$layout.spef
