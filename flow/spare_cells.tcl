@@ -114,6 +114,13 @@ proc cluster_fits {x y} {
 # it does, searched on a lattice of 0.54 um within 20 um.
 set columns 7
 set rows 5
+
+# A case of tests/cases/ may give a coarser grid, to show that the distance
+# bound below stops the script.
+if {[info exists ::env(SPARE_GRID_CASE)]} {
+  source $::env(SPARE_GRID_CASE)
+}
+
 set step_x [expr {($core_x1 - $core_x0) / $columns}]
 set step_y [expr {($core_y1 - $core_y0) / $rows}]
 set clusters {}

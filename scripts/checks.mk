@@ -18,7 +18,7 @@ CHAIN_REPORT := $(BUILD)/reports/scan_chains.txt
 CLOCK_RUNS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),check-clocks-$(corner)-$(mode)))
 HOLD_RUNS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),check-hold-$(corner)-$(mode)))
 
-.PHONY: check-floorplan check-floorplan-bad check-floorplan-bad-pin check-floorplan-bad-layer check-floorplan-bad-unchained \
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-bad-pin check-floorplan-bad-layer check-floorplan-bad-unchained check-spares-bad \
   check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad \
   check-hold check-hold-bad check-slvt check-slvt-bad check-trial-bad $(CLOCK_RUNS) $(HOLD_RUNS)
 
@@ -70,6 +70,14 @@ check-floorplan-bad-unchained:
 	$(call expect_failure,$@,$(CHECKS)/floorplan_bad/unchained_flop.log,^FAIL chains .* 2 flops off the chains .*spare_c00_dff_0,\
 	  STAGE=place DB=$(CHECKS)/floorplan_bad/unchained_flop.odb CHAINS=$(CHAIN_REPORT) BUILD_DIR=$(BUILD) \
 	  THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+# A grid of 6 x 4 clusters leaves a corner of the core over 20 um from the
+# nearest one, and the placement stage stops on it.
+check-spares-bad:
+	@mkdir -p $(CHECKS)/spares_bad; ln -sf $(abspath $(BUILD))/3_1_global_place.odb $(CHECKS)/spares_bad/
+	$(call expect_failure,$@,$(CHECKS)/spares_bad/place.log,spare cells: a free point lies .* more than 20 um,\
+	  SPARE_GRID_CASE=tests/cases/spare_grid_coarse.tcl BUILD_DIR=$(CHECKS)/spares_bad timeout $(CHECK_TIMEOUT) \
+	  $(CHECK_OPENROAD) flow/place.tcl)
 
 check-floorplan-bad-pin:
 	$(call apply_case,$@,tests/cases/floorplan_pin_north.tcl,$(BUILD)/3_place.odb,$(CHECKS)/floorplan_bad/pin_north.odb)
