@@ -37,6 +37,20 @@ stage_report ${stage}_before
 # state of every cell before the repair
 set before [cell_states $block]
 
+# nets changed since the extraction
+# The recovery stage and the functional session leave nets whose extracted
+# network is stale or missing, and they are estimated before any repair.
+set earlier {}
+if {$pass eq "eco" && $::env(ECO_START) ne "5_route"} {
+  lappend earlier recover_func recover_shift
+}
+if {$mode eq "shift"} {
+  lappend earlier ${pass}_func
+}
+foreach name $earlier {
+  estimate_nets [split [string trim [exec cat $report_dir/${name}_nets.txt]] \n]
+}
+
 # repair
 # The routed cells keep their places, and only new and resized cells are
 # legalized around them. Setup and design rules are repaired in the first
@@ -51,22 +65,6 @@ if {$stage eq "eco_func"} {
   repair_design -slew_margin 15
   set_case_analysis 0 [get_ports scan_mode]
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-}
-
-# nets changed since the extraction
-# The recovery stage and the functional session leave nets whose extracted
-# network is stale or missing, and the shift session estimates them.
-set earlier {}
-if {$pass eq "eco" && $::env(ECO_START) ne "5_route"} {
-  lappend earlier recover_func recover_shift
-}
-if {$mode eq "shift"} {
-  lappend earlier ${pass}_func
-}
-foreach name $earlier {
-  if {[file exists $report_dir/${name}_nets.txt]} {
-    estimate_nets [split [string trim [exec cat $report_dir/${name}_nets.txt]] \n]
-  }
 }
 
 # A net that a repair changed keeps the extracted network of its old form,

@@ -31,6 +31,10 @@ set recover_setup_floor $setup_margin
 set recover_hold_margin $hold_margin
 set removal_hold_margin 2.0
 
+# The ECO stage repairs slew with 15% of margin below the kit's 320 ps, so a
+# net that the recovery brings over that level would only get buffers there.
+set recover_slew_limit [expr {0.85 * 320.0}]
+
 # data passed between the sessions, one key and value a line
 proc write_data {file key value} {
   set channel [open $file a]
@@ -198,6 +202,21 @@ proc pin_slacks {pin} {
   return $slacks
 }
 
+# worst transition on any pin of a net, over the corners, in ps
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {[finite $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
 proc below {slack limit} {
   expr {$slack ne "none" && $slack < $limit}
 }
@@ -346,7 +365,10 @@ proc buffer_slacks {record} {
 # setup slack, and the driver keeps the hold margin and the setup margin, or
 # what it had if that was less.
 proc removal_holds {record before} {
-  global removal_hold_margin recover_setup_margin
+  global removal_hold_margin recover_setup_margin recover_slew_limit block
+  if {[net_slew [$block findNet [dict get $record input]]] > $recover_slew_limit} {
+    return 0
+  }
   set after [buffer_slacks $record]
   foreach name [dict get $record loads] {
     lassign [dict get $after $name] setup hold
@@ -562,6 +584,20 @@ if {$step eq "func"} {
       incr reverted
     }
   }
+  # A downsized cell that drives a net over the slew level gets its old
+  # master back too.
+  foreach name [resized_cells $block $before] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [net_slew $net] > $recover_slew_limit} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+        incr reverted
+        break
+      }
+    }
+  }
+
   set downsized [resized_cells $block $before]
   set vt_only 0
   foreach name $downsized {
