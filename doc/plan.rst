@@ -696,15 +696,28 @@ Hold repair
 -----------
 
 Hold is repaired at global route, on the parasitics of the routes, in both modes at SS and FF
-with a margin of 10 ps. It is repaired again on the extraction of the routed layout (``make eco``)
-with no margin. Hold is no longer repaired after the clock trees on placement parasitics, as it
-was in releases 1.0 and 1.1.
+with a margin of 10 ps. Hold is no longer repaired after the clock trees on placement parasitics,
+as it was in releases 1.0 and 1.1.
 
-A recovery stage on the routed database, which would downsize cells on paths whose slack is
-above a margin and remove the hold buffers that no corner and mode needs, is not part of release
-1.2. Such a stage must remove a single buffer, or the set of buffers of one path, at a time, and
-re-time the design at SS, TT and FF in both modes before the next. Removals judged each alone, as
-one list, would break hold at FF.
+After detailed routing the layout is extracted, and a recovery stage (``make recover``) works on
+that extraction with SS, TT and FF loaded. The shift mode is surveyed first. The functional
+session then downsizes cells and removes hold buffers, and the shift session puts back every
+removed buffer that the shift mode still needs. A cell on a path within 50 ps of its setup bound
+or 10 ps of its hold bound, in either mode and at any corner, keeps its size, as do registers,
+clock cells and macros. Hold buffers are removed one at a time, the largest first, and the design
+is re-timed at the three corners before the next removal. A removal stands only where every path
+through the buffer keeps 2 ps of hold and its setup bound. Removals judged each alone, as one
+list, would break hold at FF, because buffers that are each unneeded alone can together be
+needed. The net that takes over a removed buffer's loads is estimated from its pins until it is
+routed.
+
+The ECO stage (``make eco``) then repairs design rules and setup in the functional mode and hold
+in both, on the same extraction and with no margin. A net that the recovery or the repair has
+changed keeps the extracted network of its old form, which can hide a hold miss (a net that
+read 29 fF before the router made it 7 fF hid 20 ps at FF), so such nets are estimated from
+their pins before hold is judged. The changed nets are routed incrementally, the layout is
+extracted again, and a closure pass repairs hold on that extraction and routes only what it
+changes.
 
 Budgets
 -------

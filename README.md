@@ -96,11 +96,14 @@ Test command
 It runs `signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,coverage,mutants` (with
 the extra bench of the gated reset), the flow through placement with its gate on unconstrained
 endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early`
-on the placed database, and the project's floorplan and scan check with its bad-input cases.
+on the placed database, and the project's floorplan and scan check and the spare-cell distance
+bound, with their bad-input cases.
 
 Other targets: `make place` (synthesis to detailed placement, spare cells included), `make cts`,
-`make route`, `make eco` (repair of the routed layout on its own extraction in both modes, and
-one route of the nets that it changed), `make finish` (fill, final database and GDS), `make views`
+`make route`, `make recover` (downsizing and removal of the hold buffers that no corner and mode
+needs, on the routed layout's extraction), `make eco` (repair of the recovered layout on that
+extraction in both modes and one route of the nets that changed, then a closure pass that
+repairs hold on the new extraction and routes what it changed), `make finish` (fill, final database and GDS), `make views`
 (GDS, LEF, Liberty and SDC for each mode at SS, TT and FF, netlist, SPEF and the spare list),
 `make spares` (picture with the spare clusters marked, their leakage), `make power-breakdown`
 (standard-cell power by class from sign-off's power report), `make integration-trial`,
