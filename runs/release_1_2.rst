@@ -332,16 +332,14 @@ The recovery spent some of the setup margin (worst +9.8 ps against +34.3, one en
 10 ps) and moved hold endpoints towards their bound at FF, where hold repair now stops at the
 bound instead of 10 ps above it on the scan hops.
 
-Second release pass, unfinished
--------------------------------
+Second release pass
+-------------------
 
 The clone of the first pass was advanced to ``22cc27f`` (the fixes above) and ``make route`` and
 then ``make signoff`` ran in it at 12 threads. Every stage from synthesis was rebuilt, since the
-stamps follow content and the settings had changed in between. When this record was written the
-ECO stage had run and its incremental route had stopped once on DRT-1231 and was routing again,
-so the final database, the views and sign-off of this pass were not reached, and none of its
-figures below is a sign-off figure. The flow's own reports at the ECO stage, on the extraction of
-the routed layout:
+stamps follow content and the settings had changed in between. Its incremental ECO route stopped
+once on DRT-1231 and passed on the second attempt (439 and 952 s). The flow's own reports at the
+ECO stage, on the extraction of the routed layout:
 
 .. list-table::
    :header-rows: 1
@@ -365,5 +363,89 @@ the routed layout:
      - 55 cells, 32 nets
      - 93 cells, 75 nets (the 15% slew margin)
 
-What was not run: sign-off of the second pass, ``signoff run --release``, the own checks on its
-final database, and a single ``make signoff`` from a clean clone at the release commit.
+Sign-off of the second pass ended SIGNOFF FAIL with 28 checks passed and one failed, slack:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 257 s
+         fail hold/func/FF: -0.01949 ns (at least 0), status_value[5]$_DFF_P_/QN to
+           u_core.u_ram_port.g_slice[0].u_ram/wd_in[5]; 1 of 17614 endpoints miss
+         fail hold/shift/FF: -0.01949 ns (at least 0), the same path
+
+Grid, LVS, IR, electrical, coverage and mutants, the first pass's failures, passed. Standard-cell
+power was 10.09 mW, area without spares 5,850.9 um2 and setup +5.8 ps. The own checks passed
+apart from the hold goal (2.94%).
+
+The miss came from the ECO stage. Its design repair had upsized ``_29062_`` to ``INVx2`` and
+split ``status_value[5]``, but the split net kept the extracted network of its old form. Timed on
+that stale network (29.5 fF of wire), the path read +33.4 ps at FF, so hold repair left it. The
+router made the net 7.3 fF, and the path read -19.5 ps. The ECO stage now estimates every net
+that a repair has changed from its pins before it judges hold, and again after each round of hold
+repair. On the same routed database it then read -23.0 ps, repaired it with 8 buffers and ended
+at +1.0 ps. Since an estimate is still not the extraction, a closure pass follows the ECO route.
+The layout is extracted again, hold is repaired on that extraction in both modes, and only what
+changed is routed.
+
+Recovery stage, trials on the second pass's routed database
+-----------------------------------------------------------
+
+``flow/recover.tcl`` ran on copies of the second pass's ``5_route.odb`` and ``5_route.spef``, at 3
+to 6 threads, in three sessions (shift survey, functional recovery, shift check), followed by the
+ECO stage's functional session. Each trial changed one rule and was judged on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - hold buffers removed (func, put back in shift, net)
+     - cells downsized
+     - ECO design repair after it
+     - hold buffers after the ECO's hold repair
+   * - removal margin 10 ps
+     - 189, 68, 121 (12.3 um2)
+     - 736 (13.7 um2)
+     - not run
+     - about 2.74% (before the ECO)
+   * - removal margin 2 ps
+     - 376, 68, 308 (31.4 um2)
+     - 736 (13.7 um2)
+     - 89 slew violations, 125 buffers in 75 nets (+24.5 um2)
+     - 1,398 (2.42%)
+   * - removal margin 2 ps, slew level kept
+     - 376, 68, 308 (31.4 um2)
+     - 671 (10.1 um2)
+     - 25 slew violations, 29 buffers in 20 nets
+     - 1,398 (2.43%)
+
+The shift mode binds most hold buffers. In the survey, 1,497 of the 1,698 buffers had less than
+10 ps of hold left in that mode at some corner once their own delay was taken off, because
+``scan_en`` is free there and every functional path is timed on ``clk_scan`` as well. With a
+10 ps margin only about 200 buffers were candidates. A removal now stands where every path
+through the buffer keeps 2 ps, since only the one net that takes over the loads is timed on an
+estimate, and the closure pass repairs hold on the extraction after the route.
+
+Without a slew rule the downsizing brought 66 more nets within the ECO stage's slew level (15%
+below the kit's 320 ps), and the ECO then buffered them, which gave back more area than the
+downsizing had saved. A downsized cell that drives a net over 272 ps now gets its old master
+back, and no buffer is removed where the merged net would be over that level. Of the 671 cells
+downsized, 420 changed only their threshold voltage (SLVT to LVT on paths with room), which keeps
+SLVT where a path needs it.
+
+Worst slack per corner and mode before and after the recovery (``reports/recover_summary.txt``
+of the last trial, before the ECO):
+
+.. code-block:: text
+
+   mode   corner group     setup before  setup after  hold before   hold after
+   func   ss     clk_core           3.8          3.8         18.1         18.1
+   func   tt     clk_core         301.1        301.1          8.7          8.7
+   func   ff     clk_core         355.2        348.4         -0.8         -0.8
+   shift  ss     clk_scan        3600.2       3700.4         18.1         18.1
+   shift  ff     clk_scan        4809.7       4865.3         -0.8         -0.8
+
+   run time: survey 86 s, downsizing 253 s, hold buffers 9 s, functional session 388 s,
+   shift session 101 s
+
+The -0.8 ps at FF was there before the recovery (the ECO stage repairs it), and no endpoint lost
+slack under the margins.
+
