@@ -187,7 +187,7 @@ ports, of Vesoul-LTSSM interface.
    * - The recovery stage removes a list of hold buffers, each judged alone with the others in place. Buffers that are each unneeded alone can together be needed, and their removal breaks hold at FF.
      - serious
      - One buffer, or the set of one path, is removed at a time, and the design is re-timed at SS, TT and FF in both modes before the next removal.
-     - none yet: the recovery stage is not part of release 1.2 (``signoff/pending``, hold_buffer_goal), so no buffer is removed after route
+     - ``flow/recover.tcl``, which re-times SS, TT and FF after each removal in the functional mode and puts back, in the shift mode, each removed buffer that this mode needs; the closure pass, which repairs hold on the extraction after the route; and sign-off's hold at FF in both modes (runs, release 1.2)
    * - A release run in a clone without the locked files never compares the testbench with the locked one, and the commands of releases 1.0 and 1.1 fail in a clone that has them.
      - moderate
      - Release 1.2 is run from a clone that sees the locked files, and releases 1.0 and 1.1 are rebuilt in a clone without them.
