@@ -297,14 +297,14 @@ Hold buffers by class (first pass, ``make check-hold``) against release 1.1:
 
 The re-stitch in tree order and the repair at global route took the scan class from 2.97% to
 0.21%. What is left is the other class: register-to-register paths inside ``clk_core`` between
-gated and ungated leaves, whose skew rose from 52 to 64 ps with the gates. The recovery stage that
-removes the buffers that no corner and mode needs, one buffer or one path's set at a time, and
-downsizes cells with room was begun but not finished and tested in time for the release pass,
-and is not in the repository, so neither it nor the downsizing measure ran; the hold goal stays open in
-``signoff/pending`` at 3.08% (second pass below).
+gated and ungated leaves, whose skew rose from 52 to 64 ps with the gates. The recovery stage,
+which removes the buffers that no corner and mode needs and downsizes cells with room, was not in
+the first pass. It came with the third pass and the release run below, which met the goal at
+2.44%.
 
 Margin that closure left, endpoints within 10, 20 and 50 ps of their bound at SS and FF
-(``make worst-paths``; whole worst paths in ``runs/release_1_2_worst_paths.txt``):
+(``make worst-paths``; the whole worst paths of the release run in
+``runs/release_1_2_worst_paths.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -312,21 +312,27 @@ Margin that closure left, endpoints within 10, 20 and 50 ps of their bound at SS
    * - check
      - baseline (10 / 20 / 50 ps)
      - first pass (10 / 20 / 50 ps)
+     - release run (10 / 20 / 50 ps)
    * - setup, func, SS
      - 0 / 0 / 36
      - 1 / 1 / 47
+     - 1 / 1 / 35
    * - setup, shift, SS
+     - 0 / 0 / 0
      - 0 / 0 / 0
      - 0 / 0 / 0
    * - hold, func, SS
      - 0 / 2 / 4,396
      - 0 / 1 / 5,373
+     - 0 / 1 / 5,438
    * - hold, func, FF
      - 96 / 4,441 / 12,244
      - 87 / 5,599 / 12,626
+     - 195 / 5,813 / 12,778
    * - hold, shift, FF
      - 101 / 4,455 / 12,688
      - 96 / 5,643 / 13,048
+     - 202 / 5,854 / 13,483
 
 The recovery spent some of the setup margin (worst +9.8 ps against +34.3, one endpoint under
 10 ps) and moved hold endpoints towards their bound at FF, where hold repair now stops at the
@@ -449,3 +455,174 @@ of the last trial, before the ECO):
 The -0.8 ps at FF was there before the recovery (the ECO stage repairs it), and no endpoint lost
 slack under the margins.
 
+Third release pass
+------------------
+
+``make signoff`` ran from a clean clone of ``5c77547`` beside the locked files, at 12 threads.
+While it was routing, the clone was advanced to ``e380abb``, which changed only
+``flow/recover.tcl`` and ``flow/eco.tcl`` (the slew level of the recovery and the estimate of the
+recovery's nets ahead of the ECO's design repair), so the stages from the recovery on ran that
+code. The Makefile and every input of the earlier stages were the same in both commits. This pass
+is therefore not a single run at one commit, and the release run below repeats it. It took
+7,219 s, with the release run and a CI run beside it for the last hour.
+
+The stages after routing, from the flow's logs:
+
+.. code-block:: text
+
+   recovery   downsized cells 661 (410 by threshold voltage only), 168 taken back, 9.9 um2
+              hold buffers 1698, 370 removed and 1 put back in the functional mode,
+              68 put back in the shift mode; removed 302, 30.8 um2
+   eco_func   design repair and setup; hold round 1: 69 nets estimated, worst -23.2 ps;
+              round 2: 76 nets estimated, worst +0.4 ps
+   eco route  2513 nets routed, 0 violations, first attempt, 1,188 s
+   closure    func and shift: worst hold +0.9 ps on the new extraction, nothing repaired,
+              0 nets routed
+
+Sign-off ended SIGNOFF PASS with 29 checks passed (antenna, rebuilt, levels, faults and record not
+applicable), and every own check passed, the hold goal among them (1,403 buffers, 2.44%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second pass
+     - third pass
+   * - standard-cell power, TT, workload
+     - 10.09 mW
+     - 10.06 mW
+   * - standard-cell area without spares
+     - 5,850.9 um2
+     - 5,811.1 um2
+   * - setup, SS
+     - +5.8 ps
+     - +9.3 ps
+   * - hold, FF
+     - -19.5 ps
+     - +0.9 ps
+   * - hold buffers
+     - 1,704 (2.94%)
+     - 1,403 (2.44%)
+   * - SLVT
+     - 6.1%
+     - 5.1%
+   * - ``clk_core`` skew and insertion, SS
+     - 69.4, 303.2 ps
+     - 68.7, 303.0 ps
+   * - ``clk_scan`` insertion, SS
+     - 326.7 ps
+     - 324.2 ps
+
+Hold accounting of the third pass by class, shift mode at FF, where the most is needed:
+
+.. code-block:: text
+
+   class      buffers   area um2   share   needed here (shift ff)
+   macros         129       13.2   0.22%      11.1 um2
+   crossings        0        0.0   0.00%       0.0 um2
+   scan            44        4.5   0.08%       3.5 um2
+   ports          210       21.4   0.37%      21.2 um2
+   other         1020      103.9   1.77%      82.0 um2
+   total         1403      143.0   2.44% of 5868.8 um2 of logic cells
+
+The port class now holds only what the shift mode needs, and most of the rest of the other class
+is needed at TT or FF in one mode or the other.
+
+Release run
+-----------
+
+``make signoff`` ran from a clean clone of ``72e779c`` beside the locked files, with an empty
+build folder, at 12 threads. It took 7,641 s (2 h 7 min), sharing the machine with the third
+pass's sign-off for its first 45 minutes. Every stage up to the clock trees gave the same files as
+the third pass. The global-route and routed databases differed in their bytes, and the final DEF
+was the same, with equal figures. Sign-off ended SIGNOFF PASS with 29 checks passed and antenna, rebuilt, levels, faults and
+record not applicable. Lock passed, so ``tb/`` equals the locked testbench. Every own check passed,
+and each bad-input case failed as expected. ``signoff run signoff/vesoul_ltssm.toml --release``
+then ran in the same clone (``--out build/signoff/release``, 738 s) and ended SIGNOFF PASS with 30
+checks, record among them. The figures written to ``runs/signoff.csv`` are this run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - baseline (``0edef87``)
+     - release run (``72e779c``)
+     - limit or goal
+   * - standard-cell power (``power_mw - macro_power_mw``), TT, workload
+     - 15.61 mW
+     - 10.06 mW (-36% against release 1.1's 15.74)
+     - at most 14.17 mW
+   * - total power
+     - 94.02 mW
+     - 88.46 mW
+     -
+   * - standard-cell area without spares
+     - 6,105.3 um2
+     - 5,811.1 um2 (5,868.8 with spares; -5.0% against 6,119.4)
+     - at most 5,935.8 um2
+   * - hold buffers (share of standard-cell area)
+     - 2,648 (4.43%)
+     - 1,403 (2.44%)
+     - at most 2.5%
+   * - setup slack, SS, func
+     - +34.3 ps
+     - +9.3 ps
+     - at least 0
+   * - hold slack at SS, TT and FF, both modes
+     - +18.4, not run, +2.7 ps
+     - +18.7, +10.5, +0.9 ps
+     - at least 0
+   * - ``clk_core`` skew and insertion, SS
+     - 52.4, 312.7 ps
+     - 68.7, 303.0 ps
+     - at most 80 and 350 ps
+   * - ``clk_scan`` insertion, SS (shift)
+     - 333.2 ps
+     - 324.2 ps
+     - at most 350 ps
+   * - SLVT share
+     - 5.8%
+     - 5.1%
+     - at most 35%
+   * - placed cells
+     - 39,928 logic cells
+     - 36,908 (35,222 logic, 283 clock tree, 1,403 hold buffers) and 560 spare cells
+     -
+   * - throughput, latency
+     - 497, 9
+     - 497, 9
+     - 495 records per 1,000 cycles, 12 cycles
+
+The split by class of the release run (``make power-breakdown``):
+
+::
+
+    class                        cells        mW
+    clock_tree_above_gates         252     4.030
+    register_free                 1540     1.723
+    register_gated                6416     1.679
+    clock_gate                     830     1.305
+    buffer                        3366     0.677
+    logic                        23101     0.602
+    hold_buffer                   1403     0.039
+    spare                          560     0.000   (0.2 uW of leakage)
+    standard cells                        10.055
+    registers behind a gate: 6416 of 7956 (80.6%)
+
+The recovery's downsizing took 0.03 mW off the second pass's split (10.09 mW), and most of its
+effect is on area. Its estimate in the plan of this record was about -30 um2. It gave -9.9 um2,
+because cells within 50 ps of setup or 10 ps of hold in either mode, and every cell whose net
+would come near the slew level, keep their size. The hold buffers fell by 302 (30.8 um2) in the
+recovery and rose by 7 in the ECO's hold repair. Their estimate was 150 um2 once chains follow
+the tree. They ended at 143.0 um2.
+
+Hold at FF rests on +0.9 ps (``u_tx_fifo.u_regfile.g_slice[0].u_regfile/wdata_in[23]``, both
+modes), since the ECO and closure passes repair hold on the extraction with no margin. Setup rests
+on +9.3 ps at one endpoint. The margin counts above show 195 functional and 202 shift endpoints
+within 10 ps of hold at FF, against 87 and 96 in the first pass, because the removals stop at
+2 ps.
+
+What was not run or is still open: the CI gate on unconstrained endpoints still reads the global
+placement before the spares exist (``signoff/pending``). The removal margin of 2 ps rests on the
+closure pass, which found nothing to repair in this run, so the margin was not tested against a
+miss on the extraction.

@@ -161,6 +161,39 @@ before the clock tree.
      - 37,829 logic cells
      - 5,917
 
+   * - `release-1-2`_ second release pass (the first clone advanced)
+     - ``22cc27f``
+     - GDS, views, sign-off and own checks; SIGNOFF FAIL (slack: hold -19.5 ps at FF, stale parasitics in the ECO)
+     - +5.8 (``clk_core``)
+     - 0
+     - -19.5 (func and shift, FF)
+     - 0
+     - 0
+     - 37,762 logic cells
+     - 5,909
+
+   * - `release-1-2`_ third release pass (clone of ``5c77547`` advanced to ``e380abb`` during routing)
+     - ``e380abb``
+     - recovery, ECO, closure, GDS, views, sign-off and own checks; SIGNOFF PASS, 29 checks
+     - +9.3 (``clk_core``)
+     - 0
+     - +0.9 (func and shift, FF)
+     - 0
+     - 0
+     - 37,468 logic cells
+     - 5,869
+
+   * - `release-1-2`_ release run (``make signoff`` from a clean clone, then ``--release``)
+     - ``72e779c``
+     - the whole chain, sign-off and own checks; SIGNOFF PASS, 29 checks, and 30 with ``--release``; figures equal to the third pass
+     - +9.3 (``clk_core``)
+     - 0
+     - +0.9 (func and shift, FF)
+     - 0
+     - 0
+     - 37,468 logic cells
+     - 5,869
+
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
 .. _first-full-pass: first_full_pass.rst

@@ -10,46 +10,46 @@ handed to the switch top as a hard macro.
 
 ![routed layout of release 1.2, 194.5 x 98.8 um, with the 35 spare-cell clusters marked in magenta](runs/release_1_2_layout.png)
 
-Release 1.2 is not signed off. It is a new implementation of the RTL of record, which now holds
-the counter clear of release 1.1, on the outline, pins and pin order of release 1.0, with clock
-gates from synthesis, evaluator stage registers that load only behind their valid, scan chains
-re-stitched in clock-tree order, hold repaired on global-route parasitics, and 490 spare cells.
-Its first release pass (`make signoff` from a clean clone of `27dec30` beside the locked files,
-12 threads) passed 23 sign-off checks, lock and frozen among them, and failed six, each fixed
-since (runs, release 1.2). A second pass with the fixes had reached its ECO route, and not its
-sign-off, when this was written. The table gives the first pass's figures. Figures that involve a macro rest
-on the typical-only SRAM views with a 10% derate and are estimates.
+Release 1.2 is signed off at commit `72e779c`. It is a new implementation of the RTL of record,
+which now holds the counter clear of release 1.1, on the outline, pins and pin order of release
+1.0, with clock gates from synthesis, evaluator stage registers that load only behind their
+valid, scan chains re-stitched in clock-tree order, hold repaired on global-route parasitics, a
+recovery stage on the routed layout (downsizing and removal of the hold buffers that no corner
+and mode needs), a closure pass on the extraction after the ECO route, and 490 spare cells. The
+release run was `make signoff` from a clean clone of `72e779c` beside the locked files, at 12
+threads (7,641 s), then `signoff run signoff/vesoul_ltssm.toml --release`. Both ended SIGNOFF
+PASS (29 and 30 checks, lock among them), and every own check passed (runs, release 1.2). Figures
+that involve a macro rest on the typical-only SRAM views with a 10% derate and are estimates.
 
-| target | limit or goal | release 1.2, first pass | release 1.1 | run |
+| target | limit or goal | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.02 mW (-36%) | 15.74 mW | [release 1.2](runs/release_1_2.rst) |
-| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,859.3 um2 (-4.3%) | 6,119.4 um2 | [release 1.2](runs/release_1_2.rst) |
-| hold buffers (goal) | at most 2.5% | 3.08%, open | 4.42% | [release 1.2](runs/release_1_2.rst) |
-| setup slack at SS, functional mode | at least 0 | +9.8 ps | +7.9 ps | [release 1.2](runs/release_1_2.rst) |
-| hold slack at SS, TT and FF, both modes | at least 0 | +19.2, +11.8, +0.2 ps | +25.9, +14.9, +6.2 ps | [release 1.2](runs/release_1_2.rst) |
-| skew and insertion per domain, both modes | at most 80 and 350 ps | 64.3 ps (`clk_core`, SS), 326.7 ps (`clk_scan`, SS) | 73.1, 339.9 ps | [release 1.2](runs/release_1_2.rst) |
-| slew, capacitance, fanout | Liberty and SDC | 6 pins over at SS, fixed since | none over | [release 1.2](runs/release_1_2.rst) |
-| grid, IR drop, LVS | clean, at most 3% | one delay buffer off the rows, fixed since | clean, 1.23% | [release 1.2](runs/release_1_2.rst) |
+| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.06 mW (-36%) | 15.74 mW | [release 1.2](runs/release_1_2.rst) |
+| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,811.1 um2 (-5.0%) | 6,119.4 um2 | [release 1.2](runs/release_1_2.rst) |
+| hold buffers (goal) | at most 2.5% | 2.44% (1,403) | 4.42% | [release 1.2](runs/release_1_2.rst) |
+| setup slack at SS, functional mode | at least 0 | +9.3 ps | +7.9 ps | [release 1.2](runs/release_1_2.rst) |
+| hold slack at SS, TT and FF, both modes | at least 0 | +18.7, +10.5, +0.9 ps | +25.9, +14.9, +6.2 ps | [release 1.2](runs/release_1_2.rst) |
+| skew and insertion per domain, both modes | at most 80 and 350 ps | 68.7 ps (`clk_core`, SS), 324.2 ps (`clk_scan`, SS) | 73.1, 339.9 ps | [release 1.2](runs/release_1_2.rst) |
+| slew, capacitance, fanout | Liberty and SDC | none over | none over | [release 1.2](runs/release_1_2.rst) |
+| grid, IR drop, LVS | clean, at most 3% | clean, passed | clean, 1.23% | [release 1.2](runs/release_1_2.rst) |
 | DRC, routing | clean | 0 violations, 0 router violations | the same | [release 1.2](runs/release_1_2.rst) |
 | ports, pins, pin order, outline | those of release 1.0 | sign-off `[frozen]`: 4 of 4 unchanged | the same | [release 1.2](runs/release_1_2.rst) |
-| SLVT share | at most 35% | 5.9% | 6.2% | [release 1.2](runs/release_1_2.rst) |
+| SLVT share | at most 35% | 5.1% | 6.2% | [release 1.2](runs/release_1_2.rst) |
 | spare cells | 1% of cells, 2% of area, 20 um | 490 (1.36%), 57.7 um2 (1.0%), 19.4 um | none | [release 1.2](runs/release_1_2.rst) |
 | throughput, latency | 495 records per 1,000 cycles, 12 cycles | 497, 9 | 497, 9 | [release 1.2](runs/release_1_2.rst) |
-| mutants, coverage | 85% and 70%, 90% | pass (after the bench fix), 99.2% of branches | pass | [release 1.2](runs/release_1_2.rst) |
+| mutants, coverage | 85% and 70%, 90% | pass, 99.2% of branches | pass | [release 1.2](runs/release_1_2.rst) |
 | die area | at most 19,222 um2 | 19,221.3 um2 | the same | [release 1.2](runs/release_1_2.rst) |
 
-Still open, each in `signoff/pending`: the hold-buffer goal (3.08% against 2.5%; 1,180 buffers
-on same-domain paths between gated and ungated clock leaves), the recovery stage and its
-downsizing (begun, not finished, not in the repository), a release run that passes from
-one clean clone at the release commit and `signoff run --release`, and the items of releases 1.0
-and 1.1.
+Release 1.2's margin rests on +9.3 ps of setup at SS and +0.9 ps of hold at FF, since the ECO and
+closure passes repair hold on the extraction with no margin and the recovery removes buffers down
+to 2 ps. Still open, each in `signoff/pending`: the CI gate on unconstrained endpoints, which reads
+the global placement before the spares exist, and the items of releases 1.0 and 1.1.
 
 Releases
 --------
 
 | release | commit | what it is | rebuild and judge |
 |---|---|---|---|
-| 1.2 | this branch | new implementation of the RTL of record, power and area recovery, spare cells | `make signoff` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
+| 1.2 | `72e779c` | new implementation of the RTL of record, power and area recovery, spare cells | `make signoff` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.1 | `e95c5af` | release 1.0 with the counter clear as a functional ECO | `make signoff` at that commit, in a clone without the locked files |
 | 1.0 | `8b366fa` | first signed-off release | `make signoff` at that commit, in a clone without the locked files |
 
@@ -67,7 +67,9 @@ release 1.0 and +5.9 ps for release 1.1, hold at FF +5.7 and +5.75 ps, power 94.
 94.151 mW, wire length 295,240 and 298,410 um. Release 1.0's margin therefore rests on about
 +14 ps of setup and +5.7 ps of hold, and release 1.1's on about +6 ps of setup and +5.7 ps of
 hold. The fold of the RTL of record on the release flow, at 6 threads on this machine, gave
-+34.3 ps and +2.7 ps (runs, release 1.2).
++34.3 ps and +2.7 ps (runs, release 1.2). Release 1.2's third pass and its release run, at 12
+threads on this machine, wrote global-route and routed databases that differ in their bytes, and
+the same final DEF, with equal sign-off figures.
 
 Documents
 ---------
