@@ -90,8 +90,8 @@ ci-flow: $(BUILD_DIR)/3_1_global_place.odb
 	done
 
 # CI: sign-off's function checks, the flow through placement with its gate,
-# early sign-off on the placed database, and the floorplan and scan check with
-# its bad input
+# early sign-off on the placed database, the floorplan and scan check with its
+# bad input, and the reset assertion races
 SIGNOFF_CI := build/signoff
 
 ci:
@@ -99,6 +99,7 @@ ci:
 	$(MAKE) ci-flow place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out $(SIGNOFF_CI)/early
 	$(MAKE) check-floorplan check-floorplan-bad check-spares-bad
+	$(MAKE) check-reset-race
 
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)

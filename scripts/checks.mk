@@ -20,7 +20,7 @@ HOLD_RUNS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),che
 
 .PHONY: check-floorplan check-floorplan-bad check-floorplan-bad-pin check-floorplan-bad-layer check-floorplan-bad-unchained check-spares-bad \
   check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad \
-  check-hold check-hold-bad check-slvt check-slvt-bad check-trial-bad $(CLOCK_RUNS) $(HOLD_RUNS)
+  check-hold check-hold-bad check-slvt check-slvt-bad check-trial-bad check-reset-race $(CLOCK_RUNS) $(HOLD_RUNS)
 
 # $(call openroad_check,SCRIPT,LOG,VARIABLES)
 # An OpenROAD run that stops without its own PASS line fails, whatever its exit code.
@@ -107,6 +107,24 @@ check-four-state:
 check-four-state-bad:
 	$(call expect_failure,$@,$(CHECKS)/four_state_bad/run.log,^unknown port_status,\
 	  scripts/four_state_sim $(CHECKS)/four_state_bad --replace rtl/vesoul_status.sv=tests/cases/four_state_status_no_reset.sv)
+
+# lone reset assertions near a clock edge, with a late arrival at part of the
+# logic forced in the bench
+RACE_DIR = $(CHECKS)/reset_race
+RACE_SOURCES := rtl/vesoul_pkg.sv $(filter-out rtl/vesoul_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.sv)
+
+check-reset-race:
+	@mkdir -p $(RACE_DIR)
+	@command -v verilator > /dev/null || { echo "FAIL check-reset-race: verilator not found"; exit 1; }
+	@timeout $(CHECK_TIMEOUT) verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal --timescale 1ns/1ps \
+	  --top-module vesoul_reset_race_tb -Mdir $(RACE_DIR)/obj $(RACE_SOURCES) tests/race/vesoul_reset_race_tb.sv \
+	  > $(RACE_DIR)/build.log 2>&1 || { echo "FAIL check-reset-race: the bench did not build, see $(RACE_DIR)/build.log"; exit 1; }
+	@timeout 300 $(RACE_DIR)/obj/Vvesoul_reset_race_tb > $(RACE_DIR)/run.log 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(PASS|FAIL|error|note|reset_race:)' $(RACE_DIR)/run.log || true; \
+	  if [ $$status -ne 0 ] || ! grep -qE '^reset_race: ([1-9][0-9]*) cases, \1 passed, 0 failed$$' $(RACE_DIR)/run.log; then \
+	    echo "FAIL check-reset-race: stopped with exit $$status or a case failed, see $(RACE_DIR)/run.log"; \
+	    exit 1; \
+	  fi
 
 # skew and insertion delay, one corner and mode per OpenROAD run
 check-clocks: $(CLOCK_RUNS)
