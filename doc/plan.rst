@@ -359,7 +359,15 @@ Each domain has its own reset port and synchronizer, with asynchronous assertion
 two cycles of its clock after the port rises. The reset synchronizers are not scanned. Functional
 registers use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous
 reset. A structure that spans two domains is reset when either domain is reset, and each side sees
-the other's reset through a synchronizer on its side.
+the other's reset through a synchronizer on its side. That synchronizer takes the AND of both reset
+ports and is followed by plain flip-flops on the same clock, so that the assertion is synchronized
+as well. These resets also enter logic that they do not reset, such as the AXI slave's completion,
+the CSR decode, the transmit FIFO's restart and the receive port's drop count, where they must
+change only at a clock edge. The cfg side and both FIFO sides have two such stages. The core side
+of the AXI handshake has four, so that after a lone ``rst_core_n`` the core clears its toggles no
+earlier than the slave stops reading them, and after a lone ``rst_cfg_n`` it stops reading the
+slave's toggles no later than they clear. Only the slave's three ready registers take the link
+reset ahead of these stages, so that they fall at the first ``clk_cfg`` edge after its assertion.
 
 .. list-table::
    :header-rows: 1

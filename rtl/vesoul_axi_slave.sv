@@ -2,6 +2,7 @@ module vesoul_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  input  logic        link_arst_n,
   input  logic        link_ready,
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -52,6 +53,10 @@ module vesoul_axi_slave (
   logic        refuse_read;
   logic        response_arrived;
   logic        cut_off;
+  logic        write_cut;
+  logic        read_cut;
+  logic        write_cut_next;
+  logic        read_cut_next;
   logic        finish_write;
   logic        finish_read;
   logic        write_address_held_next;
@@ -76,9 +81,9 @@ module vesoul_axi_slave (
   assign busy = pending || s_axi_bvalid || s_axi_rvalid;
   assign dispatch_write = !busy && write_address_held && write_data_held;
   assign dispatch_read = !busy && read_address_held && !write_address_held && !write_data_held;
-  assign dispatch = (dispatch_write || dispatch_read) && link_up;
-  assign refuse_write = dispatch_write && !link_up;
-  assign refuse_read = dispatch_read && !link_up;
+  assign refuse_write = dispatch_write && (!link_up || write_cut);
+  assign refuse_read = dispatch_read && (!link_up || read_cut);
+  assign dispatch = (dispatch_write && !refuse_write) || (dispatch_read && !refuse_read);
 
   // completion, or SLVERR when a core reset cuts the request off
   assign response_arrived = pending && link_rst_n && (response_toggle != response_seen);
@@ -95,7 +100,11 @@ module vesoul_axi_slave (
   assign rvalid_next = (s_axi_rvalid && !s_axi_rready) || refuse_read || finish_read;
   assign busy_next = pending_next || bvalid_next || rvalid_next;
 
-  // control, with registered ready signals
+  // a transaction held while the core resets is refused, even once the link is up again
+  assign write_cut_next = (write_cut && !dispatch_write) || (!link_rst_n && (write_address_held_next || write_data_held_next));
+  assign read_cut_next = (read_cut && !dispatch_read) || (!link_rst_n && read_address_held_next);
+
+  // control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address_held <= 1'b0;
@@ -104,9 +113,8 @@ module vesoul_axi_slave (
       pending <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
-      write_address_ready <= 1'b0;
-      write_data_ready <= 1'b0;
-      read_address_ready <= 1'b0;
+      write_cut <= 1'b0;
+      read_cut <= 1'b0;
     end else begin
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
@@ -114,14 +122,27 @@ module vesoul_axi_slave (
       pending <= pending_next;
       s_axi_bvalid <= bvalid_next;
       s_axi_rvalid <= rvalid_next;
-      write_address_ready <= !busy_next && !write_address_held_next && (write_data_held_next || (nothing_held_next && link_up));
-      write_data_ready <= !busy_next && !write_data_held_next && (write_address_held_next || (nothing_held_next && link_up));
+      write_cut <= write_cut_next;
+      read_cut <= read_cut_next;
+    end
+  end
+
+  // registered ready signals
+  // The link reset clears them at the first edge after its assertion, ahead of its synchronized copy.
+  // The output is not masked by it, because a drop late in the cycle can miss the master and leave a
+  // transfer that it counts as accepted. A transfer taken as that reset begins is refused with SLVERR.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_arst_n) begin
+      write_address_ready <= 1'b0;
+      write_data_ready <= 1'b0;
+      read_address_ready <= 1'b0;
+    end else begin
+      write_address_ready <= !busy_next && !write_address_held_next && link_up && (write_data_held_next || nothing_held_next);
+      write_data_ready <= !busy_next && !write_data_held_next && link_up && (write_address_held_next || nothing_held_next);
       read_address_ready <= !busy_next && nothing_held_next && link_up;
     end
   end
 
-  // ready is not masked by the core reset, because a drop late in the cycle can miss the master
-  // and leave a transfer that it counts as accepted. a transfer taken as that reset begins is refused with SLVERR.
   assign s_axi_awready = write_address_ready && rst_n;
   assign s_axi_wready = write_data_ready && rst_n;
   assign s_axi_arready = read_address_ready && rst_n;

@@ -48,6 +48,10 @@ module vesoul_ltssm #(
   logic         pcs_rst_n;
   logic         link_rst_async_n;
   logic         fifo_rst_async_n;
+  logic         link_cfg_arst_n;
+  logic         link_core_arst_n;
+  logic         fifo_pcs_arst_n;
+  logic         fifo_core_arst_n;
   logic         link_cfg_rst_n;
   logic         link_core_rst_n;
   logic         fifo_pcs_rst_n;
@@ -145,32 +149,65 @@ module vesoul_ltssm #(
     .rst_n       (pcs_rst_n)
   );
 
-  // each side of a two-domain structure synchronizes the AND of both port resets, which puts both sides in reset at the same instant
+  // each side of a two-domain structure synchronizes the AND of both port resets
   assign link_rst_async_n = rst_cfg_n && rst_core_n;
   assign fifo_rst_async_n = rst_pcs_n && rst_core_n;
 
   vesoul_reset_sync u_link_cfg_reset_sync (
     .clk         (cfg_clk),
     .rst_async_n (link_rst_async_n),
-    .rst_n       (link_cfg_rst_n)
+    .rst_n       (link_cfg_arst_n)
   );
 
   vesoul_reset_sync u_link_core_reset_sync (
     .clk         (core_clk),
     .rst_async_n (link_rst_async_n),
-    .rst_n       (link_core_rst_n)
+    .rst_n       (link_core_arst_n)
   );
 
   vesoul_reset_sync u_fifo_pcs_reset_sync (
     .clk         (pcs_clk),
     .rst_async_n (fifo_rst_async_n),
-    .rst_n       (fifo_pcs_rst_n)
+    .rst_n       (fifo_pcs_arst_n)
   );
 
   vesoul_reset_sync u_fifo_core_reset_sync (
     .clk         (core_clk),
     .rst_async_n (fifo_rst_async_n),
-    .rst_n       (fifo_core_rst_n)
+    .rst_n       (fifo_core_arst_n)
+  );
+
+  // assertion synchronized as well
+  // These resets also enter logic that they do not reset, so each changes only at an edge of its clock.
+  // The core side's copy is two stages longer, so that a lone reset of either side clears the core's
+  // handshake toggles no earlier than the slave stops reading them, and masks them no later than the
+  // slave's own toggles can change.
+  vesoul_sync #(.STAGES(2)) u_link_cfg_assert_sync (
+    .clk      (cfg_clk),
+    .rst_n    (1'b1),
+    .data_in  (link_cfg_arst_n),
+    .data_out (link_cfg_rst_n)
+  );
+
+  vesoul_sync #(.STAGES(4)) u_link_core_assert_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (link_core_arst_n),
+    .data_out (link_core_rst_n)
+  );
+
+  vesoul_sync #(.STAGES(2)) u_fifo_pcs_assert_sync (
+    .clk      (pcs_clk),
+    .rst_n    (1'b1),
+    .data_in  (fifo_pcs_arst_n),
+    .data_out (fifo_pcs_rst_n)
+  );
+
+  vesoul_sync #(.STAGES(2)) u_fifo_core_assert_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (fifo_core_arst_n),
+    .data_out (fifo_core_rst_n)
   );
 
   // both FIFOs stay in reset on both sides until the sweep is done
@@ -297,6 +334,7 @@ module vesoul_ltssm #(
     .clk             (cfg_clk),
     .rst_n           (cfg_rst_n),
     .link_rst_n      (link_cfg_rst_n),
+    .link_arst_n     (link_cfg_arst_n),
     .link_ready      (link_ready),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),

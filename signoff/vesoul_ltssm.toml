@@ -84,7 +84,7 @@ reason = "every register is a 32-bit word at a word-aligned address, so the byte
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "rst_pcs_n"]
 modes = ["func"]
-reason = "each reset port enters only reset synchronizers, with asynchronous assertion and a two-stage release on the clock of the logic it resets"
+reason = "each reset port enters only reset synchronizers, with asynchronous assertion and a two-stage release on their own clock; a synchronizer whose reset also reaches logic that it does not reset is followed by two or four flip-flops on the same clock, which synchronize the assertion too"
 
 [[crossing]]
 scheme = "reset"
