@@ -106,10 +106,12 @@ The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awrea
 ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
 ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``,
 ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
-``s_axi_rvalid`` and ``s_axi_rready``. The slave serves one transaction at a time. It takes no
-address or data while a transaction is in progress or its response waits, and a write whose
-address or data it already holds is served before a read. ``scan_mode`` and ``scan_en`` are 0 in functional
-operation, and ``scan_out`` is 0 while ``scan_mode`` is 0.
+``s_axi_rvalid`` and ``s_axi_rready``. The slave serves one transaction at a time, a write before
+a read. It takes no address or data while the core serves a transaction or a response waits. It
+takes a read address only while it also holds no address or data, possibly in the same cycle as
+a write's address or data, and it takes the rest of a write that it holds even while such a read
+waits. ``scan_mode`` and ``scan_en`` are 0 in functional operation, and ``scan_out`` is 0 while
+``scan_mode`` is 0.
 
 Receive records
 ---------------
@@ -299,17 +301,19 @@ from ``CFG_COMPLETE`` is sent at 2.5 GT/s.
 In a TS1 or TS2 command, symbol 1 is the link number or PAD, symbol 2 is 0 when lane numbers are
 sent (the aggregator adds each lane's offset within the port) or PAD, symbol 3 is ``NFTS``,
 symbol 4 advertises every rate from 2.5 GT/s up to the port's maximum and sets bit 7 while a
-speed change is pending, symbol 6 holds the EC value and preset, symbols 7 and 8 hold
-``EQ_FS`` and ``EQ_LF`` in phase 1, and symbols 10 to 13 hold the TS identifier. Symbol 5 and
-symbol 9 are 0. Every symbol of IDLE, EIOS, RATE and COEFF commands is 0 except symbol 6 of
-COEFF.
+speed change is pending, symbol 6 holds the EC value and preset, and symbols 10 to 13 hold the
+TS identifier. Symbols 7 and 8 hold the FS and LF of ``EQ_FS_LF`` in a TS1 with EC 1 and are 0 in
+every other TS command. Symbol 5 and symbol 9 are 0. Every symbol of IDLE, EIOS, RATE and COEFF
+commands is 0 except symbol 6 of COEFF, which holds the preset in bits 6:3 and 0 in every other
+bit.
 
 Transmit credit protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block sends a command only while it holds a credit, and each command spends one. Every cycle
 in which ``tx_credit`` is 1 gives it one credit. The count is kept on ``clk_pcs`` and cleared
-only by ``rst_pcs_n``. The aggregator may give any number of credits, up to 255 outstanding.
+only by ``rst_pcs_n``. The aggregator gives no ``tx_credit`` before the third ``clk_pcs`` cycle
+after ``rst_pcs_n`` rises. The aggregator may give any number of credits, up to 255 outstanding.
 Commands leave in the order in which they were formed. No command is lost to back-pressure.
 The transmit FIFO holds 128 commands. When it cannot take every command that operations in
 flight may form, the evaluator issues no further record or timeout, and the receive FIFO fills.
@@ -320,14 +324,15 @@ Port status
 
 ``port_status[8p+7:8p]`` is the status of port ``p``. Bits 4:0 hold the port state of the
 table in `Training rules`_ and bits 7:5 the current rate (0 to 4). The bits change one core
-cycle after the operation that changes the port context writes it, and are 0 while
-``rst_core_n`` is asserted and during the SRAM sweep that follows it.
+cycle after the operation that changes the port context writes it, and are 0 from the first
+``clk_core`` edge after ``rst_core_n`` is asserted until the sweep ends.
 
 Registers
 ---------
 
 Every register is 32 bits wide at a word-aligned address. Reserved bits read 0. An access to an
-unmapped address gets ``SLVERR``, and a write there changes nothing. ``s_axi_wstrb`` selects the
+unmapped address gets ``SLVERR``, and a write there changes nothing. A write to ``ID`` is answered
+with ``OKAY`` and changes nothing. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the
 bytes written in every register and window word, except in the counters and ``LATENCY_MAX``
 (see `Counters`_). All counters saturate.
 
@@ -389,7 +394,7 @@ bytes written in every register and window word, except in the counters and ``LA
    * - ``0100h + 4p``
      - ``PORT_CFG[p]``
      - RW
-     - bits 5:0 first lane, bits 8:6 width (0 x1, 1 x2, 2 x4, 3 x8, 4 x16), bits 16:9 link number, bits 19:17 maximum rate, bit 20 enable (reset 0)
+     - bits 5:0 first lane, bits 8:6 width (0 x1, 1 x2, 2 x4, 3 x8, 4 x16), bits 16:9 link number (not ``F7h``, which is PAD), bits 19:17 maximum rate (0 to 4, and 5 to 7 act as 4), bit 20 enable (reset 0)
    * - ``0180h + 4p``
      - ``PORT_CTRL[p]``
      - WO
@@ -415,10 +420,16 @@ bytes written in every register and window word, except in the counters and ``LA
      - RW
      - lane ``l`` attempt ``a`` word ``k`` (0 or 1) at ``9800h + 32l + 8a + 4k``
 
-A port's lanes run from its first lane to first lane plus width minus one, and the first lane is
-a multiple of the width. A port with a reserved width, or whose lanes leave lane 63, owns no
-lane. Where enabled ports overlap, the lower port number owns the lane. ``PORT_CFG`` should be
-changed only while the port is disabled; a change while it trains takes effect for records
+A write of ``NFTS``, ``EQ_FS_LF``, ``FOM_TARGET`` or a T register is applied in one core cycle
+between the later of its two handshakes and its response. Operations in flight in that cycle may
+use the old or the new value.
+
+A port's lanes run from its first lane to first lane plus width minus one, and the first lane is a
+multiple of the width. A port with a reserved width, or whose lanes leave lane 63, owns no lane.
+Where enabled ports overlap, the lower port number owns the lane. A port that loses a lane this way
+still counts it in its consensus, with the summary and entry flag that records of the owning port
+leave on it, and with the link and lane numbers judged against the owning port. ``PORT_CFG`` should
+be changed only while the port is disabled; a change while it trains takes effect for records
 issued after the write, in the order in which they are evaluated.
 
 A ``PORT_CTRL`` write is an operation of the evaluator, applied in issue order with records and
@@ -452,7 +463,7 @@ Where a clear meets another request, the outcome is as follows.
    * - a clear of a counter that has stopped at ``FFFFFFFFh``
      - the counter reads 0, or 1 with an event in the same cycle, and counts again from there
    * - a clear while ``rst_core_n`` is asserted or during the SRAM sweep that follows
-     - no clear is applied, because ``s_axi_awready`` and ``s_axi_arready`` are 0 from the first ``clk_cfg`` edge after the reset is asserted until the sweep ends; a write whose address or data was taken before the reset or at that first edge is answered with ``SLVERR`` and clears nothing, and the counters are 0 and count nothing until the sweep ends
+     - no clear is applied, because ``s_axi_awready`` and ``s_axi_arready`` are 0 from the first ``clk_cfg`` edge after the reset is asserted until the sweep ends; a write whose address or data was taken before the reset or at that first edge is answered with ``SLVERR`` and clears nothing unless its response is already presented, and the counters are 0 and count nothing until the sweep ends
    * - a clear in progress when ``rst_cfg_n`` is asserted
      - the clear is either applied in full or not at all, and which one is free; its response is dropped, and events are counted normally in either case
    * - a clear of ``DROP_COUNT``
@@ -488,7 +499,7 @@ Lane context (256 bits, one entry per lane):
    * - ``[81:10]``
      - symbols 1 to 9 of the last TS record
    * - ``[89:82]``
-     - EIEOS records received
+     - EIEOS records received (saturates)
    * - ``[97:90]``
      - records evaluated (wraps)
    * - ``[100:98]``
@@ -504,7 +515,7 @@ Lane context (256 bits, one entry per lane):
    * - ``[139:134]``
      - LF from phase 1
    * - ``[147:140]``
-     - lane errors
+     - lane errors (saturates)
    * - ``[255:148]``
      - reserved, keeps what was written
 
@@ -534,7 +545,7 @@ Port context (138 bits, words 0 to 4, word 4 holds bits 137:128):
    * - ``[29:25]``
      - common rates of the last consensus in Recovery.RcvrCfg
    * - ``[37:30]``
-     - timeouts applied to the port
+     - timeouts applied to the port (saturates)
    * - ``[53:38]``
      - transitions (wraps)
    * - ``[54]``
@@ -555,8 +566,8 @@ Port context (138 bits, words 0 to 4, word 4 holds bits 137:128):
      - reserved, keeps what was written
 
 EQ log entry (64 bits, lane ``l`` attempt ``a``): bits 5:0 pre-cursor, 11:6 cursor, 17:12
-post-cursor, 25:18 figure of merit, 28:26 rate, 31:29 attempt, bit 32 valid, 63:33 reserved
-(written 0).
+post-cursor, 25:18 figure of merit, 28:26 rate, 31:29 attempt number ``a`` (0 to 3), the count
+before the attempt, bit 32 valid, 63:33 reserved (written 0).
 
 Training rules
 --------------
@@ -921,11 +932,13 @@ Timers
 ~~~~~~
 
 Two timer wheels of 256 slots each hold a 32-bit mask of ports per slot. The fine wheel moves to
-its next slot every ``FINE_TICK`` core cycles. The coarse wheel moves one slot for every move of
-the fine wheel from slot 255 to slot 0, before the fine wheel moves again, so after the sweep it
-leaves slot 0 only once the fine wheel has moved 256 times. Each wheel also has a generation bit,
-which changes every time the wheel moves from slot 255 to slot 0. Both wheels stand at slot 0 of
-generation 0 when the sweep that follows a core reset ends.
+its next slot every ``FINE_TICK`` core cycles. A write of ``FINE_TICK`` applies to the slot in
+progress, which ends once it has lasted the new value, or at once if it already has. The coarse
+wheel moves one slot for every move of the fine wheel from slot 255 to slot 0, before the fine
+wheel moves again, so after the sweep it leaves slot 0 only once the fine wheel has moved 256
+times. Each wheel also has a generation bit, which changes every time the wheel moves from slot 255
+to slot 0. Both wheels stand at slot 0 of generation 0 when the sweep that follows a core reset
+ends.
 
 A timer is identified by its wheel, slot and generation. Arming a timer of ``n`` slots on a wheel
 that stands at slot ``c`` of generation ``g`` when the arming operation is evaluated sets the
@@ -965,7 +978,8 @@ timeout's own. Operations issued ahead of the timeout count up to its own point 
 operations, where it is compared once more and applied only if it is not stale and the port's
 armed timer is still its identifier. A dropped timeout has no effect and is not counted. An
 applied timeout clears the armed timer before the transition arms a new one, and increments the
-port's timeout count and ``TIMEOUT_COUNT``.
+port's timeout count and ``TIMEOUT_COUNT``. A timeout that matches in a state without a timeout
+row (``L0``, ``L1``, ``DISABLED``) changes nothing and is not counted.
 
 A timeout can therefore match only the arm that was in force when it was decided. Because the
 generation changes at every revolution, that arm was made less than one revolution before the
@@ -1008,13 +1022,15 @@ Issue order and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The evaluator issues one operation every two core cycles. Records take every slot, except that
-while timeouts, ``PORT_CTRL`` writes or window accesses wait, one slot in 16 goes to them. Register
-requests (window accesses and ``PORT_CTRL`` writes, in the order in which they arrived) and
-timeouts take that slot in turn when both wait, and either one takes it alone when the other
-does not wait. Each further action of a ``PORT_CTRL`` write takes the next slot. Timeouts are
-served round robin, starting from the port after the one last served. A record or timeout is
-issued only when the transmit FIFO has room for a command from it and from every operation in
-flight, and ``PORT_CTRL`` writes wait for the same room. Window accesses never wait for it.
+while timeouts, ``PORT_CTRL`` writes or window accesses wait, one slot in 16 goes to them. A slot
+that no record takes goes at once to a waiting timeout or register request, so the one slot in 16
+is a floor for them, not a wait. Register requests (window accesses and ``PORT_CTRL`` writes, in
+the order in which they arrived) and timeouts take that slot in turn when both wait, and either one
+takes it alone when the other does not wait. Each further action of a ``PORT_CTRL`` write takes the
+next slot. Timeouts are served round robin, starting from the port after the one last served. A
+record or timeout is issued only when the transmit FIFO has room for a command from it and from
+every operation in flight, and ``PORT_CTRL`` writes wait for the same room. Window accesses never
+wait for it.
 
 An eligible timeout therefore waits for at most 31 timeouts of other ports, and between two
 timeouts there are at most 37 slots (15 records, a register request and its five further
@@ -1058,7 +1074,7 @@ Collisions
    * - a ``PORT_CTRL`` write and a record of the port
      - applied in issue order
    * - AXI read and write requests in the same cycle
-     - the write is accepted first
+     - both may be taken in that cycle, and the write is served first
 
 Handshake model
 ~~~~~~~~~~~~~~~
@@ -1091,7 +1107,10 @@ Resets
 ------
 
 Each domain has its own reset, and a reset of one domain alone has these effects. Each reset is
-released synchronously inside the block, two cycles of its own clock after the port rises.
+released synchronously inside the block, two cycles of its own clock after the port rises. Unless
+the table says otherwise, an output that a reset clears takes its reset value at the first edge
+of its own clock after the reset is asserted, so a value presented before the assertion is still
+there at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -1099,9 +1118,9 @@ released synchronously inside the block, two cycles of its own clock after the p
    * - reset
      - effect
    * - ``rst_core_n``
-     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records that arrive from the start of the reset to the end of the sweep are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. No command is sent. ``s_axi_awready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR``.
+     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records that arrive from the start of the reset to the end of the sweep are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. ``tx_valid`` can still present one command at the first ``clk_pcs`` edge after the reset is asserted, and no further command is sent until the sweep ends. ``s_axi_awready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR`` unless its response is already presented.
    * - ``rst_cfg_n``
-     - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready`` and ``s_axi_arready`` stay 0 until that has happened and the core is out of reset.
+     - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as soon as the reset is asserted, and ``s_axi_awready`` and ``s_axi_arready`` stay 0 until that has happened and the core is out of reset.
    * - ``rst_pcs_n``
      - The receive and transmit ports, both credit counts and both FIFOs are reset, and the records and commands in the FIFOs are lost. Commands formed by operations already issued when the reset arrives are kept and sent after it ends. The evaluator issues no record or timeout until the transmit FIFO is out of reset. Training state and every core register are kept, the counters and ``LATENCY_MAX`` included. A port whose TS2 request command or TS2 SENT report was lost keeps its requested bit, makes no new request and leaves ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` by its timer for ``DETECT``. A report that the aggregator still sends for a request applied before the reset carries the current tag and is taken.
 
