@@ -669,12 +669,11 @@ foreach port {clk_core clk_cfg clk_pcs} {
     insert_buffer -net [[$head getNet] getName] -load_pins [get_pins [[$head getInst] getName]/A] \
       -buffer_cell $clock_delay_buffer -location [location_of $register_root] \
       -buffer_name $buffer_name -net_name ${port}_registers_delay_net_$count
-    set head [$block findInst $buffer_name]
-    if {$head eq "NULL"} {
-      set head [[driver_iterm [[$register_root findITerm A] getNet]] getInst]
-    }
-    fix_in_column $head [location_of $register_root] [expr {$count + 1}]
-    set head [$head findITerm A]
+    # insert_buffer may append a number to the name, so the new buffer is
+    # found as the driver of the pin that it now feeds
+    set buffer [[driver_iterm [$head getNet]] getInst]
+    fix_in_column $buffer [location_of $register_root] [expr {$count + 1}]
+    set head [$buffer findITerm A]
     estimate_parasitics -placement
     set before $now
     set now [ungated_mean $port $ungated]
