@@ -463,7 +463,7 @@ Where a clear meets another request, the outcome is as follows.
    * - a clear of a counter that has stopped at ``FFFFFFFFh``
      - the counter reads 0, or 1 with an event in the same cycle, and counts again from there
    * - a clear while ``rst_core_n`` is asserted or during the SRAM sweep that follows
-     - no clear is applied, because ``s_axi_awready`` and ``s_axi_arready`` are 0 from the first ``clk_cfg`` edge after the reset is asserted until the sweep ends; a write whose address or data was taken before the reset or at that first edge is answered with ``SLVERR`` and clears nothing unless its response is already presented, and the counters are 0 and count nothing until the sweep ends
+     - no clear is applied, because ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from the first ``clk_cfg`` edge after the reset is asserted until the sweep ends; a write whose address or data was taken before the reset or at that first edge is answered with ``SLVERR`` and clears nothing unless its response is already presented, and the counters are 0 and count nothing until the sweep ends
    * - a clear in progress when ``rst_cfg_n`` is asserted
      - the clear is either applied in full or not at all, and which one is free; its response is dropped, and events are counted normally in either case
    * - a clear of ``DROP_COUNT``
@@ -1110,7 +1110,8 @@ Each domain has its own reset, and a reset of one domain alone has these effects
 released synchronously inside the block, two cycles of its own clock after the port rises. Unless
 the table says otherwise, an output that a reset clears takes its reset value at the first edge
 of its own clock after the reset is asserted, so a value presented before the assertion is still
-there at that edge.
+there at that edge. A reset that acts in another domain arrives there two cycles of that domain's
+clock after its assertion, or four core cycles on the core side of the AXI request and response.
 
 .. list-table::
    :header-rows: 1
@@ -1118,9 +1119,9 @@ there at that edge.
    * - reset
      - effect
    * - ``rst_core_n``
-     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records that arrive from the start of the reset to the end of the sweep are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. ``tx_valid`` can still present one command at the first ``clk_pcs`` edge after the reset is asserted, and no further command is sent until the sweep ends. ``s_axi_awready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR`` unless its response is already presented.
+     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records taken at the first two ``clk_pcs`` edges after the assertion can be lost with the receive FIFO's contents. Later records, to the end of the sweep, are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. Commands already in the transmit FIFO can still be sent in the first four ``clk_pcs`` cycles after the assertion, and no further command is sent until the sweep ends. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR`` unless its response is already presented. A write of which one half was taken by then takes its other half after the sweep and is then answered with ``SLVERR``.
    * - ``rst_cfg_n``
-     - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as soon as the reset is asserted, and ``s_axi_awready`` and ``s_axi_arready`` stay 0 until that has happened and the core is out of reset.
+     - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as soon as the reset is asserted and stay 0 until that has happened and the core is out of reset.
    * - ``rst_pcs_n``
      - The receive and transmit ports, both credit counts and both FIFOs are reset, and the records and commands in the FIFOs are lost. Commands formed by operations already issued when the reset arrives are kept and sent after it ends. The evaluator issues no record or timeout until the transmit FIFO is out of reset. Training state and every core register are kept, the counters and ``LATENCY_MAX`` included. A port whose TS2 request command or TS2 SENT report was lost keeps its requested bit, makes no new request and leaves ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` by its timer for ``DETECT``. A report that the aggregator still sends for a request applied before the reset carries the current tag and is taken.
 
