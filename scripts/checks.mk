@@ -124,7 +124,8 @@ check-reset-race:
 	  if [ $$status -ne 0 ] || ! grep -qE '^reset_race: ([1-9][0-9]*) cases, \1 passed, 0 failed$$' $(RACE_DIR)/run.log; then \
 	    echo "FAIL check-reset-race: stopped with exit $$status or a case failed, see $(RACE_DIR)/run.log"; \
 	    exit 1; \
-	  fi
+	  fi; \
+	  echo "PASS check-reset-race: every case passed"
 
 # skew and insertion delay, one corner and mode per OpenROAD run
 check-clocks: $(CLOCK_RUNS)

@@ -185,6 +185,7 @@ module vesoul_reset_race_tb;
   bit         commands_allowed = 1'b1;
   bit         stale_seen = 1'b0;
   longint     last_command_at = 0;
+  int         pcs_up_cycles = 0;
 
   function automatic bit [143:0] make_ts(int lane, bit [1:0] kind, bit [7:0] repeats, bit [7:0] link,
                                          bit [7:0] lane_number, bit [7:0] control);
@@ -242,6 +243,9 @@ module vesoul_reset_race_tb;
         rx_held = 0;
         tx_given = 0;
         tx_used = 0;
+        pcs_up_cycles = 0;
+      end else begin
+        pcs_up_cycles++;
       end
       if (rst_pcs_n && rx_held > 0) begin
         if (rx_queue.size() == 0 && traffic_on)
@@ -253,7 +257,7 @@ module vesoul_reset_race_tb;
           records_sent++;
         end
       end
-      tx_credit = rst_pcs_n && tx_given - tx_used < 64;
+      tx_credit = rst_pcs_n && pcs_up_cycles >= 3 && tx_given - tx_used < 64;
 
       #0.4;
       if (rst_pcs_n) begin
@@ -596,7 +600,7 @@ module vesoul_reset_race_tb;
     @(posedge clk_core);
     #0.3;
     rst_core_n = 1'b0;
-    wait_core(8);
+    wait_core(10);
     for (int index = 0; index < LATER_DROPS; index++)
       rx_queue.push_back(make_ts(0, KIND_TS1, 8'd1, PAD, PAD, 8'(index + 1)));
     wait_core(20);
