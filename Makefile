@@ -371,7 +371,7 @@ $(FROZEN_START):
 signoff: finish views spares $(FROZEN_START)
 	@status=0; mkdir -p $(LOGS); \
 	$(MAKE) -k -j 2 BUILD=$(BUILD_DIR) check-floorplan check-scan check-scan-bad check-four-state check-clocks \
-	  check-hold check-slvt check-gate-reset check-gate-reset-bad integration-trial > $(LOGS)/9_own_checks.log 2>&1 & \
+	  check-hold check-slvt check-gate-reset check-gate-reset-bad check-reset-race integration-trial > $(LOGS)/9_own_checks.log 2>&1 & \
 	  checks=$$!; \
 	signoff run signoff/$(DESIGN).toml --record -j 6 || status=1; \
 	wait $$checks || status=1; \
