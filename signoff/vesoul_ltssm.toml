@@ -47,6 +47,11 @@ files = ["tests/bench/vesoul_gate_reset_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+first=MALFORMED_COUNT", "+first=LATENCY_MAX"]
 
+[[extra_bench]]
+top = "vesoul_wheel_load_tb"
+files = ["tests/bench/vesoul_wheel_load_tb.sv"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
