@@ -921,11 +921,13 @@ Timers
 ~~~~~~
 
 Two timer wheels of 256 slots each hold a 32-bit mask of ports per slot. The fine wheel moves to
-its next slot every ``FINE_TICK`` core cycles. The coarse wheel moves one slot for every move of
-the fine wheel from slot 255 to slot 0, before the fine wheel moves again, so after the sweep it
-leaves slot 0 only once the fine wheel has moved 256 times. Each wheel also has a generation bit,
-which changes every time the wheel moves from slot 255 to slot 0. Both wheels stand at slot 0 of
-generation 0 when the sweep that follows a core reset ends.
+its next slot every ``FINE_TICK`` core cycles. While arms of a wheel reach the calendar in every
+issue slot, one move of that wheel can start up to 12 core cycles late, and the moves after it keep
+their times. The coarse wheel moves one slot for every move of the fine wheel from slot 255 to slot
+0, before the fine wheel moves again, so after the sweep it leaves slot 0 only once the fine wheel
+has moved 256 times. Each wheel also has a generation bit, which changes every time the wheel moves
+from slot 255 to slot 0. Both wheels stand at slot 0 of generation 0 when the sweep that follows a
+core reset ends.
 
 A timer is identified by its wheel, slot and generation. Arming a timer of ``n`` slots on a wheel
 that stands at slot ``c`` of generation ``g`` when the arming operation is evaluated sets the
@@ -1016,16 +1018,22 @@ served round robin, starting from the port after the one last served. A record o
 issued only when the transmit FIFO has room for a command from it and from every operation in
 flight, and ``PORT_CTRL`` writes wait for the same room. Window accesses never wait for it.
 
+A slot is left empty when a move of a wheel waits behind arms (see `Timers`_). This happens at
+most once per move of a wheel, and only while arms or window accesses of that wheel reach the
+calendar in every slot. The empty slot takes the place of a record, or of a timeout or register
+request outside their one slot in 16, and counts as a record for that share. It never takes that
+slot or a further action of a ``PORT_CTRL`` write.
+
 An eligible timeout therefore waits for at most 31 timeouts of other ports, and between two
 timeouts there are at most 37 slots (15 records, a register request and its five further
 actions, 15 records and the timeout). That bounds the wait at 32 times 74 core cycles, which is
 within 2,400 core cycles, not counting cycles in which the transmit FIFO has no room.
 
-With the receive FIFO never empty and no timeout or register traffic, 500 records are evaluated
-in every 1,000 core cycles. With timeouts or register accesses waiting, at least 15 of every 16
-slots take records. A receive FIFO read leads to the transmit FIFO write of the command that the
-record causes within 12 core cycles when nothing contends, and ``LATENCY_MAX`` records the
-largest such figure.
+With the receive FIFO never empty and no timeout or register traffic, 500 records are evaluated in
+every 1,000 core cycles, less one for each slot left empty. With timeouts or register accesses
+waiting, at least 15 of every 16 slots take records or are left empty. A receive FIFO read leads to
+the transmit FIFO write of the command that the record causes within 12 core cycles when nothing
+contends, and ``LATENCY_MAX`` records the largest such figure.
 
 Collisions
 ~~~~~~~~~~

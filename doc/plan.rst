@@ -193,6 +193,11 @@ timeouts take turns at that slot, and timeouts are served round robin over the p
 timeout is therefore issued within 2,400 core cycles in which the transmit FIFO has room, against
 at least 4,096 cycles for one revolution of the fine wheel (``FINE_TICK`` of 16).
 
+A slot is left empty when the calendar asks for one for a waiting sweep (``sweep_hold``), and it
+is counted as a record for the share. The shared slot and the further actions of a ``PORT_CTRL``
+write still go first, and the slot after them is left empty instead, so the bound on the
+timeout wait holds as before.
+
 A timeout carries its wheel, slot and generation, and a timer is armed with all three. Each wheel
 keeps a generation bit that changes when the wheel passes from slot 255 to slot 0, and an arm
 whose slot lies beyond that point records the next generation. An identifier therefore comes
@@ -233,9 +238,24 @@ aggregator runs out of credits. No command is lost to back-pressure.
 
 The two calendar macros are shared by the wheel sweep, timer arming and window access through one
 arbiter per wheel. Arming is a read-modify-write, because ``fakeram7_256x32`` has no write mask.
-The sweep has priority. An arm that it displaces waits in a one-entry buffer, and the sweep waits
-while that buffer is full. An arm whose slot the wheel has reached by the time the arm arrives is
-not written, and fires at once with the identifier that the arm recorded.
+The sweep has priority over an arriving arm. An arm that it displaces waits in a one-entry buffer,
+and the sweep waits while that buffer is full, so that an arm of the next slot is written before
+the sweep reads that slot. A job holds the macro for two cycles and an arm can arrive in every
+issue slot, so arms alone can keep the buffer full. A sweep that finds the buffer full therefore
+asks the issue stage once for an empty slot, and the buffer drains when that slot reaches the
+calendar. The sweep then starts at most 13 core cycles after its tick, before the next tick, so
+the wheel keeps its pace. A slot is left empty at most once per move of a wheel, and only while
+arms or window accesses of that wheel arrive in every slot. An arm whose slot the wheel has
+reached by the time the arm arrives is not written, and fires at once with the identifier that
+the arm recorded.
+
+The 13 cycles are the worst case. The calendar registers its request two or three cycles after
+the tick, and the next issue slot is left empty. When that slot is the shared slot or a further
+``PORT_CTRL`` action, its operation goes first, and the slot after it is left empty or holds a
+further action that arms no timer, because a ``PORT_CTRL`` write arms at most once and a timeout
+or window access is never followed by a further action. A slot without an arm is therefore
+issued at most five cycles after the tick. It reaches the calendar six cycles later, and the
+sweep starts one or two cycles after that.
 
 Memories
 --------
@@ -908,8 +928,9 @@ sent before leaving ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG``, so a f
 its partner short of eight TS2. A port can pass a state on records that arrived before it entered,
 or wait in it for a record that will not come. A port left in L0 above 2.5 GT/s does not see its
 partner retrain at 2.5 GT/s, and L1 entry is one-sided. These are open findings of the design
-review table. The pipeline model also shows that the sweep can be held off by arms in every slot,
-which ``FINE_TICK`` of 16 or more rules out.
+review table. The pipeline model also shows that the sweep can be held off by arms in every slot.
+The slot that the issue stage leaves empty for a waiting sweep rules this out, and the model
+does not contain it.
 
 The self-checking testbench is written from the specification, in at most 12 runs that take under
 40 seconds together. Each run is named by its plusargs.

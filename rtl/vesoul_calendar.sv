@@ -14,6 +14,7 @@ module vesoul_calendar
   output logic [1:0][7:0]       fire_slot,
   output logic [1:0]            fire_generation,
   output logic [1:0][31:0]      fire_mask,
+  output logic                  sweep_hold,
   output logic                  response_valid,
   output logic [31:0]           response_data,
   output logic [1:0]            ram_enable,
@@ -29,6 +30,8 @@ module vesoul_calendar
   logic [15:0] tick_limit;
   logic [1:0]  tick;
   logic [1:0]  sweep_start;
+  logic [1:0]  sweep_blocked;
+  logic [1:0]  hold_sent;
   logic [1:0]  response_by_wheel;
   logic [1:0][31:0] response_data_by_wheel;
 
@@ -91,6 +94,9 @@ module vesoul_calendar
     assign start_arrival = !busy && !sweep_start[wheel] && !buffer_valid && arrival;
     assign hold_arrival = arrival && !fire_now && !start_arrival;
 
+    // arms on every slot keep the buffer full, so a sweep that waits asks the issue stage for one empty slot
+    assign sweep_blocked[wheel] = sweep_request[wheel] && buffer_valid && !hold_sent[wheel];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         sweep_request[wheel] <= 1'b0;
@@ -98,6 +104,7 @@ module vesoul_calendar
         current_generation[wheel] <= 1'b0;
         busy <= 1'b0;
         buffer_valid <= 1'b0;
+        hold_sent[wheel] <= 1'b0;
       end else begin
         if (tick[wheel]) begin
           sweep_request[wheel] <= 1'b1;
@@ -113,6 +120,11 @@ module vesoul_calendar
           buffer_valid <= 1'b1;
         end else if (start_buffer) begin
           buffer_valid <= 1'b0;
+        end
+        if (sweep_start[wheel]) begin
+          hold_sent[wheel] <= 1'b0;
+        end else if (sweep_blocked[wheel]) begin
+          hold_sent[wheel] <= 1'b1;
         end
       end
     end
@@ -196,6 +208,14 @@ module vesoul_calendar
 
     assign response_by_wheel[wheel] = busy && (job == CALENDAR_READ || job == CALENDAR_WRITE);
     assign response_data_by_wheel[wheel] = busy && job == CALENDAR_READ ? read_word : 32'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_hold <= 1'b0;
+    end else begin
+      sweep_hold <= |sweep_blocked;
+    end
   end
 
   assign response_valid = |response_by_wheel;

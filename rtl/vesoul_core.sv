@@ -97,6 +97,7 @@ module vesoul_core
   logic [7:0]       armed_slot;
   logic             armed_generation;
   logic             armed_written;
+  logic             sweep_hold;
   logic             evaluator_response;
   logic [31:0]      evaluator_data;
   logic             calendar_response;
@@ -137,6 +138,7 @@ module vesoul_core
     .armed_slot     (armed_slot),
     .armed_generation (armed_generation),
     .armed_written  (armed_written),
+    .sweep_hold     (sweep_hold),
     .operation      (operation),
     .record_issued  (cnt_record)
   );
@@ -256,6 +258,7 @@ module vesoul_core
     .fire_slot      (fire_slot),
     .fire_generation (fire_generation),
     .fire_mask      (fire_mask),
+    .sweep_hold     (sweep_hold),
     .response_valid (calendar_response),
     .response_data  (calendar_data),
     .ram_enable     (wheel_enable),

@@ -35,6 +35,7 @@ module vesoul_issue
   input  logic [7:0]        armed_slot,
   input  logic              armed_generation,
   input  logic              armed_written,
+  input  logic              sweep_hold,
   output operation_t        operation,
   output logic              record_issued
 );
@@ -273,6 +274,8 @@ module vesoul_issue
   logic       issue_timeout;
   logic       issue_record;
   logic       issue_any;
+  logic       skip_owed;
+  logic       skip_slot;
 
   assign others_waiting = request_ready || timeout_choice[5];
   assign others_first = share_count == 4'd15 || !record_go;
@@ -281,11 +284,15 @@ module vesoul_issue
   assign timeout_go = timeout_choice[5] && tx_room;
   assign continue_go = control_remaining != 6'd0 && tx_room;
 
+  // a wheel sweep held off by arms gets one slot left empty, counted as a record slot
+  // the shared slot and further PORT_CTRL actions still go first, to keep the timeout bound
+  assign skip_slot = (skip_owed || sweep_hold) && !continue_go && !(share_count == 4'd15 && others_waiting);
+
   assign issue_continue = issue_cycle && continue_go;
   // register requests and timeouts take turns at the shared slot
-  assign issue_request = issue_cycle && request_go && others_first && !(timeout_turn && timeout_go);
-  assign issue_timeout = issue_cycle && timeout_go && others_first && !continue_go && (timeout_turn || !request_go);
-  assign issue_record = issue_cycle && record_go && !issue_request && !issue_timeout && !continue_go;
+  assign issue_request = issue_cycle && !skip_slot && request_go && others_first && !(timeout_turn && timeout_go);
+  assign issue_timeout = issue_cycle && !skip_slot && timeout_go && others_first && !continue_go && (timeout_turn || !request_go);
+  assign issue_record = issue_cycle && !skip_slot && record_go && !issue_request && !issue_timeout && !continue_go;
   assign issue_any = issue_continue || issue_request || issue_timeout || issue_record;
 
   assign record_taken = issue_record;
@@ -301,6 +308,7 @@ module vesoul_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       share_count <= 4'd0;
+      skip_owed <= 1'b0;
       timeout_turn <= 1'b0;
       timeout_last <= 5'd31;
       request_busy <= 1'b0;
@@ -313,10 +321,11 @@ module vesoul_issue
       if (issue_cycle) begin
         if (!others_waiting || issue_request || issue_timeout) begin
           share_count <= 4'd0;
-        end else if (issue_record) begin
+        end else if (issue_record || skip_slot) begin
           share_count <= share_count + 4'd1;
         end
       end
+      skip_owed <= (skip_owed || sweep_hold) && !(issue_cycle && skip_slot);
       if (issue_request) begin
         timeout_turn <= 1'b1;
       end else if (issue_timeout) begin
