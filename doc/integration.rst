@@ -198,7 +198,7 @@ takes it to ``DETECT`` at 2.5 GT/s (Vesoul-LTSSM interface, section Training rul
 Scan
 ----
 
-All functional registers except the reset synchronizers are on 16 chains between
+All functional registers except the reset synchronizer stages are on 16 chains between
 ``scan_in[15:0]`` and ``scan_out[15:0]``. One chain is clocked by the ``clk_cfg`` tree, two by the
 ``clk_pcs`` tree and thirteen by the ``clk_core`` tree, all driven from ``clk_scan`` in shift
 mode. The scan flops have only an inverted output, and data inverts at each stage of a chain. The

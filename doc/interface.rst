@@ -350,7 +350,7 @@ bytes written in every register and window word, except in the counters and ``LA
    * - ``0004h``
      - ``FINE_TICK``
      - RW
-     - bits 15:0, core cycles per fine-wheel slot, 16 or more (reset 64)
+     - bits 15:0, core cycles per fine-wheel slot, 16 or more, and a smaller value acts as 16 (reset 64)
    * - ``0008h``
      - ``NFTS``
      - RW
@@ -934,8 +934,9 @@ Timers
 Two timer wheels of 256 slots each hold a 32-bit mask of ports per slot. The fine wheel moves to
 its next slot every ``FINE_TICK`` core cycles. A write of ``FINE_TICK`` applies to the slot in
 progress, which ends once it has lasted the new value, or at once if it already has. While arms of a
-wheel reach the calendar in every issue slot, one move of that wheel can start up to 12 core cycles
-late, and the moves after it keep their times. The coarse wheel moves one slot for every move of
+wheel reach the calendar in every issue slot, a move of that wheel can start up to 12 core cycles
+late, and the next move keeps its time. Until a move starts, arms and window accesses find the
+wheel at its previous slot. The coarse wheel moves one slot for every move of
 the fine wheel from slot 255 to slot 0, before the fine wheel moves again, so after the sweep it
 leaves slot 0 only once the fine wheel has moved 256 times. Each wheel also has a generation bit,
 which changes every time the wheel moves from slot 255 to slot 0. Both wheels stand at slot 0 of
@@ -1114,11 +1115,13 @@ Resets
 ------
 
 Each domain has its own reset, and a reset of one domain alone has these effects. Each reset is
-released synchronously inside the block, two cycles of its own clock after the port rises. Unless
+released synchronously inside the block, two cycles of its own clock after the port rises and at
+least eight cycles after the assertion, however short the pulse at the port. Unless
 the table says otherwise, an output that a reset clears takes its reset value at the first edge
 of its own clock after the reset is asserted, so a value presented before the assertion is still
-there at that edge. A reset that acts in another domain arrives there two cycles of that domain's
-clock after its assertion, or four core cycles on the core side of the AXI request and response.
+there at that edge. A reset that acts in another domain arrives there two or three cycles of that domain's
+clock after its assertion, or four or five core cycles on the core side of the AXI request and
+response.
 
 .. list-table::
    :header-rows: 1
@@ -1126,7 +1129,7 @@ clock after its assertion, or four core cycles on the core side of the AXI reque
    * - reset
      - effect
    * - ``rst_core_n``
-     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records taken at the first two ``clk_pcs`` edges after the assertion can be lost with the receive FIFO's contents. Later records, to the end of the sweep, are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. Commands already in the transmit FIFO can still be sent in the first four ``clk_pcs`` cycles after the assertion, and no further command is sent until the sweep ends. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR`` unless its response is already presented. A write of which one half was taken by then takes its other half after the sweep and is then answered with ``SLVERR``.
+     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records taken at the first two ``clk_pcs`` edges after the assertion can be lost with the receive FIFO's contents. Later records, to the end of the sweep, are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. Commands already in the transmit FIFO can still be sent in the first four ``clk_pcs`` cycles after the assertion, and no further command is sent until the sweep ends. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR`` unless its response is presented before the reset arrives in the ``clk_cfg`` domain. A write of which one half was taken by then takes its other half after the sweep and is then answered with ``SLVERR``.
    * - ``rst_cfg_n``
      - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as soon as the reset is asserted and stay 0 until that has happened and the core is out of reset.
    * - ``rst_pcs_n``

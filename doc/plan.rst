@@ -376,9 +376,9 @@ synchronizer, bounded by ``set_max_delay -ignore_clock_latency`` of 1.111 ns wit
 the bits of a Gray pointer below one destination cycle.
 
 Each domain has its own reset port and synchronizer, with asynchronous assertion and a release
-two cycles of its clock after the port rises. The reset synchronizers are not scanned. Functional
-registers use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous
-reset. A structure that spans two domains is reset when either domain is reset, and each side sees
+two cycles of its clock after the port rises. The synchronizer stages with the asynchronous clear
+are not scanned. Functional registers use the synchronized reset synchronously, because no ASAP7
+scan flop has an asynchronous reset. A structure that spans two domains is reset when either domain is reset, and each side sees
 the other's reset through a synchronizer on its side. That synchronizer takes the AND of both reset
 ports and is followed by plain flip-flops on the same clock, so that the assertion is synchronized
 as well. These resets also enter logic that they do not reset, such as the AXI slave's completion,
@@ -388,6 +388,10 @@ of the AXI handshake has four, so that after a lone ``rst_core_n`` the core clea
 earlier than the slave stops reading them, and after a lone ``rst_cfg_n`` it stops reading the
 slave's toggles no later than they clear. Only the slave's three ready registers take the link
 reset ahead of these stages, so that they fall at the first ``clk_cfg`` edge after its assertion.
+Every reset synchronizer also holds its reset for at least eight cycles of its clock after the
+assertion, however short the pulse at the port. Without that, a pulse of a few nanoseconds at
+``rst_pcs_n`` could release the core side of the receive FIFO before the pcs side had entered
+reset, and a short ``rst_core_n`` could release the CSR before its copy of the link reset arrived.
 
 .. list-table::
    :header-rows: 1
@@ -557,9 +561,9 @@ parasitics.
 Test
 ----
 
-All functional registers are scan flops except the reset synchronizers. ``SDFHx1`` has only a QN
-output, and the data inverts at each stage of a chain. There are 16 chains, each inside one
-functional domain. No chain hops between trees.
+All functional registers are scan flops except the reset synchronizer stages with an asynchronous
+clear. ``SDFHx1`` has only a QN output, and the data inverts at each stage of a chain. There are
+16 chains, each inside one functional domain. No chain hops between trees.
 
 .. list-table::
    :header-rows: 1
@@ -776,7 +780,10 @@ Budgets
      - 56 ps on ``clk_core``, 100 ps on ``clk_pcs``, 111 ps on ``clk_cfg``
 
 One operation every two core cycles gives 500 issue slots per 1,000 cycles. With no timeout or CSR
-traffic, each slot takes a record. The limit of 495 leaves five slots per 1,000 cycles for
+traffic, each slot takes a record, unless it is left empty for a waiting sweep. That happens only
+while arms of one wheel arrive in every slot, at most once per move of the wheel, so it costs one
+slot in eight at a ``FINE_TICK`` of 16 (437 records per 1,000 cycles) and one in 32 at the reset
+value of 64 (484), and the limit of 495 assumes no such run of arms. The limit of 495 leaves five slots per 1,000 cycles for
 ordinary timeouts and CSR accesses. While they wait, records still get 15 of 16 slots, which is
 468 records per 1,000 cycles at worst. The aggregator can offer one record per ``clk_pcs`` cycle
 (500 M/s) against 450 M/s evaluated. Under saturation the receive FIFO stays full and the credits
@@ -784,7 +791,7 @@ hold the aggregator back.
 
 The latency adds up stage by stage: one cycle in the receive FIFO data register, one in the parser,
 at most one waiting for an even cycle, seven from E0 to E6 and one in the generator, 11 cycles in
-all.
+all. A slot left empty for a waiting sweep is contention, and can add two cycles.
 
 The macros' logic-driven inputs need four to six hold buffers each at about 50 ps of macro hold,
 which is 5 to 6% of the cell area, and scan adds about 2%. Hanging the macro clock pins on the

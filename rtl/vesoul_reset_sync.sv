@@ -1,5 +1,6 @@
 module vesoul_reset_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter int HOLD = 8
 ) (
   input  logic clk,
   input  logic rst_async_n,
@@ -7,6 +8,8 @@ module vesoul_reset_sync #(
 );
 
   logic [STAGES-1:0] stages;
+  logic              released;
+  logic [HOLD-1:0]   held;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -16,6 +19,19 @@ module vesoul_reset_sync #(
     end
   end
 
-  assign rst_n = stages[STAGES-1];
+  // minimum assertion
+  // A short pulse at the port is held for HOLD cycles, so that both sides of a structure that
+  // spans two domains are in reset at the same time, and a domain stays in reset until the
+  // other domain's copy of the reset has arrived.
+  always_ff @(posedge clk) begin
+    released <= rst_n;
+    if (released) begin
+      held <= '0;
+    end else begin
+      held <= {held[HOLD-2:0], 1'b1};
+    end
+  end
+
+  assign rst_n = stages[STAGES-1] && (released || held[HOLD-1]);
 
 endmodule
