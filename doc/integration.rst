@@ -176,7 +176,7 @@ Resets
 
 Each clock domain has an active-low reset (``rst_core_n``, ``rst_cfg_n`` and ``rst_pcs_n``).
 Assertion is asynchronous, and release is synchronized inside the block to two cycles of the
-domain's clock. Each reset may be asserted alone. A core reset clears the training state, empties
+domain's clock. Each reset may be asserted alone, and must stay low for at least 1 ns. A core reset clears the training state, empties
 both FIFOs, clears the SRAMs in a sweep of 256 core cycles and answers a cut-off AXI transaction
 with SLVERR. A cfg reset returns the AXI slave to idle and keeps the training state. A pcs reset
 clears both port interfaces, the credit counts and both FIFOs. The core then keeps its state and

@@ -933,9 +933,9 @@ Timers
 
 Two timer wheels of 256 slots each hold a 32-bit mask of ports per slot. The fine wheel moves to
 its next slot every ``FINE_TICK`` core cycles. A write of ``FINE_TICK`` applies to the slot in
-progress, which ends once it has lasted the new value, or at once if it already has. While arms of a
-wheel reach the calendar in every issue slot, a move of that wheel can start up to 12 core cycles
-late, and the next move keeps its time. Until a move starts, arms and window accesses find the
+progress, which ends once it has lasted the new value, or at once if it already has. Each move starts
+one to 13 core cycles after its tick, more than a few only while arms of that wheel reach the
+calendar in every issue slot, and the next tick keeps its time. Until a move starts, arms and window accesses find the
 wheel at its previous slot. The coarse wheel moves one slot for every move of
 the fine wheel from slot 255 to slot 0, before the fine wheel moves again, so after the sweep it
 leaves slot 0 only once the fine wheel has moved 256 times. Each wheel also has a generation bit,
@@ -1115,8 +1115,10 @@ Resets
 ------
 
 Each domain has its own reset, and a reset of one domain alone has these effects. Each reset is
-released synchronously inside the block, two cycles of its own clock after the port rises and at
-least eight cycles after the assertion, however short the pulse at the port. Unless
+released synchronously inside the block, two cycles of its own clock after the port rises. A reset
+port must stay low for at least 1 ns. A shorter pulse at the port is stretched inside the block, so
+that everything except the credit counts of the receive and transmit ports stays in reset for at
+least eight cycles of its clock after the assertion. Unless
 the table says otherwise, an output that a reset clears takes its reset value at the first edge
 of its own clock after the reset is asserted, so a value presented before the assertion is still
 there at that edge. A reset that acts in another domain arrives there two or three cycles of that domain's
@@ -1131,7 +1133,7 @@ response.
    * - ``rst_core_n``
      - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records taken at the first two ``clk_pcs`` edges after the assertion can be lost with the receive FIFO's contents. Later records, to the end of the sweep, are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. Commands already in the transmit FIFO can still be sent in the first four ``clk_pcs`` cycles after the assertion, and no further command is sent until the sweep ends. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR`` unless its response is presented before the reset arrives in the ``clk_cfg`` domain. A write of which one half was taken by then takes its other half after the sweep and is then answered with ``SLVERR``.
    * - ``rst_cfg_n``
-     - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as soon as the reset is asserted and stay 0 until that has happened and the core is out of reset.
+     - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as soon as the reset is asserted, because the slave's own reset gates them, and stay 0 until that has happened, the slave is out of reset and the core is out of reset.
    * - ``rst_pcs_n``
      - The receive and transmit ports, both credit counts and both FIFOs are reset, and the records and commands in the FIFOs are lost. Commands formed by operations already issued when the reset arrives are kept and sent after it ends. The evaluator issues no record or timeout until the transmit FIFO is out of reset. Training state and every core register are kept, the counters and ``LATENCY_MAX`` included. A port whose TS2 request command or TS2 SENT report was lost keeps its requested bit, makes no new request and leaves ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG`` by its timer for ``DETECT``. A report that the aggregator still sends for a request applied before the reset carries the current tag and is taken.
 

@@ -387,9 +387,13 @@ change only at a clock edge. The cfg side and both FIFO sides have two such stag
 of the AXI handshake has four, so that after a lone ``rst_core_n`` the core clears its toggles no
 earlier than the slave stops reading them, and after a lone ``rst_cfg_n`` it stops reading the
 slave's toggles no later than they clear. Only the slave's three ready registers take the link
-reset ahead of these stages, so that they fall at the first ``clk_cfg`` edge after its assertion.
-Every reset synchronizer also holds its reset for at least eight cycles of its clock after the
-assertion, however short the pulse at the port. Without that, a pulse of a few nanoseconds at
+reset ahead of these stages, so that they fall at the first ``clk_cfg`` edge after its assertion,
+and they rise only once the later copy is released too. On ``rst_cfg_n`` the slave's own reset
+also gates the three ready outputs, so they fall at once.
+Every reset synchronizer but the one of the pcs ports also holds its reset for at least eight
+cycles of its clock after the assertion, for any pulse of at least 1 ns at the port. The pcs
+ports' own reset keeps the release two cycles after the rise, because the aggregator may give
+transmit credits from the third cycle. Without that, a pulse of a few nanoseconds at
 ``rst_pcs_n`` could release the core side of the receive FIFO before the pcs side had entered
 reset, and a short ``rst_core_n`` could release the CSR before its copy of the link reset arrived.
 

@@ -143,7 +143,9 @@ module vesoul_ltssm #(
     .rst_n       (cfg_rst_n)
   );
 
-  vesoul_reset_sync u_pcs_reset_sync (
+  // the pcs ports' own reset ends two cycles after the port rises, since the aggregator may give
+  // transmit credits from the third cycle
+  vesoul_reset_sync #(.HOLD(0)) u_pcs_reset_sync (
     .clk         (pcs_clk),
     .rst_async_n (rst_pcs_n),
     .rst_n       (pcs_rst_n)

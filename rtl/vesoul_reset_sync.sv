@@ -8,8 +8,6 @@ module vesoul_reset_sync #(
 );
 
   logic [STAGES-1:0] stages;
-  logic              released;
-  logic [HOLD-1:0]   held;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -23,15 +21,22 @@ module vesoul_reset_sync #(
   // A short pulse at the port is held for HOLD cycles, so that both sides of a structure that
   // spans two domains are in reset at the same time, and a domain stays in reset until the
   // other domain's copy of the reset has arrived.
-  always_ff @(posedge clk) begin
-    released <= rst_n;
-    if (released) begin
-      held <= '0;
-    end else begin
-      held <= {held[HOLD-2:0], 1'b1};
-    end
-  end
+  if (HOLD > 0) begin : g_hold
+    logic            released;
+    logic [HOLD-1:0] held;
 
-  assign rst_n = stages[STAGES-1] && (released || held[HOLD-1]);
+    always_ff @(posedge clk) begin
+      released <= rst_n;
+      if (released) begin
+        held <= '0;
+      end else begin
+        held <= HOLD'({held, 1'b1});
+      end
+    end
+
+    assign rst_n = stages[STAGES-1] && (released || held[HOLD-1]);
+  end else begin : g_release
+    assign rst_n = stages[STAGES-1];
+  end
 
 endmodule
