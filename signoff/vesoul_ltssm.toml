@@ -57,6 +57,11 @@ top = "vesoul_wheel_load_tb"
 files = ["tests/bench/vesoul_wheel_load_tb.sv"]
 timescale = "1ns/1ps"
 
+[[extra_bench]]
+top = "vesoul_short_reset_tb"
+files = ["tests/bench/vesoul_short_reset_tb.sv"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

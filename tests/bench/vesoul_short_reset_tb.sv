@@ -1,0 +1,626 @@
+`timescale 1ns/1ps
+
+module vesoul_short_reset_tb;
+
+  // register map
+  localparam bit [15:0] ADDR_ID              = 16'h0000;
+  localparam bit [15:0] ADDR_NFTS            = 16'h0008;
+  localparam bit [15:0] ADDR_REC_COUNT       = 16'h0040;
+  localparam bit [15:0] ADDR_MALFORMED_COUNT = 16'h0044;
+  localparam bit [15:0] ADDR_UNOWNED_COUNT   = 16'h0048;
+  localparam bit [15:0] ADDR_DROP_COUNT      = 16'h004C;
+  localparam bit [15:0] ADDR_PORT_CFG        = 16'h0100;
+  localparam bit [15:0] ADDR_LANE_WINDOW     = 16'h8000;
+  localparam bit [31:0] ID_VALUE             = 32'h56534C31;
+  localparam bit [31:0] NFTS_RESET           = 32'h0000_0000;
+
+  localparam bit [1:0] RESP_OKAY   = 2'b00;
+  localparam bit [1:0] RESP_SLVERR = 2'b10;
+
+  localparam bit [1:0] KIND_TS1 = 2'd0;
+  localparam bit [7:0] PAD      = 8'hF7;
+
+  localparam int RX_CREDITS = 128;
+  localparam int WAIT_LIMIT = 4000;
+
+  // Port 0 is enabled as x1 on lane 0 and never started, so its records change
+  // only the lane context. Lane 1 belongs to no port.
+  localparam int OWNED_LANE = 0;
+  localparam int UNOWNED_LANE = 1;
+  localparam bit [31:0] PORT_0_X1 = 32'h0010_0000;
+
+  localparam int RECORDS_BEFORE_CYCLES = 100;
+  localparam int RECORDS_AFTER = 24;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic clk_pcs = 1'b0;
+  logic clk_scan = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rst_pcs_n = 1'b0;
+
+  logic [143:0] rx_data = '0;
+  logic         rx_valid = 1'b0;
+  logic         rx_credit;
+  logic [127:0] tx_data;
+  logic         tx_valid;
+  logic         tx_credit = 1'b0;
+  logic [255:0] port_status;
+
+  logic [15:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b1;
+  logic [15:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b1;
+
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  vesoul_ltssm dut (
+    .clk_core      (clk_core),
+    .clk_cfg       (clk_cfg),
+    .clk_pcs       (clk_pcs),
+    .clk_scan      (clk_scan),
+    .rst_core_n    (rst_core_n),
+    .rst_cfg_n     (rst_cfg_n),
+    .rst_pcs_n     (rst_pcs_n),
+    .rx_data       (rx_data),
+    .rx_valid      (rx_valid),
+    .rx_credit     (rx_credit),
+    .tx_data       (tx_data),
+    .tx_valid      (tx_valid),
+    .tx_credit     (tx_credit),
+    .port_status   (port_status),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  int    error_count = 0;
+  int    case_errors = 0;
+  string case_name = "power-on";
+
+  function automatic void fail(string message);
+    error_count++;
+    case_errors++;
+    $display("BENCH FAIL at %0.3f ns: %s: %s", $realtime, case_name, message);
+    if (error_count >= 40) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic string register_name(bit [15:0] address);
+    case (address)
+      ADDR_ID:              return "ID";
+      ADDR_NFTS:            return "NFTS";
+      ADDR_REC_COUNT:       return "REC_COUNT";
+      ADDR_MALFORMED_COUNT: return "MALFORMED_COUNT";
+      ADDR_UNOWNED_COUNT:   return "UNOWNED_COUNT";
+      ADDR_DROP_COUNT:      return "DROP_COUNT";
+      ADDR_PORT_CFG:        return "PORT_CFG[0]";
+      default:              return $sformatf("%04h", address);
+    endcase
+  endfunction
+
+  // watchdog
+  initial begin
+    #200000;
+    fail("watchdog: the run did not finish within 200 us");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // clocks
+  // clk_cfg toggles on every clk_core rising edge, so their rising edges stay
+  // aligned. cfg_sample is raised 10 ps before each clk_cfg rising edge, where
+  // the handshakes of that edge are judged.
+  real  core_period = 1.111;
+  event cfg_sample;
+
+  initial begin
+    real high;
+    real low;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high = $floor(core_period * 500.0) / 1000.0;
+    low = core_period - high;
+    forever begin
+      #(low - 0.01);
+      if (!clk_cfg)
+        -> cfg_sample;
+      #0.01;
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(high);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      clk_pcs = 1'b1;
+      #1.0;
+      clk_pcs = 1'b0;
+      #1.0;
+    end
+  end
+
+  // records
+  function automatic bit [143:0] make_ts1(int lane, bit [7:0] tag, bit [7:0] serial);
+    bit [143:0] data;
+    data = '0;
+    data[143:138] = 6'(lane);
+    data[137:136] = KIND_TS1;
+    data[135:128] = 8'd1;
+    data[7:0] = 8'h1E;
+    data[15:8] = PAD;
+    data[23:16] = PAD;
+    data[31:24] = tag;
+    data[39:32] = 8'h02;
+    data[47:40] = serial;
+    data[79:72] = 8'hA5;
+    for (int k = 10; k <= 13; k++)
+      data[8*k +: 8] = 8'h4A;
+    return data;
+  endfunction
+
+  // aggregator
+  // Inputs change 0.1 ns after the clk_pcs edge and outputs are sampled at
+  // 0.5 ns. A fall of rst_pcs_n resets the aggregator as well, so it drops its
+  // credits at the next sample and sends nothing until then.
+  bit [143:0] rx_queue[$];
+  int         rx_held = 0;
+  longint     records_sent = 0;
+  bit         unowned_traffic = 1'b0;
+  bit         pcs_reset_seen = 1'b0;
+  int         pcs_cycles = 0;
+  int         tx_outstanding = 0;
+
+  always @(negedge rst_pcs_n)
+    pcs_reset_seen = 1'b1;
+
+  initial begin
+    forever begin
+      @(posedge clk_pcs);
+      #0.1;
+      rx_valid = 1'b0;
+      rx_data = '0;
+      if (rst_pcs_n && !pcs_reset_seen && rx_held > 0) begin
+        if (rx_queue.size() == 0 && unowned_traffic)
+          rx_queue.push_back(make_ts1(UNOWNED_LANE, 8'h00, 8'(records_sent)));
+        if (rx_queue.size() > 0) begin
+          rx_data = rx_queue.pop_front();
+          rx_valid = 1'b1;
+          rx_held--;
+          records_sent++;
+        end
+      end
+      tx_credit = rst_pcs_n && !pcs_reset_seen && pcs_cycles >= 3 && tx_outstanding < 8;
+
+      #0.4;
+      if (!rst_pcs_n || pcs_reset_seen) begin
+        rx_held = 0;
+        tx_outstanding = 0;
+        pcs_cycles = 0;
+        if (rst_pcs_n)
+          pcs_reset_seen = 1'b0;
+        continue;
+      end
+      pcs_cycles++;
+      if (rx_credit) begin
+        rx_held++;
+        if (rx_held > RX_CREDITS)
+          fail($sformatf("rx_credit returned a credit with %0d already held", RX_CREDITS));
+      end
+      if (tx_valid)
+        fail($sformatf("command %032h, although no port was started", tx_data));
+      if (tx_credit)
+        tx_outstanding++;
+    end
+  end
+
+  // port 0 is never started
+  always @(posedge clk_core) begin
+    #0.5;
+    if (rst_core_n && port_status != '0)
+      fail($sformatf("port_status %064h, although no port was started", port_status));
+  end
+
+  // responses, with bready and rready held at 1
+  int        b_okay = 0;
+  int        b_error = 0;
+  int        r_okay = 0;
+  int        r_error = 0;
+  bit [1:0]  last_bresp;
+  bit [1:0]  last_rresp;
+  bit [31:0] last_rdata;
+
+  initial begin
+    forever begin
+      @(cfg_sample);
+      if (s_axi_bvalid) begin
+        last_bresp = s_axi_bresp;
+        if (s_axi_bresp == RESP_OKAY)
+          b_okay++;
+        else if (s_axi_bresp == RESP_SLVERR)
+          b_error++;
+        else
+          fail($sformatf("B response %0d", s_axi_bresp));
+      end
+      if (s_axi_rvalid) begin
+        last_rdata = s_axi_rdata;
+        last_rresp = s_axi_rresp;
+        if (s_axi_rresp == RESP_OKAY)
+          r_okay++;
+        else if (s_axi_rresp == RESP_SLVERR)
+          r_error++;
+        else
+          fail($sformatf("R response %0d", s_axi_rresp));
+      end
+    end
+  end
+
+  // AXI master, inputs 0.1 ns after the clk_cfg edge
+  task automatic next_cfg_edge();
+    @(posedge clk_cfg);
+    #0.1;
+  endtask
+
+  task automatic wait_responses(input int writes, input int reads);
+    int waited;
+    waited = 0;
+    while (b_okay + b_error < writes || r_okay + r_error < reads) begin
+      @(cfg_sample);
+      if (++waited > WAIT_LIMIT) begin
+        fail($sformatf("%0d of %0d B and %0d of %0d R responses after %0d cycles",
+                       b_okay + b_error, writes, r_okay + r_error, reads, WAIT_LIMIT));
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, output bit [1:0] resp);
+    int responses;
+    bit aw_fire;
+    bit w_fire;
+    int waited;
+    responses = b_okay + b_error;
+    next_cfg_edge();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    waited = 0;
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      @(cfg_sample);
+      aw_fire = s_axi_awvalid && s_axi_awready;
+      w_fire = s_axi_wvalid && s_axi_wready;
+      next_cfg_edge();
+      if (aw_fire)
+        s_axi_awvalid = 1'b0;
+      if (w_fire)
+        s_axi_wvalid = 1'b0;
+      if (++waited > WAIT_LIMIT) begin
+        fail($sformatf("write of %s not accepted", register_name(address)));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        resp = 2'b11;
+        return;
+      end
+    end
+    wait_responses(responses + 1, r_okay + r_error);
+    resp = b_okay + b_error > responses + 1 ? 2'b11 : last_bresp;
+  endtask
+
+  task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] resp);
+    int responses;
+    bit ar_fire;
+    int waited;
+    responses = r_okay + r_error;
+    next_cfg_edge();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(cfg_sample);
+      ar_fire = s_axi_arready;
+      next_cfg_edge();
+      if (++waited > WAIT_LIMIT) begin
+        fail($sformatf("read of %s not accepted", register_name(address)));
+        s_axi_arvalid = 1'b0;
+        data = '0;
+        resp = 2'b11;
+        return;
+      end
+    end while (!ar_fire);
+    s_axi_arvalid = 1'b0;
+    wait_responses(b_okay + b_error, responses + 1);
+    data = last_rdata;
+    resp = r_okay + r_error > responses + 1 ? 2'b11 : last_rresp;
+  endtask
+
+  task automatic read_okay(input bit [15:0] address, output bit [31:0] data);
+    bit [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("read of %s answered %0d, expected OKAY", register_name(address), resp));
+  endtask
+
+  task automatic expect_read(input bit [15:0] address, input bit [31:0] expected, input string when);
+    bit [31:0] data;
+    read_okay(address, data);
+    if (data != expected)
+      fail($sformatf("%s reads %08h %s, expected %08h", register_name(address), data, when, expected));
+  endtask
+
+  task automatic expect_write(input bit [15:0] address, input bit [31:0] data, input string when);
+    bit [1:0] resp;
+    axi_write(address, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("write of %s %s answered %0d, expected OKAY", register_name(address), when, resp));
+  endtask
+
+  task automatic wait_all_ready();
+    int waited;
+    waited = 0;
+    do begin
+      @(cfg_sample);
+      if (++waited > WAIT_LIMIT) begin
+        fail("the slave did not become idle");
+        return;
+      end
+    end while (!(s_axi_awready && s_axi_wready && s_axi_arready));
+  endtask
+
+  // every record sent has left the receive FIFO and every credit is back
+  task automatic wait_rx_idle();
+    int waited;
+    waited = 0;
+    while (rx_queue.size() > 0 || rx_held != RX_CREDITS) begin
+      @(posedge clk_core);
+      if (++waited > WAIT_LIMIT) begin
+        fail($sformatf("receive side not idle: %0d records queued, the aggregator holds %0d of %0d credits",
+                       rx_queue.size(), rx_held, RX_CREDITS));
+        return;
+      end
+    end
+    repeat (60) @(posedge clk_core);
+  endtask
+
+  task automatic read_lane_context(input int lane, output bit [127:0] context_low);
+    for (int k = 0; k < 4; k++)
+      read_okay(ADDR_LANE_WINDOW + 16'(32 * lane + 4 * k), context_low[32*k +: 32]);
+  endtask
+
+  // short rst_pcs_n in mid-traffic
+  // Unowned records stream at full rate into the pulse, so the receive FIFO
+  // holds records when it falls. Owned records follow as soon as credits come
+  // back, and they alone may move REC_COUNT and the lane context.
+  task automatic pcs_case(input int index, input real offset, input real width);
+    bit [127:0] context_low;
+    bit [7:0]   count_before;
+    bit [31:0]  data;
+    bit [143:0] last_record;
+    longint     sent_before;
+    longint     unowned_sent;
+    int         waiting;
+
+    case_name = $sformatf("rst_pcs_n low %0.1f ns from %0.2f ns after a clk_pcs edge", width, offset);
+    case_errors = 0;
+    expect_write(ADDR_REC_COUNT, 32'h0, "before the pulse");
+    expect_write(ADDR_MALFORMED_COUNT, 32'h0, "before the pulse");
+    expect_write(ADDR_UNOWNED_COUNT, 32'h0, "before the pulse");
+    read_lane_context(OWNED_LANE, context_low);
+    count_before = context_low[97:90];
+
+    sent_before = records_sent;
+    unowned_traffic = 1'b1;
+    repeat (RECORDS_BEFORE_CYCLES) @(posedge clk_pcs);
+    #(offset);
+    unowned_traffic = 1'b0;
+    waiting = RX_CREDITS - rx_held;
+    rst_pcs_n = 1'b0;
+    #(width);
+    rst_pcs_n = 1'b1;
+    unowned_sent = records_sent - sent_before;
+
+    for (int r = 0; r < RECORDS_AFTER; r++)
+      rx_queue.push_back(make_ts1(OWNED_LANE, 8'(index), 8'(r)));
+    last_record = rx_queue[RECORDS_AFTER - 1];
+    wait_rx_idle();
+
+    expect_read(ADDR_REC_COUNT, 32'(RECORDS_AFTER), "after the pulse");
+    expect_read(ADDR_MALFORMED_COUNT, 32'h0, "after the pulse");
+    expect_read(ADDR_DROP_COUNT, 32'h0, "after the pulse");
+    read_okay(ADDR_UNOWNED_COUNT, data);
+    if (longint'(data) > unowned_sent)
+      fail($sformatf("UNOWNED_COUNT reads %0d with %0d unowned records sent", data, unowned_sent));
+
+    read_lane_context(OWNED_LANE, context_low);
+    if (context_low[81:10] != last_record[79:8])
+      fail($sformatf("lane %0d holds symbols 1 to 9 %018h, expected %018h of the last record sent",
+                     OWNED_LANE, context_low[81:10], last_record[79:8]));
+    if (context_low[97:90] != 8'(count_before + RECORDS_AFTER))
+      fail($sformatf("lane %0d counts %0d records evaluated, expected %0d", OWNED_LANE,
+                     8'(context_low[97:90] - count_before), RECORDS_AFTER));
+
+    if (case_errors == 0)
+      $display("%s: %0d records waiting at the pulse, %0d unowned evaluated of %0d, %0d owned after it, %0d credits",
+               case_name, waiting, data, unowned_sent, RECORDS_AFTER, rx_held);
+    else
+      pcs_recover();
+  endtask
+
+  // a long pulse, so that a failed case leaves nothing behind
+  task automatic pcs_recover();
+    rx_queue.delete();
+    @(posedge clk_pcs);
+    #0.2;
+    rst_pcs_n = 1'b0;
+    repeat (20) @(posedge clk_pcs);
+    #0.2;
+    rst_pcs_n = 1'b1;
+    repeat (400) @(posedge clk_pcs);
+  endtask
+
+  // rst_core_n pulse, timed from the event
+  real  core_pulse_delay;
+  real  core_pulse_width;
+  bit   core_pulse_done;
+  event core_pulse_start;
+
+  initial begin
+    forever begin
+      @(core_pulse_start);
+      #(core_pulse_delay);
+      rst_core_n = 1'b0;
+      #(core_pulse_width);
+      rst_core_n = 1'b1;
+      core_pulse_done = 1'b1;
+    end
+  end
+
+  // short rst_core_n around a write of NFTS
+  // Both halves of the write are taken at one clk_cfg edge. With a lead of 0
+  // that is the first edge after rst_core_n falls. With a lead of 1 it is the
+  // edge before, and the slave passes the write to the core at the first one.
+  task automatic core_case(input real offset, input real width, input int lead, input bit [7:0] value);
+    int    writes;
+    int    reads;
+    int    errors;
+    bit    taken;
+    real   cfg_period;
+    string edge_name;
+
+    edge_name = lead == 0 ? "that takes the write" : "after the one that takes the write";
+    case_name = $sformatf("rst_core_n low %0.1f ns from %0.1f ns before the clk_cfg edge %s", width, offset, edge_name);
+    case_errors = 0;
+    cfg_period = 2.0 * core_period;
+    wait_all_ready();
+    writes = b_okay + b_error;
+    reads = r_okay + r_error;
+    errors = b_error;
+
+    next_cfg_edge();
+    s_axi_awaddr = ADDR_NFTS;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = {24'd0, value};
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    core_pulse_delay = (lead + 1) * cfg_period - 0.1 - offset;
+    core_pulse_width = width;
+    core_pulse_done = 1'b0;
+    -> core_pulse_start;
+    @(cfg_sample);
+    taken = s_axi_awready && s_axi_wready;
+    next_cfg_edge();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (!taken)
+      fail("the write was not taken at the clk_cfg edge after it was presented");
+
+    wait (core_pulse_done);
+    wait_all_ready();
+    repeat (40) @(cfg_sample);
+    if (b_okay + b_error != writes + 1 || b_error != errors + 1)
+      fail($sformatf("%0d OKAY and %0d SLVERR B responses, expected one SLVERR",
+                     b_okay + b_error - writes - (b_error - errors), b_error - errors));
+    if (r_okay + r_error != reads)
+      fail($sformatf("%0d R responses without a read", r_okay + r_error - reads));
+
+    expect_read(ADDR_NFTS, NFTS_RESET, "after the sweep");
+    expect_write(ADDR_NFTS, {24'd0, ~value}, "after the sweep");
+    expect_read(ADDR_NFTS, {24'd0, ~value}, "after a normal write");
+    expect_read(ADDR_ID, ID_VALUE, "after a normal write");
+
+    if (case_errors == 0)
+      $display("%s: the write answered SLVERR once, NFTS back at its reset value", case_name);
+  endtask
+
+  localparam real PCS_WIDTHS [3] = '{0.3, 1.0, 2.5};
+  localparam real CORE_WIDTHS [4] = '{0.2, 0.5, 1.0, 2.0};
+
+  initial begin
+    int index;
+
+    // power-on reset
+    repeat (6) @(posedge clk_pcs);
+    #0.35;
+    rst_pcs_n = 1'b1;
+    repeat (3) @(posedge clk_cfg);
+    #0.4;
+    rst_cfg_n = 1'b1;
+    repeat (2) @(posedge clk_core);
+    #0.4;
+    rst_core_n = 1'b1;
+    wait_all_ready();
+    wait_rx_idle();
+    expect_read(ADDR_ID, ID_VALUE, "after power-on");
+    expect_write(ADDR_PORT_CFG, PORT_0_X1, "after power-on");
+
+    // rst_pcs_n, pulse start swept over one clk_pcs period
+    index = 0;
+    foreach (PCS_WIDTHS[w]) begin
+      for (int step = 0; step < 10; step++) begin
+        pcs_case(index, 0.15 + 0.2 * step, PCS_WIDTHS[w]);
+        index++;
+      end
+    end
+
+    // rst_core_n, pulse start swept over one clk_cfg period
+    case_name = "before the core cases";
+    expect_write(ADDR_NFTS, 32'h0000_0033, "before the core cases");
+    index = 0;
+    for (int lead = 0; lead < 2; lead++) begin
+      foreach (CORE_WIDTHS[w]) begin
+        for (int step = 0; step < 11; step++) begin
+          core_case(0.1 + 0.2 * step, CORE_WIDTHS[w], lead, 8'h41 + 8'(index));
+          index++;
+        end
+      end
+    end
+
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
