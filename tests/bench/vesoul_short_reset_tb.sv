@@ -4,12 +4,14 @@ module vesoul_short_reset_tb;
 
   // register map
   localparam bit [15:0] ADDR_ID              = 16'h0000;
+  localparam bit [15:0] ADDR_FINE_TICK       = 16'h0004;
   localparam bit [15:0] ADDR_NFTS            = 16'h0008;
   localparam bit [15:0] ADDR_REC_COUNT       = 16'h0040;
   localparam bit [15:0] ADDR_MALFORMED_COUNT = 16'h0044;
   localparam bit [15:0] ADDR_UNOWNED_COUNT   = 16'h0048;
   localparam bit [15:0] ADDR_DROP_COUNT      = 16'h004C;
   localparam bit [15:0] ADDR_PORT_CFG        = 16'h0100;
+  localparam bit [15:0] ADDR_PORT_CTRL       = 16'h0180;
   localparam bit [15:0] ADDR_LANE_WINDOW     = 16'h8000;
   localparam bit [31:0] ID_VALUE             = 32'h56534C31;
   localparam bit [31:0] NFTS_RESET           = 32'h0000_0000;
@@ -20,17 +22,30 @@ module vesoul_short_reset_tb;
   localparam bit [1:0] KIND_TS1 = 2'd0;
   localparam bit [7:0] PAD      = 8'hF7;
 
+  localparam bit [2:0]  OPCODE_TS1 = 3'd0;
+  localparam bit [2:0]  OPCODE_EIOS = 3'd3;
+  localparam bit [31:0] PORT_START = 32'h0000_0001;
+  localparam bit [31:0] PORT_DISABLE = 32'h0000_0020;
+
+  localparam bit [4:0] STATE_DISABLED = 5'd0;
+  localparam bit [4:0] STATE_DETECT = 5'd1;
+  localparam bit [4:0] STATE_POLL_ACTIVE = 5'd2;
+
   localparam int RX_CREDITS = 128;
   localparam int WAIT_LIMIT = 4000;
 
-  // Port 0 is enabled as x1 on lane 0 and never started, so its records change
-  // only the lane context. Lane 1 belongs to no port.
+  // Port 0 is enabled as x1 on lane 0 and started only in the credit cases, so
+  // the records of the other cases change only the lane context. Lane 1
+  // belongs to no port.
   localparam int OWNED_LANE = 0;
   localparam int UNOWNED_LANE = 1;
   localparam bit [31:0] PORT_0_X1 = 32'h0010_0000;
 
   localparam int RECORDS_BEFORE_CYCLES = 100;
   localparam int RECORDS_AFTER = 24;
+
+  localparam int MORE_CREDITS = 4;
+  localparam int COMMAND_WAIT_CYCLES = 100;
 
   // ports
   logic clk_core = 1'b0;
@@ -127,12 +142,14 @@ module vesoul_short_reset_tb;
   function automatic string register_name(bit [15:0] address);
     case (address)
       ADDR_ID:              return "ID";
+      ADDR_FINE_TICK:       return "FINE_TICK";
       ADDR_NFTS:            return "NFTS";
       ADDR_REC_COUNT:       return "REC_COUNT";
       ADDR_MALFORMED_COUNT: return "MALFORMED_COUNT";
       ADDR_UNOWNED_COUNT:   return "UNOWNED_COUNT";
       ADDR_DROP_COUNT:      return "DROP_COUNT";
       ADDR_PORT_CFG:        return "PORT_CFG[0]";
+      ADDR_PORT_CTRL:       return "PORT_CTRL[0]";
       default:              return $sformatf("%04h", address);
     endcase
   endfunction
@@ -202,7 +219,8 @@ module vesoul_short_reset_tb;
   // aggregator
   // Inputs change 0.1 ns after the clk_pcs edge and outputs are sampled at
   // 0.5 ns. A fall of rst_pcs_n resets the aggregator as well, so it drops its
-  // credits at the next sample and sends nothing until then.
+  // credits at the next sample and sends nothing until then. The credit cases
+  // drive tx_credit themselves.
   bit [143:0] rx_queue[$];
   int         rx_held = 0;
   longint     records_sent = 0;
@@ -210,6 +228,8 @@ module vesoul_short_reset_tb;
   bit         pcs_reset_seen = 1'b0;
   int         pcs_cycles = 0;
   int         tx_outstanding = 0;
+  bit         credits_by_case = 1'b0;
+  bit         port_training = 1'b0;
 
   always @(negedge rst_pcs_n)
     pcs_reset_seen = 1'b1;
@@ -230,7 +250,8 @@ module vesoul_short_reset_tb;
           records_sent++;
         end
       end
-      tx_credit = rst_pcs_n && !pcs_reset_seen && pcs_cycles >= 3 && tx_outstanding < 8;
+      if (!credits_by_case)
+        tx_credit = rst_pcs_n && !pcs_reset_seen && pcs_cycles >= 3 && tx_outstanding < 8;
 
       #0.4;
       if (!rst_pcs_n || pcs_reset_seen) begin
@@ -247,18 +268,50 @@ module vesoul_short_reset_tb;
         if (rx_held > RX_CREDITS)
           fail($sformatf("rx_credit returned a credit with %0d already held", RX_CREDITS));
       end
-      if (tx_valid)
+      if (tx_valid && !port_training)
         fail($sformatf("command %032h, although no port was started", tx_data));
       if (tx_credit)
         tx_outstanding++;
     end
   end
 
-  // port 0 is never started
-  always @(posedge clk_core) begin
+  // commands of the training port
+  int         credits_given = 0;
+  bit [127:0] commands_sent[$];
+  bit [2:0]   commands_formed[$];
+
+  always @(posedge clk_pcs) begin
     #0.5;
-    if (rst_core_n && port_status != '0)
-      fail($sformatf("port_status %064h, although no port was started", port_status));
+    if (port_training && tx_valid) begin
+      if (commands_sent.size() >= credits_given)
+        fail($sformatf("command %032h sent with all %0d credits spent", tx_data, credits_given));
+      commands_sent.push_back(tx_data);
+    end
+  end
+
+  // port status
+  // Without records, a started port moves between DETECT and POLL_ACTIVE at
+  // each timeout, and every move forms one command.
+  bit [4:0] last_state = STATE_DISABLED;
+
+  always @(posedge clk_core) begin
+    bit [4:0] state;
+    #0.5;
+    state = port_status[4:0];
+    if (!port_training) begin
+      if (rst_core_n && port_status != '0)
+        fail($sformatf("port_status %064h, although no port was started", port_status));
+    end else if (port_status[255:5] != '0) begin
+      fail($sformatf("port_status %064h, expected port 0 alone at rate 0", port_status));
+    end else if (state != last_state) begin
+      if (last_state == STATE_DETECT && state == STATE_POLL_ACTIVE)
+        commands_formed.push_back(OPCODE_TS1);
+      else if (last_state == STATE_POLL_ACTIVE && state == STATE_DETECT || state == STATE_DISABLED)
+        commands_formed.push_back(OPCODE_EIOS);
+      else if (!(last_state == STATE_DISABLED && state == STATE_DETECT))
+        fail($sformatf("port 0 moved from state %0d to %0d", last_state, state));
+    end
+    last_state = state;
   end
 
   // responses, with bready and rready held at 1
@@ -499,6 +552,107 @@ module vesoul_short_reset_tb;
     repeat (400) @(posedge clk_pcs);
   endtask
 
+  // one credit in each clk_pcs cycle, from the edge after the call
+  task automatic give_credits(input int count);
+    for (int c = 0; c < count; c++) begin
+      #0.1;
+      tx_credit = 1'b1;
+      credits_given++;
+      @(posedge clk_pcs);
+    end
+    #0.1;
+    tx_credit = 1'b0;
+  endtask
+
+  task automatic wait_commands_formed(input int count);
+    int waited;
+    waited = 0;
+    while (commands_formed.size() < count) begin
+      @(posedge clk_core);
+      if (++waited > WAIT_LIMIT) begin
+        fail($sformatf("%0d of %0d commands formed after %0d core cycles", commands_formed.size(), count, WAIT_LIMIT));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_commands_sent(input int expected, input string when);
+    bit [127:0] command;
+    bit [127:0] reference;
+
+    if (commands_sent.size() != expected)
+      fail($sformatf("%0d commands sent %s, expected %0d (credits given %0d, commands formed %0d)",
+                     commands_sent.size(), when, expected, credits_given, commands_formed.size()));
+
+    foreach (commands_sent[i]) begin
+      command = commands_sent[i];
+      reference = '0;
+      reference[113:109] = 5'd1;
+      if (i >= commands_formed.size()) begin
+        fail($sformatf("command %0d %032h sent %s before the port formed it", i, command, when));
+        continue;
+      end
+      reference[122:120] = commands_formed[i];
+      if (commands_formed[i] == OPCODE_TS1) begin
+        reference[31:0] = {8'h02, 8'h00, PAD, PAD};
+        reference[103:72] = {4{8'h4A}};
+      end
+      if (command != reference)
+        fail($sformatf("command %0d %032h sent %s, expected %032h", i, command, when, reference));
+    end
+  endtask
+
+  // short rst_pcs_n, then few transmit credits
+  // The credits come at the third clk_pcs edge after the rise and the edges
+  // that follow, the earliest the aggregator may give them. Port 0 is started
+  // after them and trains without records, so it forms commands faster than
+  // credits come, and each credit must send exactly one of them in order.
+  task automatic credit_case(input real offset, input real width, input int credits);
+    string plural;
+
+    plural = credits == 1 ? "" : "s";
+    case_name = $sformatf("rst_pcs_n low %0.1f ns from %0.2f ns after a clk_pcs edge, then %0d credit%s",
+                          width, offset, credits, plural);
+    case_errors = 0;
+    credits_given = 0;
+    commands_sent.delete();
+    commands_formed.delete();
+
+    @(posedge clk_pcs);
+    #(offset);
+    rst_pcs_n = 1'b0;
+    #(width);
+    rst_pcs_n = 1'b1;
+    repeat (2) @(posedge clk_pcs);
+    give_credits(credits);
+
+    port_training = 1'b1;
+    expect_write(ADDR_PORT_CTRL, PORT_START, "after the pulse");
+    wait_commands_formed(credits + 2);
+    repeat (COMMAND_WAIT_CYCLES) @(posedge clk_pcs);
+    check_commands_sent(credits, "after the first credits");
+
+    @(posedge clk_pcs);
+    give_credits(MORE_CREDITS);
+    wait_commands_formed(credits + MORE_CREDITS + 2);
+    repeat (COMMAND_WAIT_CYCLES) @(posedge clk_pcs);
+    check_commands_sent(credits + MORE_CREDITS, "after further credits");
+
+    expect_write(ADDR_PORT_CTRL, PORT_DISABLE, "at the end of the case");
+    repeat (COMMAND_WAIT_CYCLES) @(posedge clk_pcs);
+    if (port_status != '0)
+      fail($sformatf("port_status %064h after DISABLE", port_status));
+    if (commands_sent.size() != credits + MORE_CREDITS)
+      fail($sformatf("%0d commands sent after DISABLE, expected %0d", commands_sent.size(), credits + MORE_CREDITS));
+    port_training = 1'b0;
+
+    if (case_errors == 0)
+      $display("%s: %0d commands formed, the first %0d sent in order, %0d before further credits",
+               case_name, commands_formed.size(), commands_sent.size(), credits);
+    else
+      pcs_recover();
+  endtask
+
   // rst_core_n pulse, timed from the event
   real  core_pulse_delay;
   real  core_pulse_width;
@@ -574,6 +728,7 @@ module vesoul_short_reset_tb;
   endtask
 
   localparam real PCS_WIDTHS [3] = '{0.3, 1.0, 2.5};
+  localparam real CREDIT_WIDTHS [3] = '{1.0, 1.5, 3.0};
   localparam real CORE_WIDTHS [4] = '{0.2, 0.5, 1.0, 2.0};
 
   initial begin
@@ -602,6 +757,19 @@ module vesoul_short_reset_tb;
         index++;
       end
     end
+
+    // rst_pcs_n, then one to five transmit credits
+    // A short timer tick keeps the training port busy. A long pulse at the
+    // end clears the commands that the port formed beyond its credits.
+    case_name = "before the credit cases";
+    expect_write(ADDR_FINE_TICK, 32'd16, "before the credit cases");
+    credits_by_case = 1'b1;
+    foreach (CREDIT_WIDTHS[w]) begin
+      for (int step = 0; step < 10; step++)
+        credit_case(0.15 + 0.2 * step, CREDIT_WIDTHS[w], 1 + step % 5);
+    end
+    credits_by_case = 1'b0;
+    pcs_recover();
 
     // rst_core_n, pulse start swept over one clk_cfg period
     case_name = "before the core cases";
