@@ -3,21 +3,28 @@
 module vesoul_wheel_load_tb;
 
   // register map
-  localparam bit [15:0] ADDR_FINE_TICK   = 16'h0004;
-  localparam bit [15:0] ADDR_T_DETECT    = 16'h0020;
-  localparam bit [15:0] ADDR_T_POLL      = 16'h0024;
-  localparam bit [15:0] ADDR_T_REC       = 16'h002C;
-  localparam bit [15:0] ADDR_T_L1        = 16'h0038;
-  localparam bit [15:0] ADDR_PORT_CFG    = 16'h0100;
-  localparam bit [15:0] ADDR_PORT_CTRL   = 16'h0180;
-  localparam bit [15:0] ADDR_PORT_WINDOW = 16'h8800;
+  localparam bit [15:0] ADDR_FINE_TICK     = 16'h0004;
+  localparam bit [15:0] ADDR_T_DETECT      = 16'h0020;
+  localparam bit [15:0] ADDR_T_POLL        = 16'h0024;
+  localparam bit [15:0] ADDR_T_CFG         = 16'h0028;
+  localparam bit [15:0] ADDR_T_REC         = 16'h002C;
+  localparam bit [15:0] ADDR_T_L1          = 16'h0038;
+  localparam bit [15:0] ADDR_TIMEOUT_COUNT = 16'h0054;
+  localparam bit [15:0] ADDR_PORT_CFG      = 16'h0100;
+  localparam bit [15:0] ADDR_PORT_CTRL     = 16'h0180;
+  localparam bit [15:0] ADDR_PORT_WINDOW   = 16'h8800;
+  localparam bit [15:0] ADDR_FINE_WINDOW   = 16'h9000;
 
   localparam bit [1:0] RESP_OKAY = 2'b00;
 
-  localparam bit [4:0] DISABLED     = 5'd0;
-  localparam bit [4:0] L0           = 5'd7;
-  localparam bit [4:0] REC_RCVRLOCK = 5'd8;
-  localparam bit [4:0] L1_ENTRY     = 5'd14;
+  localparam bit [4:0] DISABLED      = 5'd0;
+  localparam bit [4:0] DETECT        = 5'd1;
+  localparam bit [4:0] CFG_LINKWIDTH = 5'd4;
+  localparam bit [4:0] CFG_LANENUM   = 5'd5;
+  localparam bit [4:0] CFG_COMPLETE  = 5'd6;
+  localparam bit [4:0] L0            = 5'd7;
+  localparam bit [4:0] REC_RCVRLOCK  = 5'd8;
+  localparam bit [4:0] L1_ENTRY      = 5'd14;
 
   localparam bit [5:0] CTRL_START    = 6'h01;
   localparam bit [5:0] CTRL_L1_ENTER = 6'h08;
@@ -34,6 +41,13 @@ module vesoul_wheel_load_tb;
   // and the status register, with some room.
   localparam int PIPELINE = 40;
   localparam int ISSUE_WAIT = 2400;
+
+  // wheel under arms in every slot
+  localparam int LATE_LIMIT = 12;
+  localparam int DECIDE = 8;
+  localparam int CHAIN_PORTS = 27;
+  localparam int CHAIN_SLOTS = 200;
+  localparam int STORM_PORTS = 31;
 
   // ports
   logic clk_core = 1'b0;
@@ -122,8 +136,8 @@ module vesoul_wheel_load_tb;
 
   // watchdog
   initial begin
-    #60000;
-    fail("watchdog: the run did not finish within 60 us");
+    #150000;
+    fail("watchdog: the run did not finish within 150 us");
     $display("BENCH FAIL");
     $finish;
   end
@@ -156,23 +170,75 @@ module vesoul_wheel_load_tb;
     end
   end
 
-  // aggregator: no records, transmit credits given freely
-  longint commands = 0;
+  // aggregator: records from a queue, each after its gap, and transmit credits
+  // kept below the 255 that may be outstanding
+  bit [143:0] rx_queue[$];
+  int         rx_gap[$];
+  int         rx_held = 0;
+  int         rx_idle = 0;
+  longint     tx_given = 0;
+  longint     commands = 0;
+  int         pcs_cycles = 0;
 
   initial begin
     forever begin
       @(posedge clk_pcs);
+      if (rst_pcs_n)
+        pcs_cycles++;
       #0.1;
-      tx_credit = rst_pcs_n;
+      rx_valid = 1'b0;
+      rx_idle++;
+      if (rst_pcs_n && rx_held > 0 && rx_queue.size() > 0 && rx_idle > rx_gap[0]) begin
+        rx_data = rx_queue.pop_front();
+        void'(rx_gap.pop_front());
+        rx_valid = 1'b1;
+        rx_held--;
+        rx_idle = 0;
+      end
+      tx_credit = pcs_cycles >= 3 && tx_given - commands < 250;
       #0.4;
+      if (rst_pcs_n && rx_credit)
+        rx_held++;
       if (rst_pcs_n && tx_valid)
         commands++;
+      if (tx_credit)
+        tx_given++;
     end
   end
 
-  // probe port state, sampled 0.5 ns after each clk_core edge
-  longint core_cycle = 0;
-  bit [4:0] probe_state;
+  function automatic bit [143:0] ts1_record(int lane, int link, int repeats, int content);
+    bit [143:0] result;
+    result = '0;
+    result[143:138] = 6'(lane);
+    result[137:136] = 2'd0;
+    result[135:128] = 8'(repeats);
+    result[7:0] = 8'h1E;
+    result[15:8] = 8'(link);
+    result[23:16] = 8'h00;
+    result[39:32] = 8'h02;
+    result[47:40] = 8'(content);
+    for (int k = 10; k <= 13; k++)
+      result[8*k +: 8] = 8'h4A;
+    return result;
+  endfunction
+
+  function automatic void send(bit [143:0] data, int gap);
+    rx_queue.push_back(data);
+    rx_gap.push_back(gap);
+  endfunction
+
+  // port state changes, sampled 0.5 ns after each clk_core edge
+  typedef struct {
+    longint   cycle;
+    int       port;
+    bit [4:0] state;
+    bit [4:0] previous;
+  } status_event_t;
+
+  longint          core_cycle = 0;
+  bit [4:0]        probe_state;
+  logic [255:0]    status_seen = '0;
+  status_event_t   events[$];
 
   initial begin
     forever begin
@@ -180,11 +246,17 @@ module vesoul_wheel_load_tb;
       core_cycle++;
       #0.5;
       probe_state = port_status[8 * PROBE_PORT +: 5];
+      for (int p = 0; p < 32; p++)
+        if (port_status[8 * p +: 5] != status_seen[8 * p +: 5])
+          events.push_back('{core_cycle, p, port_status[8 * p +: 5], status_seen[8 * p +: 5]});
+      status_seen = port_status;
     end
   end
 
   // AXI master, inputs 0.1 ns after the clk_cfg edge, outputs sampled at 0.5 ns
-  task automatic axi_write(input bit [15:0] address, input bit [31:0] data);
+  longint write_accepted;
+
+  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF);
     bit aw_done;
     bit w_done;
     bit aw_fire;
@@ -197,7 +269,7 @@ module vesoul_wheel_load_tb;
     s_axi_awaddr = address;
     s_axi_awvalid = 1'b1;
     s_axi_wdata = data;
-    s_axi_wstrb = 4'hF;
+    s_axi_wstrb = strobe;
     s_axi_wvalid = 1'b1;
     aw_done = 1'b0;
     w_done = 1'b0;
@@ -207,6 +279,7 @@ module vesoul_wheel_load_tb;
       aw_fire = s_axi_awvalid && s_axi_awready;
       w_fire = s_axi_wvalid && s_axi_wready;
       @(posedge clk_cfg);
+      write_accepted = core_cycle;
       #0.1;
       if (aw_fire) begin
         s_axi_awvalid = 1'b0;
@@ -242,6 +315,47 @@ module vesoul_wheel_load_tb;
       fail($sformatf("write of %04h answered %0d, expected OKAY", address, resp));
   endtask
 
+  task automatic axi_read(input bit [15:0] address, output bit [31:0] data);
+    bit ar_fire;
+    bit r_fire;
+    int waited;
+    @(posedge clk_cfg);
+    #0.1;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      #0.4;
+      ar_fire = s_axi_arready;
+      @(posedge clk_cfg);
+      #0.1;
+      if (++waited > 4000) begin
+        fail($sformatf("read of %04h not accepted", address));
+        break;
+      end
+    end while (!ar_fire);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    waited = 0;
+    data = '0;
+    do begin
+      #0.4;
+      r_fire = s_axi_rvalid;
+      if (r_fire) begin
+        data = s_axi_rdata;
+        if (s_axi_rresp != RESP_OKAY)
+          fail($sformatf("read of %04h answered %0d, expected OKAY", address, s_axi_rresp));
+      end
+      @(posedge clk_cfg);
+      #0.1;
+      if (++waited > 4000) begin
+        fail($sformatf("read of %04h got no response", address));
+        break;
+      end
+    end while (!r_fire);
+    s_axi_rready = 1'b0;
+  endtask
+
   function automatic bit [31:0] port_config(int first_lane, int link);
     return 32'(first_lane) | 32'(link) << 9 | 32'h0010_0000;
   endfunction
@@ -259,6 +373,11 @@ module vesoul_wheel_load_tb;
     end
   endtask
 
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+    #0.6;
+  endtask
+
   // L1 entry with no EIDLE report, so T_L1 ends it in REC_RCVRLOCK
   task automatic l1_timer(output longint cycles);
     longint entered;
@@ -270,6 +389,460 @@ module vesoul_wheel_load_tb;
     cycles = core_cycle - entered;
     axi_write(ADDR_PORT_CTRL + 16'(4 * PROBE_PORT), 32'(CTRL_DISABLE));
     wait_probe(DISABLED, 200);
+  endtask
+
+  // Wheel schedule, from sparse arms on a quiet wheel. A candidate phase is a
+  // cycle, modulo the tick, at which an arm first finds the next slot.
+  int tick_cycles = FINE_TICK;
+  int phase_candidates[$];
+  int phase_slot[32];
+
+  function automatic longint floor_div(longint a, longint b);
+    return a >= 0 ? a / b : -((-a + b - 1) / b);
+  endfunction
+
+  function automatic int nominal_slot(int phase, longint cycle);
+    return (phase_slot[phase] + int'(floor_div(cycle - phase, tick_cycles))) & 255;
+  endfunction
+
+  // the cycle of the move onto slot, the first one after cycle
+  function automatic longint move_cycle(int phase, longint cycle, int slot);
+    longint moves;
+    moves = floor_div(cycle - phase, tick_cycles) + ((slot - nominal_slot(phase, cycle)) & 255);
+    return phase + tick_cycles * moves;
+  endfunction
+
+  // an arm finds the slot that the wheel reaches on time, or the one before while the move is at most LATE_LIMIT cycles late
+  function automatic bit slot_allowed(longint cycle, int slot);
+    foreach (phase_candidates[i]) begin
+      int phase;
+      int expected;
+      phase = phase_candidates[i];
+      expected = nominal_slot(phase, cycle);
+      if (slot == expected)
+        return 1'b1;
+      if (slot == ((expected - 1) & 255) && (cycle - phase) % tick_cycles < LATE_LIMIT)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // chain ports: CFG_LINKWIDTH, then TS1 repeat 2 moves to CFG_LANENUM and repeat 8 to
+  // CFG_COMPLETE, each arming T_CFG on the fine wheel
+  int content = 0;
+
+  task automatic chain_prepare();
+    for (int p = 0; p < CHAIN_PORTS; p++)
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * p), 32'(CFG_LINKWIDTH), 4'b0011);
+    content++;
+    for (int p = 0; p < CHAIN_PORTS; p++)
+      send(ts1_record(p, p, 1, content), 0);
+    wait_cycles(120);
+  endtask
+
+  // arms of one pass: the cycle of the status change less three, which is when the arm
+  // is evaluated, and the slot that it found
+  longint arm_cycle[$];
+  int     arm_port[$];
+  int     arm_slot[$];
+
+  task automatic collect_arms(input longint from, input int expected);
+    arm_cycle.delete();
+    arm_port.delete();
+    arm_slot.delete();
+    foreach (events[i])
+      if (events[i].cycle >= from && events[i].port < CHAIN_PORTS
+          && (events[i].state == CFG_LANENUM || events[i].state == CFG_COMPLETE)) begin
+        arm_cycle.push_back(events[i].cycle - 3);
+        arm_port.push_back(events[i].port);
+        arm_slot.push_back(-1);
+      end
+    if (arm_cycle.size() != expected)
+      fail($sformatf("%0d chain transitions seen, expected %0d", arm_cycle.size(), expected));
+  endtask
+
+  task automatic calibrate();
+    longint start;
+    chain_prepare();
+    start = core_cycle;
+    for (int p = 0; p < CHAIN_PORTS; p++)
+      send(ts1_record(p, p, 2, content), 6);
+    wait_cycles(CHAIN_PORTS * 16 + 100);
+    collect_arms(start, CHAIN_PORTS);
+    foreach (arm_cycle[i]) begin
+      bit [31:0] word;
+      axi_read(ADDR_PORT_WINDOW + 16'(32 * arm_port[i]), word);
+      arm_slot[i] = (int'(word[20:13]) - CHAIN_SLOTS) & 255;
+    end
+
+    phase_candidates.delete();
+    for (int phase = 0; phase < tick_cycles; phase++) begin
+      bit consistent;
+      int base;
+      consistent = 1'b1;
+      foreach (arm_cycle[i]) begin
+        int here;
+        here = (arm_slot[i] - int'(floor_div(arm_cycle[i] - phase, tick_cycles))) & 255;
+        if (i == 0)
+          base = here;
+        else if (here != base)
+          consistent = 1'b0;
+      end
+      if (consistent) begin
+        phase_candidates.push_back(phase);
+        phase_slot[phase] = base;
+      end
+    end
+    if (phase_candidates.size() == 0 || phase_candidates.size() > 2
+        || phase_candidates[$] - phase_candidates[0] != phase_candidates.size() - 1)
+      fail($sformatf("the quiet fine wheel at a tick of %0d fits %0d move phases, expected one or two adjacent ones",
+                     tick_cycles, phase_candidates.size()));
+    events.delete();
+  endtask
+
+  // the fine wheel window holds the slot of each arm, taken in order per port
+  int arms_checked = 0;
+  int late_seen = 0;
+
+  task automatic check_arm_slots();
+    bit [31:0] mask;
+    int        first;
+    int        last;
+    int        found[$];
+    int        found_port[$];
+    first = (nominal_slot(phase_candidates[0], arm_cycle[0]) - 1 + CHAIN_SLOTS) & 255;
+    last = (nominal_slot(phase_candidates[$], arm_cycle[$]) + 1 + CHAIN_SLOTS) & 255;
+    for (int slot = first; slot != ((last + 1) & 255); slot = (slot + 1) & 255) begin
+      axi_read(ADDR_FINE_WINDOW + 16'(4 * slot), mask);
+      for (int p = 0; p < CHAIN_PORTS; p++)
+        if (mask[p]) begin
+          found.push_back(slot);
+          found_port.push_back(p);
+        end
+    end
+    foreach (arm_cycle[i]) begin
+      int index;
+      index = -1;
+      foreach (found[k])
+        if (index < 0 && found_port[k] == arm_port[i])
+          index = k;
+      if (index < 0) begin
+        fail($sformatf("arm of port %0d evaluated at cycle %0d is in no fine slot from %0d to %0d",
+                       arm_port[i], arm_cycle[i], first, last));
+        continue;
+      end
+      arm_slot[i] = (found[index] - CHAIN_SLOTS) & 255;
+      found.delete(index);
+      found_port.delete(index);
+      arms_checked++;
+      if (!slot_allowed(arm_cycle[i], arm_slot[i]))
+        fail($sformatf("arm of port %0d evaluated at cycle %0d found the fine wheel at slot %0d against %0d on time, so a move came early or more than %0d cycles late",
+                       arm_port[i], arm_cycle[i], arm_slot[i], nominal_slot(phase_candidates[0], arm_cycle[i]),
+                       LATE_LIMIT));
+      else if (arm_slot[i] != nominal_slot(phase_candidates[$], arm_cycle[i])
+               && (arm_cycle[i] - phase_candidates[$]) % tick_cycles >= late_seen)
+        late_seen = int'((arm_cycle[i] - phase_candidates[$]) % tick_cycles) + 1;
+    end
+    foreach (found[k])
+      fail($sformatf("fine slot %0d holds port %0d, which made no arm for it", found[k], found_port[k]));
+  endtask
+
+  // Issue slots as port_status shows them. Every operation of these passes changes the
+  // state of its port, so a slot without a change is empty or a further PORT_CTRL action.
+  typedef enum {SLOT_RECORD, SLOT_TIMEOUT, SLOT_REQUEST, SLOT_FURTHER, SLOT_EMPTY} slot_kind_t;
+
+  localparam bit [5:0] WRITE_START           = 6'h01;
+  localparam bit [5:0] WRITE_START_FOUR_MORE = 6'h1F;
+  localparam bit [5:0] WRITE_DISABLE_START   = 6'h25;
+
+  // A looper arms two fine slots, so it fires at most two ticks and LATE_LIMIT
+  // cycles after the evaluation and is decided 8 cycles later. A request is in
+  // the issue stage a few cycles after its handshakes.
+  localparam int REQUEST_READY = 16;
+  localparam int ISSUE_TO_STATUS = 8;
+
+  longint   write_accepted_at[$];
+  bit [5:0] write_bits[$];
+  int       looper_first = CHAIN_PORTS;
+  int       looper_last = -1;
+  int       deferred_after_timeout = 0;
+  int       deferred_after_request = 0;
+  int       deferred_after_further = 0;
+
+  function automatic void analyze_slots(longint from, longint to, string name);
+    int         at_cycle[longint];
+    longint     first;
+    longint     last;
+    longint     looper_seen[32];
+    bit         further_visible[$];
+    int         looper_ready;
+    int         waiting_run;
+    int         empties;
+    int         records;
+    int         shared;
+    int         moves;
+    int         next_write;
+    slot_kind_t before_empty;
+    bit         behind_shared;
+
+    first = -1;
+    foreach (events[i])
+      if (events[i].cycle >= from && events[i].cycle <= to) begin
+        at_cycle[events[i].cycle] = i;
+        if (events[i].port < CHAIN_PORTS && (events[i].state == CFG_LANENUM || events[i].state == CFG_COMPLETE)) begin
+          if (first < 0)
+            first = events[i].cycle;
+          last = events[i].cycle;
+        end
+      end
+    if (first < 0) begin
+      fail($sformatf("%s: no record seen", name));
+      return;
+    end
+    for (int p = 0; p < 32; p++)
+      looper_seen[p] = first - 1000;
+    foreach (events[i])
+      if (events[i].cycle < first)
+        looper_seen[events[i].port] = events[i].cycle;
+    looper_ready = 3 + 2 * tick_cycles + LATE_LIMIT + DECIDE + ISSUE_TO_STATUS;
+
+    waiting_run = 0;
+    empties = 0;
+    records = 0;
+    shared = 0;
+    next_write = 0;
+    behind_shared = 1'b0;
+    before_empty = SLOT_RECORD;
+    for (longint slot = first; slot <= last; slot += 2) begin
+      slot_kind_t kind;
+      bit         waiting;
+      int         port;
+      bit [4:0]   state;
+      bit [4:0]   previous;
+      port = -1;
+      if (at_cycle.exists(slot)) begin
+        port = events[at_cycle[slot]].port;
+        state = events[at_cycle[slot]].state;
+        previous = events[at_cycle[slot]].previous;
+      end else
+        foreach (events[i])
+          if (events[i].cycle > slot - 2 && events[i].cycle < slot + 2 && events[i].cycle != slot)
+            fail($sformatf("%s: state change at cycle %0d off the issue slots", name, events[i].cycle));
+
+      // PORT_CTRL actions of the probe port, in the order written
+      if (further_visible.size() > 0) begin
+        bit visible;
+        visible = further_visible.pop_front();
+        kind = SLOT_FURTHER;
+        if (visible && !(port == PROBE_PORT && state == DETECT))
+          fail($sformatf("%s: START of a PORT_CTRL write not in the slot after its DISABLE (cycle %0d)",
+                         name, slot));
+        if (!visible && port >= 0)
+          fail($sformatf("%s: port %0d changed state at cycle %0d, in the slot of a further PORT_CTRL action",
+                         name, port, slot));
+      end else if (port < 0)
+        kind = SLOT_EMPTY;
+      else if (port < CHAIN_PORTS)
+        kind = SLOT_RECORD;
+      else if (port == PROBE_PORT && next_write < write_bits.size()
+               && write_accepted_at[next_write] < slot
+               && (write_bits[next_write] == WRITE_DISABLE_START ? state == DISABLED
+                   : state == DETECT && previous == DISABLED)) begin
+        kind = SLOT_REQUEST;
+        if (write_bits[next_write] == WRITE_START_FOUR_MORE)
+          further_visible = '{1'b0, 1'b0, 1'b0, 1'b0};
+        else if (write_bits[next_write] == WRITE_DISABLE_START)
+          further_visible = '{1'b1, 1'b0};
+        next_write++;
+      end else
+        kind = SLOT_TIMEOUT;
+
+      // one slot in 16 for a waiting timeout or register request
+      waiting = 1'b0;
+      for (int p = looper_first; p <= looper_last; p++)
+        if (slot - ISSUE_TO_STATUS >= looper_seen[p] + looper_ready)
+          waiting = 1'b1;
+      if (next_write < write_bits.size() && slot - ISSUE_TO_STATUS >= write_accepted_at[next_write] + REQUEST_READY)
+        waiting = 1'b1;
+      if (kind == SLOT_TIMEOUT || kind == SLOT_REQUEST)
+        waiting_run = 0;
+      else if (kind == SLOT_RECORD || kind == SLOT_EMPTY) begin
+        waiting_run = waiting ? waiting_run + 1 : 0;
+        if (waiting_run == 16)
+          fail($sformatf("%s: 16 record or empty slots up to cycle %0d while a timeout or request waited",
+                         name, slot));
+      end
+      if (kind == SLOT_TIMEOUT && port >= looper_first && port <= looper_last)
+        looper_seen[port] = slot;
+
+      // an empty slot right behind the shared slot, or behind the further actions of its write
+      if (kind == SLOT_EMPTY && behind_shared) begin
+        if (before_empty == SLOT_TIMEOUT)
+          deferred_after_timeout++;
+        else if (before_empty == SLOT_FURTHER)
+          deferred_after_further++;
+        else
+          deferred_after_request++;
+      end
+      behind_shared = kind == SLOT_TIMEOUT || kind == SLOT_REQUEST || kind == SLOT_FURTHER && behind_shared;
+      before_empty = kind;
+
+      empties += kind == SLOT_EMPTY;
+      records += kind == SLOT_RECORD;
+      shared += kind == SLOT_TIMEOUT || kind == SLOT_REQUEST;
+    end
+    if (further_visible.size() > 0 || next_write < write_bits.size())
+      fail($sformatf("%s: a PORT_CTRL write was not served within the records", name));
+
+    moves = int'((last - first) / tick_cycles) + 2;
+    if (empties > moves)
+      fail($sformatf("%s: %0d empty slots in %0d core cycles, more than one for each of %0d moves",
+                     name, empties, last - first + 2, moves));
+    $display("%s: %0d records, %0d timeouts and requests, %0d empty slots in %0d core cycles (%0d records per 1,000)",
+             name, records, shared, empties, last - first + 2, 1000 * records / (last - first + 2));
+  endfunction
+
+  // Records that arm in every slot, from offset cycles after a move of the wheel, with a
+  // PORT_CTRL write to the probe port once lead more cycles have passed. The offset and
+  // lead set where the write and the first waiting timeout fall in the tick.
+  task automatic chain_pass(input string name, input int offset, input int lead, input bit [5:0] bits);
+    longint start;
+    chain_prepare();
+    write_accepted_at.delete();
+    write_bits.delete();
+    while ((core_cycle - 3 - phase_candidates[0]) % tick_cycles != offset)
+      wait_cycles(1);
+    start = core_cycle;
+    for (int p = 0; p < CHAIN_PORTS; p++)
+      send(ts1_record(p, p, 2, content), 0);
+    for (int p = 0; p < CHAIN_PORTS; p++)
+      send(ts1_record(p, p, 8, content), 0);
+    if (bits != 0) begin
+      wait_cycles(lead);
+      axi_write(ADDR_PORT_CTRL + 16'(4 * PROBE_PORT), 32'(bits));
+      write_accepted_at.push_back(write_accepted);
+      write_bits.push_back(bits);
+    end
+    wait_cycles(300);
+    collect_arms(start, 2 * CHAIN_PORTS);
+    analyze_slots(start, core_cycle, name);
+    check_arm_slots();
+    events.delete();
+  endtask
+
+  // Each second arm of a chain port fires when the wheel reaches its slot, and the
+  // timeout takes the port to DETECT. Ports that fire in one slot are served in turn.
+  task automatic check_fires();
+    longint due[CHAIN_PORTS];
+    int     slot_of[CHAIN_PORTS];
+    longint latest;
+    longint seen[CHAIN_PORTS];
+    latest = 0;
+    foreach (arm_cycle[i]) begin
+      due[arm_port[i]] = move_cycle(phase_candidates[0], arm_cycle[i], (arm_slot[i] + CHAIN_SLOTS) & 255);
+      slot_of[arm_port[i]] = arm_slot[i];
+      if (due[arm_port[i]] > latest)
+        latest = due[arm_port[i]];
+    end
+    for (int p = 0; p < CHAIN_PORTS; p++)
+      seen[p] = -1;
+    events.delete();
+    while (core_cycle < latest + 3 + PIPELINE + 2 * CHAIN_PORTS)
+      wait_cycles(100);
+    foreach (events[i])
+      if (events[i].port < CHAIN_PORTS && events[i].state == DETECT && seen[events[i].port] < 0)
+        seen[events[i].port] = events[i].cycle - 3;
+    latest = 0;
+    for (int p = 0; p < CHAIN_PORTS; p++) begin
+      int together;
+      together = 0;
+      for (int q = 0; q < CHAIN_PORTS; q++)
+        together += slot_of[q] == slot_of[p];
+      if (seen[p] < 0)
+        fail($sformatf("port %0d: T_CFG armed for fine slot %0d never took it to DETECT",
+                       p, (slot_of[p] + CHAIN_SLOTS) & 255));
+      else if (seen[p] < due[p] || seen[p] > due[p] + 1 + PIPELINE + 2 * together)
+        fail($sformatf("port %0d: T_CFG armed for fine slot %0d applied at cycle %0d, the wheel reaches the slot at %0d",
+                       p, (slot_of[p] + CHAIN_SLOTS) & 255, seen[p], due[p]));
+      else if (seen[p] - due[p] > latest)
+        latest = seen[p] - due[p];
+    end
+    $display("records: every T_CFG armed last fired at its slot, applied at most %0d core cycles after the move", latest);
+  endtask
+
+  // Ports 0 to 30 alternate between DETECT and POLL_ACTIVE on timers of two fine
+  // slots. No record is sent, so every slot takes a timeout that arms again, except
+  // the one left empty for each move.
+  localparam int STORM_WINDOW = 3000;
+
+  task automatic storm();
+    longint    last_seen[STORM_PORTS];
+    longint    previous_event;
+    longint    first;
+    int        slots;
+    int        empties;
+    int        moves;
+    int        gap_limit;
+    bit [31:0] count;
+    longint    cleared;
+    longint    read_start;
+    int        counted;
+    axi_write(ADDR_T_DETECT, 32'd2);
+    axi_write(ADDR_T_POLL, 32'd2);
+    axi_write(ADDR_PORT_CTRL + 16'(4 * (STORM_PORTS - 1)), 32'(CTRL_START));
+    wait_cycles(300);
+
+    events.delete();
+    axi_write(ADDR_TIMEOUT_COUNT, 32'd0);
+    cleared = core_cycle;
+    wait_cycles(STORM_WINDOW);
+    read_start = core_cycle;
+    axi_read(ADDR_TIMEOUT_COUNT, count);
+    $display("storm: TIMEOUT_COUNT %0d over %0d core cycles (%0d per 1,000)", count, core_cycle - cleared,
+             1000 * longint'(count) / (core_cycle - cleared));
+
+    // slots between the first and last change of the window
+    gap_limit = 3 + 2 * FINE_TICK + LATE_LIMIT + DECIDE + ISSUE_WAIT + ISSUE_TO_STATUS;
+    for (int p = 0; p < STORM_PORTS; p++)
+      last_seen[p] = cleared;
+    first = -1;
+    empties = 0;
+    slots = 0;
+    counted = 0;
+    foreach (events[i]) begin
+      if (events[i].port >= STORM_PORTS)
+        continue;
+      if (events[i].cycle > cleared && events[i].cycle <= read_start)
+        counted++;
+      if (first < 0)
+        first = events[i].cycle;
+      else begin
+        if ((events[i].cycle - previous_event) % 2 != 0)
+          fail($sformatf("storm: state change at cycle %0d off the issue slots", events[i].cycle));
+        empties += int'((events[i].cycle - previous_event) / 2) - 1;
+      end
+      slots++;
+      previous_event = events[i].cycle;
+      if (events[i].cycle - last_seen[events[i].port] > gap_limit)
+        fail($sformatf("storm: port %0d went %0d core cycles without a timeout", events[i].port,
+                       events[i].cycle - last_seen[events[i].port]));
+      last_seen[events[i].port] = events[i].cycle;
+    end
+    for (int p = 0; p < STORM_PORTS; p++)
+      if (core_cycle - last_seen[p] > gap_limit)
+        fail($sformatf("storm: port %0d has had no timeout for %0d core cycles", p, core_cycle - last_seen[p]));
+    slots += empties;
+    moves = int'((previous_event - first) / FINE_TICK) + 2;
+    $display("storm: %0d timeouts and %0d empty slots in %0d core cycles (%0d timeouts per 1,000)",
+             slots - empties, empties, previous_event - first + 2,
+             1000 * longint'(slots - empties) / (previous_event - first + 2));
+    if (empties > moves)
+      fail($sformatf("storm: %0d empty slots in %0d core cycles, more than one for each of %0d moves",
+                     empties, previous_event - first + 2, moves));
+    if (count < counted)
+      fail($sformatf("storm: TIMEOUT_COUNT %0d, but %0d timeouts changed a port state between its clear and read",
+                     count, counted));
+    events.delete();
   endtask
 
   initial begin
@@ -295,7 +868,10 @@ module vesoul_wheel_load_tb;
     axi_write(ADDR_T_POLL, 32'd2);
     axi_write(ADDR_T_L1, 32'(L1_SLOTS));
     axi_write(ADDR_T_REC, 32'h1FF);
+    axi_write(ADDR_T_CFG, 32'(CHAIN_SLOTS));
     axi_write(ADDR_PORT_CFG + 16'(4 * PROBE_PORT), port_config(PROBE_LANE, PROBE_PORT));
+    for (int p = 0; p < STORM_PORTS; p++)
+      axi_write(ADDR_PORT_CFG + 16'(4 * p), port_config(p, p));
 
     // quiet wheel
     l1_timer(quiet);
@@ -304,11 +880,12 @@ module vesoul_wheel_load_tb;
     high = L1_SLOTS * FINE_TICK + PIPELINE;
     if (quiet < low || quiet > high)
       fail($sformatf("T_L1 took %0d core cycles with no other timer, expected %0d to %0d", quiet, low, high));
+    calibrate();
+    for (int p = 0; p < CHAIN_PORTS; p++)
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * p), 32'(DISABLED), 4'b0011);
 
     // Ports 0 to 29 alternate between DETECT and POLL_ACTIVE by timeout,
     // and each timeout arms the fine wheel again, on most issue slots.
-    for (int p = 0; p < LOADED_PORTS; p++)
-      axi_write(ADDR_PORT_CFG + 16'(4 * p), port_config(p, p));
     for (int p = 0; p < LOADED_PORTS; p++)
       axi_write(ADDR_PORT_CTRL + 16'(4 * p), 32'(CTRL_START));
     repeat (400) @(posedge clk_core);
@@ -321,6 +898,54 @@ module vesoul_wheel_load_tb;
                      loaded, LOADED_PORTS, high));
     if (commands == 0)
       fail("no transmit command from the re-arming ports");
+
+    // Arms in every slot. No record waits, so the probe's timeout waits behind at most
+    // 31 others and an empty slot for each move in that time.
+    storm();
+    l1_timer(loaded);
+    $display("T_L1 of %0d slots, %0d ports re-arming in every slot: %0d core cycles", L1_SLOTS, STORM_PORTS, loaded);
+    high = L1_SLOTS * FINE_TICK + LATE_LIMIT + DECIDE + 2 * (32 + 6) + PIPELINE;
+    if (loaded < low || loaded > high)
+      fail($sformatf("T_L1 took %0d core cycles beside %0d ports re-arming in every slot, expected %0d to %0d",
+                     loaded, STORM_PORTS, low, high));
+    for (int p = 0; p < STORM_PORTS; p++)
+      axi_write(ADDR_PORT_CTRL + 16'(4 * p), 32'(CTRL_DISABLE));
+
+    // Records that arm in every slot, alone and beside PORT_CTRL writes that reach the
+    // shared slot at each point of a tick. DETECT arms the coarse wheel here, so no
+    // port goes on by itself.
+    axi_write(ADDR_T_DETECT, 32'h1FF);
+    chain_pass("records", 0, 0, 0);
+    check_fires();
+    for (int k = 0; k < 8; k++) begin
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(DISABLED), 4'b0011);
+      chain_pass($sformatf("START, lead %0d", 10 + 2 * k), 0, 10 + 2 * k, WRITE_START);
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(DISABLED), 4'b0011);
+      chain_pass($sformatf("START and four more, lead %0d", 10 + 2 * k), 0, 10 + 2 * k, WRITE_START_FOUR_MORE);
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(L0), 4'b0011);
+      chain_pass($sformatf("DISABLE, START and SPEED, lead %0d", 10 + 2 * k), 0, 10 + 2 * k, WRITE_DISABLE_START);
+    end
+    axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(DISABLED), 4'b0011);
+
+    // Timeouts in the shared slot. A tick of 17 cycles moves the shared slot
+    // through every point of the tick and puts the tick on both cycles of an issue slot.
+    tick_cycles = 17;
+    axi_write(ADDR_FINE_TICK, 32'(tick_cycles));
+    calibrate();
+    axi_write(ADDR_T_DETECT, 32'd2);
+    looper_first = CHAIN_PORTS;
+    looper_last = STORM_PORTS - 1;
+    for (int p = looper_first; p <= looper_last; p++)
+      axi_write(ADDR_PORT_CTRL + 16'(4 * p), 32'(CTRL_START));
+    for (int k = 0; k < 6; k++)
+      chain_pass($sformatf("timeouts, offset %0d", 3 * k), 3 * k, 0, 0);
+    for (int p = looper_first; p <= looper_last; p++)
+      axi_write(ADDR_PORT_CTRL + 16'(4 * p), 32'(CTRL_DISABLE));
+
+    $display("%0d arms checked, moves seen up to %0d cycles late, empty slots behind a shared timeout %0d, request %0d, further actions %0d",
+             arms_checked, late_seen, deferred_after_timeout, deferred_after_request, deferred_after_further);
+    if (deferred_after_timeout == 0 || deferred_after_request == 0 || deferred_after_further == 0)
+      fail("no empty slot was seen right behind a shared timeout, a lone request and further PORT_CTRL actions each");
 
     if (error_count == 0)
       $display("BENCH PASS");
