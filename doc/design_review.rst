@@ -9,7 +9,9 @@ brought the training handshakes to the Base Specification were read again on the
 the eleven cases found there follow. The counter clear of release 1.1 was read on the same
 terms, on the requirements and the changed sections of Vesoul-LTSSM interface alone, and its
 eight cases follow those. The plan of release 1.2 was read on the same terms, and its six cases
-are the last rows. Each fix below is part of Vesoul-LTSSM plan and, where it is seen at the
+follow. The two changes of release 1.3, the synchronized assertion of the link and FIFO resets and
+the issue slot left empty for a waiting sweep, were read twice on the same terms, on the
+requirements, the plan and Vesoul-LTSSM interface, and their thirteen cases are the last rows. Each fix below is part of Vesoul-LTSSM plan and, where it is seen at the
 ports, of Vesoul-LTSSM interface.
 
 .. list-table::
@@ -200,3 +202,55 @@ ports, of Vesoul-LTSSM interface.
      - moderate
      - Every consumer qualifies a stage register with that stage's valid bit or with a forwarding flag that implies it, and the forwarding flags are formed from write flags that include the valid bit.
      - the locked bench, coverage and mutants on the changed RTL, and equivalence of the final netlist with the RTL
+   * - ``rst_pcs_n`` is low for 1 ns while the receive FIFO holds records. With the assertion synchronized on both sides, the core side leaves reset about 4.4 ns after the pulse, before the pcs side enters it at up to 8 ns. The core reads stale entries, then sees its read pointer ahead of the write pointer.
+     - serious
+     - Every reset synchronizer of a structure that spans two domains holds its reset for at least eight cycles of its clock after the assertion, so both sides are in reset at once.
+     - ``tests/bench/vesoul_short_reset_tb.sv`` (short ``rst_pcs_n`` pulses swept over a ``clk_pcs`` period in mid-traffic, with exact record counts and credits). Three of its 30 pulses fail without the hold
+   * - ``rst_core_n`` is low for under 2 ns as the slave takes a write of ``NFTS`` at the first ``clk_cfg`` edge. The CSR leaves its own reset before its four-stage copy of the link reset arrives, applies the write, and the slave answers ``SLVERR``.
+     - serious
+     - The core's own reset synchronizer holds its reset for eight cycles too, so the CSR stays in reset until the copy has arrived.
+     - ``tests/bench/vesoul_short_reset_tb.sv`` (88 pulses and phases around the write). The case did not fail without the hold either, because the CSR takes the request toggle while it is held in reset and drops the write, so it guards the outcome only
+   * - With the eight-cycle hold also on the pcs ports' own reset, a short ``rst_pcs_n`` pulse drops the transmit credits that the aggregator may give from the third cycle after the rise. An aggregator that gives five credits and waits never gets a command.
+     - serious
+     - The pcs ports' own reset keeps its release two cycles after the rise and has no hold. Only the FIFOs' pcs side holds.
+     - ``tests/bench/vesoul_short_reset_tb.sv`` (a short ``rst_pcs_n`` pulse, then exactly as many credits as the interface allows from the third cycle)
+   * - After a short ``rst_cfg_n`` the ready registers leave reset before the slave's copy of the link reset, and a write taken in the first ready cycle is cleared with the reset.
+     - serious
+     - None in the design: every ready signal also waits for the link, whose copy includes the slave's later stages. The plan and Vesoul-LTSSM interface (Resets) now state it.
+     - ``tests/bench/vesoul_axi_reset_tb.sv`` (ready low through the reset and the sweep, second half taken after it) for ``rst_core_n``. No bench case aims a transfer at the first ready cycle after a short ``rst_cfg_n``
+   * - A pulse of tens of picoseconds at a reset port, below the clear pins' width, can reset one side of a FIFO and not the other.
+     - serious
+     - Vesoul-LTSSM interface (Resets) and the integration notes ask for a pulse of at least 1 ns.
+     - none
+   * - The readies on ``rst_cfg_n`` fall at once in the interface and at the first edge in the plan.
+     - minor
+     - The plan states that the slave's own reset gates the three outputs, so they fall at once.
+     - none
+   * - The instant before which a presented response stands is not given.
+     - minor
+     - Vesoul-LTSSM interface (Resets) counts it from the reset's arrival in the ``clk_cfg`` domain, two or three edges after the assertion.
+     - none
+   * - A reset's arrival in another domain is given as exactly two cycles, although a synchronizer can take one more.
+     - minor
+     - Two or three cycles, and four or five core cycles on the core side of the AXI request and response.
+     - none
+   * - The plan's record rate without timeouts or CSR traffic ignores slots left empty for a waiting sweep.
+     - minor
+     - The plan gives 437 records per 1,000 cycles at a ``FINE_TICK`` of 16 and 484 at 64 under arms in every slot, and states that the limit of 495 assumes no such run of arms.
+     - ``tests/bench/vesoul_wheel_load_tb.sv`` (a storm of fine-wheel arms in every slot at a ``FINE_TICK`` of 16: 437 records or timeouts per 1,000 cycles, one empty slot per move at most)
+   * - The wheel's position during a late move and the bound on the move are not given at one reference.
+     - minor
+     - Vesoul-LTSSM interface (Timers): a move starts one to 13 core cycles after its tick, and until then arms and window accesses find the previous slot.
+     - ``tests/bench/vesoul_wheel_load_tb.sv`` (1,674 arms read back through the fine-wheel window against the quiet wheel's schedule: no move early or more than 12 cycles late, the next move on time)
+   * - A slot can be left empty after the arms have stopped, and a lone record then takes 13 cycles.
+     - minor
+     - The plan counts a slot left empty for a waiting sweep as contention. The latency figure is for records without contention.
+     - ``test=latency`` (records alone, 9 cycles)
+   * - A ``FINE_TICK`` below 16 has no stated outcome.
+     - minor
+     - Vesoul-LTSSM interface (Registers): a smaller value acts as 16.
+     - none
+   * - The pipeline model's finding that arms in every slot hold off the sweep has no bench case.
+     - minor
+     - A bench case puts arms of one wheel in every slot across ticks.
+     - ``tests/bench/vesoul_wheel_load_tb.sv`` (arms in every issue slot across ticks, with a timeout in the shared slot and further ``PORT_CTRL`` actions at the held sweep)

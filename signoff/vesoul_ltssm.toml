@@ -110,18 +110,20 @@ reason = "in shift mode the same reset synchronizers run on clk_scan"
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_ready"]
-reason = "the end of the core reset sweep, into the clk_pcs side of both FIFOs through two flops"
+gated_by = ["fifo_pcs_rst_n"]
+reason = "the end of the core reset sweep, into the clk_pcs side of both FIFOs through two flops, which the pcs copy of the FIFO reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["drop_count_gray"]
-reason = "the Gray-coded DROP_COUNT from clk_pcs, two flops per bit on clk_core"
+gated_by = ["u_core_reset_sync.g_hold.held", "u_core_reset_sync.g_hold.released"]
+reason = "the Gray-coded DROP_COUNT from clk_pcs, two flops per bit on clk_core, cleared by the core reset, whose minimum-assertion flops take part in the clear"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_fifo.u_write_pointer_sync.gray_in", "u_rx_fifo.pop_pointer_gray", "u_rx_fifo.pop_pointer[7]", "u_tx_fifo.u_write_pointer_sync.gray_in", "u_tx_fifo.pop_pointer_gray", "u_tx_fifo.pop_pointer[7]"]
-gated_by = ["core_ready_pcs", "core_ready"]
-reason = "Gray pointers of the two-clock FIFOs, two flops per bit, cleared while the core sweeps; the top bit of a Gray count equals the binary one, which synthesis merges"
+gated_by = ["core_ready_pcs", "core_ready", "fifo_pcs_rst_n", "fifo_core_rst_n", "u_core_reset_sync.g_hold.held", "u_core_reset_sync.g_hold.released"]
+reason = "Gray pointers of the two-clock FIFOs, two flops per bit, cleared by the FIFO reset on each side and while the core sweeps; the top bit of a Gray count equals the binary one, which synthesis merges"
 
 # release 1.2 goals, against release 1.1's sign-off figures (power_mw
 # 94.15 and macro_power_mw 78.41 on the workload at TT, cell_area_um2
