@@ -11,7 +11,7 @@ gds = "build/vesoul_ltssm/6_final.gds"
 [frozen]
 start = "build/release_1_0/source/build/vesoul_ltssm/2_floorplan.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 replaces releases 1.0 and 1.1 in the switch top unchanged, so its ports, pin shapes, pin order and outline stay those of the release 1.0 floorplan"
+reason = "each release since 1.2 replaces releases 1.0 and 1.1 in the switch top unchanged, so its ports, pin shapes, pin order and outline stay those of the release 1.0 floorplan"
 
 [[mode]]
 name = "func"
