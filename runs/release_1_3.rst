@@ -1,0 +1,90 @@
+Release 1.3
+===========
+
+Release 1.3 repairs four defects of the RTL of release 1.2 (``72e779c``) and is a new
+implementation of the repaired RTL on the release 1.2 flow, outline, pins and pin order. This
+record gives each defect with its cause, the fix and the test that shows it, the two readings of
+the changed plan, and the layout runs.
+
+Defects and their tests
+-----------------------
+
+Each test below was run on the RTL of ``72e779c`` and failed there, and passes on the repaired
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - fix
+     - test and its result on ``72e779c``
+   * - A lone ``rst_pcs_n`` reached the transmit FIFO's restart term and its ``restarted`` flop through paths of different delay, so the write pointer could miss its restart. A lone ``rst_core_n`` reached the receive port's drop enable, which increments ``DROP_COUNT`` and its Gray copy, asynchronously to ``clk_pcs``.
+     - The link and FIFO resets pass through two flip-flops on the receiving clock after their synchronizer (four on the core side of the AXI handshake), so their assertion is synchronized too.
+     - ``make check-reset-race``, cases ``tx_fifo`` (``134 commands sent after the pcs reset with none formed``) and ``drop_count`` (``DROP_COUNT reads 6 after 5 records dropped in a second core reset, 0 before it``)
+   * - The link resets entered the CSR's decode, local write, ISSUE and WAIT transitions, ``op_valid`` and ``op_cancel``, and the AXI slave's completion, asynchronously to the clock of the logic.
+     - The same synchronized copies.
+     - ``make check-reset-race``, cases ``issue_slot`` (``read of 0000 not served within 1000 clk_cfg cycles``), ``counter_clear`` (``REC_COUNT reads 4 after a clear cut by rst_cfg_n, expected 0 or 20``) and ``axi_pending`` (``no B response within 1000 clk_cfg cycles of the core reset``)
+   * - The fine wheel fell behind while arms arrived on most issue slots, because the arm buffer was refilled as it emptied and every cycle that the sweep waited was lost to every timer.
+     - A sweep that waits behind a full arm buffer asks the issue stage once for an empty slot.
+     - ``tests/bench/vesoul_wheel_load_tb.sv``: ``T_L1 took 6812 core cycles beside 30 re-arming ports, expected at most 6520``
+   * - ``s_axi_awready`` or ``s_axi_wready`` stayed 1 through a core reset for the second half of a write.
+     - All three ready registers are cleared by the link reset at the first ``clk_cfg`` edge and wait for the link, and a transaction held while the core resets is refused with ``SLVERR`` once served.
+     - ``tests/bench/vesoul_axi_reset_tb.sv``: ``BENCH FAIL: 32 errors``, for example ``address first, reset over 4 core cycles: ready during the core reset (awready 0 wready 1 arready 0)``
+
+A zero-delay simulation does not show the races of the first two rows, and sign-off's crossing
+check does not tell them apart either. On ``72e779c``'s netlist and on the repaired one its table
+(``crossings/crossings.tsv``) lists the reset ports only as far as the reset synchronizers'
+stages, and it does not judge reset-domain crossings. The reset race check therefore drives
+the block through its ports, lets a reset port fall a few tens of picoseconds before an edge of
+the receiving clock, and holds chosen nets of the receiving logic at their old value until 20 ps
+after the edge, as a later arrival of the reset there would. With the forcing removed, all five
+cases pass on ``72e779c`` too. On the repaired RTL the copies change only at clock edges, so the
+forced windows see no change.
+
+Readings of the changed plan
+----------------------------
+
+The plan and Vesoul-LTSSM interface with the two changes were read twice on the requirements and
+those documents alone, by readers who had no part in the changes. The thirteen cases are rows of
+the design review table. Three of them changed the RTL:
+
+- With the assertion synchronized on both sides, a pulse of about 1 ns at ``rst_pcs_n`` released
+  the core side of the receive FIFO before the pcs side entered reset. Every reset synchronizer
+  now holds its reset for at least eight cycles of its clock after the assertion.
+  ``tests/bench/vesoul_short_reset_tb.sv`` sweeps short pulses over a ``clk_pcs`` period in
+  mid-traffic. Without the hold, three of its 30 pulses failed
+  (``REC_COUNT reads 00000048 after the pulse, expected 00000018``).
+- A short ``rst_core_n`` could end the CSR's own reset before its four-stage copy of the link
+  reset arrived. The hold covers it. The bench's 88 pulses around a write of ``NFTS`` passed
+  without the hold as well, since the CSR takes the request toggle while it is held in reset.
+- With the hold on the pcs ports' own reset, credits that the aggregator may give from the third
+  cycle after ``rst_pcs_n`` rises were lost. That synchronizer has no hold. The bench gives one to
+  five credits at the earliest cycle after a short pulse. With the hold there, every one of its
+  30 cases failed (``0 commands sent after the first credits, expected 3``).
+
+The others changed the documents: a minimum pulse of 1 ns at a reset port, the arrival of a reset
+in another domain as two or three cycles, the record rate with slots left empty for a sweep (437
+per 1,000 cycles at a ``FINE_TICK`` of 16 under arms in every slot), the bound of a late move,
+and ``FINE_TICK`` below 16. ``tests/bench/vesoul_wheel_load_tb.sv`` gained arms in every issue
+slot across ticks, a timeout in the shared slot and further ``PORT_CTRL`` actions at a held sweep.
+Its checks were each seen to fail on a scratch copy of the RTL with the repair broken.
+
+Function checks
+---------------
+
+``signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,coverage,mutants`` at
+``5dd9204``:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        18 of 18 items passed, 127 s
+    PASS  coverage     3 of 3 items passed, 141 s
+    PASS  mutants      2 of 2 items passed, 311 s
+            note: survivor 28 (all): rtl/vesoul_regfile_tx.sv:13: ... clk inverted at pin wclk of
+            u_tx_fifo.u_regfile.g_slice[0].u_regfile
+
+The locked bench still gives 497 records per 1,000 cycles and 9 cycles of latency. Mutant 28
+survives because the transmit FIFO's write side now changes only at the rising edge, so a write
+clock inverted inside the register file has no effect at the ports (``signoff/pending``).

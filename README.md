@@ -96,10 +96,17 @@ Test command
     make ci
 
 It runs `signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,coverage,mutants` (with
-the extra bench of the gated reset), the flow through placement with its gate on unconstrained
+the extra benches of the gated reset, AXI ready through a core reset, short reset pulses and the
+timer wheel under arming load), the flow through placement with its gate on unconstrained
 endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early`
-on the placed database, and the project's floorplan and scan check and the spare-cell distance
-bound, with their bad-input cases.
+on the placed database, the project's floorplan and scan check and the spare-cell distance
+bound, with their bad-input cases, and the reset race check (`make check-reset-race`).
+
+Sign-off's crossing check follows a reset port only as far as the reset synchronizers and does
+not judge reset-domain crossings. The reset race check stands in for that part: it lets a lone
+reset port fall tens of picoseconds before a clock edge and holds part of the receiving logic at
+its old value until after the edge, as a later arrival of the reset there would, and checks the
+outcome at the ports.
 
 Other targets: `make place` (synthesis to detailed placement, spare cells included), `make cts`,
 `make route`, `make recover` (downsizing and removal of the hold buffers that no corner and mode
@@ -121,7 +128,7 @@ Note that `make eco` is the release's own repair of its routed layout, not a fun
 RTL freeze
 ----------
 
-The RTL was frozen at commit `b5853dc`. Seven changes came after it, each with its reason:
+The RTL was frozen at commit `b5853dc`. Nine changes came after it, each with its reason:
 
 - The timer identifier carries a generation bit, a held timeout is decided once the operations
   issued before its fire have written back, and any later write of its port's armed timer drops
@@ -144,6 +151,14 @@ The RTL was frozen at commit `b5853dc`. Seven changes came after it, each with i
 - The evaluator's stage registers load only behind the valid of the operation entering their
   stage. The reason is the power split of release 1.0, in which 3,781 evaluator registers took
   3.6 mW of clock-pin power loading bubbles (runs, release 1.2).
+- The link and FIFO resets are synchronized on assertion as well as release, every reset
+  synchronizer but the pcs ports' own one holds a short pulse for eight cycles, and the AXI
+  slave's three ready signals stay 0 through a core reset and its sweep. The reason is the reset
+  race check and the extra benches of AXI ready through a core reset and of short reset pulses,
+  which fail on the RTL before the change, and the design review rows of release 1.3.
+- A timer wheel's sweep held off by arms gets one empty issue slot. The reason is the extra bench
+  of the wheel under arming load, in which a timer of 255 fine slots took 6,812 core cycles on
+  the RTL before the change, against at most about 6,520 (runs, release 1.3).
 
 The outline is fixed as figures in `flow/settings.tcl`. It follows from the scan netlist of the
 freeze commit, in which standard cells take
