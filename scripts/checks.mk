@@ -117,7 +117,7 @@ check-reset-race:
 	@mkdir -p $(RACE_DIR)
 	@command -v verilator > /dev/null || { echo "FAIL check-reset-race: verilator not found"; exit 1; }
 	@timeout $(CHECK_TIMEOUT) verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal --timescale 1ns/1ps \
-	  --top-module vesoul_reset_race_tb -Mdir $(RACE_DIR)/obj $(RACE_SOURCES) tests/race/vesoul_reset_race_tb.sv \
+	  --top-module vesoul_reset_race_tb -Itests/bench -Mdir $(RACE_DIR)/obj $(RACE_SOURCES) tests/race/vesoul_reset_race_tb.sv \
 	  > $(RACE_DIR)/build.log 2>&1 || { echo "FAIL check-reset-race: the bench did not build, see $(RACE_DIR)/build.log"; exit 1; }
 	@timeout 300 $(RACE_DIR)/obj/Vvesoul_reset_race_tb > $(RACE_DIR)/run.log 2>&1 && status=0 || status=$$?; \
 	  grep -E '^(PASS|FAIL|error|note|reset_race:)' $(RACE_DIR)/run.log || true; \

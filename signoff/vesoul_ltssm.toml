@@ -44,22 +44,26 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top = "vesoul_gate_reset_tb"
 files = ["tests/bench/vesoul_gate_reset_tb.sv"]
+inc = ["tests/bench"]
 timescale = "1ns/1ps"
 plusargs = ["+first=MALFORMED_COUNT", "+first=LATENCY_MAX"]
 
 [[extra_bench]]
 top = "vesoul_axi_reset_tb"
 files = ["tests/bench/vesoul_axi_reset_tb.sv"]
+inc = ["tests/bench"]
 timescale = "1ns/1ps"
 
 [[extra_bench]]
 top = "vesoul_wheel_load_tb"
 files = ["tests/bench/vesoul_wheel_load_tb.sv"]
+inc = ["tests/bench"]
 timescale = "1ns/1ps"
 
 [[extra_bench]]
 top = "vesoul_short_reset_tb"
 files = ["tests/bench/vesoul_short_reset_tb.sv"]
+inc = ["tests/bench"]
 timescale = "1ns/1ps"
 
 [[inserted]]

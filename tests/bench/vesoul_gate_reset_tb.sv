@@ -2,116 +2,13 @@
 
 module vesoul_gate_reset_tb;
 
-  // register map
-  localparam bit [15:0] ADDR_ID              = 16'h0000;
-  localparam bit [15:0] ADDR_FINE_TICK       = 16'h0004;
-  localparam bit [15:0] ADDR_T_DETECT        = 16'h0020;
-  localparam bit [15:0] ADDR_T_POLL          = 16'h0024;
-  localparam bit [15:0] ADDR_REC_COUNT       = 16'h0040;
-  localparam bit [15:0] ADDR_MALFORMED_COUNT = 16'h0044;
-  localparam bit [15:0] ADDR_UNOWNED_COUNT   = 16'h0048;
-  localparam bit [15:0] ADDR_DROP_COUNT      = 16'h004C;
-  localparam bit [15:0] ADDR_LATENCY_MAX     = 16'h0050;
-  localparam bit [15:0] ADDR_TIMEOUT_COUNT   = 16'h0054;
-  localparam bit [15:0] ADDR_PORT_CFG        = 16'h0100;
-  localparam bit [15:0] ADDR_PORT_CTRL       = 16'h0180;
-  localparam bit [31:0] ID_VALUE             = 32'h56534C31;
+  localparam bit READY_HELD = 1'b0;
+  localparam bit SAMPLE_EVENT = 1'b0;
 
-  localparam bit [1:0] RESP_OKAY = 2'b00;
-
-  localparam bit [1:0] KIND_TS1    = 2'd0;
-  localparam bit [1:0] KIND_TS2    = 2'd1;
-  localparam bit [1:0] KIND_EIEOS  = 2'd2;
-  localparam bit [1:0] KIND_REPORT = 2'd3;
-  localparam bit [7:0] PAD         = 8'hF7;
-
-  localparam bit [4:0] DETECT      = 5'd1;
-  localparam bit [4:0] POLL_ACTIVE = 5'd2;
-
-  localparam bit [2:0] OPCODE_TS1 = 3'd0;
+  `include "vesoul_bench_common.svh"
 
   // Every latency sample of an uncontended record lies within this bound.
   localparam int LATENCY_LIMIT = 12;
-  localparam int SWEEP_CYCLES = 256;
-  localparam int RX_CREDITS = 128;
-
-  // ports
-  logic clk_core = 1'b0;
-  logic clk_cfg = 1'b0;
-  logic clk_pcs = 1'b0;
-  logic clk_scan = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
-  logic rst_pcs_n = 1'b0;
-
-  logic [143:0] rx_data = '0;
-  logic         rx_valid = 1'b0;
-  logic         rx_credit;
-  logic [127:0] tx_data;
-  logic         tx_valid;
-  logic         tx_credit = 1'b0;
-  logic [255:0] port_status;
-
-  logic [15:0] s_axi_awaddr = '0;
-  logic        s_axi_awvalid = 1'b0;
-  logic        s_axi_awready;
-  logic [31:0] s_axi_wdata = '0;
-  logic [3:0]  s_axi_wstrb = '0;
-  logic        s_axi_wvalid = 1'b0;
-  logic        s_axi_wready;
-  logic [1:0]  s_axi_bresp;
-  logic        s_axi_bvalid;
-  logic        s_axi_bready = 1'b0;
-  logic [15:0] s_axi_araddr = '0;
-  logic        s_axi_arvalid = 1'b0;
-  logic        s_axi_arready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0]  s_axi_rresp;
-  logic        s_axi_rvalid;
-  logic        s_axi_rready = 1'b0;
-
-  logic        scan_mode = 1'b0;
-  logic        scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
-
-  vesoul_ltssm dut (
-    .clk_core      (clk_core),
-    .clk_cfg       (clk_cfg),
-    .clk_pcs       (clk_pcs),
-    .clk_scan      (clk_scan),
-    .rst_core_n    (rst_core_n),
-    .rst_cfg_n     (rst_cfg_n),
-    .rst_pcs_n     (rst_pcs_n),
-    .rx_data       (rx_data),
-    .rx_valid      (rx_valid),
-    .rx_credit     (rx_credit),
-    .tx_data       (tx_data),
-    .tx_valid      (tx_valid),
-    .tx_credit     (tx_credit),
-    .port_status   (port_status),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
 
   int error_count = 0;
 
@@ -152,36 +49,7 @@ module vesoul_gate_reset_tb;
     $finish;
   end
 
-  // clk_cfg toggles on every clk_core rising edge, so their rising edges stay aligned
-  real core_period = 1.111;
-
-  initial begin
-    real high;
-    real low;
-    void'($value$plusargs("period_ns=%f", core_period));
-    high = $floor(core_period * 500.0) / 1000.0;
-    low = core_period - high;
-    forever begin
-      #(low);
-      clk_core = 1'b1;
-      clk_cfg = ~clk_cfg;
-      #(high);
-      clk_core = 1'b0;
-    end
-  end
-
-  initial begin
-    #0.3;
-    forever begin
-      clk_pcs = 1'b1;
-      #1.0;
-      clk_pcs = 1'b0;
-      #1.0;
-    end
-  end
-
   // core reset bookkeeping
-  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   longint core_cycle = 0;
   longint core_reset_at = NEVER;
   longint core_release_at = NEVER;
@@ -198,36 +66,6 @@ module vesoul_gate_reset_tb;
   longint     tx_used = 0;
   bit [127:0] commands[$];
   bit         commands_allowed = 1'b1;
-
-  function automatic bit [143:0] make_ts(int lane, bit [1:0] kind, bit [7:0] repeats, bit [7:0] link,
-                                         bit [7:0] lane_number, bit [7:0] control = 8'h00);
-    bit [143:0] data;
-    data = '0;
-    data[143:138] = 6'(lane);
-    data[137:136] = kind;
-    data[135:128] = repeats;
-    data[7:0] = kind == KIND_TS1 ? 8'h1E : 8'h2D;
-    data[15:8] = link;
-    data[23:16] = lane_number;
-    data[31:24] = 8'h10;
-    data[39:32] = 8'h02;
-    data[47:40] = control;
-    for (int k = 10; k <= 13; k++)
-      data[8*k +: 8] = kind == KIND_TS1 ? 8'h4A : 8'h45;
-    data[119:112] = 8'h80;
-    return data;
-  endfunction
-
-  function automatic bit [143:0] make_eieos(int lane, bit [7:0] repeats);
-    bit [143:0] data;
-    data = '0;
-    data[143:138] = 6'(lane);
-    data[137:136] = KIND_EIEOS;
-    data[135:128] = repeats;
-    for (int k = 0; k < 16; k++)
-      data[8*k +: 8] = (k % 2) ? 8'hFF : 8'h00;
-    return data;
-  endfunction
 
   function automatic bit [143:0] make_report(int lane, bit [7:0] code);
     bit [143:0] data;
@@ -442,10 +280,6 @@ module vesoul_gate_reset_tb;
       fail($sformatf("%s reads %08h %s, expected %08h", register_name(address), data, when, expected));
   endtask
 
-  task automatic wait_core(input int cycles);
-    repeat (cycles) @(posedge clk_core);
-  endtask
-
   // every record sent has left the receive FIFO and passed the parser
   task automatic wait_rx_idle();
     int waited;
@@ -471,23 +305,6 @@ module vesoul_gate_reset_tb;
       end
     end
   endtask
-
-  task automatic power_on();
-    repeat (6) @(posedge clk_pcs);
-    #0.35;
-    rst_pcs_n = 1'b1;
-    repeat (3) @(posedge clk_cfg);
-    #0.4;
-    rst_cfg_n = 1'b1;
-    repeat (2) @(posedge clk_core);
-    #0.4;
-    rst_core_n = 1'b1;
-    wait_rx_idle();
-  endtask
-
-  function automatic bit [31:0] port_config(int first_lane, int width_code, int link);
-    return 32'(first_lane) | 32'(width_code) << 6 | 32'(link) << 9 | 32'h0010_0000;
-  endfunction
 
   // release of rst_core_n, 32 core cycles after the main sequence asserts it,
   // while that sequence issues its first read
@@ -534,7 +351,8 @@ module vesoul_gate_reset_tb;
     // power-on reset
     // Outputs are not judged during this reset, because a netlist may start
     // from any state and its reset synchronizers act only at a clock edge.
-    power_on();
+    release_resets();
+    wait_rx_idle();
     expect_register(ADDR_ID, ID_VALUE, "after power-on");
     foreach (COUNTER_ADDRESS[c])
       expect_register(COUNTER_ADDRESS[c], 32'h0, "after power-on");

@@ -2,36 +2,12 @@
 
 module vesoul_short_reset_tb;
 
-  // register map
-  localparam bit [15:0] ADDR_ID              = 16'h0000;
-  localparam bit [15:0] ADDR_FINE_TICK       = 16'h0004;
-  localparam bit [15:0] ADDR_NFTS            = 16'h0008;
-  localparam bit [15:0] ADDR_REC_COUNT       = 16'h0040;
-  localparam bit [15:0] ADDR_MALFORMED_COUNT = 16'h0044;
-  localparam bit [15:0] ADDR_UNOWNED_COUNT   = 16'h0048;
-  localparam bit [15:0] ADDR_DROP_COUNT      = 16'h004C;
-  localparam bit [15:0] ADDR_PORT_CFG        = 16'h0100;
-  localparam bit [15:0] ADDR_PORT_CTRL       = 16'h0180;
-  localparam bit [15:0] ADDR_LANE_WINDOW     = 16'h8000;
-  localparam bit [31:0] ID_VALUE             = 32'h56534C31;
-  localparam bit [31:0] NFTS_RESET           = 32'h0000_0000;
+  localparam bit READY_HELD = 1'b1;
+  localparam bit SAMPLE_EVENT = 1'b1;
 
-  localparam bit [1:0] RESP_OKAY   = 2'b00;
-  localparam bit [1:0] RESP_SLVERR = 2'b10;
+  `include "vesoul_bench_common.svh"
 
-  localparam bit [1:0] KIND_TS1 = 2'd0;
-  localparam bit [7:0] PAD      = 8'hF7;
-
-  localparam bit [2:0]  OPCODE_TS1 = 3'd0;
-  localparam bit [2:0]  OPCODE_EIOS = 3'd3;
-  localparam bit [31:0] PORT_START = 32'h0000_0001;
-  localparam bit [31:0] PORT_DISABLE = 32'h0000_0020;
-
-  localparam bit [4:0] STATE_DISABLED = 5'd0;
-  localparam bit [4:0] STATE_DETECT = 5'd1;
-  localparam bit [4:0] STATE_POLL_ACTIVE = 5'd2;
-
-  localparam int RX_CREDITS = 128;
+  localparam bit [31:0] NFTS_RESET = 32'h0000_0000;
   localparam int WAIT_LIMIT = 4000;
 
   // Port 0 is enabled as x1 on lane 0 and started only in the credit cases, so
@@ -46,84 +22,6 @@ module vesoul_short_reset_tb;
 
   localparam int MORE_CREDITS = 4;
   localparam int COMMAND_WAIT_CYCLES = 100;
-
-  // ports
-  logic clk_core = 1'b0;
-  logic clk_cfg = 1'b0;
-  logic clk_pcs = 1'b0;
-  logic clk_scan = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
-  logic rst_pcs_n = 1'b0;
-
-  logic [143:0] rx_data = '0;
-  logic         rx_valid = 1'b0;
-  logic         rx_credit;
-  logic [127:0] tx_data;
-  logic         tx_valid;
-  logic         tx_credit = 1'b0;
-  logic [255:0] port_status;
-
-  logic [15:0] s_axi_awaddr = '0;
-  logic        s_axi_awvalid = 1'b0;
-  logic        s_axi_awready;
-  logic [31:0] s_axi_wdata = '0;
-  logic [3:0]  s_axi_wstrb = '0;
-  logic        s_axi_wvalid = 1'b0;
-  logic        s_axi_wready;
-  logic [1:0]  s_axi_bresp;
-  logic        s_axi_bvalid;
-  logic        s_axi_bready = 1'b1;
-  logic [15:0] s_axi_araddr = '0;
-  logic        s_axi_arvalid = 1'b0;
-  logic        s_axi_arready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0]  s_axi_rresp;
-  logic        s_axi_rvalid;
-  logic        s_axi_rready = 1'b1;
-
-  logic        scan_mode = 1'b0;
-  logic        scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
-
-  vesoul_ltssm dut (
-    .clk_core      (clk_core),
-    .clk_cfg       (clk_cfg),
-    .clk_pcs       (clk_pcs),
-    .clk_scan      (clk_scan),
-    .rst_core_n    (rst_core_n),
-    .rst_cfg_n     (rst_cfg_n),
-    .rst_pcs_n     (rst_pcs_n),
-    .rx_data       (rx_data),
-    .rx_valid      (rx_valid),
-    .rx_credit     (rx_credit),
-    .tx_data       (tx_data),
-    .tx_valid      (tx_valid),
-    .tx_credit     (tx_credit),
-    .port_status   (port_status),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
 
   int    error_count = 0;
   int    case_errors = 0;
@@ -160,41 +58,6 @@ module vesoul_short_reset_tb;
     fail("watchdog: the run did not finish within 200 us");
     $display("BENCH FAIL");
     $finish;
-  end
-
-  // clocks
-  // clk_cfg toggles on every clk_core rising edge, so their rising edges stay
-  // aligned. cfg_sample is raised 10 ps before each clk_cfg rising edge, where
-  // the handshakes of that edge are judged.
-  real  core_period = 1.111;
-  event cfg_sample;
-
-  initial begin
-    real high;
-    real low;
-    void'($value$plusargs("period_ns=%f", core_period));
-    high = $floor(core_period * 500.0) / 1000.0;
-    low = core_period - high;
-    forever begin
-      #(low - 0.01);
-      if (!clk_cfg)
-        -> cfg_sample;
-      #0.01;
-      clk_core = 1'b1;
-      clk_cfg = ~clk_cfg;
-      #(high);
-      clk_core = 1'b0;
-    end
-  end
-
-  initial begin
-    #0.3;
-    forever begin
-      clk_pcs = 1'b1;
-      #1.0;
-      clk_pcs = 1'b0;
-      #1.0;
-    end
   end
 
   // records
@@ -292,7 +155,7 @@ module vesoul_short_reset_tb;
   // port status
   // Without records, a started port moves between DETECT and POLL_ACTIVE at
   // each timeout, and every move forms one command.
-  bit [4:0] last_state = STATE_DISABLED;
+  bit [4:0] last_state = DISABLED;
 
   always @(posedge clk_core) begin
     bit [4:0] state;
@@ -304,129 +167,17 @@ module vesoul_short_reset_tb;
     end else if (port_status[255:5] != '0) begin
       fail($sformatf("port_status %064h, expected port 0 alone at rate 0", port_status));
     end else if (state != last_state) begin
-      if (last_state == STATE_DETECT && state == STATE_POLL_ACTIVE)
+      if (last_state == DETECT && state == POLL_ACTIVE)
         commands_formed.push_back(OPCODE_TS1);
-      else if (last_state == STATE_POLL_ACTIVE && state == STATE_DETECT || state == STATE_DISABLED)
+      else if (last_state == POLL_ACTIVE && state == DETECT || state == DISABLED)
         commands_formed.push_back(OPCODE_EIOS);
-      else if (!(last_state == STATE_DISABLED && state == STATE_DETECT))
+      else if (!(last_state == DISABLED && state == DETECT))
         fail($sformatf("port 0 moved from state %0d to %0d", last_state, state));
     end
     last_state = state;
   end
 
-  // responses, with bready and rready held at 1
-  int        b_okay = 0;
-  int        b_error = 0;
-  int        r_okay = 0;
-  int        r_error = 0;
-  bit [1:0]  last_bresp;
-  bit [1:0]  last_rresp;
-  bit [31:0] last_rdata;
-
-  initial begin
-    forever begin
-      @(cfg_sample);
-      if (s_axi_bvalid) begin
-        last_bresp = s_axi_bresp;
-        if (s_axi_bresp == RESP_OKAY)
-          b_okay++;
-        else if (s_axi_bresp == RESP_SLVERR)
-          b_error++;
-        else
-          fail($sformatf("B response %0d", s_axi_bresp));
-      end
-      if (s_axi_rvalid) begin
-        last_rdata = s_axi_rdata;
-        last_rresp = s_axi_rresp;
-        if (s_axi_rresp == RESP_OKAY)
-          r_okay++;
-        else if (s_axi_rresp == RESP_SLVERR)
-          r_error++;
-        else
-          fail($sformatf("R response %0d", s_axi_rresp));
-      end
-    end
-  end
-
-  // AXI master, inputs 0.1 ns after the clk_cfg edge
-  task automatic next_cfg_edge();
-    @(posedge clk_cfg);
-    #0.1;
-  endtask
-
-  task automatic wait_responses(input int writes, input int reads);
-    int waited;
-    waited = 0;
-    while (b_okay + b_error < writes || r_okay + r_error < reads) begin
-      @(cfg_sample);
-      if (++waited > WAIT_LIMIT) begin
-        fail($sformatf("%0d of %0d B and %0d of %0d R responses after %0d cycles",
-                       b_okay + b_error, writes, r_okay + r_error, reads, WAIT_LIMIT));
-        return;
-      end
-    end
-  endtask
-
-  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, output bit [1:0] resp);
-    int responses;
-    bit aw_fire;
-    bit w_fire;
-    int waited;
-    responses = b_okay + b_error;
-    next_cfg_edge();
-    s_axi_awaddr = address;
-    s_axi_awvalid = 1'b1;
-    s_axi_wdata = data;
-    s_axi_wstrb = 4'hF;
-    s_axi_wvalid = 1'b1;
-    waited = 0;
-    while (s_axi_awvalid || s_axi_wvalid) begin
-      @(cfg_sample);
-      aw_fire = s_axi_awvalid && s_axi_awready;
-      w_fire = s_axi_wvalid && s_axi_wready;
-      next_cfg_edge();
-      if (aw_fire)
-        s_axi_awvalid = 1'b0;
-      if (w_fire)
-        s_axi_wvalid = 1'b0;
-      if (++waited > WAIT_LIMIT) begin
-        fail($sformatf("write of %s not accepted", register_name(address)));
-        s_axi_awvalid = 1'b0;
-        s_axi_wvalid = 1'b0;
-        resp = 2'b11;
-        return;
-      end
-    end
-    wait_responses(responses + 1, r_okay + r_error);
-    resp = b_okay + b_error > responses + 1 ? 2'b11 : last_bresp;
-  endtask
-
-  task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] resp);
-    int responses;
-    bit ar_fire;
-    int waited;
-    responses = r_okay + r_error;
-    next_cfg_edge();
-    s_axi_araddr = address;
-    s_axi_arvalid = 1'b1;
-    waited = 0;
-    do begin
-      @(cfg_sample);
-      ar_fire = s_axi_arready;
-      next_cfg_edge();
-      if (++waited > WAIT_LIMIT) begin
-        fail($sformatf("read of %s not accepted", register_name(address)));
-        s_axi_arvalid = 1'b0;
-        data = '0;
-        resp = 2'b11;
-        return;
-      end
-    end while (!ar_fire);
-    s_axi_arvalid = 1'b0;
-    wait_responses(b_okay + b_error, responses + 1);
-    data = last_rdata;
-    resp = r_okay + r_error > responses + 1 ? 2'b11 : last_rresp;
-  endtask
+  `include "vesoul_bench_axi.svh"
 
   task automatic read_okay(input bit [15:0] address, output bit [31:0] data);
     bit [1:0] resp;
@@ -440,25 +191,6 @@ module vesoul_short_reset_tb;
     read_okay(address, data);
     if (data != expected)
       fail($sformatf("%s reads %08h %s, expected %08h", register_name(address), data, when, expected));
-  endtask
-
-  task automatic expect_write(input bit [15:0] address, input bit [31:0] data, input string when);
-    bit [1:0] resp;
-    axi_write(address, data, resp);
-    if (resp != RESP_OKAY)
-      fail($sformatf("write of %s %s answered %0d, expected OKAY", register_name(address), when, resp));
-  endtask
-
-  task automatic wait_all_ready();
-    int waited;
-    waited = 0;
-    do begin
-      @(cfg_sample);
-      if (++waited > WAIT_LIMIT) begin
-        fail("the slave did not become idle");
-        return;
-      end
-    end while (!(s_axi_awready && s_axi_wready && s_axi_arready));
   endtask
 
   // every record sent has left the receive FIFO and every credit is back
@@ -627,7 +359,7 @@ module vesoul_short_reset_tb;
     give_credits(credits);
 
     port_training = 1'b1;
-    expect_write(ADDR_PORT_CTRL, PORT_START, "after the pulse");
+    expect_write(ADDR_PORT_CTRL, CTRL_START, "after the pulse");
     wait_commands_formed(credits + 2);
     repeat (COMMAND_WAIT_CYCLES) @(posedge clk_pcs);
     check_commands_sent(credits, "after the first credits");
@@ -638,7 +370,7 @@ module vesoul_short_reset_tb;
     repeat (COMMAND_WAIT_CYCLES) @(posedge clk_pcs);
     check_commands_sent(credits + MORE_CREDITS, "after further credits");
 
-    expect_write(ADDR_PORT_CTRL, PORT_DISABLE, "at the end of the case");
+    expect_write(ADDR_PORT_CTRL, CTRL_DISABLE, "at the end of the case");
     repeat (COMMAND_WAIT_CYCLES) @(posedge clk_pcs);
     if (port_status != '0)
       fail($sformatf("port_status %064h after DISABLE", port_status));
@@ -735,15 +467,7 @@ module vesoul_short_reset_tb;
     int index;
 
     // power-on reset
-    repeat (6) @(posedge clk_pcs);
-    #0.35;
-    rst_pcs_n = 1'b1;
-    repeat (3) @(posedge clk_cfg);
-    #0.4;
-    rst_cfg_n = 1'b1;
-    repeat (2) @(posedge clk_core);
-    #0.4;
-    rst_core_n = 1'b1;
+    release_resets();
     wait_all_ready();
     wait_rx_idle();
     expect_read(ADDR_ID, ID_VALUE, "after power-on");

@@ -2,33 +2,10 @@
 
 module vesoul_wheel_load_tb;
 
-  // register map
-  localparam bit [15:0] ADDR_FINE_TICK     = 16'h0004;
-  localparam bit [15:0] ADDR_T_DETECT      = 16'h0020;
-  localparam bit [15:0] ADDR_T_POLL        = 16'h0024;
-  localparam bit [15:0] ADDR_T_CFG         = 16'h0028;
-  localparam bit [15:0] ADDR_T_REC         = 16'h002C;
-  localparam bit [15:0] ADDR_T_L1          = 16'h0038;
-  localparam bit [15:0] ADDR_TIMEOUT_COUNT = 16'h0054;
-  localparam bit [15:0] ADDR_PORT_CFG      = 16'h0100;
-  localparam bit [15:0] ADDR_PORT_CTRL     = 16'h0180;
-  localparam bit [15:0] ADDR_PORT_WINDOW   = 16'h8800;
-  localparam bit [15:0] ADDR_FINE_WINDOW   = 16'h9000;
+  localparam bit READY_HELD = 1'b0;
+  localparam bit SAMPLE_EVENT = 1'b0;
 
-  localparam bit [1:0] RESP_OKAY = 2'b00;
-
-  localparam bit [4:0] DISABLED      = 5'd0;
-  localparam bit [4:0] DETECT        = 5'd1;
-  localparam bit [4:0] CFG_LINKWIDTH = 5'd4;
-  localparam bit [4:0] CFG_LANENUM   = 5'd5;
-  localparam bit [4:0] CFG_COMPLETE  = 5'd6;
-  localparam bit [4:0] L0            = 5'd7;
-  localparam bit [4:0] REC_RCVRLOCK  = 5'd8;
-  localparam bit [4:0] L1_ENTRY      = 5'd14;
-
-  localparam bit [5:0] CTRL_START    = 6'h01;
-  localparam bit [5:0] CTRL_L1_ENTER = 6'h08;
-  localparam bit [5:0] CTRL_DISABLE  = 6'h20;
+  `include "vesoul_bench_common.svh"
 
   localparam int FINE_TICK = 16;
   localparam int L1_SLOTS = 255;
@@ -49,84 +26,6 @@ module vesoul_wheel_load_tb;
   localparam int CHAIN_SLOTS = 200;
   localparam int STORM_PORTS = 31;
 
-  // ports
-  logic clk_core = 1'b0;
-  logic clk_cfg = 1'b0;
-  logic clk_pcs = 1'b0;
-  logic clk_scan = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
-  logic rst_pcs_n = 1'b0;
-
-  logic [143:0] rx_data = '0;
-  logic         rx_valid = 1'b0;
-  logic         rx_credit;
-  logic [127:0] tx_data;
-  logic         tx_valid;
-  logic         tx_credit = 1'b0;
-  logic [255:0] port_status;
-
-  logic [15:0] s_axi_awaddr = '0;
-  logic        s_axi_awvalid = 1'b0;
-  logic        s_axi_awready;
-  logic [31:0] s_axi_wdata = '0;
-  logic [3:0]  s_axi_wstrb = '0;
-  logic        s_axi_wvalid = 1'b0;
-  logic        s_axi_wready;
-  logic [1:0]  s_axi_bresp;
-  logic        s_axi_bvalid;
-  logic        s_axi_bready = 1'b0;
-  logic [15:0] s_axi_araddr = '0;
-  logic        s_axi_arvalid = 1'b0;
-  logic        s_axi_arready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0]  s_axi_rresp;
-  logic        s_axi_rvalid;
-  logic        s_axi_rready = 1'b0;
-
-  logic        scan_mode = 1'b0;
-  logic        scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
-
-  vesoul_ltssm dut (
-    .clk_core      (clk_core),
-    .clk_cfg       (clk_cfg),
-    .clk_pcs       (clk_pcs),
-    .clk_scan      (clk_scan),
-    .rst_core_n    (rst_core_n),
-    .rst_cfg_n     (rst_cfg_n),
-    .rst_pcs_n     (rst_pcs_n),
-    .rx_data       (rx_data),
-    .rx_valid      (rx_valid),
-    .rx_credit     (rx_credit),
-    .tx_data       (tx_data),
-    .tx_valid      (tx_valid),
-    .tx_credit     (tx_credit),
-    .port_status   (port_status),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
-
   int error_count = 0;
 
   function automatic void fail(string message);
@@ -140,34 +39,6 @@ module vesoul_wheel_load_tb;
     fail("watchdog: the run did not finish within 150 us");
     $display("BENCH FAIL");
     $finish;
-  end
-
-  // clk_cfg toggles on every clk_core rising edge, so their rising edges stay aligned
-  real core_period = 1.111;
-
-  initial begin
-    real high;
-    real low;
-    void'($value$plusargs("period_ns=%f", core_period));
-    high = $floor(core_period * 500.0) / 1000.0;
-    low = core_period - high;
-    forever begin
-      #(low);
-      clk_core = 1'b1;
-      clk_cfg = ~clk_cfg;
-      #(high);
-      clk_core = 1'b0;
-    end
-  end
-
-  initial begin
-    #0.3;
-    forever begin
-      clk_pcs = 1'b1;
-      #1.0;
-      clk_pcs = 1'b0;
-      #1.0;
-    end
   end
 
   // aggregator: records from a queue, each after its gap, and transmit credits
@@ -355,10 +226,6 @@ module vesoul_wheel_load_tb;
     end while (!r_fire);
     s_axi_rready = 1'b0;
   endtask
-
-  function automatic bit [31:0] port_config(int first_lane, int link);
-    return 32'(first_lane) | 32'(link) << 9 | 32'h0010_0000;
-  endfunction
 
   task automatic wait_probe(input bit [4:0] state, input int limit);
     int waited;
@@ -852,15 +719,7 @@ module vesoul_wheel_load_tb;
     longint high;
 
     // power-on reset and the SRAM sweep
-    repeat (6) @(posedge clk_pcs);
-    #0.35;
-    rst_pcs_n = 1'b1;
-    repeat (3) @(posedge clk_cfg);
-    #0.4;
-    rst_cfg_n = 1'b1;
-    repeat (2) @(posedge clk_core);
-    #0.4;
-    rst_core_n = 1'b1;
+    release_resets();
     repeat (400) @(posedge clk_core);
 
     axi_write(ADDR_FINE_TICK, 32'(FINE_TICK));
@@ -869,9 +728,9 @@ module vesoul_wheel_load_tb;
     axi_write(ADDR_T_L1, 32'(L1_SLOTS));
     axi_write(ADDR_T_REC, 32'h1FF);
     axi_write(ADDR_T_CFG, 32'(CHAIN_SLOTS));
-    axi_write(ADDR_PORT_CFG + 16'(4 * PROBE_PORT), port_config(PROBE_LANE, PROBE_PORT));
+    axi_write(ADDR_PORT_CFG + 16'(4 * PROBE_PORT), port_config(PROBE_LANE, 0, PROBE_PORT));
     for (int p = 0; p < STORM_PORTS; p++)
-      axi_write(ADDR_PORT_CFG + 16'(4 * p), port_config(p, p));
+      axi_write(ADDR_PORT_CFG + 16'(4 * p), port_config(p, 0, p));
 
     // quiet wheel
     l1_timer(quiet);
