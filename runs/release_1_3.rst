@@ -88,3 +88,56 @@ Function checks
 The locked bench still gives 497 records per 1,000 cycles and 9 cycles of latency. Mutant 28
 survives because the transmit FIFO's write side now changes only at the rising edge, so a write
 clock inverted inside the register file has no effect at the ports (``signoff/pending``).
+
+Trial pass
+----------
+
+``make signoff`` ran from a clean clone of ``d60146f`` (the reset fix without the hold and
+without the calendar change), at 6 threads, to see the flow with the changed netlist. The clock
+tree stage stopped:
+
+::
+
+    [ERROR ODB-0360] Attempt to change the orientation of FIRM instance clk_core_registers_delay_06842
+    Error: cts.tcl, 686 ODB-0360
+
+``insert_buffer`` appended a number to the buffer name that the delay chain of the ungated
+``clk_core`` registers gave it, so the lookup by name failed, and the fallback took the first
+buffer of the chain again, which was already fixed. This netlist was the first to need two
+buffers there. The new buffer is now found as the driver of the pin that it feeds (``c312f76``).
+From the clock tree on, the trial reached detailed routing:
+
+.. code-block:: text
+
+   stage            clk_core setup   clk_core hold   hold buffers
+   clock tree           +20.7 ps        -53.2 ps        0
+   global route         +20.1 ps         +7.9 ps     1,598 (2.78%)
+
+It was stopped in the second iteration of detailed routing, after the RTL had changed twice, to
+give its cores to the release run.
+
+Release run
+-----------
+
+``make signoff`` ran from a clean clone of ``545e18e`` beside the locked files, at 8 threads.
+During routing the clone was advanced to ``99c1e2b``, which changed only benches, documents,
+``signoff/pending`` and the sign-off configuration (the crossing entries' ``gated_by`` names and
+the extra benches). No input of a flow stage changed. An earlier run of the same crossing check
+on this run's placed database failed three synchroniser entries, because the FIFO reset copies
+and the core reset's hold flops now clear synchronizer stages; with those names listed it passed
+9 of 9.
+
+Stage times and figures from the flow's reports:
+
+.. code-block:: text
+
+   stage                     time      clk_core setup   clk_core hold (SS)   hold buffers
+   global route            1,203 s         -11.2 ps          -24.0 ps        1,648 (2.82%)
+   detailed route          6,586 s         0 violations
+   extraction, SS/TT/FF                    +19.0 ps          +26.2 ps, FF -0.3 ps
+   recovery                  865 s         +19.0 ps          FF -0.3 ps      1,352 (2.33%)
+   ECO, functional           182 s         +13.5 ps          FF +0.7 ps      88 cells changed
+
+The recovery downsized 606 cells (345 by threshold voltage only) and removed 299 hold buffers
+(30.5 um2), after 45 were put back for the shift mode. Standard-cell area fell from 5,955.3 to
+5,913.1 um2.
