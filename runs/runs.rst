@@ -193,6 +193,26 @@ before the clock tree.
      - 0
      - 37,468 logic cells
      - 5,869
+   * - `release-1-3`_ trial pass (``make signoff`` from a clean clone, 6 threads)
+     - ``d60146f``
+     - detailed routing, stopped; the clock tree stage first stopped with ODB-0360, fixed in ``c312f76``
+     - +20.1 (``clk_core``, global route)
+     - 0
+     - +7.9 (``clk_core``, global route)
+     - 0
+     - not routed
+     - 37,587 logic cells
+     - 5,867
+   * - `release-1-3`_ release run (``make signoff`` from a clean clone, 8 threads)
+     - ``545e18e``, advanced to ``99c1e2b``
+     - ECO route; sign-off not yet run
+     - +13.5 (``clk_core``, ECO on the extraction)
+     - 0
+     - +0.7 (FF, ECO on the extraction)
+     - 0
+     - 0 after detailed routing
+     - 38,367 logic cells
+     - 5,916
 
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
@@ -205,3 +225,4 @@ before the clock tree.
 .. _sixth-full-pass: sixth_full_pass.rst
 .. _release-1-1-eco: release_1_1_eco.rst
 .. _release-1-2: release_1_2.rst
+.. _release-1-3: release_1_3.rst
