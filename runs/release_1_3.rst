@@ -141,3 +141,39 @@ Stage times and figures from the flow's reports:
 The recovery downsized 606 cells (345 by threshold voltage only) and removed 299 hold buffers
 (30.5 um2), after 45 were put back for the shift mode. Standard-cell area fell from 5,955.3 to
 5,913.1 um2.
+   ECO route             6,490 s         0 violations, 2,139 nets, second attempt
+   closure, functional                   +20.7 ps          FF +0.4 ps      nothing repaired
+
+The first attempt of the ECO route stopped after 3,245 s on a pin without an access point:
+
+::
+
+    [ERROR DRT-1231] Pin u_core.u_evaluator.stage5_lane\[208\]$_DFF_P_/SI does not have access point
+
+The second attempt destroyed that pin's net as well and routed all 2,139 nets with 0 violations.
+The closure pass found nothing to repair, and the views' timing matched the layout at every corner
+(``handoff_check``, 0.00 ps). The routed layout, with the spare clusters marked:
+
+.. image:: release_1_3_layout.png
+
+Sign-off
+--------
+
+Sign-off failed the structure check:
+
+::
+
+    FAIL  structure    6 of 7 items passed, 65 s
+            fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven":
+            u_core.u_evaluator.u_consensus.g_entry[3].u_gate.gate_clone_0.CLK,
+            u_core.u_evaluator.u_consensus.g_entry[50].u_gate.gate_clone_0.CLK
+
+The two clones' ``CLK`` pins are on no net in every database from the clock tree stage's
+``4_1_cts.odb`` to ``6_final.odb``, so the summary registers behind them have no clock. The gate
+of ``g_entry[3]`` sits on ``clknet_leaf_11_core_clk_split``, a leaf that the clock tree stage split
+in two. The trial pass's clock tree, on the netlist before the hold and the calendar change, had
+no such pin. The clock tree stage checks no clock pin for a driven net, and the CI gate reads the
+placement before the tree, so nothing stopped the run. The cause in the gate clones or the leaf
+split of ``flow/cts.tcl`` is not yet found. The next steps are a check in the clock tree stage that
+stops on a clock-gate or register clock pin without a driven net, the fix of the cause, and a new
+run. Release 1.3 is not signed off (``signoff/pending``).

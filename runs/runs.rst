@@ -205,10 +205,10 @@ before the clock tree.
      - 5,867
    * - `release-1-3`_ release run (``make signoff`` from a clean clone, 8 threads)
      - ``545e18e``, advanced to ``99c1e2b``
-     - ECO route; sign-off not yet run
-     - +13.5 (``clk_core``, ECO on the extraction)
+     - the whole chain; SIGNOFF FAIL on structure (two clock-gate clones' clock pins on no net)
+     - +20.7 (``clk_core``, closure on the extraction)
      - 0
-     - +0.7 (FF, ECO on the extraction)
+     - +0.4 (FF, closure on the extraction)
      - 0
      - 0 after detailed routing
      - 38,367 logic cells

@@ -14,11 +14,13 @@ Release 1.3 repairs four defects of release 1.2's RTL: races of the link and FIF
 assertion into logic that they do not reset, the fine timer wheel falling behind while arms
 arrive on most issue slots, and `s_axi_awready` or `s_axi_wready` staying 1 through a core reset.
 It is a new implementation of the repaired RTL on the release 1.2 flow, outline, pins and pin
-order, and no ECO or metal change is part of it. Its release run, `make signoff` from a clean
-clone of `545e18e` (advanced to `99c1e2b`, which changed only benches, documents and the sign-off
-configuration's crossing entries, before sign-off), has not yet given its verdict, so release 1.3
-is not signed off, and the table below is release 1.2's. The defects, their tests and the runs
-are in the run record (runs, release 1.3).
+order, and no ECO or metal change is part of it. Release 1.3 is not signed off. Its release run,
+`make signoff` from a clean clone of `545e18e` (advanced to `99c1e2b`, which changed only benches,
+documents and the sign-off configuration, before sign-off), routed with 0 violations, closed at
++20.7 ps of setup and +0.4 ps of hold on the extraction, and failed sign-off's structure check:
+the clock pins of two clock-gate clones in the consensus summary file are on no net from the
+clock-tree stage on (`signoff/pending`). The table below is therefore release 1.2's, and the
+defects, their tests and the run are in the run record (runs, release 1.3).
 
 Release 1.2 is signed off at commit `72e779c`. It is a new implementation of the RTL of record,
 which now holds the counter clear of release 1.1, on the outline, pins and pin order of release
