@@ -137,12 +137,12 @@ Stage times and figures from the flow's reports:
    extraction, SS/TT/FF                    +19.0 ps          +26.2 ps, FF -0.3 ps
    recovery                  865 s         +19.0 ps          FF -0.3 ps      1,352 (2.33%)
    ECO, functional           182 s         +13.5 ps          FF +0.7 ps      88 cells changed
+   ECO route             7,349 s         0 violations, 2,139 nets, in two attempts
+   closure, functional                   +20.7 ps          FF +0.4 ps      nothing repaired
 
 The recovery downsized 606 cells (345 by threshold voltage only) and removed 299 hold buffers
 (30.5 um2), after 45 were put back for the shift mode. Standard-cell area fell from 5,955.3 to
 5,913.1 um2.
-   ECO route             6,490 s         0 violations, 2,139 nets, second attempt
-   closure, functional                   +20.7 ps          FF +0.4 ps      nothing repaired
 
 The first attempt of the ECO route stopped after 3,245 s on a pin without an access point:
 
@@ -150,7 +150,8 @@ The first attempt of the ECO route stopped after 3,245 s on a pin without an acc
 
     [ERROR DRT-1231] Pin u_core.u_evaluator.stage5_lane\[208\]$_DFF_P_/SI does not have access point
 
-The second attempt destroyed that pin's net as well and routed all 2,139 nets with 0 violations.
+The second attempt (4,104 s) destroyed that pin's net as well and routed all 2,139 nets with 0
+violations.
 The closure pass found nothing to repair, and the views' timing matched the layout at every corner
 (``handoff_check``, 0.00 ps). The routed layout, with the spare clusters marked:
 
