@@ -169,7 +169,18 @@ Sign-off failed the structure check:
             u_core.u_evaluator.u_consensus.g_entry[3].u_gate.gate_clone_0.CLK,
             u_core.u_evaluator.u_consensus.g_entry[50].u_gate.gate_clone_0.CLK
 
-The two clones' ``CLK`` pins are on no net in every database from the clock tree stage's
+The same six summary registers (``g_entry[3].entry_value`` and ``g_entry[50].entry_value`` bits)
+fail two more checks:
+
+::
+
+    FAIL  crossings    7 of 9 items passed, 498 s
+            fail clocked/func: 6 registers whose clock pin can switch and takes no clock of the SDC: ...
+    FAIL  equiv        5 of 6 items passed, 509 s
+            fail clocks: 6 of 8022 registers' clocks and edges differ from the synthesised netlist: ...
+
+Lock, design, size, grid, placement, frozen (4 of 4), LVS, parasitics, electrical, slack (42 of
+42) and corners passed. The two clones' ``CLK`` pins are on no net in every database from the clock tree stage's
 ``4_1_cts.odb`` to ``6_final.odb``, so the summary registers behind them have no clock. The gate
 of ``g_entry[3]`` sits on ``clknet_leaf_11_core_clk_split``, a leaf that the clock tree stage split
 in two. The trial pass's clock tree, on the netlist before the hold and the calendar change, had
