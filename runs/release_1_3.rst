@@ -179,8 +179,21 @@ fail two more checks:
     FAIL  equiv        5 of 6 items passed, 509 s
             fail clocks: 6 of 8022 registers' clocks and edges differ from the synthesised netlist: ...
 
-Lock, design, size, grid, placement, frozen (4 of 4), LVS, parasitics, electrical, slack (42 of
-42) and corners passed. The two clones' ``CLK`` pins are on no net in every database from the clock tree stage's
+and they also fail ``constrained`` (their clock pins have no clock, 14 endpoints unconstrained in
+the functional mode and 23 in shift) and ``clocks`` (14 of 16). The ``rtl`` check failed too:
+
+::
+
+    FAIL  rtl          3 of 6 items passed, 1344 s
+            fail registers: 1145 of 7991 registers' next states differ from the RTL: u_core.u_issue.pending_wait[0], ...
+            fail clocks: 6 of 7950 registers' clocks and edges differ from the RTL: ...g_entry[3].entry_value[10], ...
+            fail macros: 25 of 1318 macro inputs differ from the RTL: u_tx_fifo.u_regfile.g_slice[1].u_regfile/wdata_in[10], ...
+
+The six registers without a clock feed the consensus passes, which reach most of the evaluator, so
+they may account for the 1,145 registers of its random runs, but that was not shown. Lock,
+design, size, grid, placement, frozen (4 of 4), LVS, routing, parasitics, electrical, slack (42
+of 42), corners, power, IR, DRC, macros, sdc, exceptions, bench and coverage passed. Gatesim,
+mutants, goals and record had not finished when this record was written. The two clones' ``CLK`` pins are on no net in every database from the clock tree stage's
 ``4_1_cts.odb`` to ``6_final.odb``, so the summary registers behind them have no clock. The gate
 of ``g_entry[3]`` sits on ``clknet_leaf_11_core_clk_split``, a leaf that the clock tree stage split
 in two. The trial pass's clock tree, on the netlist before the hold and the calendar change, had

@@ -17,9 +17,10 @@ It is a new implementation of the repaired RTL on the release 1.2 flow, outline,
 order, and no ECO or metal change is part of it. Release 1.3 is not signed off. Its release run,
 `make signoff` from a clean clone of `545e18e` (advanced to `99c1e2b`, which changed only benches,
 documents and the sign-off configuration, before sign-off), routed with 0 violations, closed at
-+20.7 ps of setup and +0.4 ps of hold on the extraction, and failed sign-off's structure check:
-the clock pins of two clock-gate clones in the consensus summary file are on no net from the
-clock-tree stage on (`signoff/pending`). The table below is therefore release 1.2's, and the
++20.7 ps of setup and +0.4 ps of hold on the extraction, and failed sign-off: the clock pins of
+two clock-gate clones in the consensus summary file are on no net from the clock-tree stage on,
+so six registers have no clock, which fails structure, crossings, equiv, constrained, clocks and
+rtl (`signoff/pending`). The table below is therefore release 1.2's, and the
 defects, their tests and the run are in the run record (runs, release 1.3).
 
 Release 1.2 is signed off at commit `72e779c`. It is a new implementation of the RTL of record,
