@@ -205,7 +205,7 @@ before the clock tree.
      - 5,867
    * - `release-1-3`_ release run (``make signoff`` from a clean clone, 8 threads)
      - ``545e18e``, advanced to ``99c1e2b``
-     - the whole chain; SIGNOFF FAIL on structure (two clock-gate clones' clock pins on no net)
+     - the whole chain; SIGNOFF FAIL (two clock-gate clones' clock pins on no net: structure, crossings, equiv, constrained, clocks, rtl)
      - +20.7 (``clk_core``, closure on the extraction)
      - 0
      - +0.4 (FF, closure on the extraction)
