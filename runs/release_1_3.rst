@@ -197,8 +197,11 @@ mutants, goals and record had not finished when this record was written. The two
 ``4_1_cts.odb`` to ``6_final.odb``, so the summary registers behind them have no clock. The gate
 of ``g_entry[3]`` sits on ``clknet_leaf_11_core_clk_split``, a leaf that the clock tree stage split
 in two. The trial pass's clock tree, on the netlist before the hold and the calendar change, had
-no such pin. The clock tree stage checks no clock pin for a driven net, and the CI gate reads the
-placement before the tree, so nothing stopped the run. The cause in the gate clones or the leaf
-split of ``flow/cts.tcl`` is not yet found. The next steps are a check in the clock tree stage that
-stops on a clock-gate or register clock pin without a driven net, the fix of the cause, and a new
-run. Release 1.3 is not signed off (``signoff/pending``).
+no such pin. A replay of the clock tree stage on this run's placed database, printing the clone's
+``CLK`` net between the stage's steps, gave ``core_clk`` before ``clock_tree_synthesis`` and no net
+after it, so the tree builder dropped these two sinks. Why it did is not found; the two clones
+stand apart from every other gate. The clock tree stage checks no clock pin for a driven net, and
+the CI gate reads the placement before the tree, so nothing stopped the run. The next steps are a
+check right after the builder that stops on a clock-gate or register clock pin without a driven
+net, a repair that connects such a pin to the nearest leaf of its domain or keeps the builder from
+dropping it, and a new run. Release 1.3 is not signed off (``signoff/pending``).
