@@ -115,8 +115,14 @@ proc bisect {iterms limit span} {
     [bisect [lrange $ordered $half end] $limit $span]
 }
 
+# The tree builder keeps one sink for each location: of two gates whose
+# groups have the same centre, it left one clock pin on no net (two clones
+# in the release 1.3 run). A gate whose place is taken moves right by its
+# own width until the place is free.
+set gate_places {}
+
 proc place_gate {inst iterms} {
-  global gate_sizes
+  global gate_sizes gate_places
   foreach {count master} $gate_sizes {
     if {[llength $iterms] <= $count} {
       break
@@ -126,7 +132,13 @@ proc place_gate {inst iterms} {
     $inst swapMaster [[ord::get_db] findMaster $master]
   }
   lassign [centre_of $iterms] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$x - $width / 2}]
+  while {[dict exists $gate_places $x,$y]} {
+    incr x $width
+  }
+  dict set gate_places $x,$y [$inst getName]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
@@ -185,10 +197,41 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 # Only the nets of the root muxes are listed, so that no gate gets a tree
 # below it.
 set root_nets [lmap mux [dict values $root_mux] {[[$mux findITerm Y] getNet] getName}]
+set root_sinks {}
+foreach name $root_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend root_sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+}
 clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
   -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
   -repair_clock_nets -apply_ndr none
+
+# Every sink of a root net must come out of the builder on a net that a
+# cell drives. The stage stops on any that does not.
+set lost_sinks {}
+foreach sink $root_sinks {
+  lassign $sink name pin
+  set net [[[$block findInst $name] findITerm $pin] getNet]
+  set driven 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+  }
+  if {!$driven} {
+    lappend lost_sinks $name/$pin
+  }
+}
+puts "root net sinks: [llength $root_sinks], left without a driven net by the tree builder: [llength $lost_sinks]"
+if {$lost_sinks ne {}} {
+  error "the tree builder left [llength $lost_sinks] clock pins without a driven net: [join $lost_sinks {, }]"
+}
 
 # buffers left behind macros
 # Where the builder's branch point fell on a macro, legalization left the
