@@ -199,9 +199,28 @@ of ``g_entry[3]`` sits on ``clknet_leaf_11_core_clk_split``, a leaf that the clo
 in two. The trial pass's clock tree, on the netlist before the hold and the calendar change, had
 no such pin. A replay of the clock tree stage on this run's placed database, printing the clone's
 ``CLK`` net between the stage's steps, gave ``core_clk`` before ``clock_tree_synthesis`` and no net
-after it, so the tree builder dropped these two sinks. Why it did is not found; the two clones
-stand apart from every other gate. The clock tree stage checks no clock pin for a driven net, and
-the CI gate reads the placement before the tree, so nothing stopped the run. The next steps are a
-check right after the builder that stops on a clock-gate or register clock pin without a driven
-net, a repair that connects such a pin to the nearest leaf of its domain or keeps the builder from
-dropping it, and a new run. Release 1.3 is not signed off (``signoff/pending``).
+after it, so the tree builder dropped these two sinks. The clock tree stage checked no clock pin
+for a driven net, and the CI gate reads the placement before the tree, so nothing stopped the run.
+The trees' own report showed it only as a count: 7,199 ``clk_core`` registers where 7,205 are
+clocked.
+
+Cause and fix
+-------------
+
+The stage places each clock gate and clone at the centre of its register group, before
+legalization. The clones of ``g_entry[3]`` and ``g_entry[35]`` had groups with the same centre, as
+had those of ``g_entry[50]`` and ``g_entry[34]``, so each pair stood at one location with its
+``CLK`` pins on the same point. The tree builder keeps one sink for each location, and the other
+pin came out on no net. A gate whose place is taken now moves right by its own width until the
+place is free (``ef94c5f``), and a check right after ``clock_tree_synthesis`` stops the stage on
+any sink of a root net that is left without a driven net. On this run's placed database the check
+counted 2 lost sinks of 2,401 with the old placement and stopped:
+
+::
+
+    root net sinks: 2401, left without a driven net by the tree builder: 2
+    Error: cts.tcl, 234 the tree builder left 2 clock pins without a driven net:
+      u_core.u_evaluator.u_consensus.g_entry\[50\].u_gate.gate_clone_0/CLK,
+      u_core.u_evaluator.u_consensus.g_entry\[3\].u_gate.gate_clone_0/CLK
+
+With the new placement it counted 0 of 2,401 and went on.
