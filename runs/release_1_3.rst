@@ -192,8 +192,18 @@ the functional mode and 23 in shift) and ``clocks`` (14 of 16). The ``rtl`` chec
 The six registers without a clock feed the consensus passes, which reach most of the evaluator, so
 they may account for the 1,145 registers of its random runs, but that was not shown. Lock,
 design, size, grid, placement, frozen (4 of 4), LVS, routing, parasitics, electrical, slack (42
-of 42), corners, power, IR, DRC, macros, sdc, exceptions, bench and coverage passed. Gatesim,
-mutants, goals and record had not finished when this record was written. The two clones' ``CLK`` pins are on no net in every database from the clock tree stage's
+of 42), corners, power, IR, DRC, macros, sdc, exceptions, bench, coverage, mutants (29 of 30)
+and goals passed (standard-cell power 10.17 mW, area without spares 5,857.9 um2). Gatesim passed
+every test on the synthesised netlist and failed two on the final one, both in training:
+
+::
+
+    fail final/test=training fails from seed1, seed2, seed3: BENCH FAIL at 34629.315 ns:
+         port 0 stays in CFG_COMPLETE, expected L0
+    fail final/test=registers,then=counters fails from seed3: BENCH FAIL at 61459.965 ns:
+         port 25 stays in CFG_LANENUM, expected CFG_COMPLETE
+
+Both are consensus steps, which the unclocked summary registers feed. The two clones' ``CLK`` pins are on no net in every database from the clock tree stage's
 ``4_1_cts.odb`` to ``6_final.odb``, so the summary registers behind them have no clock. The gate
 of ``g_entry[3]`` sits on ``clknet_leaf_11_core_clk_split``, a leaf that the clock tree stage split
 in two. The trial pass's clock tree, on the netlist before the hold and the calendar change, had
