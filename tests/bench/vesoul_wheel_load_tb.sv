@@ -364,12 +364,23 @@ module vesoul_wheel_load_tb;
         || phase_candidates[$] - phase_candidates[0] != phase_candidates.size() - 1)
       fail($sformatf("the quiet fine wheel at a tick of %0d fits %0d move phases, expected one or two adjacent ones",
                      tick_cycles, phase_candidates.size()));
+
+    // An odd tick alternates the parity of the arms within the tick, so the phase is
+    // fixed to one cycle there.
+    if (tick_cycles % 2 != 0 && phase_candidates.size() != 1)
+      fail($sformatf("the quiet fine wheel at a tick of %0d fits %0d move phases, expected exactly one",
+                     tick_cycles, phase_candidates.size()));
     events.delete();
   endtask
 
-  // the fine wheel window holds the slot of each arm, taken in order per port
+  // The fine wheel window holds the slot of each arm, taken in order per port. Arms come
+  // every two cycles, so with one phase a tick whose arms fall on even offsets has one at
+  // LATE_LIMIT and shows a move one cycle past the limit. The other ticks place a move
+  // only to two cycles.
   int arms_checked = 0;
   int late_seen = 0;
+  int late_seen_on_limit = 0;
+  int late_seen_off_limit = 0;
 
   task automatic check_arm_slots();
     bit [31:0] mask;
@@ -406,9 +417,16 @@ module vesoul_wheel_load_tb;
         fail($sformatf("arm of port %0d evaluated at cycle %0d found the fine wheel at slot %0d against %0d on time, so a move came early or more than %0d cycles late",
                        arm_port[i], arm_cycle[i], arm_slot[i], nominal_slot(phase_candidates[0], arm_cycle[i]),
                        LATE_LIMIT));
-      else if (arm_slot[i] != nominal_slot(phase_candidates[$], arm_cycle[i])
-               && (arm_cycle[i] - phase_candidates[$]) % tick_cycles >= late_seen)
-        late_seen = int'((arm_cycle[i] - phase_candidates[$]) % tick_cycles) + 1;
+      else if (arm_slot[i] != nominal_slot(phase_candidates[$], arm_cycle[i])) begin
+        int offset;
+        offset = int'((arm_cycle[i] - phase_candidates[$]) % tick_cycles);
+        if (offset >= late_seen)
+          late_seen = offset + 1;
+        if (phase_candidates.size() == 1 && offset % 2 == LATE_LIMIT % 2 && offset >= late_seen_on_limit)
+          late_seen_on_limit = offset + 1;
+        if (phase_candidates.size() == 1 && offset % 2 != LATE_LIMIT % 2 && offset >= late_seen_off_limit)
+          late_seen_off_limit = offset + 1;
+      end
     end
     foreach (found[k])
       fail($sformatf("fine slot %0d holds port %0d, which made no arm for it", found[k], found_port[k]));
@@ -712,6 +730,106 @@ module vesoul_wheel_load_tb;
     events.delete();
   endtask
 
+  // Every port holds a fine timer for one slot, so all 32 timeouts become eligible
+  // together. Records and PORT_CTRL writes of six actions keep 37 slots between two
+  // timeouts, and the last port served waits for the 31 others. The records are EIEOS
+  // of the probe lane, which make no transition in DETECT or POLL_ACTIVE, and the
+  // aggregator takes every command, so no cycle lacks transmit room.
+  localparam int WAIT_LEAD_SLOTS = 160;
+  localparam int WAIT_RECORDS = 1500;
+  localparam int WAIT_LOAD_MIN = 2200;
+  localparam bit [31:0] CTRL_EVERY_ACTION = 32'h3F;
+
+  task automatic timeout_wait();
+    int        slot;
+    longint    move;
+    longint    fired_by;
+    longint    issued[32];
+    int        order[$];
+    int        stream_port;
+    bit        stream_done;
+    longint    longest;
+    int        longest_port;
+    int        writes;
+
+    axi_write(ADDR_T_DETECT, 32'h1FF);
+    axi_write(ADDR_T_POLL, 32'h1FF);
+    slot = (nominal_slot(phase_candidates[0], core_cycle) + WAIT_LEAD_SLOTS) & 255;
+    for (int p = 0; p < 32; p++)
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * p), 32'(DETECT) | 32'h800 | 32'(slot) << 13, 4'b0111);
+    axi_write(ADDR_FINE_WINDOW + 16'(4 * slot), 32'hFFFF_FFFF);
+    move = move_cycle(phase_candidates[0], core_cycle, slot);
+    if (move - core_cycle < 400)
+      fail($sformatf("wait: the setup ended %0d core cycles before the move onto slot %0d", move - core_cycle, slot));
+    while (core_cycle < move - 300)
+      wait_cycles(1);
+    for (int k = 0; k < WAIT_RECORDS; k++)
+      send(make_eieos(PROBE_LANE, 8'(k % 255 + 1)), 0);
+    events.delete();
+
+    // the writes go to the first port served, whose timeout they can no longer drop
+    for (int p = 0; p < 32; p++)
+      issued[p] = -1;
+    stream_port = -1;
+    stream_done = 1'b0;
+    writes = 0;
+    fork
+      while (!stream_done) begin
+        wait_cycles(1);
+        foreach (events[i])
+          if (events[i].state == POLL_ACTIVE && events[i].previous == DETECT && issued[events[i].port] < 0) begin
+            issued[events[i].port] = events[i].cycle - ISSUE_TO_STATUS;
+            order.push_back(events[i].port);
+          end
+        events.delete();
+        stream_done = order.size() == 32 || core_cycle > move + ISSUE_WAIT + 1000;
+      end
+      begin
+        while (order.size() == 0 && !stream_done)
+          wait_cycles(1);
+        stream_port = order.size() > 0 ? order[0] : 0;
+        while (!stream_done) begin
+          axi_write(ADDR_PORT_CTRL + 16'(4 * stream_port), CTRL_EVERY_ACTION);
+          writes++;
+        end
+      end
+    join
+
+    // issued at most ISSUE_TO_STATUS before the change, and decided at most DECIDE
+    // after a fire no later than the first issue and LATE_LIMIT past the quiet move
+    fired_by = move + LATE_LIMIT;
+    foreach (order[k])
+      if (issued[order[k]] < fired_by)
+        fired_by = issued[order[k]];
+    longest = 0;
+    longest_port = -1;
+    for (int p = 0; p < 32; p++) begin
+      if (issued[p] < 0)
+        fail($sformatf("wait: port %0d got no timeout from fine slot %0d within %0d core cycles of the move",
+                       p, slot, ISSUE_WAIT + 1000));
+      else if (issued[p] - fired_by - DECIDE > ISSUE_WAIT)
+        fail($sformatf("wait: the timeout of port %0d was issued at least %0d core cycles after its decision, more than %0d",
+                       p, issued[p] - fired_by - DECIDE, ISSUE_WAIT));
+      if (issued[p] - fired_by - DECIDE > longest) begin
+        longest = issued[p] - fired_by - DECIDE;
+        longest_port = p;
+      end
+    end
+
+    // round robin from the port after the last one served
+    for (int k = 1; k < order.size(); k++)
+      if (order[k] != (order[k - 1] + 1) % 32)
+        fail($sformatf("wait: port %0d served after port %0d, not in round robin order", order[k], order[k - 1]));
+    $display("wait: %0d timeouts, the last of port %0d issued at least %0d core cycles after its decision, %0d PORT_CTRL writes between",
+             order.size(), longest_port, longest, writes);
+    if (longest < WAIT_LOAD_MIN)
+      fail($sformatf("wait: the longest timeout wait was %0d core cycles, below the %0d that the load should reach",
+                     longest, WAIT_LOAD_MIN));
+    while (rx_queue.size() > 0)
+      wait_cycles(100);
+    wait_cycles(200);
+  endtask
+
   initial begin
     longint quiet;
     longint loaded;
@@ -796,15 +914,20 @@ module vesoul_wheel_load_tb;
     looper_last = STORM_PORTS - 1;
     for (int p = looper_first; p <= looper_last; p++)
       axi_write(ADDR_PORT_CTRL + 16'(4 * p), 32'(CTRL_START));
-    for (int k = 0; k < 6; k++)
-      chain_pass($sformatf("timeouts, offset %0d", 3 * k), 3 * k, 0, 0);
+    for (int offset = 0; offset < tick_cycles; offset++)
+      chain_pass($sformatf("timeouts, offset %0d", offset), offset, 0, 0);
     for (int p = looper_first; p <= looper_last; p++)
       axi_write(ADDR_PORT_CTRL + 16'(4 * p), 32'(CTRL_DISABLE));
+    timeout_wait();
 
     $display("%0d arms checked, moves seen up to %0d cycles late, empty slots behind a shared timeout %0d, request %0d, further actions %0d",
              arms_checked, late_seen, deferred_after_timeout, deferred_after_request, deferred_after_further);
     if (deferred_after_timeout == 0 || deferred_after_request == 0 || deferred_after_further == 0)
       fail("no empty slot was seen right behind a shared timeout, a lone request and further PORT_CTRL actions each");
+    $display("at a tick of %0d, moves seen up to %0d cycles late in ticks with an arm at the limit, %0d in the others",
+             tick_cycles, late_seen_on_limit, late_seen_off_limit);
+    if (late_seen_on_limit < LATE_LIMIT - 1 || late_seen_off_limit < LATE_LIMIT)
+      fail("the load brought no move to the last cycles before the limit in both kinds of tick");
 
     if (error_count == 0)
       $display("BENCH PASS");
