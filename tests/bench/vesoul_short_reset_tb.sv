@@ -23,6 +23,13 @@ module vesoul_short_reset_tb;
   localparam int MORE_CREDITS = 4;
   localparam int COMMAND_WAIT_CYCLES = 100;
 
+  // Word 5 of a lane context is reserved and keeps what is written, and
+  // lanes 2 and 3 belong to no port.
+  localparam bit [15:0] SPARE_WORD = ADDR_LANE_WINDOW + 16'(32 * 2 + 4 * 5);
+  localparam bit [15:0] FLIGHT_WORD = ADDR_LANE_WINDOW + 16'(32 * 3 + 4 * 5);
+  localparam int HOLD_CYCLES = 8;
+  localparam int FLIGHT_RECORDS = 200;
+
   int    error_count = 0;
   int    case_errors = 0;
   string case_name = "power-on";
@@ -48,6 +55,8 @@ module vesoul_short_reset_tb;
       ADDR_DROP_COUNT:      return "DROP_COUNT";
       ADDR_PORT_CFG:        return "PORT_CFG[0]";
       ADDR_PORT_CTRL:       return "PORT_CTRL[0]";
+      SPARE_WORD:           return "lane 2 word 5";
+      FLIGHT_WORD:          return "lane 3 word 5";
       default:              return $sformatf("%04h", address);
     endcase
   endfunction
@@ -459,9 +468,238 @@ module vesoul_short_reset_tb;
       $display("%s: the write answered SLVERR once, NFTS back at its reset value", case_name);
   endtask
 
+  // first transfer after a short rst_cfg_n or rst_core_n
+  // A write and a read of one register are offered from the first clk_cfg
+  // edge at which the port is high again and held until taken, so each is
+  // taken in the first cycle in which its ready signal allows it. Taken in
+  // one cycle, the write goes first. Ready must stay 0 until the slave is out
+  // of its own reset after rst_cfg_n, and until the sweep ends after
+  // rst_core_n, with the release at least eight cycles after the assertion
+  // and at least one cycle after the rise. A window write taken some cycles
+  // before a rst_cfg_n pulse may be in flight when it falls.
+  task automatic first_transfer_case(input bit core_reset, input real offset, input real width,
+                                     input int flight_lead, input int index);
+    bit [15:0] address;
+    bit [31:0] mask;
+    bit [31:0] previous;
+    bit [31:0] value;
+    bit [31:0] kept;
+    bit [31:0] expected;
+    bit [31:0] data;
+    bit [31:0] flight_previous;
+    bit [31:0] flight_value;
+    bit        flight_answered;
+    bit        flight_okay;
+    int        writes;
+    int        okay_writes;
+    int        reads;
+    int        okay_reads;
+    int        edges;
+    int        rise_edge;
+    int        first_ready;
+    int        aw_edge;
+    int        w_edge;
+    int        ar_edge;
+    bit        ready;
+    bit        ready_fell;
+    bit        port_high;
+    bit        presented;
+    bit        early_seen;
+    real       fall_time;
+    real       earliest;
+    string     port_name;
+
+    address = index % 2 == 0 ? ADDR_NFTS : SPARE_WORD;
+    mask = address == ADDR_NFTS ? 32'h0000_00FF : 32'hFFFF_FFFF;
+    value = {8'(index), 8'h5A, 8'(index), 8'hC3 ^ 8'(index)} & mask;
+    previous = ~value & mask;
+    kept = core_reset ? 32'h0 : previous;
+    flight_previous = {16'hF100, 16'(index)};
+    flight_value = ~flight_previous;
+
+    port_name = core_reset ? "rst_core_n" : "rst_cfg_n";
+    case_name = $sformatf("%s low %0.1f ns from %0.1f ns after a clk_cfg edge, first transfer to %s",
+                          port_name, width, offset, register_name(address));
+    if (flight_lead > 0)
+      case_name = $sformatf("%s, window write taken %0d clk_cfg cycles ahead", case_name, flight_lead);
+    case_errors = 0;
+    expect_write(address, previous, "before the pulse");
+    if (flight_lead > 0)
+      expect_write(FLIGHT_WORD, flight_previous, "before the pulse");
+    wait_all_ready();
+
+    // window write left in flight
+    // Records of lane 0 stream from 100 clk_pcs cycles ahead, so the write
+    // waits behind them for its issue slot, about 24 clk_cfg cycles to its
+    // response. Leads of 15 and 16 cycles put its issue just before the link
+    // reset reaches the core side.
+    flight_answered = 1'b0;
+    flight_okay = 1'b0;
+    if (flight_lead > 0) begin
+      for (int r = 0; r < FLIGHT_RECORDS; r++)
+        rx_queue.push_back(make_ts1(OWNED_LANE, 8'(index), 8'(r)));
+      repeat (RECORDS_BEFORE_CYCLES) @(posedge clk_pcs);
+      writes = b_okay + b_error;
+      okay_writes = b_okay;
+      next_cfg_edge();
+      s_axi_awaddr = FLIGHT_WORD;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = flight_value;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      @(cfg_sample);
+      if (!(s_axi_awready && s_axi_wready))
+        fail("the window write was not taken by the idle slave");
+      next_cfg_edge();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      repeat (flight_lead - 1) @(posedge clk_cfg);
+    end
+
+    // pulse
+    @(posedge clk_cfg);
+    #(offset);
+    fall_time = $realtime;
+    if (core_reset)
+      rst_core_n = 1'b0;
+    else
+      rst_cfg_n = 1'b0;
+    earliest = fall_time + HOLD_CYCLES * core_period;
+    if (fall_time + width + core_period > earliest)
+      earliest = fall_time + width + core_period;
+    earliest += SWEEP_CYCLES * core_period;
+
+    edges = 0;
+    rise_edge = 0;
+    first_ready = 0;
+    ready_fell = 1'b0;
+    aw_edge = 0;
+    w_edge = 0;
+    ar_edge = 0;
+    presented = 1'b0;
+    early_seen = 1'b0;
+    fork
+      begin
+        #0.01;
+        if (!core_reset && (s_axi_awready || s_axi_wready || s_axi_arready))
+          fail("ready 10 ps after the assertion");
+        #(width - 0.01);
+        if (core_reset)
+          rst_core_n = 1'b1;
+        else
+          rst_cfg_n = 1'b1;
+      end
+      while (aw_edge == 0 || w_edge == 0 || ar_edge == 0) begin
+        @(cfg_sample);
+        edges++;
+        port_high = core_reset ? rst_core_n : rst_cfg_n;
+        if (port_high && rise_edge == 0)
+          rise_edge = edges;
+
+        // ready signals
+        ready = s_axi_awready || s_axi_wready || s_axi_arready;
+        if (!ready)
+          ready_fell = 1'b1;
+        else if (ready_fell && first_ready == 0)
+          first_ready = edges;
+        if (ready && !early_seen) begin
+          if (core_reset ? edges >= 2 && $realtime < earliest
+                         : rise_edge == 0 || edges <= HOLD_CYCLES || edges <= rise_edge + 1) begin
+            early_seen = 1'b1;
+            fail($sformatf("ready at clk_cfg edge %0d after the assertion (awready %0b wready %0b arready %0b), port high from edge %0d",
+                           edges, s_axi_awready, s_axi_wready, s_axi_arready, rise_edge));
+          end
+        end
+
+        // handshakes
+        if (s_axi_awvalid && s_axi_awready)
+          aw_edge = edges;
+        if (s_axi_wvalid && s_axi_wready)
+          w_edge = edges;
+        if (s_axi_arvalid && s_axi_arready)
+          ar_edge = edges;
+
+        next_cfg_edge();
+        if (aw_edge != 0)
+          s_axi_awvalid = 1'b0;
+        if (w_edge != 0)
+          s_axi_wvalid = 1'b0;
+        if (ar_edge != 0)
+          s_axi_arvalid = 1'b0;
+
+        // a response of the window write is given by the first edge or never
+        if (edges == 1) begin
+          if (flight_lead > 0) begin
+            flight_answered = b_okay + b_error > writes;
+            flight_okay = b_okay > okay_writes;
+          end
+          writes = b_okay + b_error;
+          okay_writes = b_okay;
+          reads = r_okay + r_error;
+          okay_reads = r_okay;
+        end
+
+        if (port_high && !presented) begin
+          presented = 1'b1;
+          s_axi_awaddr = address;
+          s_axi_awvalid = 1'b1;
+          s_axi_wdata = value;
+          s_axi_wstrb = 4'hF;
+          s_axi_wvalid = 1'b1;
+          s_axi_araddr = address;
+          s_axi_arvalid = 1'b1;
+        end
+
+        if (edges > WAIT_LIMIT) begin
+          fail("the write and the read were not taken");
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+          break;
+        end
+      end
+    join
+
+    // one response each
+    wait_responses(writes + 1, reads + 1);
+    repeat (40) @(cfg_sample);
+    if (b_okay - okay_writes != 1 || b_okay + b_error - writes != 1)
+      fail($sformatf("%0d OKAY and %0d SLVERR B responses, expected one OKAY",
+                     b_okay - okay_writes, b_okay + b_error - writes - (b_okay - okay_writes)));
+    if (r_okay - okay_reads != 1 || r_okay + r_error - reads != 1)
+      fail($sformatf("%0d OKAY and %0d SLVERR R responses, expected one OKAY",
+                     r_okay - okay_reads, r_okay + r_error - reads - (r_okay - okay_reads)));
+    expected = ar_edge >= aw_edge && ar_edge >= w_edge ? value : kept;
+    if (r_okay + r_error - reads == 1 && last_rdata != expected)
+      fail($sformatf("the read taken at edge %0d returned %08h, expected %08h (write taken at edges %0d and %0d)",
+                     ar_edge, last_rdata, expected, aw_edge, w_edge));
+    expect_read(address, value, "after the case");
+
+    // the window write in flight is applied in full or not at all
+    if (flight_lead > 0) begin
+      read_okay(FLIGHT_WORD, data);
+      if (flight_okay && data != flight_value)
+        fail($sformatf("%s reads %08h after an OKAY, expected %08h", register_name(FLIGHT_WORD), data, flight_value));
+      else if (data != flight_value && data != flight_previous)
+        fail($sformatf("%s reads %08h, expected %08h or %08h", register_name(FLIGHT_WORD), data,
+                       flight_previous, flight_value));
+      if (flight_answered && !flight_okay)
+        fail("the window write answered SLVERR before the pulse");
+      wait_rx_idle();
+    end
+
+    if (case_errors == 0)
+      $display("%s: ready from edge %0d, write and read taken at edges %0d, %0d and %0d, OKAY, read %08h%s",
+               case_name, first_ready, aw_edge, w_edge, ar_edge, expected,
+               flight_lead == 0 ? "" : flight_answered ? ", window write answered before the pulse"
+                                                       : $sformatf(", window word %08h", data));
+  endtask
+
   localparam real PCS_WIDTHS [3] = '{0.3, 1.0, 2.5};
   localparam real CREDIT_WIDTHS [3] = '{1.0, 1.5, 3.0};
   localparam real CORE_WIDTHS [4] = '{0.2, 0.5, 1.0, 2.0};
+  localparam real FIRST_WIDTHS [4] = '{1.0, 2.5, 6.0, 20.0};
+  localparam int FLIGHT_LEADS [7] = '{0, 1, 12, 15, 16, 18, 30};
 
   initial begin
     int index;
@@ -505,6 +743,25 @@ module vesoul_short_reset_tb;
           core_case(0.1 + 0.2 * step, CORE_WIDTHS[w], lead, 8'h41 + 8'(index));
           index++;
         end
+      end
+    end
+
+    // first transfer after rst_cfg_n, pulse start swept over one clk_cfg period
+    case_name = "before the first transfer cases";
+    expect_write(ADDR_PORT_CFG, PORT_0_X1, "after the core cases");
+    index = 0;
+    foreach (FIRST_WIDTHS[w]) begin
+      for (int step = 0; step < 11; step++) begin
+        first_transfer_case(1'b0, 0.1 + 0.2 * step, FIRST_WIDTHS[w], FLIGHT_LEADS[(step + w) % 7], index);
+        index++;
+      end
+    end
+
+    // first transfer after rst_core_n
+    foreach (FIRST_WIDTHS[w]) begin
+      for (int step = 0; step < 11; step++) begin
+        first_transfer_case(1'b1, 0.1 + 0.2 * step, FIRST_WIDTHS[w], 0, index);
+        index++;
       end
     end
 
