@@ -234,3 +234,37 @@ counted 2 lost sinks of 2,401 with the old placement and stopped:
       u_core.u_evaluator.u_consensus.g_entry\[3\].u_gate.gate_clone_0/CLK
 
 With the new placement it counted 0 of 2,401 and went on.
+
+Second release run
+------------------
+
+``make signoff`` ran from a clean clone of ``de26a58`` beside the locked files, at 14 threads.
+Synthesis and placement ran at that commit. Before the clock tree stage the clone was advanced to
+``ef94c5f`` (the clock tree fix above), and during detailed routing to ``64ac3b9``, which changed
+only benches, records and ``signoff/pending``. No input of a stage after the clock tree changed.
+
+The trees' report now counts every ``clk_core`` register (7,205, skew 66.3 ps at SS on estimated
+parasitics), and the new check in the stage log reads:
+
+::
+
+    root net sinks: 2401, left without a driven net by the tree builder: 0
+
+Stage times and figures from the flow's reports:
+
+.. code-block:: text
+
+   stage                     time      clk_core setup   clk_core hold (SS)   hold buffers
+   clock tree                488 s         +15.6 ps          -49.4 ps        0
+   global route              944 s          +0.4 ps           -0.1 ps        1,661 (2.85%)
+   detailed route          5,418 s         0 violations
+   extraction, SS/TT/FF                    +17.8 ps          +25.5 ps, FF -1.7 ps
+   recovery                  825 s         +19.8 ps          FF -1.7 ps      1,392 (2.40%)
+   ECO, functional           133 s         +18.3 ps          FF +0.2 ps      118 cells changed
+   ECO route               4,129 s         0 violations, 2,148 nets, in one attempt
+   closure, functional       125 s         +21.8 ps          FF +0.5 ps      nothing repaired
+
+Global routing had no overflow. The recovery downsized 612 cells (347 by threshold voltage only)
+and removed 269 hold buffers (27.5 um2), after 30 were put back for the shift mode. Standard-cell
+area fell from 5,956.0 to 5,916.0 um2. The functional ECO pass added or resized 48 cells, five of
+them hold buffers (1,392 to 1,397), and took FF hold from -1.7 to +0.2 ps.
