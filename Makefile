@@ -28,7 +28,7 @@ OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M KB' openroad -no_init
 # A stage's log is kept, and its tail printed when the stage fails.
 run = mkdir -p $(LOGS); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; false; }
 
-.PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc recover eco finish views signoff frozen-start \
+.PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc recover eco clock-eco finish views signoff frozen-start \
   spares power-breakdown clean FORCE
 
 all: place
@@ -108,6 +108,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 recover: $(BUILD_DIR)/5_2_recover.odb
 eco: $(BUILD_DIR)/5_closure.odb
+clock-eco: $(BUILD_DIR)/5_clock.odb
 finish: $(BUILD_DIR)/6_final.gds $(REPORTS)/layout.png
 views: $(STAMPS)/views_done
 
@@ -260,13 +261,30 @@ $(STAMPS)/closure_route: FORCE $(BUILD_DIR)/5_7_closure_shift.odb
 $(BUILD_DIR)/5_closure.odb: $(STAMPS)/closure_route
 	$(call eco_route,closure,5_8_closure_route)
 
+# clock pins of registers that the tree builder hung on trunk nets, moved to
+# the nearest leaf of their tree on the routed layout, then a route of the
+# two nets of each
+$(STAMPS)/clock_eco: FORCE $(BUILD_DIR)/5_closure.odb $(BUILD_DIR)/5_eco.spef
+	@$(STAMP) $@ flow/clock_eco.tcl flow/touched_nets.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
+	  $(BUILD_DIR)/5_closure.odb $(BUILD_DIR)/5_eco.spef
+
+$(BUILD_DIR)/5_8_clock_eco.odb: $(STAMPS)/clock_eco
+	$(call run,$(OPENROAD) flow/clock_eco.tcl,5_9_clock_eco)
+	@cat $(REPORTS)/clock_eco_changes.txt $(REPORTS)/clock_eco_summary.txt
+
+$(STAMPS)/clock_eco_route: FORCE $(BUILD_DIR)/5_8_clock_eco.odb
+	@$(STAMP) $@ flow/eco_route.tcl $(SETTINGS) $(BUILD_DIR)/5_8_clock_eco.odb
+
+$(BUILD_DIR)/5_clock.odb: $(STAMPS)/clock_eco_route
+	$(call eco_route,clock_eco,5_9_clock_eco_route)
+
 # fill, final database and GDS
 # The fakeram and fakeregfile macros have no GDS and stay empty cells.
 CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The final database comes from the closure pass. FINISH_FROM=5_route streams the
-# routed layout without it.
-FINISH_FROM ?= 5_closure
+# The final database comes from the clock pin ECO after the closure pass.
+# FINISH_FROM=5_route streams the routed layout without them.
+FINISH_FROM ?= 5_clock
 export FINISH_FROM
 
 $(STAMPS)/finish: FORCE $(BUILD_DIR)/$(FINISH_FROM).odb

@@ -180,7 +180,8 @@ fail two more checks:
             fail clocks: 6 of 8022 registers' clocks and edges differ from the synthesised netlist: ...
 
 and they also fail ``constrained`` (their clock pins have no clock, 14 endpoints unconstrained in
-the functional mode and 23 in shift) and ``clocks`` (14 of 16). The ``rtl`` check failed too:
+the functional mode and 23 in shift). The ``clocks`` check (14 of 16) failed on another cause, the
+clock slew at one register, which the second run shows too (below). The ``rtl`` check failed too:
 
 ::
 
@@ -268,3 +269,35 @@ Global routing had no overflow. The recovery downsized 612 cells (347 by thresho
 and removed 269 hold buffers (27.5 um2), after 30 were put back for the shift mode. Standard-cell
 area fell from 5,956.0 to 5,916.0 um2. The functional ECO pass added or resized 48 cells, five of
 them hold buffers (1,392 to 1,397), and took FF hold from -1.7 to +0.2 ps.
+
+Sign-off of the second run passed 28 checks and failed one:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 1526 s
+            fail slew/func/TT: 75.376 ps (at most 60), link_ready$_SDFF_PP0_/CLK; 1 of 8022 pins over
+            fail slew/shift/TT: 75.376 ps (at most 60), link_ready$_SDFF_PP0_/CLK; 1 of 8022 pins over
+    SIGNOFF FAIL vesoul_ltssm (not signed off): 28 passed; failed: clocks
+
+Structure, crossings (9 of 9), equiv, constrained, rtl and gatesim (24 of 24) now pass, so the six
+unclocked summary registers were the whole cause of their failures in the first run. The first run
+failed the same slew item at 81.8 ps. Every own check passed, and every figure but this slew met
+its limit or goal.
+
+Clock pin ECO
+-------------
+
+``link_ready`` sits on ``clknet_3_0_0_core_clk_regs``, a trunk net of the ungated ``clk_core``
+tree whose ``BUFx8`` driver stands 52 um below it and also drives twelve leaf buffers. The tree
+builder put it there, and no later step of the clock tree stage checks for a register on a trunk
+net. A scripted stage on the routed layout (``flow/clock_eco.tcl``, ``make clock-eco``) moves each
+register found on a trunk net to the nearest leaf of its tree and routes the two changed nets
+(``flow/eco_route.tcl``). On this run's closure database it found only ``link_ready`` and moved it
+to ``clknet_leaf_23_core_clk_regs``, whose buffer stands 26.3 um away. On the extraction, with the
+two nets estimated:
+
+.. code-block:: text
+
+   link_ready CLK at SS     arrival    slew     worst setup   worst hold
+   on the trunk net         280.8 ps   97.3 ps    452.9 ps      91.9 ps
+   on the leaf              307.6 ps   27.1 ps    445.3 ps      99.1 ps
