@@ -262,21 +262,15 @@ $(BUILD_DIR)/5_closure.odb: $(STAMPS)/closure_route
 	$(call eco_route,closure,5_8_closure_route)
 
 # clock pins of registers that the tree builder hung on trunk nets, moved to
-# the nearest leaf of their tree on the routed layout, then a route of the
-# two nets of each
+# the nearest leaf of their tree on the routed layout, and the changed nets
+# routed in the same session
 $(STAMPS)/clock_eco: FORCE $(BUILD_DIR)/5_closure.odb $(BUILD_DIR)/5_eco.spef
 	@$(STAMP) $@ flow/clock_eco.tcl flow/touched_nets.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
 	  $(BUILD_DIR)/5_closure.odb $(BUILD_DIR)/5_eco.spef
 
-$(BUILD_DIR)/5_8_clock_eco.odb: $(STAMPS)/clock_eco
+$(BUILD_DIR)/5_clock.odb: $(STAMPS)/clock_eco
 	$(call run,$(OPENROAD) flow/clock_eco.tcl,5_9_clock_eco)
-	@cat $(REPORTS)/clock_eco_changes.txt $(REPORTS)/clock_eco_summary.txt
-
-$(STAMPS)/clock_eco_route: FORCE $(BUILD_DIR)/5_8_clock_eco.odb
-	@$(STAMP) $@ flow/eco_route.tcl $(SETTINGS) $(BUILD_DIR)/5_8_clock_eco.odb
-
-$(BUILD_DIR)/5_clock.odb: $(STAMPS)/clock_eco_route
-	$(call eco_route,clock_eco,5_9_clock_eco_route)
+	@cat $(REPORTS)/clock_eco_changes.txt $(REPORTS)/clock_eco_summary.txt $(REPORTS)/clock_eco_route_summary.txt
 
 # fill, final database and GDS
 # The fakeram and fakeregfile macros have no GDS and stay empty cells.

@@ -122,3 +122,30 @@ remove_wires $touched
 global_route -end_incremental -congestion_report_file $report_dir/clock_eco_congestion.rpt
 write_changes clock_eco $changed {} {} $touched
 write_db $build_dir/5_8_clock_eco.odb
+
+# route of the changed nets
+# The route runs in this session, so that flow/eco_route.tcl and the stages
+# before this one keep their inputs.
+file delete $report_dir/clock_eco_route_drc.rpt
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $report_dir/clock_eco_route_drc.rpt -output_maze $build_dir/clock_eco_route_maze.log \
+    -drc_report_iter_step 10 -verbose 1
+}
+set violations 0
+if {[file exists $report_dir/clock_eco_route_drc.rpt]} {
+  set channel [open $report_dir/clock_eco_route_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+set channel [open $report_dir/clock_eco_route_summary.txt w]
+puts $channel "clock eco route: [dict size $touched] nets routed, $violations violations"
+close $channel
+puts [exec cat $report_dir/clock_eco_route_summary.txt]
+if {$violations > 0} {
+  error "clock eco: $violations violations left by the router in $report_dir/clock_eco_route_drc.rpt"
+}
+write_db $build_dir/5_clock.odb

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 read_libraries ss
 set pass $::env(ECO_PASS)
-lassign [dict get {eco {5_4_eco_shift 5_eco} closure {5_7_closure_shift 5_closure} clock_eco {5_8_clock_eco 5_clock}} $pass] input output
+lassign [dict get {eco {5_4_eco_shift 5_eco} closure {5_7_closure_shift 5_closure}} $pass] input output
 read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
