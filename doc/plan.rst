@@ -755,6 +755,11 @@ their pins before hold is judged. The changed nets are routed incrementally, the
 extracted again, and a closure pass repairs hold on that extraction and routes only what it
 changes.
 
+The tree builder can hang a register straight on a trunk net, where its clock pin sees the slew
+of a long branch (75 ps at TT against the limit of 60 in release 1.3). The clock pin ECO
+(``make clock-eco``) moves each such register to the nearest leaf of its tree on the routed
+layout and routes the two nets, and the final database comes from it.
+
 Budgets
 -------
 
