@@ -14,14 +14,14 @@ Release 1.3 repairs four defects of release 1.2's RTL: races of the link and FIF
 assertion into logic that they do not reset, the fine timer wheel falling behind while arms
 arrive on most issue slots, and `s_axi_awready` or `s_axi_wready` staying 1 through a core reset.
 It is a new implementation of the repaired RTL on the release 1.2 flow, outline, pins and pin
-order, and no ECO or metal change is part of it. Release 1.3 is not signed off. Its release run,
-`make signoff` from a clean clone of `545e18e` (advanced to `99c1e2b`, which changed only benches,
-documents and the sign-off configuration, before sign-off), routed with 0 violations, closed at
-+20.7 ps of setup and +0.4 ps of hold on the extraction, and failed sign-off: the clock pins of
-two clock-gate clones in the consensus summary file are on no net from the clock-tree stage on,
-so six registers have no clock, which fails structure, crossings, equiv, constrained, clocks and
-rtl (`signoff/pending`). The table below is therefore release 1.2's, and the
-defects, their tests and the run are in the run record (runs, release 1.3).
+order. Release 1.3 is not signed off yet. Its first release run failed sign-off because two
+clock-gate clones stood at one location and the tree builder left one clock pin of each pair on
+no net. The clock tree stage now keeps gates apart and stops on such a pin (`ef94c5f`). The second
+release run, `make signoff` from a clean clone at 14 threads, passed 28 checks and failed only the
+clock slew at `link_ready` (75.4 ps at TT against 60), a register that the tree builder hung on a
+trunk net. A clock pin ECO on the routed layout (`make clock-eco`, `404f16f`) moves it to a leaf,
+and the layout with it is being signed off (runs, release 1.3, and `signoff/pending`). The table
+below is therefore release 1.2's.
 
 Release 1.2 is signed off at commit `72e779c`. It is a new implementation of the RTL of record,
 which now holds the counter clear of release 1.1, on the outline, pins and pin order of release
@@ -62,6 +62,7 @@ Releases
 
 | release | commit | what it is | rebuild and judge |
 |---|---|---|---|
+| 1.3 | `404f16f` | new implementation of the repaired RTL (reset assertion, fine wheel, AXI ready), clock pin ECO | `make signoff` in a clone beside the locked files |
 | 1.2 | `72e779c` | new implementation of the RTL of record, power and area recovery, spare cells | `make signoff` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.1 | `e95c5af` | release 1.0 with the counter clear as a functional ECO | `make signoff` at that commit, in a clone without the locked files |
 | 1.0 | `8b366fa` | first signed-off release | `make signoff` at that commit, in a clone without the locked files |
@@ -69,11 +70,12 @@ Releases
 The locked testbench is release 1.1's, so the lock check of releases 1.0 and 1.1 fails in a clone
 beside the locked files. Their commands therefore run in a clone where no locked files lie beside
 it, for example `git clone . /tmp/vesoul-1.0 && cd /tmp/vesoul-1.0 && git checkout 8b366fa &&
-make signoff`, and their sign-off then lists lock as not applicable. Release 1.2's command runs in
-a clone beside them, so that lock compares `tb/` with the locked bench.
+make signoff`, and their sign-off then lists lock as not applicable. The commands of releases 1.2 and
+1.3 run in a clone beside them, so that lock compares `tb/` with the locked bench.
 
 Release 1.0 signed off at 27 checks with +14.4 ps of setup slack at SS and +6.2 ps of hold slack
-at FF, and release 1.1 at 28 checks with +7.9 ps and +6.2 ps (their records in `runs/`). The
+at FF, release 1.1 at 28 checks with +7.9 ps and +6.2 ps, and release 1.2 at 29 checks (30 with
+`--release`) with +9.3 ps and +0.9 ps (their records in `runs/`). The
 pinned thread count repeats a layout exactly on one machine only. A clean-clone `make signoff` of
 `eea61c3` on another machine gave another layout from the same commit: setup +14.1 ps for
 release 1.0 and +5.9 ps for release 1.1, hold at FF +5.7 and +5.75 ps, power 94.143 and
@@ -125,7 +127,9 @@ Other targets: `make place` (synthesis to detailed placement, spare cells includ
 `make route`, `make recover` (downsizing and removal of the hold buffers that no corner and mode
 needs, on the routed layout's extraction), `make eco` (repair of the recovered layout on that
 extraction in both modes and one route of the nets that changed, then a closure pass that
-repairs hold on the new extraction and routes what it changed), `make finish` (fill, final database and GDS), `make views`
+repairs hold on the new extraction and routes what it changed), `make clock-eco` (registers
+that the tree builder hung on a trunk net moved to the nearest leaf, on the routed layout),
+`make finish` (fill, final database and GDS), `make views`
 (GDS, LEF, Liberty and SDC for each mode at SS, TT and FF, netlist, SPEF and the spare list),
 `make spares` (picture with the spare clusters marked, their leakage), `make power-breakdown`
 (standard-cell power by class from sign-off's power report), `make integration-trial`,
