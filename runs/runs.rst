@@ -213,6 +213,16 @@ before the clock tree.
      - 0 after detailed routing
      - 38,367 logic cells
      - 5,916
+   * - `release-1-3`_ second release run (``make signoff`` from a clean clone, 14 threads)
+     - ``de26a58``, advanced to ``ef94c5f`` before the clock tree and to ``64ac3b9``
+     - the whole chain; SIGNOFF FAIL, 28 checks passed (clock slew at ``link_ready``, 75.4 ps at TT)
+     - +21.8 (``clk_core``, closure on the extraction)
+     - 0
+     - +0.5 (FF, closure on the extraction)
+     - 0
+     - 0
+     - 38,412 logic cells
+     - 5,920
 
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
