@@ -301,3 +301,16 @@ two nets estimated:
    link_ready CLK at SS     arrival    slew     worst setup   worst hold
    on the trunk net         280.8 ps   97.3 ps    452.9 ps      91.9 ps
    on the leaf              307.6 ps   27.1 ps    445.3 ps      99.1 ps
+
+The release clone was advanced to ``404f16f`` and ``make signoff`` run again. Only the clock pin
+ECO, finish, views and sign-off were redone, since no input of an earlier stage had changed. The
+ECO's route of the two nets took 1,850 s (the router walks every tile) and left 0 violations.
+The final reports on the views' extraction:
+
+.. code-block:: text
+
+   final database           clk_core setup (SS)   hold SS / TT / FF    clk_core skew, insertion (SS)
+   closure (second run)          +21.8 ps          +21.4 / +10.3 / +0.5    73.6 ps, 310.9 ps
+   clock pin ECO                 +21.8 ps          +21.4 / +10.3 / +0.5    70.4 ps, 307.7 ps
+
+``link_ready`` had been the earliest ``clk_core`` register, so the skew fell with the move.
