@@ -314,3 +314,52 @@ The final reports on the views' extraction:
    clock pin ECO                 +21.8 ps          +21.4 / +10.3 / +0.5    70.4 ps, 307.7 ps
 
 ``link_ready`` had been the earliest ``clk_core`` register, so the skew fell with the move.
+
+Sign-off of this layout passed every check:
+
+::
+
+    PASS  clocks       16 of 16 items passed, 829 s
+    PASS  rtl          6 of 6 items passed, 1484 s
+    PASS  mutants      2 of 2 items passed, 1563 s
+    PASS  gatesim      24 of 24 items passed, 1591 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS vesoul_ltssm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed (floorplan, scan shift and its bad input, four-state, clocks, hold table,
+SLVT share, gated reset and its bad input, reset race and the integration trial). Sign-off's
+figures, also in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+   * - standard-cell power, TT, workload
+     - 10.18 mW
+     - 10.06 mW
+   * - standard-cell area without spares
+     - 5,861.8 um2
+     - 5,811.1 um2
+   * - hold buffers
+     - 1,397 (2.41%)
+     - 1,403 (2.44%)
+   * - setup at SS
+     - +21.8 ps
+     - +9.3 ps
+   * - hold at SS, TT, FF, both modes
+     - +21.4, +10.3, +0.5 ps
+     - +18.7, +10.5, +0.9 ps
+   * - clock skew, worst clock slew
+     - 65.5 ps, 41.6 ps
+     - 68.7 ps
+   * - IR drop
+     - 1.36%
+     - not in this table before
+   * - wire length
+     - 322,047 um
+     - not in this table before
+
+Release 1.3 is signed off at ``404f16f``. Hold at FF rests on +0.5 ps, as in release 1.2, because
+the ECO and closure passes repair hold on the extraction with no margin.

@@ -223,6 +223,16 @@ before the clock tree.
      - 0
      - 38,412 logic cells
      - 5,920
+   * - `release-1-3`_ release run, clock pin ECO (``make signoff`` again in the same clone)
+     - ``404f16f``
+     - clock pin ECO, finish, views, sign-off and own checks; SIGNOFF PASS, 29 checks
+     - +21.8 (``clk_core``)
+     - 0
+     - +0.5 (func and shift, FF)
+     - 0
+     - 0
+     - 38,412 logic cells
+     - 5,920
 
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
