@@ -361,5 +361,7 @@ figures, also in ``runs/signoff.csv``:
      - 322,047 um
      - not in this table before
 
-Release 1.3 is signed off at ``404f16f``. Hold at FF rests on +0.5 ps, as in release 1.2, because
+``signoff run signoff/vesoul_ltssm.toml --release`` in the same clone then ended
+``SIGNOFF PASS vesoul_ltssm: 30 passed``, with the record check among them (19 of 19). Release 1.3
+is signed off at ``404f16f``. Hold at FF rests on +0.5 ps, as in release 1.2, because
 the ECO and closure passes repair hold on the extraction with no margin.

@@ -22,8 +22,9 @@ release run was `make signoff` from a clean clone beside the locked files at 14 
 at `de26a58` and advanced to `ef94c5f` before the clock tree, to `64ac3b9` during routing (benches
 and records only) and to `404f16f` after its first sign-off, which failed only the clock slew at
 `link_ready`. The second `make signoff` redid only the clock pin ECO, finish, views and sign-off,
-and ended SIGNOFF PASS with 29 checks, lock among them, and every own check passed (runs,
-release 1.3). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate
+and ended SIGNOFF PASS with 29 checks, lock among them, and every own check passed. Then
+`signoff run signoff/vesoul_ltssm.toml --release` in that clone ended SIGNOFF PASS with 30
+checks (runs, release 1.3). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate
 and are estimates.
 
 | target | limit or goal | release 1.3 | release 1.2 | run |
@@ -56,7 +57,7 @@ Releases
 
 | release | commit | what it is | rebuild and judge |
 |---|---|---|---|
-| 1.3 | `404f16f` | new implementation of the repaired RTL (reset assertion, fine wheel, AXI ready), clock pin ECO | `make signoff THREADS=14` in a clone beside the locked files |
+| 1.3 | `404f16f` | new implementation of the repaired RTL (reset assertion, fine wheel, AXI ready), clock pin ECO | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.2 | `72e779c` | new implementation of the RTL of record, power and area recovery, spare cells | `make signoff` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.1 | `e95c5af` | release 1.0 with the counter clear as a functional ECO | `make signoff` at that commit, in a clone without the locked files |
 | 1.0 | `8b366fa` | first signed-off release | `make signoff` at that commit, in a clone without the locked files |
