@@ -56,8 +56,21 @@ module vesoul_calendar
   assign tick[0] = core_ready && !sweep_request[0] && tick_count >= tick_limit;
   assign tick[1] = sweep_start[0] && current_slot[0] == 8'd255;
 
+  // operations reach the calendar from E5 six cycles after their issue slot, so arrivals come on this phase only
+  // every job starts on it, which leaves the macro free for each arrival
+  logic slot_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_ready) begin
+      slot_cycle <= 1'b0;
+    end else begin
+      slot_cycle <= !slot_cycle;
+    end
+  end
+
   for (genvar wheel = 0; wheel < 2; wheel++) begin : g_wheel
     logic        arrival;
+    logic        arm_arrival;
     logic        fire_now;
     logic        busy;
     logic        job_fired;
@@ -65,37 +78,54 @@ module vesoul_calendar
     logic [7:0]  job_slot;
     logic        job_generation;
     logic        next_generation;
-    logic [4:0]  job_port;
+    logic [7:0]  due_slot;
     logic [31:0] job_data;
     logic [3:0]  job_strobe;
     logic        buffer_valid;
     logic [7:0]  buffer_slot;
     logic [1:0]  buffer_kind;
-    logic [4:0]  buffer_port;
     logic [31:0] buffer_data;
     logic [3:0]  buffer_strobe;
+    logic        buffer_arm;
+    logic        buffer_due;
+    logic        merge_arrival;
+    logic        arrival_placed;
     logic        start_buffer;
     logic        start_arrival;
     logic        hold_arrival;
+    logic        absorb;
     logic [31:0] read_word;
     logic [31:0] port_bit;
 
     assign arrival = request.valid && request.wheel == wheel[0];
+    assign arm_arrival = arrival && request.kind == CALENDAR_ARM;
     assign next_generation = current_generation[wheel] ^ (current_slot[wheel] == 8'd255);
+    assign due_slot = current_slot[wheel] + 8'd1;
     assign read_word = ram_read_data[wheel];
+    assign port_bit = 32'd1 << request.port;
+
+    // the buffer holds a window access, or arms of one slot merged into one mask
+    assign buffer_arm = buffer_valid && buffer_kind == CALENDAR_ARM;
+    assign buffer_due = buffer_arm && buffer_slot == due_slot;
+    assign merge_arrival = arm_arrival && buffer_arm && request.slot == buffer_slot;
 
     // an arm whose slot the wheel has already reached fires at once instead of a full turn later
-    assign fire_now = arrival && request.kind == CALENDAR_ARM && (request.slot == current_slot[wheel] || (sweep_start[wheel] && request.slot == current_slot[wheel] + 8'd1));
+    assign fire_now = arm_arrival && (request.slot == current_slot[wheel] || (sweep_start[wheel] && request.slot == due_slot));
 
-    // arbitration, sweep first
-    // requests come at most on alternate cycles and a job takes two, which leaves the buffer empty or emptying for a held request
-    assign sweep_start[wheel] = core_ready && !busy && sweep_request[wheel] && !buffer_valid;
-    assign start_buffer = !busy && buffer_valid;
-    assign start_arrival = !busy && !sweep_start[wheel] && !buffer_valid && arrival;
-    assign hold_arrival = arrival && !fire_now && !start_arrival;
+    // arbitration
+    // the sweep goes first unless a window access waits; it fires buffered arms of its own slot with the slot
+    // a buffered arm of a later slot stays, so the sweep then waits only for an arrival that would need the buffer
+    assign arrival_placed = !arrival || merge_arrival || (arm_arrival && (request.slot == current_slot[wheel] || request.slot == due_slot));
+    assign sweep_start[wheel] = slot_cycle && core_ready && !busy && sweep_request[wheel] && (!buffer_valid || buffer_due || (buffer_arm && arrival_placed));
+    assign absorb = sweep_start[wheel] && buffer_due;
 
-    // arms on every slot keep the buffer full, so a sweep that waits asks the issue stage for one empty slot
-    assign sweep_blocked[wheel] = sweep_request[wheel] && buffer_valid && !hold_sent[wheel];
+    // a buffered arm gives way to an arm of another slot, to wait for arms of its own slot
+    assign start_buffer = slot_cycle && !busy && !sweep_start[wheel] && buffer_valid && !(buffer_arm && arm_arrival && !fire_now && !merge_arrival);
+    assign start_arrival = slot_cycle && !busy && !sweep_start[wheel] && !start_buffer && arrival;
+    assign hold_arrival = arrival && !fire_now && !start_arrival && !merge_arrival;
+
+    // arms in every slot with no two alike keep the buffer full, so a sweep that waits asks the issue stage for one empty slot
+    assign sweep_blocked[wheel] = slot_cycle && core_ready && !busy && sweep_request[wheel] && buffer_arm && !sweep_start[wheel] && !hold_sent[wheel];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -112,13 +142,13 @@ module vesoul_calendar
           sweep_request[wheel] <= 1'b0;
         end
         if (sweep_start[wheel]) begin
-          current_slot[wheel] <= current_slot[wheel] + 8'd1;
+          current_slot[wheel] <= due_slot;
           current_generation[wheel] <= next_generation;
         end
         busy <= sweep_start[wheel] || start_buffer || start_arrival;
         if (hold_arrival) begin
           buffer_valid <= 1'b1;
-        end else if (start_buffer) begin
+        end else if (start_buffer || absorb) begin
           buffer_valid <= 1'b0;
         end
         if (sweep_start[wheel]) begin
@@ -133,34 +163,32 @@ module vesoul_calendar
       job_fired <= start_arrival && fire_now;
       if (sweep_start[wheel]) begin
         job <= JOB_SWEEP;
-        job_slot <= current_slot[wheel] + 8'd1;
+        job_slot <= due_slot;
         job_generation <= next_generation;
+        job_data <= absorb ? buffer_data : 32'd0;
       end else if (start_buffer) begin
         job <= buffer_kind;
         job_slot <= buffer_slot;
-        job_port <= buffer_port;
-        job_data <= buffer_data;
+        job_data <= merge_arrival ? buffer_data | port_bit : buffer_data;
         job_strobe <= buffer_strobe;
       end else if (start_arrival) begin
         job <= request.kind;
         job_slot <= request.slot;
-        job_port <= request.port;
-        job_data <= request.write_data;
+        job_data <= request.kind == CALENDAR_ARM ? port_bit : request.write_data;
         job_strobe <= request.strobe;
       end
       if (hold_arrival) begin
         buffer_kind <= request.kind;
         buffer_slot <= request.slot;
-        buffer_port <= request.port;
-        buffer_data <= request.write_data;
+        buffer_data <= request.kind == CALENDAR_ARM ? port_bit : request.write_data;
         buffer_strobe <= request.strobe;
+      end else if (merge_arrival && !start_buffer && !fire_now) begin
+        buffer_data <= buffer_data | port_bit;
       end
     end
 
     // read, then write back
     // an arm that fired at once still reads its slot, to keep the compare off the macro inputs, but writes nothing back
-    assign port_bit = 32'd1 << job_port;
-
     always_comb begin
       ram_enable[wheel] = 1'b0;
       ram_write[wheel] = 1'b0;
@@ -183,7 +211,7 @@ module vesoul_calendar
         ram_enable[wheel] = job != CALENDAR_READ && !job_fired;
         ram_write[wheel] = 1'b1;
         case (job)
-          CALENDAR_ARM: ram_write_data[wheel] = read_word | port_bit;
+          CALENDAR_ARM: ram_write_data[wheel] = read_word | job_data;
           CALENDAR_WRITE: ram_write_data[wheel] = merge_word(read_word, job_data, job_strobe);
           default: ram_write_data[wheel] = 32'd0;
         endcase
@@ -204,7 +232,7 @@ module vesoul_calendar
         fire_generation[wheel] = next_generation;
       end
     end
-    assign fire_mask[wheel] = (busy && job == JOB_SWEEP ? read_word : 32'd0) | (fire_now ? 32'd1 << request.port : 32'd0);
+    assign fire_mask[wheel] = (busy && job == JOB_SWEEP ? read_word | job_data : 32'd0) | (fire_now ? port_bit : 32'd0);
 
     assign response_by_wheel[wheel] = busy && (job == CALENDAR_READ || job == CALENDAR_WRITE);
     assign response_data_by_wheel[wheel] = busy && job == CALENDAR_READ ? read_word : 32'd0;
