@@ -120,7 +120,8 @@ module vesoul_calendar
     assign absorb = sweep_start[wheel] && buffer_due;
 
     // a buffered arm gives way to an arm of another slot, to wait for arms of its own slot
-    assign start_buffer = slot_cycle && !busy && !sweep_start[wheel] && buffer_valid && !(buffer_arm && arm_arrival && !fire_now && !merge_arrival);
+    // while a sweep waits it is written instead, and the arrival takes its place, so that a lone arm never holds back more than one move
+    assign start_buffer = slot_cycle && !busy && !sweep_start[wheel] && buffer_valid && !(buffer_arm && arm_arrival && !fire_now && !merge_arrival && !sweep_request[wheel]);
     assign start_arrival = slot_cycle && !busy && !sweep_start[wheel] && !start_buffer && arrival;
     assign hold_arrival = arrival && !fire_now && !start_arrival && !merge_arrival;
 

@@ -9,6 +9,7 @@ module vesoul_arm_run_tb;
 
   localparam int FINE_TICK = 16;
   localparam int TIMER_SLOTS = 255;
+  localparam int CFG_SLOTS = 200;
   localparam int PORTS = 32;
   localparam int LEAD_RECORDS = 800;
   localparam int TAIL_RECORDS = 600;
@@ -108,8 +109,12 @@ module vesoul_arm_run_tb;
   // One pass: all ports START into DETECT, lead EIEOS records, a TS1 record with
   // repeat 1 and then one with repeat 8 on every lane, each arming T_POLL, and
   // EIEOS records behind them. The fewest credits in any window of 1,000 core
-  // cycles is compared with the limit.
-  task automatic arm_pass(input string name, input int offset, input bit with_requests);
+  // cycles is compared with the limit. With lone at 0 or more, the last port
+  // starts in CFG_LINKWIDTH instead and its one record, at that place in the run,
+  // arms T_CFG on another fine slot.
+  task automatic arm_pass(input string name, input int offset, input bit with_requests, input int lone = -1);
+    bit [143:0] run[$];
+    int     run_ports;
     int     first_ts;
     int     last_ts;
     int     total;
@@ -127,18 +132,27 @@ module vesoul_arm_run_tb;
     for (int p = 0; p < PORTS; p++)
       if (state_of(p) != DETECT)
         fail($sformatf("%s: port %0d in state %0d after START, expected DETECT", name, p, state_of(p)));
+    run_ports = lone < 0 ? PORTS : PORTS - 1;
+    if (lone >= 0)
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * (PORTS - 1)), 32'(CFG_LINKWIDTH), 4'b0011);
     axi_write(ADDR_LATENCY_MAX, 32'd0);
     wait_cycles(offset);
 
     credit_cycle.delete();
+    requests_served = 0;
     for (int k = 0; k < LEAD_RECORDS; k++)
       rx_queue.push_back(make_eieos(k % PORTS, 8'(k / PORTS % 255 + 1)));
     first_ts = LEAD_RECORDS;
-    for (int p = 0; p < PORTS; p++)
-      rx_queue.push_back(make_ts(p, KIND_TS1, 8'd1, PAD, PAD));
-    for (int p = 0; p < PORTS; p++)
-      rx_queue.push_back(make_ts(p, KIND_TS1, 8'd8, PAD, PAD));
-    last_ts = LEAD_RECORDS + 2 * PORTS - 1;
+    run.delete();
+    for (int p = 0; p < run_ports; p++)
+      run.push_back(make_ts(p, KIND_TS1, 8'd1, PAD, PAD));
+    for (int p = 0; p < run_ports; p++)
+      run.push_back(make_ts(p, KIND_TS1, 8'd8, PAD, PAD));
+    if (lone >= 0)
+      run.insert(lone, make_ts(PORTS - 1, KIND_TS1, 8'd2, 8'(PORTS - 1), PAD));
+    foreach (run[k])
+      rx_queue.push_back(run[k]);
+    last_ts = LEAD_RECORDS + run.size() - 1;
     for (int k = 0; k < TAIL_RECORDS; k++)
       rx_queue.push_back(make_eieos(k % PORTS, 8'(k / PORTS % 255 + 100)));
     total = rx_queue.size();
@@ -155,9 +169,11 @@ module vesoul_arm_run_tb;
     wait (requests_done);
     wait_cycles(400);
 
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < run_ports; p++)
       if (state_of(p) != POLL_CONFIG)
         fail($sformatf("%s: port %0d in state %0d after the run, expected POLL_CONFIG", name, p, state_of(p)));
+    if (lone >= 0 && state_of(PORTS - 1) != CFG_LANENUM)
+      fail($sformatf("%s: port %0d in state %0d after the run, expected CFG_LANENUM", name, PORTS - 1, state_of(PORTS - 1)));
     axi_read(ADDR_LATENCY_MAX, latency);
     if (latency > LATENCY_LIMIT)
       fail($sformatf("%s: LATENCY_MAX %0d, above %0d", name, latency, LATENCY_LIMIT));
@@ -202,7 +218,7 @@ module vesoul_arm_run_tb;
     axi_write(ADDR_FINE_TICK, 32'(FINE_TICK));
     axi_write(ADDR_T_DETECT, 32'(TIMER_SLOTS));
     axi_write(ADDR_T_POLL, 32'(TIMER_SLOTS));
-    axi_write(ADDR_T_CFG, 32'h1FF);
+    axi_write(ADDR_T_CFG, 32'(CFG_SLOTS));
     axi_write(ADDR_T_REC, 32'h1FF);
     axi_write(ADDR_T_L1, 32'h1FF);
     for (int p = 0; p < PORTS; p++)
@@ -213,6 +229,10 @@ module vesoul_arm_run_tb;
       arm_pass($sformatf("arms, offset %0d", offset), offset, 1'b0);
     arm_pass("arms beside window reads", 0, 1'b1);
     arm_pass("arms beside window reads, offset 7", 7, 1'b1);
+
+    // a lone arm of another slot at every fourth place in the run
+    for (int place = 0; place < 2 * PORTS - 1; place += 4)
+      arm_pass($sformatf("arms and a lone T_CFG arm at %0d", place), 0, 1'b0, place);
 
     if (error_count == 0)
       $display("BENCH PASS");
