@@ -934,9 +934,9 @@ Timers
 Two timer wheels of 256 slots each hold a 32-bit mask of ports per slot. The fine wheel moves to
 its next slot every ``FINE_TICK`` core cycles. A write of ``FINE_TICK`` applies to the slot in
 progress, which ends once it has lasted the new value, or at once if it already has. Each move starts
-one to 13 core cycles after its tick, more than a few only while arms of that wheel reach the
-calendar in every issue slot, and the next tick keeps its time. Until a move starts, arms and window accesses find the
-wheel at its previous slot. The coarse wheel moves one slot for every move of
+one or two core cycles after its tick, four when a window access of that wheel waits, and at most 13
+when it waits behind an arm (see `Issue order and throughput`_). The next tick keeps its time.
+Until a move starts, arms and window accesses find the wheel at its previous slot. The coarse wheel moves one slot for every move of
 the fine wheel from slot 255 to slot 0, before the fine wheel moves again, so after the sweep it
 leaves slot 0 only once the fine wheel has moved 256 times. Each wheel also has a generation bit,
 which changes every time the wheel moves from slot 255 to slot 0. Both wheels stand at slot 0 of
@@ -1014,9 +1014,9 @@ slot holds the port's bit.
 
 A window write to a wheel slot changes only that slot's mask. The bits it sets fire when the
 wheel next reaches the slot, with the generation of that revolution, and a write to the slot that
-the wheel stands at fires nothing until the next revolution. Window writes to a wheel and arms
-reach the calendar in issue order and are applied in that order, and a sweep that starts in the
-cycle in which one of them arrives is served first. A window write that clears a port's bit in a
+the wheel stands at fires nothing until the next revolution. Window accesses to a wheel slot and
+arms of that slot are applied in issue order, and a sweep that starts in the cycle in which one of
+them arrives is served first. Arms of different slots can be written in either order. A window write that clears a port's bit in a
 slot therefore removes an arm of that slot issued before it, and the port keeps an armed timer
 that does not fire.
 
@@ -1034,11 +1034,15 @@ record or timeout is issued only when the transmit FIFO has room for a command f
 every operation in flight, and ``PORT_CTRL`` writes wait for the same room. Window accesses never
 wait for it.
 
-A slot is left empty when a move of a wheel waits behind arms (see `Timers`_). This happens at
-most once per move of a wheel, and only while arms or window accesses of that wheel reach the
-calendar in every slot. The empty slot takes the place of a record, or of a timeout or register
-request outside their one slot in 16, and counts as a record for that share. It never takes that
-slot or a further action of a ``PORT_CTRL`` write.
+A slot is left empty only when a move of a wheel waits behind an arm. While arms arrive in every
+slot, the calendar holds back the arm that a move displaces, together with later arms of the same
+slot, and writes them when an arm of that slot arrives again, when a slot brings the wheel no
+request, or fires them when the wheel reaches their slot. A move waits when such an arm is held and
+the request that arrives with the move is a window access or an arm of another slot. It then asks
+once for an empty slot. Arms of one timer in every slot, as when all ports train at once, leave no
+slot empty. The empty slot takes the place of a record, or of a timeout or register request
+outside their one slot in 16, and counts as a record for that share. It never takes that slot or a
+further action of a ``PORT_CTRL`` write.
 
 An eligible timeout therefore waits for at most 31 timeouts of other ports, and between two
 timeouts there are at most 37 slots (15 records, a register request and its five further
@@ -1046,8 +1050,8 @@ actions, 15 records and the timeout). That bounds the wait at 32 times 74 core c
 within 2,400 core cycles, not counting cycles in which the transmit FIFO has no room.
 
 With the receive FIFO never empty and no timeout or register traffic, 500 records are evaluated in
-every 1,000 core cycles, less one for each slot left empty. With timeouts or register accesses
-waiting, at least 15 of every 16 slots take records or are left empty. A receive FIFO read leads to
+every 1,000 core cycles. With timeouts or register accesses waiting, at least 15 of every 16 slots
+take records. A slot left empty for a move is taken from these figures. A receive FIFO read leads to
 the transmit FIFO write of the command that the record causes within 12 core cycles when nothing
 contends, and ``LATENCY_MAX`` records the largest such figure.
 

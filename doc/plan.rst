@@ -237,25 +237,39 @@ same room, and window accesses go on. While the evaluator stalls, the receive FI
 aggregator runs out of credits. No command is lost to back-pressure.
 
 The two calendar macros are shared by the wheel sweep, timer arming and window access through one
-arbiter per wheel. Arming is a read-modify-write, because ``fakeram7_256x32`` has no write mask.
-The sweep has priority over an arriving arm. An arm that it displaces waits in a one-entry buffer,
-and the sweep waits while that buffer is full, so that an arm of the next slot is written before
-the sweep reads that slot. A job holds the macro for two cycles and an arm can arrive in every
-issue slot, so arms alone can keep the buffer full. A sweep that finds the buffer full therefore
-asks the issue stage once for an empty slot, and the buffer drains when that slot reaches the
-calendar. The sweep then starts at most 13 core cycles after its tick, before the next tick, so
-the wheel keeps its pace. A slot is left empty at most once per move of a wheel, and only while
-arms or window accesses of that wheel arrive in every slot. An arm whose slot the wheel has
-reached by the time the arm arrives is not written, and fires at once with the identifier that
-the arm recorded.
+arbiter per wheel. Arming is a read-modify-write, because ``fakeram7_256x32`` has no write mask,
+so every job holds the macro for two cycles. Requests come from E5, six cycles after their issue
+slot, and so only on alternate cycles. Every job starts on that phase, which leaves the macro free
+whenever a request arrives. Arms in every issue slot then fill the macro, and each move of the
+wheel has to displace one of them.
 
-The 13 cycles are the worst case. The calendar registers its request two or three cycles after
-the tick, and the next issue slot is left empty. When that slot is the shared slot or a further
-``PORT_CTRL`` action, its operation goes first, and the slot after it is left empty or holds a
-further action that arms no timer, because a ``PORT_CTRL`` write arms at most once and a timeout
-or window access is never followed by a further action. A slot without an arm is therefore
-issued at most five cycles after the tick. It reaches the calendar six cycles later, and the
-sweep starts one or two cycles after that.
+The displaced arm waits in a one-entry buffer, which holds either a window access or the arms of
+one slot as a port mask. A later arm of the buffered slot merges into the mask, and the merged arms
+are written with one job. A buffered arm gives way to an arriving arm of another slot, so that it
+can still meet an arm of its own slot. When an issue slot brings the wheel no request, the buffer
+is written. Arms of one timer arrive together, because ports train together, so a run of them
+makes up the displaced job within one or two slots.
+
+The sweep goes first unless a window access waits in the buffer, which keeps window accesses and
+arms of one slot in issue order. A buffered arm of the slot that the sweep reads is fired with that
+slot and not written, so no arm is written after the sweep has read its slot. A buffered arm of
+another slot stays where it is, and the sweep starts as long as the request of the same cycle
+needs no buffer, because it merges, fires at once or is absent. Otherwise the sweep waits. It then
+asks the issue stage once for an empty slot, and meanwhile the buffered arm is written and the
+arrival takes its place. The run of arms behind it usually merges at the next request, and the
+sweep starts before the empty slot arrives. A slot is therefore left empty only when an arm is
+held at a move and the request that arrives with the move is a window access or an arm of another
+slot, and at most once per move of a wheel. An arm whose slot the wheel has reached by the time the arm arrives is not written, and
+fires at once with the identifier that the arm recorded.
+
+A move normally starts one or two cycles after its tick, or four when a window access waits. The
+13 cycles of a move that waits behind an arm are the worst case. The calendar registers its request
+two or three cycles after the tick, and the next issue slot is left empty. When that slot is the
+shared slot or a further ``PORT_CTRL`` action, its operation goes first, and the slot after it is
+left empty or holds a further action that arms no timer, because a ``PORT_CTRL`` write arms at most
+once and a timeout or window access is never followed by a further action. A slot without an arm
+is therefore issued at most five cycles after the tick. It reaches the calendar six cycles later,
+and the sweep starts then or one slot after it, behind a window access.
 
 Memories
 --------
@@ -789,14 +803,12 @@ Budgets
      - 56 ps on ``clk_core``, 100 ps on ``clk_pcs``, 111 ps on ``clk_cfg``
 
 One operation every two core cycles gives 500 issue slots per 1,000 cycles. With no timeout or CSR
-traffic, each slot takes a record, unless it is left empty for a waiting sweep. That happens only
-while arms of one wheel arrive in every slot, at most once per move of the wheel, so it costs one
-slot in eight at a ``FINE_TICK`` of 16 (437 records per 1,000 cycles) and one in 32 at the reset
-value of 64 (484), and the limit of 495 assumes no such run of arms. The limit of 495 leaves five slots per 1,000 cycles for
-ordinary timeouts and CSR accesses. While they wait, records still get 15 of 16 slots, which is
-468 records per 1,000 cycles at worst. The aggregator can offer one record per ``clk_pcs`` cycle
-(500 M/s) against 450 M/s evaluated. Under saturation the receive FIFO stays full and the credits
-hold the aggregator back.
+traffic, each slot takes a record, unless it is left empty for a move that waits behind an arm.
+Runs of arms of one timer, such as 32 ports training at once, leave no slot empty. The limit of
+495 leaves five slots per 1,000 cycles for ordinary timeouts and CSR accesses. While they wait,
+records still get 15 of 16 slots, which is 468 records per 1,000 cycles at worst. The aggregator
+can offer one record per ``clk_pcs`` cycle (500 M/s) against 450 M/s evaluated. Under saturation
+the receive FIFO stays full and the credits hold the aggregator back.
 
 The latency adds up stage by stage: one cycle in the receive FIFO data register, one in the parser,
 at most one waiting for an even cycle, seven from E0 to E6 and one in the generator, 11 cycles in
