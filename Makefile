@@ -91,7 +91,7 @@ ci-flow: $(BUILD_DIR)/3_1_global_place.odb
 
 # CI: sign-off's function checks, the flow through placement with its gate,
 # early sign-off on the placed database, the floorplan and scan check with its
-# bad input, and the reset assertion races
+# bad input, the reset assertion races and the calendar arbiter
 SIGNOFF_CI := build/signoff
 
 ci:
@@ -99,7 +99,7 @@ ci:
 	$(MAKE) ci-flow place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out $(SIGNOFF_CI)/early
 	$(MAKE) check-floorplan check-floorplan-bad check-spares-bad
-	$(MAKE) check-reset-race
+	$(MAKE) check-reset-race check-calendar
 
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)
@@ -383,7 +383,7 @@ $(FROZEN_START):
 signoff: finish views spares $(FROZEN_START)
 	@status=0; mkdir -p $(LOGS); \
 	$(MAKE) -k -j 2 BUILD=$(BUILD_DIR) check-floorplan check-scan check-scan-bad check-four-state check-clocks \
-	  check-hold check-slvt check-gate-reset check-gate-reset-bad check-reset-race integration-trial > $(LOGS)/9_own_checks.log 2>&1 & \
+	  check-hold check-slvt check-gate-reset check-gate-reset-bad check-reset-race check-calendar integration-trial > $(LOGS)/9_own_checks.log 2>&1 & \
 	  checks=$$!; \
 	signoff run signoff/$(DESIGN).toml --record -j 6 || status=1; \
 	wait $$checks || status=1; \

@@ -20,7 +20,7 @@ HOLD_RUNS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),che
 
 .PHONY: check-floorplan check-floorplan-bad check-floorplan-bad-pin check-floorplan-bad-layer check-floorplan-bad-unchained check-spares-bad \
   check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad \
-  check-hold check-hold-bad check-slvt check-slvt-bad check-trial-bad check-reset-race $(CLOCK_RUNS) $(HOLD_RUNS)
+  check-hold check-hold-bad check-slvt check-slvt-bad check-trial-bad check-reset-race check-calendar $(CLOCK_RUNS) $(HOLD_RUNS)
 
 # $(call openroad_check,SCRIPT,LOG,VARIABLES)
 # An OpenROAD run that stops without its own PASS line fails, whatever its exit code.
@@ -126,6 +126,31 @@ check-reset-race:
 	    exit 1; \
 	  fi; \
 	  echo "PASS check-reset-race: every case passed"
+
+# calendar arbiter against an ideal wheel, one run per seed and fine tick
+CALENDAR_DIR = $(CHECKS)/calendar
+CALENDAR_RTL ?= rtl/vesoul_calendar.sv
+CALENDAR_SOURCES = rtl/vesoul_pkg.sv $(CALENDAR_RTL) rtl/vesoul_ram_calendar.sv rtl/vesoul_sweep.sv rtl/models/fakeram7_256x32.sv
+CALENDAR_RUNS := seed=1:fine_tick=16 seed=2:fine_tick=17 seed=3:fine_tick=16:reset_at=60000 seed=4:fine_tick=19 seed=5:fine_tick=64
+
+check-calendar:
+	@mkdir -p $(CALENDAR_DIR)
+	@command -v verilator > /dev/null || { echo "FAIL check-calendar: verilator not found"; exit 1; }
+	@timeout $(CHECK_TIMEOUT) verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal --timescale 1ns/1ps \
+	  --top-module vesoul_calendar_tb -Mdir $(CALENDAR_DIR)/obj $(CALENDAR_SOURCES) tests/unit/vesoul_calendar_tb.sv \
+	  > $(CALENDAR_DIR)/build.log 2>&1 || { echo "FAIL check-calendar: the bench did not build, see $(CALENDAR_DIR)/build.log"; exit 1; }
+	@failed=0; \
+	for run in $(CALENDAR_RUNS); do \
+	  log=$(CALENDAR_DIR)/$$(echo $$run | tr ':=' '__').log; \
+	  timeout 120 $(CALENDAR_DIR)/obj/Vvesoul_calendar_tb $$(echo +$$run | sed 's/:/ +/g') > $$log 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(PASS|FAIL|error|calendar:)' $$log || true; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS calendar' $$log; then \
+	    echo "FAIL check-calendar: $$run stopped with exit $$status or failed, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1; \
+	echo "PASS check-calendar: every run passed"
 
 # skew and insertion delay, one corner and mode per OpenROAD run
 check-clocks: $(CLOCK_RUNS)

@@ -1,0 +1,801 @@
+`timescale 1ns/1ps
+
+module vesoul_calendar_tb;
+  import vesoul_pkg::*;
+
+  localparam int LATE_LIMIT = 13;
+  localparam int RESPONSE_LIMIT = 16;
+  localparam int WINDOW_GAP = 7;
+  localparam int ERROR_PRINTS = 20;
+
+  localparam int MODE_QUIET = 0;
+  localparam int MODE_MIXED = 1;
+  localparam int MODE_DISTINCT = 2;
+  localparam int MODE_ALTERNATE = 3;
+  localparam int MODE_SAME = 4;
+  localparam int MODE_NEAR = 5;
+  localparam int MODES = 6;
+
+  localparam int STAGE_TRAFFIC = 0;
+  localparam int STAGE_DRAIN = 1;
+  localparam int STAGE_READBACK = 2;
+  localparam int STAGE_DONE = 3;
+
+  int unsigned seed = 1;
+  int          fine_tick_value = 16;
+  longint      traffic_cycles = 150000;
+  longint      reset_at = 0;
+
+  logic                  clk = 1'b0;
+  logic                  rst_n = 1'b0;
+  logic [15:0]           fine_tick;
+  calendar_request_t     request;
+  logic                  sweep_active;
+  logic [7:0]            sweep_address;
+  logic                  core_ready;
+  logic [1:0][7:0]       current_slot;
+  logic [1:0]            current_generation;
+  logic [1:0]            fire_valid;
+  logic [1:0][7:0]       fire_slot;
+  logic [1:0]            fire_generation;
+  logic [1:0][31:0]      fire_mask;
+  logic                  sweep_hold;
+  logic                  response_valid;
+  logic [31:0]           response_data;
+  logic [1:0]            ram_enable;
+  logic [1:0]            ram_write;
+  logic [1:0][7:0]       ram_address;
+  logic [1:0][31:0]      ram_write_data;
+  logic [1:0][31:0]      ram_read_data;
+
+  always #5 clk = !clk;
+
+  vesoul_sweep u_sweep (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .active     (sweep_active),
+    .address    (sweep_address),
+    .core_ready (core_ready)
+  );
+
+  vesoul_calendar dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .sweep_active       (sweep_active),
+    .sweep_address      (sweep_address),
+    .core_ready         (core_ready),
+    .fine_tick          (fine_tick),
+    .request            (request),
+    .current_slot       (current_slot),
+    .current_generation (current_generation),
+    .fire_valid         (fire_valid),
+    .fire_slot          (fire_slot),
+    .fire_generation    (fire_generation),
+    .fire_mask          (fire_mask),
+    .sweep_hold         (sweep_hold),
+    .response_valid     (response_valid),
+    .response_data      (response_data),
+    .ram_enable         (ram_enable),
+    .ram_write          (ram_write),
+    .ram_address        (ram_address),
+    .ram_write_data     (ram_write_data),
+    .ram_read_data      (ram_read_data)
+  );
+
+  vesoul_ram_calendar u_ram_fine (
+    .clk        (clk),
+    .enable     (ram_enable[0]),
+    .write      (ram_write[0]),
+    .address    (ram_address[0]),
+    .write_data (ram_write_data[0]),
+    .read_data  (ram_read_data[0])
+  );
+
+  vesoul_ram_calendar u_ram_coarse (
+    .clk        (clk),
+    .enable     (ram_enable[1]),
+    .write      (ram_write[1]),
+    .address    (ram_address[1]),
+    .write_data (ram_write_data[1]),
+    .read_data  (ram_read_data[1])
+  );
+
+  // random numbers
+  logic [63:0] random_state;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32] % limit;
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_below(int'(high - low + 1)));
+  endfunction
+
+  // ports seen in one cycle
+  typedef struct {
+    bit              reset;
+    bit              ready;
+    bit              phase;
+    bit              arrival;
+    bit              wheel;
+    bit [7:0]        slot;
+    bit [1:0]        kind;
+    bit [4:0]        port;
+    bit [31:0]       write_data;
+    bit [3:0]        strobe;
+    bit              arm_generation;
+    bit [1:0][7:0]   position;
+    bit [1:0]        generation;
+    bit [1:0]        fire_valid;
+    bit [1:0][7:0]   fire_slot;
+    bit [1:0]        fire_generation;
+    bit [1:0][31:0]  fire_mask;
+    bit              sweep_hold;
+    bit              response_valid;
+    bit [31:0]       response_data;
+  } sample_t;
+
+  sample_t history [4];
+
+  function automatic int ring(longint cycle);
+    return int'(cycle & 64'd3);
+  endfunction
+
+  // ideal wheels
+  logic [31:0] ideal_word [2][256];
+  int          pending_count [2][256][32];
+  bit          pending_generation [2][256][32];
+  longint      pending_total [2];
+  bit          expect_valid [2];
+  bit [7:0]    expect_slot [2];
+  bit          expect_generation [2];
+  bit [31:0]   expect_mask [2];
+
+  typedef struct {
+    longint    arrival;
+    bit        read;
+    bit        wheel;
+    bit [7:0]  slot;
+    bit [31:0] data;
+  } access_t;
+
+  access_t accesses [$];
+
+  // wheel timing
+  longint ready_cycle;
+  longint fine_moves;
+  longint coarse_moves;
+  longint coarse_tick;
+  longint late_reported;
+  int     holds_this_move [2];
+  int     max_late [2];
+
+  // stimulus state
+  int     stage = STAGE_TRAFFIC;
+  longint drain_end;
+  int     readback_index;
+  bit     phase;
+  int     mode;
+  longint mode_end;
+  int     mode_distance [2];
+  int     mode_port;
+  int     mode_wheel;
+  bit     coarse_storm;
+  bit     storm_decided;
+  bit     mode_toggle;
+  bit [7:0] last_slot;
+  bit     window_busy;
+  longint window_free_at;
+  longint empty_phases [$];
+  bit     window_waiting;
+  int     share_count;
+  bit     deferred;
+
+  // results
+  int     errors;
+  longint arms;
+  longint arms_fired_reached;
+  longint arms_fired_same_cycle;
+  longint arms_swept;
+  longint arms_removed;
+  longint merged_slots;
+  longint reads;
+  longint writes;
+  longint holds;
+  longint holds_honoured;
+  longint moves_with_hold [2];
+  longint moves_with_late_hold [2];
+  int     max_response;
+
+  string wheel_name [2] = '{"fine", "coarse"};
+  string fire_source [2] = '{" from an arm of a reached slot", " from the sweep"};
+
+  function automatic void error(longint cycle, string message);
+    errors++;
+    if (errors <= ERROR_PRINTS) begin
+      $display("error cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void reset_model();
+    for (int wheel = 0; wheel < 2; wheel++) begin
+      for (int slot = 0; slot < 256; slot++) begin
+        ideal_word[wheel][slot] = 32'd0;
+        for (int port = 0; port < 32; port++) begin
+          pending_count[wheel][slot][port] = 0;
+        end
+      end
+      pending_total[wheel] = 0;
+      expect_valid[wheel] = 1'b0;
+      holds_this_move[wheel] = 0;
+    end
+    accesses.delete();
+    empty_phases.delete();
+    ready_cycle = -1;
+    fine_moves = 0;
+    coarse_moves = 0;
+    coarse_tick = -1;
+    late_reported = -1;
+    window_busy = 1'b0;
+    window_free_at = 0;
+    window_waiting = 1'b0;
+    share_count = 0;
+    deferred = 1'b0;
+  endfunction
+
+  function automatic longint fine_tick_at(longint move);
+    return ready_cycle + move * longint'(fine_tick_value) - 1;
+  endfunction
+
+  // stimulus
+  function automatic bit window_allowed(longint cycle);
+    return !window_busy && cycle >= window_free_at;
+  endfunction
+
+  function automatic void drive_arm(longint cycle, int wheel, int distance, int port);
+    sample_t evaluation;
+    int      sum;
+    evaluation = history[ring(cycle - 2)];
+    sum = int'(evaluation.position[wheel]) + distance;
+    request.valid = 1'b1;
+    request.wheel = wheel[0];
+    request.kind = CALENDAR_ARM;
+    request.slot = sum[7:0];
+    request.port = port[4:0];
+    history[ring(cycle)].arm_generation = evaluation.generation[wheel] ^ (sum > 255);
+    last_slot = sum[7:0];
+  endfunction
+
+  function automatic void drive_window(int wheel, int slot, bit write);
+    request.valid = 1'b1;
+    request.wheel = wheel[0];
+    request.slot = slot[7:0];
+    request.kind = write ? CALENDAR_WRITE : CALENDAR_READ;
+    request.port = 5'(random_below(32));
+    request.write_data = random_below(4) == 0 ? 32'hFFFF_FFFF : (random_below(2) == 0 ? random_below(32'hFFFF_FFFF) & random_below(32'hFFFF_FFFF) : 32'd0);
+    request.strobe = 4'(random_below(16));
+    window_busy = 1'b1;
+  endfunction
+
+  function automatic void random_window(longint cycle);
+    sample_t evaluation;
+    int      wheel;
+    int      slot;
+    evaluation = history[ring(cycle - 1)];
+    wheel = chance(70) ? 0 : 1;
+    slot = chance(60) ? int'(evaluation.position[wheel]) + random_range(0, 3) : random_range(0, 255);
+    drive_window(wheel, slot % 256, chance(50));
+  endfunction
+
+  function automatic void choose_mode(longint cycle);
+    mode = random_below(MODES);
+    mode_end = cycle + random_range(40, 600);
+    mode_distance[0] = chance(30) ? random_range(1, 3) : random_range(1, 255);
+    mode_distance[1] = chance(30) ? random_range(1, 3) : random_range(1, 255);
+    mode_port = random_below(32);
+    mode_toggle = 1'b0;
+    mode_wheel = chance(50) ? 0 : (chance(20) ? 1 : 2);
+  endfunction
+
+  // a coarse move meets a run of coarse arms in about half of the fine revolutions
+  function automatic int pick_wheel(longint cycle);
+    bit [7:0] fine_position;
+    fine_position = history[ring(cycle - 2)].position[0];
+    if (fine_position == 8'd250 && !storm_decided) begin
+      storm_decided = 1'b1;
+      coarse_storm = chance(50);
+    end else if (fine_position == 8'd2) begin
+      storm_decided = 1'b0;
+    end
+    if (coarse_storm && (fine_position >= 8'd250 || fine_position <= 8'd1)) begin
+      return 1;
+    end
+    return mode_wheel < 2 ? mode_wheel : (chance(20) ? 1 : 0);
+  endfunction
+
+  function automatic int pick_port();
+    return chance(50) ? mode_port : int'(random_below(32));
+  endfunction
+
+  // one arm of the current mode, or none for a phase without one
+  function automatic bit plan_arm(longint cycle, output int wheel, output int distance);
+    wheel = pick_wheel(cycle);
+    distance = 0;
+    case (mode)
+      MODE_QUIET: begin
+        return 1'b0;
+      end
+      MODE_MIXED: begin
+        if (!chance(55)) begin
+          return 1'b0;
+        end
+        distance = chance(35) ? random_range(1, 2) : random_range(1, 255);
+      end
+      MODE_DISTINCT: begin
+        distance = random_range(2, 255);
+        if (8'(int'(history[ring(cycle - 2)].position[wheel]) + distance) == last_slot) begin
+          distance = distance == 255 ? 2 : distance + 1;
+        end
+        if (chance(10)) begin
+          distance = 1;
+        end
+      end
+      MODE_ALTERNATE: begin
+        mode_toggle = !mode_toggle;
+        distance = mode_distance[mode_toggle];
+      end
+      MODE_SAME: begin
+        distance = mode_distance[0];
+      end
+      MODE_NEAR: begin
+        distance = chance(60) ? 1 : 2;
+      end
+      default: begin
+        return 1'b0;
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
+  // a waiting window access takes a phase without an arm, else the shared phase, one in 16
+  function automatic void traffic(longint cycle);
+    int wheel;
+    int distance;
+    bit arm;
+    if (!window_waiting && window_allowed(cycle) && chance(mode == MODE_MIXED ? 8 : 4)) begin
+      window_waiting = 1'b1;
+      share_count = 0;
+    end
+    arm = plan_arm(cycle, wheel, distance);
+    if (window_waiting && (!arm || share_count == 15)) begin
+      random_window(cycle);
+      window_waiting = 1'b0;
+      share_count = 0;
+    end else if (arm) begin
+      drive_arm(cycle, wheel, distance, pick_port());
+      share_count++;
+    end
+  endfunction
+
+  function automatic void drive(longint cycle);
+    sample_t previous;
+    bit      empty;
+    previous = history[ring(cycle - 1)];
+    request = '0;
+    history[ring(cycle)] = '{default: 0};
+    rst_n = cycle >= 4 && !(reset_at != 0 && cycle >= reset_at && cycle < reset_at + 4);
+
+    // arrival phase, as the issue stage keeps it
+    if (!previous.reset && previous.ready) begin
+      phase = !phase;
+    end else begin
+      phase = 1'b0;
+    end
+    if (!rst_n || !core_ready || !phase) begin
+      return;
+    end
+
+    // slots left empty for a waiting sweep
+    while (empty_phases.size() > 0 && empty_phases[0] < cycle) begin
+      void'(empty_phases.pop_front());
+    end
+    empty = 1'b0;
+    while (empty_phases.size() > 0 && empty_phases[0] == cycle) begin
+      void'(empty_phases.pop_front());
+      empty = 1'b1;
+    end
+    if (empty) begin
+      // the shared phase, or a further PORT_CTRL action, goes ahead of the empty one
+      if (stage == STAGE_TRAFFIC && window_waiting && share_count == 15) begin
+        random_window(cycle);
+        window_waiting = 1'b0;
+        share_count = 0;
+        empty_phases.push_front(cycle + 2);
+        return;
+      end
+      if (stage == STAGE_TRAFFIC && !deferred && chance(10)) begin
+        int wheel;
+        int distance;
+        if (plan_arm(cycle, wheel, distance)) begin
+          drive_arm(cycle, wheel, distance, pick_port());
+        end
+        deferred = 1'b1;
+        empty_phases.push_front(cycle + 2);
+        return;
+      end
+      deferred = 1'b0;
+      holds_honoured++;
+      if (window_waiting) begin
+        share_count++;
+      end
+      return;
+    end
+
+    case (stage)
+      STAGE_TRAFFIC: begin
+        if (cycle >= mode_end) begin
+          choose_mode(cycle);
+        end
+        traffic(cycle);
+      end
+      STAGE_READBACK: begin
+        if (readback_index < 512 && window_allowed(cycle)) begin
+          drive_window(readback_index / 256, readback_index % 256, 1'b0);
+          readback_index++;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic void sample(longint cycle);
+    history[ring(cycle)].reset = !rst_n;
+    history[ring(cycle)].ready = core_ready;
+    history[ring(cycle)].phase = phase;
+    history[ring(cycle)].arrival = request.valid;
+    history[ring(cycle)].wheel = request.wheel;
+    history[ring(cycle)].slot = request.slot;
+    history[ring(cycle)].kind = request.kind;
+    history[ring(cycle)].port = request.port;
+    history[ring(cycle)].write_data = request.write_data;
+    history[ring(cycle)].strobe = request.strobe;
+    history[ring(cycle)].position = current_slot;
+    history[ring(cycle)].generation = current_generation;
+    history[ring(cycle)].fire_valid = fire_valid;
+    history[ring(cycle)].fire_slot = fire_slot;
+    history[ring(cycle)].fire_generation = fire_generation;
+    history[ring(cycle)].fire_mask = fire_mask;
+    history[ring(cycle)].sweep_hold = sweep_hold;
+    history[ring(cycle)].response_valid = response_valid;
+    history[ring(cycle)].response_data = response_data;
+  endfunction
+
+  // reference model, one cycle behind so that a move in the cycle is known
+  function automatic void check(longint cycle);
+    sample_t now;
+    sample_t next;
+    bit      moved [2];
+    bit      fire_expected [2];
+    bit [7:0] fire_slot_expected [2];
+    bit      fire_generation_expected [2];
+    bit [31:0] fire_mask_expected [2];
+    bit      sweep_fire [2];
+    now = history[ring(cycle)];
+    next = history[ring(cycle + 1)];
+
+    for (int wheel = 0; wheel < 2; wheel++) begin
+      sweep_fire[wheel] = expect_valid[wheel];
+      fire_expected[wheel] = expect_valid[wheel];
+      fire_slot_expected[wheel] = expect_slot[wheel];
+      fire_generation_expected[wheel] = expect_generation[wheel];
+      fire_mask_expected[wheel] = expect_mask[wheel];
+      expect_valid[wheel] = 1'b0;
+      moved[wheel] = 1'b0;
+    end
+
+    if (!now.ready && ready_cycle < 0 && next.ready) begin
+      ready_cycle = cycle + 1;
+    end
+
+    // moves
+    for (int wheel = 0; wheel < 2; wheel++) begin
+      bit [7:0] reached;
+      longint   tick;
+      int       late;
+      if (now.reset) begin
+        continue;
+      end
+      if (!now.ready) begin
+        if (next.position[wheel] != 8'd0 || next.generation[wheel] != 1'b0) begin
+          error(cycle, $sformatf("wheel %0d at slot %0d generation %0d before core_ready", wheel, next.position[wheel], next.generation[wheel]));
+        end
+        continue;
+      end
+      if (next.position[wheel] == now.position[wheel] && next.generation[wheel] == now.generation[wheel]) begin
+        continue;
+      end
+      moved[wheel] = 1'b1;
+      reached = now.position[wheel] + 8'd1;
+      if (next.position[wheel] != reached || next.generation[wheel] != (now.generation[wheel] ^ (now.position[wheel] == 8'd255))) begin
+        error(cycle, $sformatf("wheel %0d moved from slot %0d generation %0d to slot %0d generation %0d", wheel,
+          now.position[wheel], now.generation[wheel], next.position[wheel], next.generation[wheel]));
+      end
+      if (wheel == 0) begin
+        fine_moves++;
+        tick = fine_tick_at(fine_moves);
+      end else begin
+        coarse_moves++;
+        tick = coarse_tick;
+        if (coarse_tick < 0) begin
+          error(cycle, "coarse wheel moved without a fine move from slot 255");
+          tick = cycle - 1;
+        end
+        coarse_tick = -1;
+      end
+      late = int'(cycle - tick);
+      if (late > max_late[wheel]) begin
+        max_late[wheel] = late;
+      end
+      if (late < 1 || late > LATE_LIMIT) begin
+        error(cycle, $sformatf("%s move %0d to slot %0d started %0d cycles after its tick (limit 1 to %0d, %0d empty phases asked)",
+          wheel_name[wheel], wheel == 0 ? fine_moves : coarse_moves, next.position[wheel], late, LATE_LIMIT, holds_this_move[wheel]));
+      end
+      if (holds_this_move[wheel] > 1) begin
+        error(cycle, $sformatf("wheel %0d asked for %0d empty phases for one move", wheel, holds_this_move[wheel]));
+      end
+      if (holds_this_move[wheel] > 0) begin
+        moves_with_hold[wheel]++;
+        if (late > 11) begin
+          moves_with_late_hold[wheel]++;
+        end
+      end
+      holds_this_move[wheel] = 0;
+
+      // sweep first: the slot fires with every bit set so far
+      expect_valid[wheel] = 1'b1;
+      expect_slot[wheel] = next.position[wheel];
+      expect_generation[wheel] = next.generation[wheel];
+      expect_mask[wheel] = ideal_word[wheel][next.position[wheel]];
+      ideal_word[wheel][next.position[wheel]] = 32'd0;
+      for (int port = 0; port < 32; port++) begin
+        if (pending_count[wheel][next.position[wheel]][port] > 0) begin
+          if (pending_generation[wheel][next.position[wheel]][port] != next.generation[wheel]) begin
+            error(cycle, $sformatf("wheel %0d slot %0d reached in generation %0d, but port %0d armed it for generation %0d", wheel,
+              next.position[wheel], next.generation[wheel], port, pending_generation[wheel][next.position[wheel]][port]));
+          end
+          arms_swept += pending_count[wheel][next.position[wheel]][port];
+          pending_total[wheel] -= pending_count[wheel][next.position[wheel]][port];
+          pending_count[wheel][next.position[wheel]][port] = 0;
+        end
+      end
+    end
+
+    // tick schedule
+    if (now.ready && !now.reset && ready_cycle >= 0) begin
+      longint tick;
+      tick = fine_tick_at(fine_moves + 1);
+      if (cycle > tick + LATE_LIMIT && late_reported != tick) begin
+        late_reported = tick;
+        error(cycle, $sformatf("fine move %0d has not started %0d cycles after its tick", fine_moves + 1, cycle - tick));
+      end
+      if (coarse_tick >= 0 && cycle > coarse_tick + LATE_LIMIT && late_reported != -2 - coarse_tick) begin
+        late_reported = -2 - coarse_tick;
+        error(cycle, $sformatf("coarse move %0d has not started %0d cycles after its tick", coarse_moves + 1, cycle - coarse_tick));
+      end
+      if (moved[0] && now.position[0] == 8'd255) begin
+        if (coarse_tick >= 0) begin
+          error(cycle, "fine wheel moved from slot 255 again before the coarse wheel moved");
+        end
+        coarse_tick = cycle;
+      end
+    end
+
+    // arrival, applied after a sweep of the same cycle
+    if (now.arrival) begin
+      int wheel;
+      wheel = now.wheel;
+      if (!now.phase || !now.ready) begin
+        error(cycle, "bench drove a request off the arrival phase");
+      end
+      case (now.kind)
+        CALENDAR_ARM: begin
+          arms++;
+          if (now.slot == next.position[wheel] && !now.reset) begin
+            // a sweep fire of the same cycle can carry it only for the same slot and generation
+            if (fire_expected[wheel] && (fire_slot_expected[wheel] != now.slot || fire_generation_expected[wheel] != now.arm_generation)) begin
+              error(cycle, $sformatf("wheel %0d owes the fire of slot %0d and of an arm of slot %0d in one cycle", wheel, fire_slot_expected[wheel], now.slot));
+            end
+            fire_mask_expected[wheel] = (fire_expected[wheel] ? fire_mask_expected[wheel] : 32'd0) | (32'd1 << now.port);
+            fire_expected[wheel] = 1'b1;
+            fire_slot_expected[wheel] = now.slot;
+            fire_generation_expected[wheel] = now.arm_generation;
+            if (now.slot == now.position[wheel]) begin
+              arms_fired_reached++;
+            end else begin
+              arms_fired_same_cycle++;
+            end
+          end else begin
+            if (pending_count[wheel][now.slot][now.port] > 0 && pending_generation[wheel][now.slot][now.port] != now.arm_generation) begin
+              error(cycle, $sformatf("bench armed port %0d of wheel %0d slot %0d for two generations", now.port, wheel, now.slot));
+            end
+            if (ideal_word[wheel][now.slot] != 32'd0) begin
+              merged_slots++;
+            end
+            ideal_word[wheel][now.slot] |= 32'd1 << now.port;
+            pending_count[wheel][now.slot][now.port]++;
+            pending_generation[wheel][now.slot][now.port] = now.arm_generation;
+            pending_total[wheel]++;
+          end
+        end
+        CALENDAR_READ: begin
+          reads++;
+          accesses.push_back('{arrival: cycle, read: 1'b1, wheel: now.wheel, slot: now.slot, data: ideal_word[wheel][now.slot]});
+        end
+        CALENDAR_WRITE: begin
+          logic [31:0] written;
+          writes++;
+          written = merge_word(ideal_word[wheel][now.slot], now.write_data, now.strobe);
+          for (int port = 0; port < 32; port++) begin
+            if (!written[port] && pending_count[wheel][now.slot][port] > 0) begin
+              arms_removed += pending_count[wheel][now.slot][port];
+              pending_total[wheel] -= pending_count[wheel][now.slot][port];
+              pending_count[wheel][now.slot][port] = 0;
+            end
+          end
+          ideal_word[wheel][now.slot] = written;
+          accesses.push_back('{arrival: cycle, read: 1'b0, wheel: now.wheel, slot: now.slot, data: 32'd0});
+        end
+        default: begin
+          error(cycle, "bench drove an unknown request kind");
+        end
+      endcase
+    end
+
+    // fires
+    for (int wheel = 0; wheel < 2; wheel++) begin
+      if (!fire_expected[wheel]) begin
+        if (now.fire_valid[wheel]) begin
+          error(cycle, $sformatf("wheel %0d fired slot %0d generation %0d mask %08h, none expected", wheel,
+            now.fire_slot[wheel], now.fire_generation[wheel], now.fire_mask[wheel]));
+        end
+      end else if (!now.fire_valid[wheel] || now.fire_slot[wheel] != fire_slot_expected[wheel]
+                   || now.fire_generation[wheel] != fire_generation_expected[wheel] || now.fire_mask[wheel] != fire_mask_expected[wheel]) begin
+        error(cycle, $sformatf("wheel %0d fired valid %0d slot %0d generation %0d mask %08h, expected slot %0d generation %0d mask %08h%s", wheel,
+          now.fire_valid[wheel], now.fire_slot[wheel], now.fire_generation[wheel], now.fire_mask[wheel],
+          fire_slot_expected[wheel], fire_generation_expected[wheel], fire_mask_expected[wheel], fire_source[sweep_fire[wheel]]));
+      end
+    end
+
+    // window responses
+    if (now.response_valid) begin
+      if (accesses.size() == 0) begin
+        error(cycle, "window response with no access waiting");
+      end else begin
+        access_t access;
+        access = accesses.pop_front();
+        if (cycle - access.arrival > max_response) begin
+          max_response = int'(cycle - access.arrival);
+        end
+        if (access.read && now.response_data != access.data) begin
+          error(cycle, $sformatf("read of wheel %0d slot %0d returned %08h, expected %08h", access.wheel, access.slot, now.response_data, access.data));
+        end
+        window_busy = 1'b0;
+        window_free_at = cycle + WINDOW_GAP;
+      end
+    end
+    if (accesses.size() > 0 && cycle - accesses[0].arrival > RESPONSE_LIMIT) begin
+      error(cycle, $sformatf("no response to the window access of cycle %0d", accesses[0].arrival));
+      void'(accesses.pop_front());
+      window_busy = 1'b0;
+    end
+
+    // empty phases asked for
+    if (now.sweep_hold) begin
+      int waiting;
+      holds++;
+      waiting = 0;
+      if (ready_cycle >= 0 && fine_tick_at(fine_moves + 1) <= cycle - 2) begin
+        holds_this_move[0]++;
+        waiting++;
+      end
+      if (coarse_tick >= 0 && coarse_tick <= cycle - 2) begin
+        holds_this_move[1]++;
+        waiting++;
+      end
+      if (waiting == 0) begin
+        error(cycle, "sweep_hold while no move waits");
+      end
+      // the issue stage leaves its next issue slot empty, which reaches the calendar six cycles later
+      empty_phases.push_back(now.phase ? cycle + 6 : cycle + 7);
+    end
+
+    if (now.reset) begin
+      reset_model();
+      for (int wheel = 0; wheel < 2; wheel++) begin
+        expect_valid[wheel] = 1'b0;
+      end
+    end
+  endfunction
+
+  // main loop
+  initial begin
+    longint cycle;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fine_tick=%d", fine_tick_value));
+    void'($value$plusargs("cycles=%d", traffic_cycles));
+    void'($value$plusargs("reset_at=%d", reset_at));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    fine_tick = 16'(fine_tick_value);
+    request = '0;
+    reset_model();
+    mode_end = 0;
+    for (int index = 0; index < 4; index++) begin
+      history[index] = '{default: 0};
+    end
+
+    cycle = 0;
+    while (stage != STAGE_DONE) begin
+      @(posedge clk);
+      #1;
+      drive(cycle);
+      #7;
+      sample(cycle);
+      if (cycle > 0) begin
+        check(cycle - 1);
+      end
+
+      case (stage)
+        STAGE_TRAFFIC: begin
+          if (cycle >= traffic_cycles) begin
+            stage = STAGE_DRAIN;
+            drain_end = cycle + 256 * fine_tick_value + 64;
+          end
+        end
+        STAGE_DRAIN: begin
+          if (cycle >= drain_end) begin
+            if (pending_total[0] != 0) begin
+              error(cycle, $sformatf("%0d fine arms never fired within a revolution", pending_total[0]));
+            end
+            stage = STAGE_READBACK;
+            readback_index = 0;
+          end
+        end
+        STAGE_READBACK: begin
+          if (readback_index == 512 && !window_busy && accesses.size() == 0) begin
+            stage = STAGE_DONE;
+          end
+        end
+        default: begin
+        end
+      endcase
+      cycle++;
+      if (cycle > traffic_cycles + 256 * fine_tick_value + 20000) begin
+        error(cycle, "watchdog: the run did not finish");
+        stage = STAGE_DONE;
+      end
+    end
+
+    $display("calendar: seed %0d fine_tick %0d, %0d cycles, fine moves %0d, coarse moves %0d", seed, fine_tick_value, cycle, fine_moves, coarse_moves);
+    $display("calendar: arms %0d (swept %0d, fired at once on a reached slot %0d, in the sweep's cycle %0d, removed by writes %0d, onto armed slots %0d, still armed on the coarse wheel %0d)",
+      arms, arms_swept, arms_fired_reached, arms_fired_same_cycle, arms_removed, merged_slots, pending_total[1]);
+    $display("calendar: window reads %0d, writes %0d, longest response %0d cycles", reads, writes, max_response);
+    $display("calendar: sweep_hold %0d, empty phases left %0d, moves with a hold fine %0d coarse %0d (started over 11 cycles late %0d, %0d), latest move fine %0d coarse %0d cycles after the tick",
+      holds, holds_honoured, moves_with_hold[0], moves_with_hold[1], moves_with_late_hold[0], moves_with_late_hold[1], max_late[0], max_late[1]);
+    if (errors == 0) begin
+      $display("PASS calendar seed %0d fine_tick %0d", seed, fine_tick_value);
+      $finish;
+    end else begin
+      $display("FAIL calendar seed %0d fine_tick %0d: %0d errors", seed, fine_tick_value, errors);
+      $fatal(1, "calendar check failed");
+    end
+  end
+
+endmodule
