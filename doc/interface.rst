@@ -934,7 +934,7 @@ Timers
 Two timer wheels of 256 slots each hold a 32-bit mask of ports per slot. The fine wheel moves to
 its next slot every ``FINE_TICK`` core cycles. A write of ``FINE_TICK`` applies to the slot in
 progress, which ends once it has lasted the new value, or at once if it already has. Each move starts
-one or two core cycles after its tick, four when a window access of that wheel waits, and at most 13
+one or two core cycles after its tick, four when a window access of that wheel waits, and at most 14
 when it waits behind an arm (see `Issue order and throughput`_). The next tick keeps its time.
 Until a move starts, arms and window accesses find the wheel at its previous slot. The coarse wheel moves one slot for every move of
 the fine wheel from slot 255 to slot 0, before the fine wheel moves again, so after the sweep it
@@ -1051,7 +1051,10 @@ within 2,400 core cycles, not counting cycles in which the transmit FIFO has no 
 
 With the receive FIFO never empty and no timeout or register traffic, 500 records are evaluated in
 every 1,000 core cycles. With timeouts or register accesses waiting, at least 15 of every 16 slots
-take records. A slot left empty for a move is taken from these figures. A receive FIFO read leads to
+take records. Both figures fall short in one case, which misses the specification's target of 495
+records per 1,000 cycles: when every record arms a fine-wheel timer and the arms alternate between
+two timers so that every move waits, one slot per move is left empty, about 438 records per 1,000
+core cycles at a ``FINE_TICK`` of 16. A receive FIFO read leads to
 the transmit FIFO write of the command that the record causes within 12 core cycles when nothing
 contends, and ``LATENCY_MAX`` records the largest such figure.
 

@@ -246,30 +246,42 @@ wheel has to displace one of them.
 The displaced arm waits in a one-entry buffer, which holds either a window access or the arms of
 one slot as a port mask. A later arm of the buffered slot merges into the mask, and the merged arms
 are written with one job. A buffered arm gives way to an arriving arm of another slot, so that it
-can still meet an arm of its own slot. When an issue slot brings the wheel no request, the buffer
-is written. Arms of one timer arrive together, because ports train together, so a run of them
-makes up the displaced job within one or two slots.
+can still meet an arm of its own slot, and it is written when an issue slot brings the wheel no
+request. A buffered window access is served in the next job and the arrival takes its place, and an
+arriving window access is buffered while a buffered arm is written. Window accesses and arms of one
+slot therefore reach the macro in issue order. An arm takes the wheel position two cycles before it
+reaches the calendar, so the arms that arrive with a move and one job later still carry the slot of
+the previous position. Arms of one timer that arrive together, as when ports train together,
+therefore make up the displaced job with the next arm.
 
-The sweep goes first unless a window access waits in the buffer, which keeps window accesses and
-arms of one slot in issue order. A buffered arm of the slot that the sweep reads is fired with that
-slot and not written, so no arm is written after the sweep has read its slot. A buffered arm of
-another slot stays where it is, and the sweep starts as long as the request of the same cycle
-needs no buffer, because it merges, fires at once or is absent. Otherwise the sweep waits. It then
-asks the issue stage once for an empty slot, and meanwhile the buffered arm is written and the
-arrival takes its place. The run of arms behind it usually merges at the next request, and the
-sweep starts before the empty slot arrives. A slot is therefore left empty only when an arm is
-held at a move and the request that arrives with the move is a window access or an arm of another
-slot, and at most once per move of a wheel. An arm whose slot the wheel has reached by the time the arm arrives is not written, and
-fires at once with the identifier that the arm recorded.
+The sweep goes first unless a window access waits in the buffer. A buffered arm of the slot that
+the sweep reads is fired with that slot and not written, so no arm is written after the sweep has
+read its slot. A buffered arm of another slot stays where it is, and the sweep starts as long as
+the request of the same cycle needs no buffer, because it merges, fires at once or is absent.
+Otherwise the sweep waits. It then asks the issue stage once for an empty slot, and meanwhile the
+buffered arm is written and the arrival takes its place. A run of arms of one timer merges behind
+it, and the sweep starts before the empty slot arrives. A slot is therefore left empty only when an
+arm is held at a move and the request that arrives with the move is a window access or an arm of
+another slot, and at most once per move of a wheel. An arm whose slot the wheel has reached by the
+time the arm arrives is not written, and fires at once with the identifier that the arm recorded.
 
-A move normally starts one or two cycles after its tick, or four when a window access waits. The
-13 cycles of a move that waits behind an arm are the worst case. The calendar registers its request
-two or three cycles after the tick, and the next issue slot is left empty. When that slot is the
-shared slot or a further ``PORT_CTRL`` action, its operation goes first, and the slot after it is
-left empty or holds a further action that arms no timer, because a ``PORT_CTRL`` write arms at most
-once and a timeout or window access is never followed by a further action. A slot without an arm
-is therefore issued at most five cycles after the tick. It reaches the calendar six cycles later,
-and the sweep starts then or one slot after it, behind a window access.
+One entry cannot absorb every stream. When every record arms a timer, and the records alternate
+between two timers so that the arm held after each move never meets an arm of its own slot before
+the next move, every move waits and one slot per move is left empty. At a ``FINE_TICK`` of 16 that
+is one slot in eight, about 438 records per 1,000 cycles, which misses the limit of 495 (see
+Budgets). A buffer that held every slot that the seven timers can reach in one tick would need
+about 14 entries of 41 bits on each wheel, which the area goal does not allow.
+
+A move normally starts one or two cycles after its tick, or four when a window access waits. A move
+that waits behind an arm starts at most 14 cycles after its tick. The calendar registers its
+request two or three cycles after the tick. When the tick falls on a job phase, the first issue
+slot that can be left empty is four cycles after the tick. When that slot is the shared slot or a
+further ``PORT_CTRL`` action, its operation goes first, and the slot after it is left empty or holds
+a further action that arms no timer, because a ``PORT_CTRL`` write arms at most once and a timeout
+or window access is never followed by a further action. A slot without an arm is therefore issued
+at most six cycles after the tick. It reaches the calendar six cycles later, and the sweep starts
+then, or one job later behind a window access that the shared slot brought. Because ``FINE_TICK``
+is at least 16, the move ends before the next tick, and the wheel keeps its pace.
 
 Memories
 --------
@@ -804,8 +816,10 @@ Budgets
 
 One operation every two core cycles gives 500 issue slots per 1,000 cycles. With no timeout or CSR
 traffic, each slot takes a record, unless it is left empty for a move that waits behind an arm.
-Runs of arms of one timer, such as 32 ports training at once, leave no slot empty. The limit of
-495 leaves five slots per 1,000 cycles for ordinary timeouts and CSR accesses. While they wait,
+Runs of arms of one timer, such as 32 ports training at once, leave no slot empty. A stream in
+which every record arms one of two timers in a pattern that makes every move wait leaves one slot
+per move empty, about 438 records per 1,000 cycles at a ``FINE_TICK`` of 16, and misses the limit.
+The limit of 495 leaves five slots per 1,000 cycles for ordinary timeouts and CSR accesses. While they wait,
 records still get 15 of 16 slots, which is 468 records per 1,000 cycles at worst. The aggregator
 can offer one record per ``clk_pcs`` cycle (500 M/s) against 450 M/s evaluated. Under saturation
 the receive FIFO stays full and the credits hold the aggregator back.

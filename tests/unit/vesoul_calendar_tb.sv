@@ -3,7 +3,7 @@
 module vesoul_calendar_tb;
   import vesoul_pkg::*;
 
-  localparam int LATE_LIMIT = 13;
+  localparam int LATE_LIMIT = 14;
   localparam int RESPONSE_LIMIT = 16;
   localparam int WINDOW_GAP = 7;
   localparam int ERROR_PRINTS = 20;
