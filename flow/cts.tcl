@@ -187,7 +187,10 @@ repair_electrical
 
 # trees
 # SLVT clock buffers. The clock gates get a tree of their own from the
-# builder, and clustering them 16 to a leaf keeps that tree at three levels.
+# builder, clustered at most 10 to a leaf. The builder clusters a gate tree
+# only above 10 gates, and a group size above the gate count stops it on an
+# index assertion in its sink clustering (cfg_clk with 15 gates and groups of
+# 16), so the group size stays at that threshold.
 # Register leaves span at most 25 um. The builder's own choice of 50 um let
 # the leaves behind the port configuration clock gates, whose registers lie
 # spread over 50 um, run 146 um of M2 and M3, and their clock pins reached
@@ -207,7 +210,7 @@ foreach name $root_nets {
 }
 clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 60 \
   -repair_clock_nets -apply_ndr none
 
 # Every sink of a root net must come out of the builder on a net that a
