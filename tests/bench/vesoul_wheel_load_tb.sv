@@ -24,7 +24,13 @@ module vesoul_wheel_load_tb;
   localparam int DECIDE = 8;
   localparam int CHAIN_PORTS = 27;
   localparam int CHAIN_SLOTS = 200;
+  localparam int REC_SLOTS = 220;
   localparam int STORM_PORTS = 31;
+  localparam bit [4:0] REC_RCVRCFG = 5'd9;
+
+  // A move that waits for an empty slot, which the shared slot puts off by one slot,
+  // starts this many cycles later than on a quiet wheel.
+  localparam int HELD_LATE = 10;
 
   int error_count = 0;
 
@@ -35,8 +41,8 @@ module vesoul_wheel_load_tb;
 
   // watchdog
   initial begin
-    #150000;
-    fail("watchdog: the run did not finish within 150 us");
+    #250000;
+    fail("watchdog: the run did not finish within 250 us");
     $display("BENCH FAIL");
     $finish;
   end
@@ -195,7 +201,19 @@ module vesoul_wheel_load_tb;
 
   // chain ports: CFG_LINKWIDTH, then TS1 repeat 2 moves to CFG_LANENUM and repeat 8 to
   // CFG_COMPLETE, each arming T_CFG on the fine wheel
+  // With two timers the odd ports start in L0 instead and go to REC_RCVRLOCK and
+  // REC_RCVRCFG on T_REC, so arms of two fine slots alternate in every issue slot.
   int content = 0;
+  bit two_timers = 1'b0;
+
+  function automatic bit chain_arm(int port, bit [4:0] state);
+    return port < CHAIN_PORTS && (state == CFG_LANENUM || state == CFG_COMPLETE
+                                  || state == REC_RCVRLOCK || state == REC_RCVRCFG);
+  endfunction
+
+  function automatic int arm_slots(bit [4:0] state);
+    return state == REC_RCVRLOCK || state == REC_RCVRCFG ? REC_SLOTS : CHAIN_SLOTS;
+  endfunction
 
   task automatic chain_prepare();
     for (int p = 0; p < CHAIN_PORTS; p++)
@@ -204,6 +222,9 @@ module vesoul_wheel_load_tb;
     for (int p = 0; p < CHAIN_PORTS; p++)
       send(ts1_record(p, p, 1, content), 0);
     wait_cycles(120);
+    if (two_timers)
+      for (int p = 1; p < CHAIN_PORTS; p += 2)
+        axi_write(ADDR_PORT_WINDOW + 16'(32 * p), 32'(L0), 4'b0011);
   endtask
 
   // arms of one pass: the cycle of the status change less three, which is when the arm
@@ -211,17 +232,19 @@ module vesoul_wheel_load_tb;
   longint arm_cycle[$];
   int     arm_port[$];
   int     arm_slot[$];
+  int     arm_length[$];
 
   task automatic collect_arms(input longint from, input int expected);
     arm_cycle.delete();
     arm_port.delete();
     arm_slot.delete();
+    arm_length.delete();
     foreach (events[i])
-      if (events[i].cycle >= from && events[i].port < CHAIN_PORTS
-          && (events[i].state == CFG_LANENUM || events[i].state == CFG_COMPLETE)) begin
+      if (events[i].cycle >= from && chain_arm(events[i].port, events[i].state)) begin
         arm_cycle.push_back(events[i].cycle - 3);
         arm_port.push_back(events[i].port);
         arm_slot.push_back(-1);
+        arm_length.push_back(arm_slots(events[i].state));
       end
     if (arm_cycle.size() != expected)
       fail($sformatf("%0d chain transitions seen, expected %0d", arm_cycle.size(), expected));
@@ -238,7 +261,7 @@ module vesoul_wheel_load_tb;
     foreach (arm_cycle[i]) begin
       bit [31:0] word;
       axi_read(ADDR_PORT_WINDOW + 16'(32 * arm_port[i]), word);
-      arm_slot[i] = (int'(word[20:13]) - CHAIN_SLOTS) & 255;
+      arm_slot[i] = (int'(word[20:13]) - arm_length[i]) & 255;
     end
 
     phase_candidates.delete();
@@ -280,6 +303,8 @@ module vesoul_wheel_load_tb;
   int late_seen = 0;
   int late_seen_on_limit = 0;
   int late_seen_off_limit = 0;
+  int late_one_timer = 0;
+  bit one_timer = 1'b1;
 
   task automatic check_arm_slots();
     bit [31:0] mask;
@@ -287,16 +312,24 @@ module vesoul_wheel_load_tb;
     int        last;
     int        found[$];
     int        found_port[$];
-    first = (nominal_slot(phase_candidates[0], arm_cycle[0]) - 1 + CHAIN_SLOTS) & 255;
-    last = (nominal_slot(phase_candidates[$], arm_cycle[$]) + 1 + CHAIN_SLOTS) & 255;
-    for (int slot = first; slot != ((last + 1) & 255); slot = (slot + 1) & 255) begin
-      axi_read(ADDR_FINE_WINDOW + 16'(4 * slot), mask);
-      for (int p = 0; p < CHAIN_PORTS; p++)
-        if (mask[p]) begin
-          found.push_back(slot);
-          found_port.push_back(p);
-        end
+    int        port_length[CHAIN_PORTS];
+    int        lengths[$];
+    foreach (arm_cycle[i]) begin
+      port_length[arm_port[i]] = arm_length[i];
+      if (!(arm_length[i] inside {lengths}))
+        lengths.push_back(arm_length[i]);
     end
+    first = (nominal_slot(phase_candidates[0], arm_cycle[0]) - 1) & 255;
+    last = (nominal_slot(phase_candidates[$], arm_cycle[$]) + 1) & 255;
+    foreach (lengths[j])
+      for (int slot = first; slot != ((last + 1) & 255); slot = (slot + 1) & 255) begin
+        axi_read(ADDR_FINE_WINDOW + 16'(4 * ((slot + lengths[j]) & 255)), mask);
+        for (int p = 0; p < CHAIN_PORTS; p++)
+          if (mask[p] && port_length[p] == lengths[j]) begin
+            found.push_back(slot);
+            found_port.push_back(p);
+          end
+      end
     foreach (arm_cycle[i]) begin
       int index;
       index = -1;
@@ -305,10 +338,10 @@ module vesoul_wheel_load_tb;
           index = k;
       if (index < 0) begin
         fail($sformatf("arm of port %0d evaluated at cycle %0d is in no fine slot from %0d to %0d",
-                       arm_port[i], arm_cycle[i], first, last));
+                       arm_port[i], arm_cycle[i], (first + arm_length[i]) & 255, (last + arm_length[i]) & 255));
         continue;
       end
-      arm_slot[i] = (found[index] - CHAIN_SLOTS) & 255;
+      arm_slot[i] = found[index];
       found.delete(index);
       found_port.delete(index);
       arms_checked++;
@@ -319,6 +352,11 @@ module vesoul_wheel_load_tb;
       else if (arm_slot[i] != nominal_slot(phase_candidates[$], arm_cycle[i])) begin
         int offset;
         offset = int'((arm_cycle[i] - phase_candidates[$]) % tick_cycles);
+        if (one_timer) begin
+          if (offset >= late_one_timer)
+            late_one_timer = offset + 1;
+          continue;
+        end
         if (offset >= late_seen)
           late_seen = offset + 1;
         if (phase_candidates.size() == 1 && offset % 2 == LATE_LIMIT % 2 && offset >= late_seen_on_limit)
@@ -328,7 +366,8 @@ module vesoul_wheel_load_tb;
       end
     end
     foreach (found[k])
-      fail($sformatf("fine slot %0d holds port %0d, which made no arm for it", found[k], found_port[k]));
+      fail($sformatf("fine slot %0d holds port %0d, which made no arm for it",
+                     (found[k] + port_length[found_port[k]]) & 255, found_port[k]));
   endtask
 
   // Issue slots as port_status shows them. Every operation of these passes changes the
@@ -353,6 +392,28 @@ module vesoul_wheel_load_tb;
   int       deferred_after_request = 0;
   int       deferred_after_further = 0;
 
+  // An empty slot is issued while its move waits, so each one is counted against the
+  // tick that starts two cycles before the quiet move.
+  int fallback_empties = 0;
+  int empty_offset_seen = 0;
+
+  function automatic void check_empty_moves(string name, longint empty_at[$]);
+    longint previous_move;
+    previous_move = NEVER;
+    foreach (empty_at[i]) begin
+      longint issued;
+      longint move;
+      issued = empty_at[i] - ISSUE_TO_STATUS;
+      move = floor_div(issued - phase_candidates[0] + 2, tick_cycles);
+      if (move == previous_move)
+        fail($sformatf("%s: a second empty slot at cycle %0d in one tick", name, empty_at[i]));
+      if (issued - phase_candidates[0] - move * tick_cycles > empty_offset_seen)
+        empty_offset_seen = int'(issued - phase_candidates[0] - move * tick_cycles);
+      previous_move = move;
+    end
+    fallback_empties += empty_at.size();
+  endfunction
+
   function automatic void analyze_slots(longint from, longint to, string name);
     int         at_cycle[longint];
     longint     first;
@@ -368,12 +429,13 @@ module vesoul_wheel_load_tb;
     int         next_write;
     slot_kind_t before_empty;
     bit         behind_shared;
+    longint     empty_at[$];
 
     first = -1;
     foreach (events[i])
       if (events[i].cycle >= from && events[i].cycle <= to) begin
         at_cycle[events[i].cycle] = i;
-        if (events[i].port < CHAIN_PORTS && (events[i].state == CFG_LANENUM || events[i].state == CFG_COMPLETE)) begin
+        if (chain_arm(events[i].port, events[i].state)) begin
           if (first < 0)
             first = events[i].cycle;
           last = events[i].cycle;
@@ -471,6 +533,8 @@ module vesoul_wheel_load_tb;
       behind_shared = kind == SLOT_TIMEOUT || kind == SLOT_REQUEST || kind == SLOT_FURTHER && behind_shared;
       before_empty = kind;
 
+      if (kind == SLOT_EMPTY)
+        empty_at.push_back(slot);
       empties += kind == SLOT_EMPTY;
       records += kind == SLOT_RECORD;
       shared += kind == SLOT_TIMEOUT || kind == SLOT_REQUEST;
@@ -479,9 +543,13 @@ module vesoul_wheel_load_tb;
       fail($sformatf("%s: a PORT_CTRL write was not served within the records", name));
 
     moves = int'((last - first) / tick_cycles) + 2;
-    if (empties > moves)
+    if (one_timer && empties > 0)
+      fail($sformatf("%s: %0d empty slots while arms of one timer reached the fine wheel in every slot", name, empties));
+    else if (empties > moves)
       fail($sformatf("%s: %0d empty slots in %0d core cycles, more than one for each of %0d moves",
                      name, empties, last - first + 2, moves));
+    if (!one_timer)
+      check_empty_moves(name, empty_at);
     $display("%s: %0d records, %0d timeouts and requests, %0d empty slots in %0d core cycles (%0d records per 1,000)",
              name, records, shared, empties, last - first + 2, 1000 * records / (last - first + 2));
   endfunction
@@ -516,15 +584,15 @@ module vesoul_wheel_load_tb;
 
   // Each second arm of a chain port fires when the wheel reaches its slot, and the
   // timeout takes the port to DETECT. Ports that fire in one slot are served in turn.
-  task automatic check_fires();
+  task automatic check_fires(input string name);
     longint due[CHAIN_PORTS];
     int     slot_of[CHAIN_PORTS];
     longint latest;
     longint seen[CHAIN_PORTS];
     latest = 0;
     foreach (arm_cycle[i]) begin
-      due[arm_port[i]] = move_cycle(phase_candidates[0], arm_cycle[i], (arm_slot[i] + CHAIN_SLOTS) & 255);
-      slot_of[arm_port[i]] = arm_slot[i];
+      slot_of[arm_port[i]] = (arm_slot[i] + arm_length[i]) & 255;
+      due[arm_port[i]] = move_cycle(phase_candidates[0], arm_cycle[i], slot_of[arm_port[i]]);
       if (due[arm_port[i]] > latest)
         latest = due[arm_port[i]];
     end
@@ -543,20 +611,19 @@ module vesoul_wheel_load_tb;
       for (int q = 0; q < CHAIN_PORTS; q++)
         together += slot_of[q] == slot_of[p];
       if (seen[p] < 0)
-        fail($sformatf("port %0d: T_CFG armed for fine slot %0d never took it to DETECT",
-                       p, (slot_of[p] + CHAIN_SLOTS) & 255));
+        fail($sformatf("port %0d: the timer armed for fine slot %0d never took it to DETECT", p, slot_of[p]));
       else if (seen[p] < due[p] || seen[p] > due[p] + 1 + PIPELINE + 2 * together)
-        fail($sformatf("port %0d: T_CFG armed for fine slot %0d applied at cycle %0d, the wheel reaches the slot at %0d",
-                       p, (slot_of[p] + CHAIN_SLOTS) & 255, seen[p], due[p]));
+        fail($sformatf("port %0d: the timer armed for fine slot %0d applied at cycle %0d, the wheel reaches the slot at %0d",
+                       p, slot_of[p], seen[p], due[p]));
       else if (seen[p] - due[p] > latest)
         latest = seen[p] - due[p];
     end
-    $display("records: every T_CFG armed last fired at its slot, applied at most %0d core cycles after the move", latest);
+    $display("%s: every timer armed last fired at its slot, applied at most %0d core cycles after the move", name, latest);
   endtask
 
   // Ports 0 to 30 alternate between DETECT and POLL_ACTIVE on timers of two fine
-  // slots. No record is sent, so every slot takes a timeout that arms again, except
-  // the one left empty for each move.
+  // slots. No record is sent, so every slot takes a timeout whose arm shares its slot
+  // with the other arms of that move, and no slot may be left empty.
   localparam int STORM_WINDOW = 3000;
 
   task automatic storm();
@@ -565,7 +632,6 @@ module vesoul_wheel_load_tb;
     longint    first;
     int        slots;
     int        empties;
-    int        moves;
     int        gap_limit;
     bit [31:0] count;
     longint    cleared;
@@ -616,13 +682,11 @@ module vesoul_wheel_load_tb;
       if (core_cycle - last_seen[p] > gap_limit)
         fail($sformatf("storm: port %0d has had no timeout for %0d core cycles", p, core_cycle - last_seen[p]));
     slots += empties;
-    moves = int'((previous_event - first) / FINE_TICK) + 2;
     $display("storm: %0d timeouts and %0d empty slots in %0d core cycles (%0d timeouts per 1,000)",
              slots - empties, empties, previous_event - first + 2,
              1000 * longint'(slots - empties) / (previous_event - first + 2));
-    if (empties > moves)
-      fail($sformatf("storm: %0d empty slots in %0d core cycles, more than one for each of %0d moves",
-                     empties, previous_event - first + 2, moves));
+    if (empties > 0)
+      fail($sformatf("storm: %0d empty slots while arms of one timer reached the fine wheel in every slot", empties));
     if (count < counted)
       fail($sformatf("storm: TIMEOUT_COUNT %0d, but %0d timeouts changed a port state between its clear and read",
                      count, counted));
@@ -729,6 +793,18 @@ module vesoul_wheel_load_tb;
     wait_cycles(200);
   endtask
 
+  task automatic control_passes(input string prefix);
+    for (int k = 0; k < 8; k++) begin
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(DISABLED), 4'b0011);
+      chain_pass($sformatf("%sSTART, lead %0d", prefix, 10 + 2 * k), 0, 10 + 2 * k, WRITE_START);
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(DISABLED), 4'b0011);
+      chain_pass($sformatf("%sSTART and four more, lead %0d", prefix, 10 + 2 * k), 0, 10 + 2 * k, WRITE_START_FOUR_MORE);
+      axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(L0), 4'b0011);
+      chain_pass($sformatf("%sDISABLE, START and SPEED, lead %0d", prefix, 10 + 2 * k), 0, 10 + 2 * k, WRITE_DISABLE_START);
+    end
+    axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(DISABLED), 4'b0011);
+  endtask
+
   initial begin
     longint quiet;
     longint loaded;
@@ -776,7 +852,7 @@ module vesoul_wheel_load_tb;
       fail("no transmit command from the re-arming ports");
 
     // Arms in every slot. No record waits, so the probe's timeout waits behind at most
-    // 31 others and an empty slot for each move in that time.
+    // 31 others.
     storm();
     l1_timer(loaded);
     $display("T_L1 of %0d slots, %0d ports re-arming in every slot: %0d core cycles", L1_SLOTS, STORM_PORTS, loaded);
@@ -791,17 +867,19 @@ module vesoul_wheel_load_tb;
     // shared slot at each point of a tick. DETECT arms the coarse wheel here, so no
     // port goes on by itself.
     axi_write(ADDR_T_DETECT, 32'h1FF);
+    one_timer = 1'b1;
     chain_pass("records", 0, 0, 0);
-    check_fires();
-    for (int k = 0; k < 8; k++) begin
-      axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(DISABLED), 4'b0011);
-      chain_pass($sformatf("START, lead %0d", 10 + 2 * k), 0, 10 + 2 * k, WRITE_START);
-      axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(DISABLED), 4'b0011);
-      chain_pass($sformatf("START and four more, lead %0d", 10 + 2 * k), 0, 10 + 2 * k, WRITE_START_FOUR_MORE);
-      axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(L0), 4'b0011);
-      chain_pass($sformatf("DISABLE, START and SPEED, lead %0d", 10 + 2 * k), 0, 10 + 2 * k, WRITE_DISABLE_START);
-    end
-    axi_write(ADDR_PORT_WINDOW + 16'(32 * PROBE_PORT), 32'(DISABLED), 4'b0011);
+    check_fires("records");
+    control_passes("");
+
+    // The same with T_REC arms of the odd ports between the T_CFG arms of the even ones.
+    axi_write(ADDR_T_REC, 32'(REC_SLOTS));
+    one_timer = 1'b0;
+    two_timers = 1'b1;
+    chain_pass("two timers", 0, 0, 0);
+    check_fires("two timers");
+    control_passes("two timers, ");
+    two_timers = 1'b0;
 
     // Timeouts in the shared slot. A tick of 17 cycles moves the shared slot
     // through every point of the tick and puts the tick on both cycles of an issue slot.
@@ -815,18 +893,29 @@ module vesoul_wheel_load_tb;
       axi_write(ADDR_PORT_CTRL + 16'(4 * p), 32'(CTRL_START));
     for (int offset = 0; offset < tick_cycles; offset++)
       chain_pass($sformatf("timeouts, offset %0d", offset), offset, 0, 0);
+
+    // the same with T_REC arms between the T_CFG arms
+    two_timers = 1'b1;
+    for (int offset = 0; offset < tick_cycles; offset++)
+      chain_pass($sformatf("two timers and timeouts, offset %0d", offset), offset, 0, 0);
+    two_timers = 1'b0;
     for (int p = looper_first; p <= looper_last; p++)
       axi_write(ADDR_PORT_CTRL + 16'(4 * p), 32'(CTRL_DISABLE));
     timeout_wait();
 
-    $display("%0d arms checked, moves seen up to %0d cycles late, empty slots behind a shared timeout %0d, request %0d, further actions %0d",
-             arms_checked, late_seen, deferred_after_timeout, deferred_after_request, deferred_after_further);
+    // coverage of the passes with arms of two slots
+    $display("%0d arms checked, moves seen up to %0d cycles late with arms of one timer, %0d with arms of two slots",
+             arms_checked, late_one_timer, late_seen);
+    $display("arms of two slots: %0d empty slots, issued up to %0d cycles after the quiet move, behind a shared timeout %0d, request %0d, further actions %0d",
+             fallback_empties, empty_offset_seen, deferred_after_timeout, deferred_after_request, deferred_after_further);
+    if (fallback_empties == 0)
+      fail("no slot was left empty for a move with arms of two slots");
     if (deferred_after_timeout == 0 || deferred_after_request == 0 || deferred_after_further == 0)
       fail("no empty slot was seen right behind a shared timeout, a lone request and further PORT_CTRL actions each");
     $display("at a tick of %0d, moves seen up to %0d cycles late in ticks with an arm at the limit, %0d in the others",
              tick_cycles, late_seen_on_limit, late_seen_off_limit);
-    if (late_seen_on_limit < LATE_LIMIT - 1 || late_seen_off_limit < LATE_LIMIT)
-      fail("the load brought no move to the last cycles before the limit in both kinds of tick");
+    if (late_seen_on_limit < HELD_LATE - 1 || late_seen_off_limit < HELD_LATE)
+      fail("no move held for an empty slot behind a shared timeout was seen in both kinds of tick");
 
     if (error_count == 0)
       $display("BENCH PASS");
