@@ -20,7 +20,7 @@ module vesoul_wheel_load_tb;
   localparam int ISSUE_WAIT = 2400;
 
   // wheel under arms in every slot
-  localparam int LATE_LIMIT = 12;
+  localparam int LATE_LIMIT = 13;
   localparam int DECIDE = 8;
   localparam int CHAIN_PORTS = 27;
   localparam int CHAIN_SLOTS = 200;
@@ -914,7 +914,9 @@ module vesoul_wheel_load_tb;
       fail("no empty slot was seen right behind a shared timeout, a lone request and further PORT_CTRL actions each");
     $display("at a tick of %0d, moves seen up to %0d cycles late in ticks with an arm at the limit, %0d in the others",
              tick_cycles, late_seen_on_limit, late_seen_off_limit);
-    if (late_seen_on_limit < HELD_LATE - 1 || late_seen_off_limit < HELD_LATE)
+    // a tick places a move to one cycle only where its arms share the parity of LATE_LIMIT
+    if (LATE_LIMIT % 2 == HELD_LATE % 2 ? late_seen_on_limit < HELD_LATE - 1 || late_seen_off_limit < HELD_LATE
+                                        : late_seen_on_limit < HELD_LATE || late_seen_off_limit < HELD_LATE - 1)
       fail("no move held for an empty slot behind a shared timeout was seen in both kinds of tick");
 
     if (error_count == 0)
