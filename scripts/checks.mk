@@ -127,11 +127,13 @@ check-reset-race:
 	  fi; \
 	  echo "PASS check-reset-race: every case passed"
 
-# calendar arbiter against an ideal wheel, one run per seed and fine tick
+# calendar arbiter against an ideal wheel, one run per seed and fine tick, then
+# the directed arm streams on the fine wheel
 CALENDAR_DIR = $(CHECKS)/calendar
 CALENDAR_RTL ?= rtl/vesoul_calendar.sv
 CALENDAR_SOURCES = rtl/vesoul_pkg.sv $(CALENDAR_RTL) rtl/vesoul_ram_calendar.sv rtl/vesoul_sweep.sv rtl/models/fakeram7_256x32.sv
-CALENDAR_RUNS := seed=1:fine_tick=16 seed=2:fine_tick=17 seed=3:fine_tick=16:reset_at=60000 seed=4:fine_tick=19 seed=5:fine_tick=64
+CALENDAR_RUNS := seed=1:fine_tick=16 seed=2:fine_tick=17 seed=3:fine_tick=16:reset_at=60000 seed=4:fine_tick=19 seed=5:fine_tick=64 \
+  directed=one_timer:fine_tick=16 directed=lone_arm:fine_tick=16 directed=adversary:fine_tick=16
 
 check-calendar:
 	@mkdir -p $(CALENDAR_DIR)

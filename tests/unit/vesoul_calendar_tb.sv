@@ -21,10 +21,17 @@ module vesoul_calendar_tb;
   localparam int STAGE_READBACK = 2;
   localparam int STAGE_DONE = 3;
 
+  localparam int PASS_ONE_TIMER = 0;
+  localparam int PASS_LONE_ARM = 1;
+  localparam int PASS_ADVERSARY = 2;
+  localparam int PASS_PATTERN = 3;
+  localparam longint SEGMENT_GAP = 64;
+
   int unsigned seed = 1;
   int          fine_tick_value = 16;
   longint      traffic_cycles = 150000;
   longint      reset_at = 0;
+  string       directed = "";
 
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b0;
@@ -214,6 +221,38 @@ module vesoul_calendar_tb;
   longint moves_with_late_hold [2];
   int     max_response;
 
+  // directed streams on the fine wheel
+  // a quiet gap follows each segment, so the buffered arm is written and the next segment starts with an empty buffer
+  typedef struct {
+    int     pass;
+    int     timers;
+    int     duration [3];
+    int     every;
+    int     offset;
+    longint cycles;
+  } segment_t;
+
+  segment_t segments [$];
+  segment_t segment;
+  int       segment_index = -1;
+  bit       segment_running;
+  bit       directed_done;
+  longint   segment_start;
+  longint   segment_end;
+  longint   segment_moves_start;
+  longint   segment_moves;
+  longint   segment_arrivals;
+  longint   segment_lone;
+  longint   segment_holds;
+  longint   segment_empty;
+  longint   pattern_period;
+  int       pattern_index;
+  int       pattern [8] = '{0, 1, 0, 1, 0, 0, 0, 0};
+  real      worst_empty;
+  real      worst_per_move;
+  real      worst_records;
+  string    worst_stream;
+
   string wheel_name [2] = '{"fine", "coarse"};
   string fire_source [2] = '{" from an arm of a reached slot", " from the sweep"};
 
@@ -384,6 +423,210 @@ module vesoul_calendar_tb;
     end
   endfunction
 
+  // directed streams
+  function automatic void add_segment(int pass, int timers, int first, int second, int third, int every, int offset, longint cycles);
+    segment_t planned;
+    planned.pass = pass;
+    planned.timers = timers;
+    planned.duration[0] = first;
+    planned.duration[1] = second;
+    planned.duration[2] = third;
+    planned.every = every;
+    planned.offset = offset;
+    planned.cycles = cycles;
+    segments.push_back(planned);
+  endfunction
+
+  function automatic void plan_segments();
+    int one_timer [8] = '{1, 2, 3, 4, 8, 17, 100, 255};
+    int lone_pairs [4][2] = '{'{17, 5}, '{4, 40}, '{100, 2}, '{3, 255}};
+    int lone_places [6][2] = '{'{3, 0}, '{5, 2}, '{8, 0}, '{8, 3}, '{8, 6}, '{13, 7}};
+    int adversary_sets [6][3] = '{'{3, 7, 0}, '{5, 6, 0}, '{2, 200, 0}, '{4, 9, 0}, '{3, 7, 40}, '{2, 3, 4}};
+    case (directed)
+      "one_timer": begin
+        foreach (one_timer[index]) begin
+          add_segment(PASS_ONE_TIMER, 1, one_timer[index], 0, 0, 0, 0, 16000);
+        end
+      end
+      "lone_arm": begin
+        foreach (lone_pairs[pair]) begin
+          foreach (lone_places[place]) begin
+            add_segment(PASS_LONE_ARM, 2, lone_pairs[pair][0], lone_pairs[pair][1], 0, lone_places[place][0], lone_places[place][1], 8000);
+          end
+        end
+      end
+      "adversary": begin
+        foreach (adversary_sets[set]) begin
+          add_segment(PASS_ADVERSARY, adversary_sets[set][2] == 0 ? 2 : 3, adversary_sets[set][0], adversary_sets[set][1], adversary_sets[set][2], 0, 0, 16000);
+        end
+        for (int offset = 0; offset < 8; offset++) begin
+          add_segment(PASS_PATTERN, 2, 4, 9, 0, 0, offset, 8000);
+        end
+      end
+      default: begin
+        $fatal(1, "unknown directed pass %s", directed);
+      end
+    endcase
+    traffic_cycles = 1000;
+    foreach (segments[index]) begin
+      traffic_cycles += segments[index].cycles + SEGMENT_GAP;
+    end
+  endfunction
+
+  function automatic string timer_list(segment_t shown);
+    string text;
+    text = $sformatf("%0d", shown.duration[0]);
+    for (int timer = 1; timer < shown.timers; timer++) begin
+      text = {text, timer == shown.timers - 1 ? " and " : ", ", $sformatf("%0d", shown.duration[timer])};
+    end
+    return text;
+  endfunction
+
+  function automatic void report_segment();
+    real    per_thousand;
+    real    empty_rate;
+    real    record_rate;
+    real    per_move;
+    string  stream;
+    per_thousand = 1000.0 / real'(segment_end - segment_start);
+    empty_rate = real'(segment_holds) * per_thousand;
+    record_rate = real'(segment_arrivals) * per_thousand;
+    per_move = segment_moves == 0 ? 0.0 : real'(segment_holds) / real'(segment_moves);
+    case (segment.pass)
+      PASS_ONE_TIMER: stream = $sformatf("one timer of %0d slots", segment.duration[0]);
+      PASS_LONE_ARM: stream = $sformatf("timer of %0d slots, %0d lone arms of %0d slots at arrival %0d of every %0d", segment.duration[0],
+        segment_lone, segment.duration[1], segment.offset, segment.every);
+      PASS_ADVERSARY: stream = $sformatf("adversary over timers of %s slots", timer_list(segment));
+      default: stream = $sformatf("a b a b a a a over timers of %s slots, locked %0d phases after the tick", timer_list(segment), segment.offset);
+    endcase
+    $display("calendar: %s: %0d cycles, %0d fine moves, %0d records, %0d empty phases asked (%0d left), %0.1f records and %0.1f empty phases per 1,000 cycles, %0.3f per move",
+      stream, segment_end - segment_start, segment_moves, segment_arrivals, segment_holds, segment_empty, record_rate, empty_rate, per_move);
+
+    // expectations
+    case (segment.pass)
+      PASS_ONE_TIMER: begin
+        if (segment_holds != 0) begin
+          error(segment_end, $sformatf("%s asked for %0d empty phases, expected none", stream, segment_holds));
+        end
+      end
+      PASS_LONE_ARM: begin
+        if (segment_holds > segment_lone) begin
+          error(segment_end, $sformatf("%s asked for %0d empty phases, more than one per lone arm", stream, segment_holds));
+        end
+      end
+      default: begin
+        if (empty_rate > worst_empty) begin
+          worst_empty = empty_rate;
+          worst_per_move = per_move;
+          worst_records = record_rate;
+          worst_stream = stream;
+        end
+      end
+    endcase
+  endfunction
+
+  // segments start and end on arrival phases
+  function automatic void segment_step(longint cycle);
+    if (directed_done) begin
+      return;
+    end
+    if (segment_running && cycle >= segment_start + segment.cycles) begin
+      segment_running = 1'b0;
+      segment_end = cycle;
+      segment_moves = fine_moves - segment_moves_start;
+    end
+    if (!segment_running && cycle >= segment_end + SEGMENT_GAP) begin
+      if (segment_index >= 0) begin
+        report_segment();
+      end
+      segment_index++;
+      if (segment_index == segments.size()) begin
+        directed_done = 1'b1;
+        return;
+      end
+      segment = segments[segment_index];
+      segment_running = 1'b1;
+      segment_start = cycle;
+      segment_moves_start = fine_moves;
+      segment_arrivals = 0;
+      segment_lone = 0;
+      segment_holds = 0;
+      segment_empty = 0;
+      pattern_period = -1;
+    end
+  endfunction
+
+  // the adversary reads the arbiter state and arms a slot that neither merges with the buffered arm
+  // nor lets a waiting sweep start, and where it can it keeps out of the buffer a slot that the next
+  // move would absorb
+  function automatic int adversary_choice(longint cycle);
+    bit [7:0] position;
+    bit [7:0] current;
+    bit [7:0] slot;
+    bit       holding;
+    bit       waiting;
+    int       best [3];
+    int       good [3];
+    int       best_count;
+    int       good_count;
+    position = history[ring(cycle - 2)].position[0];
+    current = dut.current_slot[0];
+    holding = dut.g_wheel[0].buffer_valid && dut.g_wheel[0].buffer_kind == CALENDAR_ARM;
+    waiting = dut.sweep_request[0];
+    best_count = 0;
+    good_count = 0;
+    for (int timer = 0; timer < segment.timers; timer++) begin
+      slot = position + 8'(segment.duration[timer]);
+      if (slot != current && !(waiting && slot == current + 8'd1) && !(holding && slot == dut.g_wheel[0].buffer_slot)) begin
+        good[good_count] = timer;
+        good_count++;
+        if (!(waiting && slot == current + 8'd2)) begin
+          best[best_count] = timer;
+          best_count++;
+        end
+      end
+    end
+    if (best_count > 0) begin
+      return best[int'(segment_arrivals % best_count)];
+    end
+    if (good_count > 0) begin
+      return good[int'(segment_arrivals % good_count)];
+    end
+    return int'(segment_arrivals % segment.timers);
+  endfunction
+
+  function automatic void directed_arm(longint cycle);
+    int     timer;
+    longint period;
+    timer = 0;
+    case (segment.pass)
+      PASS_LONE_ARM: begin
+        if (segment_arrivals % segment.every == segment.offset) begin
+          timer = 1;
+          segment_lone++;
+        end
+      end
+      PASS_ADVERSARY: begin
+        timer = adversary_choice(cycle);
+      end
+      PASS_PATTERN: begin
+        period = (cycle - ready_cycle + 1 + 2 * segment.offset) / fine_tick_value;
+        if (period != pattern_period) begin
+          pattern_period = period;
+          pattern_index = 0;
+        end
+        timer = pattern[pattern_index];
+        if (pattern_index < 7) begin
+          pattern_index++;
+        end
+      end
+      default: begin
+      end
+    endcase
+    drive_arm(cycle, 0, segment.duration[timer], int'(segment_arrivals % 32));
+    segment_arrivals++;
+  endfunction
+
   function automatic void drive(longint cycle);
     sample_t previous;
     bit      empty;
@@ -402,6 +645,10 @@ module vesoul_calendar_tb;
       return;
     end
 
+    if (directed != "" && stage == STAGE_TRAFFIC) begin
+      segment_step(cycle);
+    end
+
     // slots left empty for a waiting sweep
     while (empty_phases.size() > 0 && empty_phases[0] < cycle) begin
       void'(empty_phases.pop_front());
@@ -412,6 +659,10 @@ module vesoul_calendar_tb;
       empty = 1'b1;
     end
     if (empty) begin
+      if (segment_running) begin
+        segment_empty++;
+      end
+
       // the shared phase, or a further PORT_CTRL action, goes ahead of the empty one
       if (stage == STAGE_TRAFFIC && window_waiting && share_count == 15) begin
         random_window(cycle);
@@ -420,7 +671,7 @@ module vesoul_calendar_tb;
         empty_phases.push_front(cycle + 2);
         return;
       end
-      if (stage == STAGE_TRAFFIC && !deferred && chance(10)) begin
+      if (stage == STAGE_TRAFFIC && directed == "" && !deferred && chance(10)) begin
         int wheel;
         int distance;
         if (plan_arm(cycle, wheel, distance)) begin
@@ -440,10 +691,16 @@ module vesoul_calendar_tb;
 
     case (stage)
       STAGE_TRAFFIC: begin
-        if (cycle >= mode_end) begin
-          choose_mode(cycle);
+        if (directed != "") begin
+          if (segment_running) begin
+            directed_arm(cycle);
+          end
+        end else begin
+          if (cycle >= mode_end) begin
+            choose_mode(cycle);
+          end
+          traffic(cycle);
         end
-        traffic(cycle);
       end
       STAGE_READBACK: begin
         if (readback_index < 512 && window_allowed(cycle)) begin
@@ -701,6 +958,9 @@ module vesoul_calendar_tb;
     if (now.sweep_hold) begin
       int waiting;
       holds++;
+      if (segment_index >= 0 && cycle >= segment_start && (segment_running || cycle < segment_end + 4)) begin
+        segment_holds++;
+      end
       waiting = 0;
       if (ready_cycle >= 0 && fine_tick_at(fine_moves + 1) <= cycle - 2) begin
         holds_this_move[0]++;
@@ -732,6 +992,10 @@ module vesoul_calendar_tb;
     void'($value$plusargs("fine_tick=%d", fine_tick_value));
     void'($value$plusargs("cycles=%d", traffic_cycles));
     void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("directed=%s", directed));
+    if (directed != "") begin
+      plan_segments();
+    end
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     fine_tick = 16'(fine_tick_value);
     request = '0;
@@ -754,7 +1018,7 @@ module vesoul_calendar_tb;
 
       case (stage)
         STAGE_TRAFFIC: begin
-          if (cycle >= traffic_cycles) begin
+          if (directed != "" ? directed_done : cycle >= traffic_cycles) begin
             stage = STAGE_DRAIN;
             drain_end = cycle + 256 * fine_tick_value + 64;
           end
@@ -789,11 +1053,15 @@ module vesoul_calendar_tb;
     $display("calendar: window reads %0d, writes %0d, longest response %0d cycles", reads, writes, max_response);
     $display("calendar: sweep_hold %0d, empty phases left %0d, moves with a hold fine %0d coarse %0d (started over 11 cycles late %0d, %0d), latest move fine %0d coarse %0d cycles after the tick",
       holds, holds_honoured, moves_with_hold[0], moves_with_hold[1], moves_with_late_hold[0], moves_with_late_hold[1], max_late[0], max_late[1]);
+    if (directed != "" && worst_stream != "") begin
+      $display("calendar: worst stream %s: %0.1f empty phases per 1,000 cycles, %0.3f per move, %0.1f records per 1,000 cycles",
+        worst_stream, worst_empty, worst_per_move, worst_records);
+    end
     if (errors == 0) begin
-      $display("PASS calendar seed %0d fine_tick %0d", seed, fine_tick_value);
+      $display("PASS calendar seed %0d fine_tick %0d%s", seed, fine_tick_value, directed == "" ? "" : {" directed ", directed});
       $finish;
     end else begin
-      $display("FAIL calendar seed %0d fine_tick %0d: %0d errors", seed, fine_tick_value, errors);
+      $display("FAIL calendar seed %0d fine_tick %0d%s: %0d errors", seed, fine_tick_value, directed == "" ? "" : {" directed ", directed}, errors);
       $fatal(1, "calendar check failed");
     end
   end
