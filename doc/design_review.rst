@@ -11,8 +11,10 @@ terms, on the requirements and the changed sections of Vesoul-LTSSM interface al
 eight cases follow those. The plan of release 1.2 was read on the same terms, and its six cases
 follow. The two changes of release 1.3, the synchronized assertion of the link and FIFO resets and
 the issue slot left empty for a waiting sweep, were read twice on the same terms, on the
-requirements, the plan and Vesoul-LTSSM interface, and their thirteen cases are the last rows. Each fix below is part of Vesoul-LTSSM plan and, where it is seen at the
-ports, of Vesoul-LTSSM interface.
+requirements, the plan and Vesoul-LTSSM interface, and their thirteen cases follow. The calendar
+arbiter of release 1.4, which merges arms and fires buffered arms with their slot, was read on the
+requirements and the plan alone, and its five cases are the last rows. Each fix below is part of
+Vesoul-LTSSM plan and, where it is seen at the ports, of Vesoul-LTSSM interface.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +238,8 @@ ports, of Vesoul-LTSSM interface.
      - none
    * - The plan's record rate without timeouts or CSR traffic ignores slots left empty for a waiting sweep.
      - minor
-     - The plan gives 437 records per 1,000 cycles at a ``FINE_TICK`` of 16 and 484 at 64 under arms in every slot, and states that the limit of 495 assumes no such run of arms.
-     - ``tests/bench/vesoul_wheel_load_tb.sv`` (a storm of fine-wheel arms in every slot at a ``FINE_TICK`` of 16: 437 records or timeouts per 1,000 cycles, one empty slot per move at most)
+     - The calendar of release 1.4 merges arms of one slot, so runs of arms of one timer leave no slot empty. The plan's Budgets give the remaining case, arms of several timers alternating in every slot, as a miss of the limit.
+     - ``tests/bench/vesoul_arm_run_tb.sv`` (500 records per 1,000 cycles under 64 arming records), ``make check-calendar`` (437.6 at worst)
    * - The wheel's position during a late move and the bound on the move are not given at one reference.
      - minor
      - Vesoul-LTSSM interface (Timers): a move starts one to 13 core cycles after its tick, and until then arms and window accesses find the previous slot.
@@ -254,3 +256,23 @@ ports, of Vesoul-LTSSM interface.
      - minor
      - A bench case puts arms of one wheel in every slot across ticks.
      - ``tests/bench/vesoul_wheel_load_tb.sv`` (arms in every issue slot across ticks, with a timeout in the shared slot and further ``PORT_CTRL`` actions at the held sweep)
+   * - Every record arms one of two timers, and the arm held after each move never meets an arm of its own slot before the next move. Every move waits, and one slot per move is left empty, 62.5 per 1,000 cycles at a ``FINE_TICK`` of 16.
+     - major
+     - None in the RTL, because one entry cannot absorb such a stream and a buffer for every reachable slot needs about 14 entries per wheel, beyond the area goal. The plan (Budgets) and Vesoul-LTSSM interface state it as a miss of the limit of 495, and ``signoff/pending`` lists it.
+     - ``make check-calendar`` (adversary pass: 62.4 empty slots and 437.6 records per 1,000 cycles), ``tests/bench/vesoul_wheel_load_tb.sv`` (T_CFG and T_REC arms interleaved: 6 empty slots in 120 cycles)
+   * - If an arm took the wheel position late in the pipeline, the arm displaced by a move would carry the old slot and every later arm of its timer the new one, so one timer alone would leave slots empty.
+     - minor
+     - The plan states that an arm takes the position two cycles before it reaches the calendar, so the arm one job behind the displaced one still carries the old slot and merges with it.
+     - ``tests/bench/vesoul_arm_run_tb.sv`` (no empty slot at six points of the tick), ``make check-calendar`` (one-timer pass, no empty slot)
+   * - The tick falls on a job phase, the sweep waits, and the shared slot ahead of the empty one brings a window access of the wheel, which the buffer serves first. The move starts 14 cycles after its tick, against the 13 stated.
+     - minor
+     - The plan and Vesoul-LTSSM interface (Timers) give 14 cycles. The move still ends before the next tick.
+     - ``make check-calendar`` (moves up to 14 cycles after their tick, limit 14), ``tests/bench/vesoul_wheel_load_tb.sv``
+   * - A window write and an arm of the same slot arrive one slot apart around a move, or a window read arrives behind a buffered arm of its slot. The plan gives no rule, and writing the arm directly would let the write overwrite its bit.
+     - major
+     - The plan states that a buffered window access is served in the next job and that an arriving window access waits while a buffered arm is written, so accesses and arms of one slot reach the macro in issue order.
+     - ``make check-calendar`` (window reads and writes against arms, checked against an ideal wheel)
+   * - The pipeline model is said to cover the calendar arbiter, but it leaves out calendar window access and the empty slot for a waiting sweep.
+     - minor
+     - ``model/pipeline.m`` follows the new arbiter, and the plan's model table lists what it leaves out.
+     - ``make model``

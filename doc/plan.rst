@@ -265,12 +265,13 @@ arm is held at a move and the request that arrives with the move is a window acc
 another slot, and at most once per move of a wheel. An arm whose slot the wheel has reached by the
 time the arm arrives is not written, and fires at once with the identifier that the arm recorded.
 
-One entry cannot absorb every stream. When every record arms a timer, and the records alternate
-between two timers so that the arm held after each move never meets an arm of its own slot before
-the next move, every move waits and one slot per move is left empty. At a ``FINE_TICK`` of 16 that
-is one slot in eight, about 438 records per 1,000 cycles, which misses the limit of 495 (see
-Budgets). A buffer that held every slot that the seven timers can reach in one tick would need
-about 14 entries of 41 bits on each wheel, which the area goal does not allow.
+One entry cannot absorb every stream. The arm displaced by a move can merge only with the arm that
+arrives one job later, because every arm after that carries the next position. When arms of two or
+more timers alternate in every slot, as when two groups of ports in different states receive their
+records interleaved, that arm is of another timer, the displaced arm stays in the buffer, and every
+move waits. One slot per move is then left empty, which misses the limit of 495 (see Budgets). A
+buffer that held every slot that the seven timers can reach around a move would need about 14
+entries of 41 bits on each wheel, which the area goal does not allow.
 
 A move normally starts one or two cycles after its tick, or four when a window access waits. A move
 that waits behind an arm starts at most 14 cycles after its tick. The calendar registers its
@@ -816,9 +817,10 @@ Budgets
 
 One operation every two core cycles gives 500 issue slots per 1,000 cycles. With no timeout or CSR
 traffic, each slot takes a record, unless it is left empty for a move that waits behind an arm.
-Runs of arms of one timer, such as 32 ports training at once, leave no slot empty. A stream in
-which every record arms one of two timers in a pattern that makes every move wait leaves one slot
-per move empty, about 438 records per 1,000 cycles at a ``FINE_TICK`` of 16, and misses the limit.
+Runs of arms of one timer, such as 32 ports training at once, leave no slot empty. Records that
+all arm timers, with arms of two or more timers alternating for longer than a tick, leave one slot
+per move empty. That is a miss of the limit: 437.6 records per 1,000 cycles at a ``FINE_TICK`` of
+16 at worst, measured by ``make check-calendar``.
 The limit of 495 leaves five slots per 1,000 cycles for ordinary timeouts and CSR accesses. While they wait,
 records still get 15 of 16 slots, which is 468 records per 1,000 cycles at worst. The aggregator
 can offer one record per ``clk_pcs`` cycle (500 M/s) against 450 M/s evaluated. Under saturation
