@@ -1031,6 +1031,13 @@ first cycle that ready allows. Sign-off runs it on the RTL, and ``scripts/gate_r
 runs it on the synthesized netlist. A netlist whose gates take the enable alone must fail it
 (``make check-gate-reset-bad``).
 
+The calendar arbiter has a bench and a check of its own. The extra bench
+``tests/bench/vesoul_arm_run_tb.sv`` sends 64 arming TS1 records with the receive FIFO full and
+counts the records in every window of 1,000 core cycles, at six points of the tick, beside
+waiting window reads and with a lone arm of another timer at every fourth place of the run.
+``make check-calendar`` drives the calendar alone against an ideal wheel with random traffic and
+with directed streams of arms, and measures the slots that each stream leaves empty.
+
 Sign-off
 --------
 
