@@ -106,11 +106,12 @@ Test command
     make ci
 
 It runs `signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,coverage,mutants` (with
-the extra benches of the gated reset, AXI ready through a core reset, short reset pulses and the
-timer wheel under arming load), the flow through placement with its gate on unconstrained
-endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early`
-on the placed database, the project's floorplan and scan check and the spare-cell distance
-bound, with their bad-input cases, and the reset race check (`make check-reset-race`).
+the extra benches of the gated reset, AXI ready through a core reset, short reset pulses, the
+timer wheel under arming load and the record rate under a run of arms), the flow through
+placement with its gate on unconstrained endpoints, unmatched constraints, illegal macros and
+unconnected supplies, `signoff run --early` on the placed database, the project's floorplan and
+scan check and the spare-cell distance bound, with their bad-input cases, the reset race check
+(`make check-reset-race`) and the calendar arbiter against an ideal wheel (`make check-calendar`).
 
 Sign-off's crossing check follows a reset port only as far as the reset synchronizers and does
 not judge reset-domain crossings. The reset race check stands in for that part: it lets a lone
@@ -140,7 +141,7 @@ Note that `make eco` is the release's own repair of its routed layout, not a fun
 RTL freeze
 ----------
 
-The RTL was frozen at commit `b5853dc`. Nine changes came after it, each with its reason:
+The RTL was frozen at commit `b5853dc`. Ten changes came after it, each with its reason:
 
 - The timer identifier carries a generation bit, a held timeout is decided once the operations
   issued before its fire have written back, and any later write of its port's armed timer drops
@@ -171,6 +172,11 @@ The RTL was frozen at commit `b5853dc`. Nine changes came after it, each with it
 - A timer wheel's sweep held off by arms gets one empty issue slot. The reason is the extra bench
   of the wheel under arming load, in which a timer of 255 fine slots took 6,812 core cycles on
   the RTL before the change, against at most about 6,520 (runs, release 1.3).
+- The calendar merges arms of one slot in its buffer, fires a buffered arm with the slot that the
+  sweep reads, and asks for an empty issue slot only when a move meets a buffered arm and an
+  arrival of another slot. The reason is the extra bench of the record rate under a run of arms,
+  which gives 491 records per 1,000 cycles on the RTL before the change against the target of
+  495, and 500 after it (runs, release 1.4).
 
 The outline is fixed as figures in `flow/settings.tcl`. It follows from the scan netlist of the
 freeze commit, in which standard cells take
