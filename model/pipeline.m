@@ -1,8 +1,15 @@
 -- cut down to one port of two lanes and one wheel of two slots. waiting timeouts and CSR
 -- accesses get every second slot instead of one in 16, the transmit FIFO holds two
--- commands and window writes go to lane 0 only. window reads, the calendar window and the
--- EQ log are left out. a lane context is a record count, an attempt bit and the summary
--- bit, and a port context is a state and the armed timer. a port write leaves the timer.
+-- commands, window writes go to lane 0 only, and a wheel window write clears the port's bit
+-- in slot 0. window reads, wheel window writes that set a bit and the EQ log are left out.
+-- a lane context is a record count, an attempt bit and the summary bit, and a port context
+-- is a state and the armed timer. a port write leaves the timer.
+--
+-- at this size the calendar never holds an arm of another slot than the one the sweep
+-- reads next. one port never arms in two consecutive slots, and every arm targets the slot
+-- after the wheel's. arms therefore never merge or give way, no move waits behind an arm,
+-- and no slot is left empty, so MERGE, GIVE_WAY, SWAP_ON_WAIT and EMPTY_SLOT are modelled
+-- but not exercised.
 
 const
   LANES: 2;
@@ -17,10 +24,18 @@ const
   E6_BYPASS: true;
   E5_RECHECK: true;
   TX_ROOM_STALL: true;
-  ARM_BUFFER: true;
-  SWEEP_WAITS: true;
   GENERATION: true;
   SETTLE: true;
+
+  -- calendar arbiter, likewise
+  ARM_BUFFER: true;
+  MERGE: true;
+  GIVE_WAY: true;
+  SWEEP_FIRST: true;
+  WINDOW_FIRST: true;
+  ABSORB: true;
+  SWAP_ON_WAIT: true;
+  EMPTY_SLOT: true;
 
 type
   lane_t: 0..LANES-1;
@@ -34,7 +49,8 @@ type
   -- one of each pair.
   parity_t: scalarset(2);
 
-  op_kind_t: enum { LANE_RECORD, TIMEOUT, PORT_CTRL, LANE_WRITE, PORT_WRITE };
+  op_kind_t: enum { LANE_RECORD, TIMEOUT, PORT_CTRL, LANE_WRITE, PORT_WRITE, WHEEL_WRITE };
+  request_kind_t: enum { ARM, WINDOW };
   port_state_t: enum { TRAIN, UP };
 
   lane_context_t: record
@@ -71,6 +87,7 @@ type
 
   request_t: record
     valid: boolean;
+    kind: request_kind_t;
     slot: slot_t;
     generation: parity_t;
     reach: parity_t;
@@ -106,13 +123,20 @@ var
   generation: parity_t;
   due: boolean;
   moved: boolean;
+  hold_sent: boolean;
+  empty_slot: boolean;
 
   -- how often each slot has been reached, counted apart from the generation. an arm
   -- expects the next reach of its slot and a timeout carries the reach that fired it.
   reaches: array[slot_t] of parity_t;
   armed_reach: parity_t;
-  arm_request: request_t;
-  arm_buffer: request_t;
+  request: request_t;
+  buffer: request_t;
+
+  -- the wheel as issue order leaves it, each request applied on arrival and each sweep when it
+  -- starts, and whether a later window write cleared the armed timer's bit
+  order_wheel: array[slot_t] of boolean;
+  disarmed: boolean;
 
 -- functions
 
@@ -301,6 +325,7 @@ begin
     port_ram := x.port_context;
     if !port_ram.armed then
       undefine armed_reach;
+      disarmed := false;
     end;
   end;
 
@@ -314,11 +339,17 @@ begin
     tx_count := tx_count + 1;
   end;
   if x.arm then
-    arm_request.valid := true;
-    arm_request.slot := x.port_context.slot;
-    arm_request.generation := x.port_context.generation;
-    arm_request.reach := x.target_reach;
+    request.valid := true;
+    request.kind := ARM;
+    request.slot := x.port_context.slot;
+    request.generation := x.port_context.generation;
+    request.reach := x.target_reach;
     armed_reach := x.target_reach;
+    disarmed := false;
+  elsif x.kind = WHEEL_WRITE then
+    request.valid := true;
+    request.kind := WINDOW;
+    request.slot := x.slot;
   end;
 end;
 
@@ -329,7 +360,7 @@ begin
   undefine x;
   x.valid := true;
   x.kind := k;
-  if k != TIMEOUT & k != PORT_CTRL & k != PORT_WRITE then
+  if k = LANE_RECORD | k = LANE_WRITE then
     x.lane := l;
   end;
 end;
@@ -360,11 +391,22 @@ begin
   take_timeout := !take_csr & timeout.valid & timeout_wait = 0 & room & (turn | !take_record);
   cover "transmit FIFO holds back a record" record_ready & !room;
 
+  -- a slot asked for by a waiting sweep takes the place of anything but the shared slot
+  if empty_slot & !(turn & (take_csr | take_timeout)) then
+    take_csr := false;
+    take_timeout := false;
+    take_record := false;
+    empty_slot := false;
+  end;
+
   if take_csr then
     if csr.kind = LANE_WRITE then
       issue(x, LANE_WRITE, csr.lane);
     else
       issue(x, csr.kind, 0);
+    end;
+    if csr.kind = WHEEL_WRITE then
+      x.slot := 0;
     end;
     undefine csr;
     csr.waiting := false;
@@ -412,51 +454,118 @@ begin
   end;
 end;
 
-procedure sweep(in_flight: wait_t);
+procedure sweep(in_flight: wait_t; absorbed: boolean);
 begin
+  assert "a sweep fires other than in issue order" (wheel[current] | absorbed) = order_wheel[current];
   due := false;
   reaches[current] := flip(reaches[current]);
-  if wheel[current] then
+  if wheel[current] | absorbed then
     wheel[current] := false;
     fire(current, generation, reaches[current], in_flight);
+  end;
+  order_wheel[current] := false;
+end;
+
+procedure write_job(var r: request_t);
+begin
+  if r.kind = ARM then
+    assert "an arm is written after the sweep read its slot" !(r.slot = current & !due);
+    wheel[r.slot] := true;
+  else
+    wheel[r.slot] := false;
   end;
 end;
 
 -- an arm whose slot the wheel has already swept fires at once and sets no bit
-procedure write_arm(r: request_t; in_flight: wait_t);
+procedure fire_arm(var r: request_t; in_flight: wait_t);
 begin
-  if r.slot = current & !due then
-    cover "an arm fires at once" true;
-    assert "an arm fires in another generation" !GENERATION | r.generation = generation;
-    fire(r.slot, r.generation, reaches[r.slot], in_flight);
-  else
-    wheel[r.slot] := true;
+  cover "an arm fires at once" true;
+  assert "an arm fires in another generation" !GENERATION | r.generation = generation;
+  fire(r.slot, r.generation, reaches[r.slot], in_flight);
+end;
+
+-- issue order, after the sweep of the same cycle
+procedure order_arrival(var r: request_t);
+begin
+  if r.kind = WINDOW then
+    cover "a window write clears the armed timer" port_ram.armed & port_ram.slot = r.slot;
+    order_wheel[r.slot] := false;
+    if port_ram.armed & port_ram.slot = r.slot then
+      disarmed := true;
+    end;
+  elsif !(r.slot = current & !due) then
+    order_wheel[r.slot] := true;
   end;
 end;
 
 procedure calendar(in_flight: wait_t);
+var
+  arm_arrival: boolean;
+  buffer_arm: boolean;
+  buffer_due: boolean;
+  merge: boolean;
+  placed: boolean;
+  start_sweep: boolean;
+  absorb: boolean;
+  fire_at_once: boolean;
+  write_buffer: boolean;
 begin
-  if due & !(SWEEP_WAITS & arm_buffer.valid) then
-    if arm_request.valid then
-      cover "sweep displaces an arm" true;
-      cover "arm displaced by the sweep of its own slot" arm_request.slot = current;
+  arm_arrival := request.valid & request.kind = ARM;
+  buffer_arm := buffer.valid & buffer.kind = ARM;
+  buffer_due := buffer_arm & due & buffer.slot = current;
+  merge := MERGE & arm_arrival & buffer_arm & request.slot = buffer.slot;
+  placed := !request.valid | merge | (arm_arrival & request.slot = current);
+
+  -- arbitration
+  if SWEEP_FIRST then
+    start_sweep := due & (!buffer.valid | (ABSORB & buffer_due) | ((buffer_arm | !WINDOW_FIRST) & placed));
+  else
+    start_sweep := due & !buffer.valid;
+  end;
+  absorb := start_sweep & ABSORB & buffer_due;
+  fire_at_once := arm_arrival & request.slot = current & (!due | start_sweep);
+  write_buffer := !start_sweep & buffer.valid
+                  & !(GIVE_WAY & buffer_arm & arm_arrival & !fire_at_once & !merge & !(SWAP_ON_WAIT & due));
+
+  cover "a sweep waits behind a window write" due & !start_sweep & buffer.valid & !buffer_arm;
+
+  -- empty issue slot, asked for once per move
+  if due & !start_sweep & buffer_arm & !hold_sent then
+    hold_sent := true;
+    if EMPTY_SLOT then
+      empty_slot := true;
     end;
-    assert "an arm misses its slot" !(arm_buffer.valid & arm_buffer.slot = current);
-    sweep(in_flight);
-  elsif arm_buffer.valid then
-    write_arm(arm_buffer, in_flight);
-    empty_request(arm_buffer);
-  elsif arm_request.valid then
-    write_arm(arm_request, in_flight);
-    empty_request(arm_request);
   end;
 
-  -- a displaced arm waits, or is lost without the buffer
-  if arm_request.valid then
-    if ARM_BUFFER & !arm_buffer.valid then
-      arm_buffer := arm_request;
+  if start_sweep then
+    cover "the sweep fires a buffered arm of its slot" absorb;
+    sweep(in_flight, absorb);
+    hold_sent := false;
+    if absorb then
+      empty_request(buffer);
     end;
-    empty_request(arm_request);
+  elsif write_buffer then
+    write_job(buffer);
+    empty_request(buffer);
+  end;
+
+  -- arrival, which waits in the buffer if the macro is taken, or is lost without the buffer
+  if request.valid then
+    order_arrival(request);
+    if fire_at_once then
+      fire_arm(request, in_flight);
+    elsif merge then
+      if !write_buffer then
+        buffer := request;
+      end;
+    elsif !start_sweep & !write_buffer then
+      write_job(request);
+    elsif ARM_BUFFER then
+      cover "an arm waits in the buffer" request.kind = ARM;
+      assert "a request is lost to a full buffer" !buffer.valid;
+      buffer := request;
+    end;
+    empty_request(request);
   end;
 end;
 
@@ -610,18 +719,20 @@ begin
   odd := false;
 end;
 
--- the AXI slave takes one access at a time and answers it after the evaluator applies it
+-- the AXI slave takes one access at a time and answers it after the evaluator or the
+-- calendar applies it
 function csr_idle(): boolean;
 begin
   return !csr.waiting
        & !(exists s: stage_t do
              stage[s].valid & stage[s].kind != LANE_RECORD & stage[s].kind != TIMEOUT
-           end);
+           end)
+       & !(request.valid & request.kind = WINDOW)
+       & !(buffer.valid & buffer.kind = WINDOW);
 end;
 
 -- a slot takes at least 16 core cycles, so the wheel moves at most once while a timeout
--- is undecided or in the pipeline, and never before an arm displaced by the sweep of its own
--- slot is written. a decided timeout may wait any number of ticks.
+-- is undecided or in the pipeline. a decided timeout may wait any number of ticks.
 function timeout_window(): boolean;
 begin
   return (timeout.valid & timeout_wait > 0)
@@ -630,7 +741,7 @@ end;
 
 function tick_allowed(): boolean;
 begin
-  return !due & !(arm_buffer.valid & arm_buffer.slot = current) & !(moved & timeout_window());
+  return !due & !(moved & timeout_window());
 end;
 
 procedure end_cycle();
@@ -673,16 +784,41 @@ begin
   generation := first;
   due := false;
   moved := false;
+  hold_sent := false;
+  empty_slot := false;
   for s: slot_t do
     reaches[s] := first;
   end;
   undefine armed_reach;
-  empty_request(arm_request);
-  empty_request(arm_buffer);
+  empty_request(request);
+  empty_request(buffer);
+  for s: slot_t do
+    order_wheel[s] := false;
+  end;
+  disarmed := false;
 end;
 end;
 
 -- clock, with the inputs that arrive during the cycle
+
+procedure clock(delay: delay_t; tick: boolean; credit: boolean);
+begin
+  if tick then
+    if timeout_window() then
+      moved := true;
+    end;
+    current := (current + 1) % SLOTS;
+    if GENERATION & current = 0 then
+      generation := flip(generation);
+    end;
+    due := true;
+  end;
+  if credit then
+    tx_count := tx_count - 1;
+  end;
+  even_cycle(delay);
+  end_cycle();
+end;
 
 ruleset delay: delay_t; arrival: 0..2; tick: boolean; credit: boolean do
   rule "even cycle"
@@ -706,21 +842,21 @@ ruleset delay: delay_t; arrival: 0..2; tick: boolean; credit: boolean do
         undefine csr.lane;
       end;
     end;
-    if tick then
-      if timeout_window() then
-        moved := true;
-      end;
-      current := (current + 1) % SLOTS;
-      if GENERATION & current = 0 then
-        generation := flip(generation);
-      end;
-      due := true;
-    end;
-    if credit then
-      tx_count := tx_count - 1;
-    end;
-    even_cycle(delay);
-    end_cycle();
+    clock(delay, tick, credit);
+  end;
+end;
+
+ruleset delay: delay_t; tick: boolean; credit: boolean do
+  rule "even cycle, wheel window write"
+    !odd
+    & csr_idle()
+    & (!tick | tick_allowed())
+    & (!credit | tx_count > 0)
+  ==>
+  begin
+    csr.waiting := true;
+    csr.kind := WHEEL_WRITE;
+    clock(delay, tick, credit);
   end;
 end;
 
@@ -744,19 +880,35 @@ end;
 
 -- properties
 
-invariant "an armed timer is in the wheel, the buffer or a timeout"
+-- the port's bit in a slot once the buffered job is written
+function written(s: slot_t): boolean;
+begin
+  if buffer.valid & buffer.slot = s then
+    return buffer.kind = ARM;
+  else
+    return wheel[s];
+  end;
+end;
+
+invariant "an armed timer is in the wheel, the buffer or a timeout, or a window write cleared it"
   !port_ram.armed
-  | (wheel[port_ram.slot] & (!GENERATION | next_generation(port_ram.slot) = port_ram.generation))
-  | (arm_buffer.valid & arm_buffer.slot = port_ram.slot & arm_buffer.generation = port_ram.generation)
-  | (arm_request.valid & arm_request.slot = port_ram.slot & arm_request.generation = port_ram.generation)
+  | (written(port_ram.slot) & (!GENERATION | next_generation(port_ram.slot) = port_ram.generation))
+  | (request.valid & request.kind = ARM & request.slot = port_ram.slot
+     & request.generation = port_ram.generation)
+  | disarmed
   | (timeout.valid & timeout.slot = port_ram.slot & timeout.generation = port_ram.generation)
   | (exists s: stage_t do
        stage[s].valid & stage[s].kind = TIMEOUT & stage[s].slot = port_ram.slot
        & stage[s].generation = port_ram.generation
      end);
 
+invariant "the wheel and the buffer hold the issue order"
+  forall s: slot_t do
+    order_wheel[s] = written(s)
+  end;
+
 liveness "waiting operations issue"
   !csr.waiting & !timeout.valid;
 
 liveness "the calendar catches up"
-  !due & !arm_buffer.valid;
+  !due & !buffer.valid;
