@@ -1,7 +1,7 @@
 -- cut down to one port of two lanes and one wheel of two slots. waiting timeouts and CSR
 -- accesses get every second slot instead of one in 16, the transmit FIFO holds two
--- commands, window writes go to lane 0 only, and a wheel window write clears the port's bit
--- in slot 0. window reads, wheel window writes that set a bit and the EQ log are left out.
+-- commands, lane window writes go to lane 0 only, and a wheel window write only clears the
+-- port's bit in slot 0. window reads, other wheel window writes and the EQ log are left out.
 -- a lane context is a record count, an attempt bit and the summary bit, and a port context
 -- is a state and the armed timer. a port write leaves the timer.
 --
@@ -9,7 +9,9 @@
 -- reads next. one port never arms in two consecutive slots, and every arm targets the slot
 -- after the wheel's. arms therefore never merge or give way, no move waits behind an arm,
 -- and no slot is left empty, so MERGE, GIVE_WAY, SWAP_ON_WAIT and EMPTY_SLOT are modelled
--- but not exercised.
+-- but not exercised. an arm that arrives with the sweep of its slot fires at once, so only
+-- window writes and the arms behind them use the buffer, and without ARM_BUFFER,
+-- SWEEP_FIRST or WINDOW_FIRST the model still finds no error.
 
 const
   LANES: 2;
