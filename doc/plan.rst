@@ -953,23 +953,34 @@ time-out of five minutes each.
      - rates above 8 GT/s, lane errors, the EQ log and attempt count, software writes outside L0 and L1; repeat milestones from 16 to 128 count as repeat 8
    * - ``pipeline.m``
      - one port of two lanes, one wheel of two slots, a transmit FIFO of two
-     - 1,637,904
-     - 71 s (2 threads)
-     - window reads, port context window writes and calendar window access, x16 consensus passes, resets, sweep overrun, the second wheel and so two fires in one cycle; waiting timeouts and CSR accesses get every second slot instead of one in 16, with CSR accesses first; the wheel moves at most once while a timeout is undecided or in the pipeline; the drop of an eligible timeout on a later write of the timer fields, and the round-robin order over ports
+     - 3,475,464
+     - 114 s (4 threads)
+     - window reads, port context window writes, wheel window reads and every wheel window write but one that clears the port's bit in slot 0, arms of other ports, x16 consensus passes, resets, sweep overrun, the second wheel and so two fires in one cycle; waiting timeouts and CSR accesses get every second slot instead of one in 16, with CSR accesses first; the wheel moves at most once while a timeout is undecided or in the pipeline; the drop of an eligible timeout on a later write of the timer fields, and the round-robin order over ports. With one port and two slots the calendar never holds an arm of a slot other than the one that the sweep reads next, so no arm merges or gives way, no move waits behind an arm and no slot is left empty
 
 The pipeline model gives the generation bits and the reach counts one two-valued scalarset, so
 states that differ only by flipping all of them are counted once. Its stages shift every cycle
 and never stall, so operations carry no issue tag.
 
-Each forwarding path, the E5 timer re-check, the transmit-room stall and the arm buffer has a
-constant that removes it, and each removal gives a counterexample (a lost lane or port write, a
-stale timeout applied, a lost command or a lost arm). Without the generation bit a timeout is
-applied to an arm of another revolution. Each counterexample is a case of the bench:
+Each forwarding path, the E5 timer re-check and the transmit-room stall has a constant that
+removes it, and each removal gives a counterexample (a lost lane or port write, a stale timeout
+applied or a lost command). Without the generation bit a timeout is applied to an arm of another
+revolution. The calendar arbiter has a constant for each of its mechanisms: the buffer, the merge
+of arms of one slot, a buffered arm giving way to an arm of another slot, the sweep going first,
+the sweep waiting behind a buffered window write, the fire of a buffered arm with the sweep of its
+slot, the write of the buffered arm while a move waits, and the empty issue slot. At the size of
+the model only the fire with the sweep is shown to be needed. Without it, a window write holds the
+buffer when an arm of the next slot arrives, the arm waits behind it, and the sweep of that slot
+fires nothing. The other removals give no counterexample, because one port never arms in two
+consecutive slots, every arm targets the slot after the wheel's, and an arm that arrives with the
+sweep of its slot fires at once. The buffer therefore holds only window writes and the arms behind
+them. ``make check-calendar`` covers the calendar's other mechanisms with arms of many ports.
+Each counterexample is a case of the bench:
 back-to-back records of one lane and of one port, and the same with one empty slot between them
 (``test=collisions``), an equalization attempt followed by a record of the same lane in the next
 slot (``test=collisions``), a timeout one slot behind a record that re-arms its port
 (``test=collisions`` and ``test=storm``), and a full transmit FIFO under records that each form a
-command (``test=backpressure``). The model's writer had to decide the following, and the
+command (``test=backpressure``), and the window write with an arm behind it at the sweep of their
+slot (``make check-calendar``, which fails with the fire removed). The model's writer had to decide the following, and the
 interface document states each of them: consensus is evaluated only when a record of the port is
 evaluated, records waiting at a rate change are evaluated at the new rate, the speed change bit of
 a TS command is the pending bit when the command is formed, and an arm whose slot the wheel has
@@ -980,9 +991,8 @@ sent before leaving ``POLL_CONFIG``, ``CFG_COMPLETE`` or ``REC_RCVRCFG``, so a f
 its partner short of eight TS2. A port can pass a state on records that arrived before it entered,
 or wait in it for a record that will not come. A port left in L0 above 2.5 GT/s does not see its
 partner retrain at 2.5 GT/s, and L1 entry is one-sided. These are open findings of the design
-review table. The pipeline model also shows that the sweep can be held off by arms in every slot.
-The slot that the issue stage leaves empty for a waiting sweep rules this out, and the model
-does not contain it.
+review table. The slot that the issue stage leaves empty for a waiting sweep is in the pipeline
+model, but at its size it is never asked for.
 
 The self-checking testbench is written from the specification, in at most 12 runs that take under
 40 seconds together. Each run is named by its plusargs.
