@@ -233,6 +233,26 @@ before the clock tree.
      - 0
      - 38,412 logic cells
      - 5,920
+   * - `release-1-4`_ release run (``make signoff`` from a clean clone, 14 threads)
+     - ``38902c7``
+     - clock tree; stopped on an assertion of the tree builder (15 clock gates in groups of 16)
+     - +2.8 (``clk_core``, placement)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - not reached
+     - not reached
+   * - `release-1-4`_ release run (``make signoff`` from a clean clone, 14 threads)
+     - ``b194122``, advanced to ``834cb64`` before sign-off
+     - the whole chain; SIGNOFF PASS, 29 checks, and 30 with ``--release``
+     - +14.5 (``clk_core``, closure on the extraction)
+     - 0
+     - +2.8 (func and shift, FF)
+     - 0
+     - 0
+     - 38,351 logic cells
+     - 5,913
 
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
@@ -246,3 +266,4 @@ before the clock tree.
 .. _release-1-1-eco: release_1_1_eco.rst
 .. _release-1-2: release_1_2.rst
 .. _release-1-3: release_1_3.rst
+.. _release-1-4: release_1_4.rst

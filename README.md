@@ -8,55 +8,59 @@ entry, forms per-port lane consensus, runs the training timers and returns trans
 the aggregator. The block is implemented flat in ASAP7 at 900 MHz with 12 SRAM macros and is
 handed to the switch top as a hard macro.
 
-![routed layout of release 1.3, 194.5 x 98.8 um, with the 35 spare-cell clusters marked in magenta](runs/release_1_3_layout.png)
+![routed layout of release 1.4, 194.5 x 98.8 um, with the 35 spare-cell clusters marked in magenta](runs/release_1_4_layout.png)
 
-Release 1.3 is signed off at commit `404f16f`. It repairs four defects of release 1.2's RTL:
-races of the link and FIFO resets' assertion into logic that they do not reset, the fine timer
-wheel falling behind while arms arrive on most issue slots, and `s_axi_awready` or
-`s_axi_wready` staying 1 through a core reset. It is a new implementation of the repaired RTL on
-the release 1.2 flow, outline, pins and pin order, with two flow changes: the clock tree stage
-keeps two clock gates off one location (the tree builder kept one sink for each location) and
-stops on any clock pin that the builder leaves without a driven net, and a clock pin ECO on the
-routed layout moves a register that the builder hung on a trunk net to the nearest leaf. The
-release run was `make signoff` from a clean clone beside the locked files at 14 threads, started
-at `de26a58` and advanced to `ef94c5f` before the clock tree, to `64ac3b9` during routing (benches
-and records only) and to `404f16f` after its first sign-off, which failed only the clock slew at
-`link_ready`. The second `make signoff` redid only the clock pin ECO, finish, views and sign-off,
-and ended SIGNOFF PASS with 29 checks, lock among them, and every own check passed. Then
-`signoff run signoff/vesoul_ltssm.toml --release` in that clone ended SIGNOFF PASS with 30
-checks (runs, release 1.3). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate
+Release 1.4 is signed off at commit `834cb64`. Its timer calendar no longer takes a record slot
+for a move of the fine wheel while arms of one timer arrive in every slot: arms of one slot merge
+in the calendar's buffer, a buffered arm of the slot that a move reads fires with the move, and an
+empty issue slot is asked for only when a move meets a buffered arm and an arm of another slot.
+It is a new implementation on the release 1.3 flow, outline, pins and pin order, with one flow
+change: the clock tree stage clusters clock gates at most 10 to a leaf, because the tree builder
+stopped on an index assertion with 15 gates in groups of 16. The release run was `make signoff`
+from a clean clone beside the locked files at 14 threads, started at `b194122` and advanced to
+`834cb64` before sign-off (benches, checks and documents only). It ended SIGNOFF PASS with 29
+checks, lock among them, and every own check passed. Then `signoff run
+signoff/vesoul_ltssm.toml --release` in that clone ended SIGNOFF PASS with 30 checks (runs,
+release 1.4). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate
 and are estimates.
 
-| target | limit or goal | release 1.3 | release 1.2 | run |
+| target | limit or goal | release 1.4 | release 1.3 | run |
 |---|---|---|---|---|
-| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.18 mW | 10.06 mW | [release 1.3](runs/release_1_3.rst) |
-| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,861.8 um2 | 5,811.1 um2 | [release 1.3](runs/release_1_3.rst) |
-| hold buffers (goal) | at most 2.5% | 2.41% (1,397) | 2.44% (1,403) | [release 1.3](runs/release_1_3.rst) |
-| setup slack at SS, functional mode | at least 0 | +21.8 ps | +9.3 ps | [release 1.3](runs/release_1_3.rst) |
-| hold slack at SS, TT and FF, both modes | at least 0 | +21.4, +10.3, +0.5 ps | +18.7, +10.5, +0.9 ps | [release 1.3](runs/release_1_3.rst) |
-| skew and insertion per domain, both modes | at most 80 and 350 ps | 65.5 ps (`clk_core`, SS), 328.6 ps (`clk_scan`, SS) | 68.7 ps, 324.2 ps | [release 1.3](runs/release_1_3.rst) |
-| slew, capacitance, fanout | Liberty and SDC | none over | none over | [release 1.3](runs/release_1_3.rst) |
-| grid, IR drop, LVS | clean, at most 3% | clean, 1.36%, passed | clean, passed | [release 1.3](runs/release_1_3.rst) |
-| DRC, routing | clean | 0 violations, 0 router violations | the same | [release 1.3](runs/release_1_3.rst) |
-| ports, pins, pin order, outline | those of release 1.0 | sign-off `[frozen]`: 4 of 4 unchanged | the same | [release 1.3](runs/release_1_3.rst) |
-| SLVT share | at most 35% | 4.9% | 5.1% | [release 1.3](runs/release_1_3.rst) |
-| spare cells | 1% of cells, 2% of area, 20 um | 490 (1.39%), 57.7 um2 (1.06%), 19.4 um | 490 (1.36%), 57.7 um2 (1.0%), 19.4 um | [release 1.3](runs/release_1_3.rst) |
-| throughput, latency | 495 records per 1,000 cycles, 12 cycles | 497, 9 | 497, 9 | [release 1.3](runs/release_1_3.rst) |
-| mutants, coverage | 85% and 70%, 90% | pass, 99.5% of branches | pass, 99.2% | [release 1.3](runs/release_1_3.rst) |
-| die area | at most 19,222 um2 | 19,221.3 um2 | the same | [release 1.3](runs/release_1_3.rst) |
+| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.23 mW | 10.18 mW | [release 1.4](runs/release_1_4.rst) |
+| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,855.1 um2 | 5,861.8 um2 | [release 1.4](runs/release_1_4.rst) |
+| hold buffers (goal) | at most 2.5% | 2.02% (1,170) | 2.41% (1,397) | [release 1.4](runs/release_1_4.rst) |
+| setup slack at SS, functional mode | at least 0 | +14.5 ps | +21.8 ps | [release 1.4](runs/release_1_4.rst) |
+| hold slack at SS, TT and FF, both modes | at least 0 | +22.2, +10.9, +2.8 ps | +21.4, +10.3, +0.5 ps | [release 1.4](runs/release_1_4.rst) |
+| skew and insertion per domain, both modes | at most 80 and 350 ps | 57.7 ps (`clk_core`, SS), 315.3 ps (`clk_scan`, SS) | 65.5 ps, 328.6 ps | [release 1.4](runs/release_1_4.rst) |
+| slew, capacitance, fanout | Liberty and SDC | none over | none over | [release 1.4](runs/release_1_4.rst) |
+| grid, IR drop, LVS | clean, at most 3% | clean, 1.15%, passed | clean, 1.36%, passed | [release 1.4](runs/release_1_4.rst) |
+| DRC, routing | clean | 0 violations, 0 router violations | the same | [release 1.4](runs/release_1_4.rst) |
+| ports, pins, pin order, outline | those of release 1.0 | sign-off `[frozen]`: 4 of 4 unchanged | the same | [release 1.4](runs/release_1_4.rst) |
+| SLVT share | at most 35% | 4.8% | 4.9% | [release 1.4](runs/release_1_4.rst) |
+| spare cells | 1% of cells, 2% of area, 20 um | 560 listed (490 gates, 70 flops), the clusters of release 1.3 | 490 gates (1.39%), 57.7 um2 (1.06%), 19.4 um | [release 1.4](runs/release_1_4.rst) |
+| throughput, latency (workload) | 495 records per 1,000 cycles, 12 cycles | 497, 9 | 497, 9 | [release 1.4](runs/release_1_4.rst) |
+| throughput under a run of 64 arming records | 495 records per 1,000 cycles | 500 | 491 | [release 1.4](runs/release_1_4.rst) |
+| throughput with arms of alternating timers in every slot | 495 records per 1,000 cycles | 437.6, missed | not measured | [release 1.4](runs/release_1_4.rst) |
+| mutants, coverage | 85% and 70%, 90% | pass (28 of 30, 20 of 20), 99.4% of lines, 98.7% of branches | pass, 99.5% of branches | [release 1.4](runs/release_1_4.rst) |
+| die area | at most 19,222 um2 | 19,221.3 um2 | the same | [release 1.4](runs/release_1_4.rst) |
 
-Release 1.3's margin rests on +21.8 ps of setup at SS and +0.5 ps of hold at FF, since the ECO
-and closure passes repair hold on the extraction with no margin and the recovery removes buffers
-down to 2 ps. Still open, each in `signoff/pending`: the register that the tree builder hung on a
-trunk net is mended only after routing, mutant 28 survives, the weaknesses of the release 1.3
-benches, the CI gate on unconstrained endpoints, which reads the global placement before the
-spares exist, and the items of releases 1.0 and 1.1.
+The target of 495 records per 1,000 cycles is missed in one case: when every record arms a
+fine-wheel timer and arms of two or more timers alternate for longer than a tick, one issue slot
+per move is left empty, 437.6 records per 1,000 cycles at a `FINE_TICK` of 16 at worst (`make
+check-calendar`). One buffer entry cannot absorb such a stream, and a buffer for every slot that
+the timers reach would exceed the area goal. Release 1.4's margin rests on +14.5 ps of setup at
+SS and +2.8 ps of hold at FF. Still open, each in `signoff/pending`: the record rate with
+alternating timers, the reach of the calendar and wheel benches, mutants 5 and 28, the register
+that the tree builder can hang on a trunk net (mended after routing, none in this run), the
+weaknesses of the release 1.3 benches, the CI gate on unconstrained endpoints, which reads the
+global placement before the spares exist, and the items of releases 1.0 and 1.1.
 
 Releases
 --------
 
 | release | commit | what it is | rebuild and judge |
 |---|---|---|---|
+| 1.4 | `834cb64` | new implementation with the calendar arbiter that merges arms, clock gates clustered 10 to a leaf | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.3 | `404f16f` | new implementation of the repaired RTL (reset assertion, fine wheel, AXI ready), clock pin ECO | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.2 | `72e779c` | new implementation of the RTL of record, power and area recovery, spare cells | `make signoff` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.1 | `e95c5af` | release 1.0 with the counter clear as a functional ECO | `make signoff` at that commit, in a clone without the locked files |
@@ -65,8 +69,8 @@ Releases
 The locked testbench is release 1.1's, so the lock check of releases 1.0 and 1.1 fails in a clone
 beside the locked files. Their commands therefore run in a clone where no locked files lie beside
 it, for example `git clone . /tmp/vesoul-1.0 && cd /tmp/vesoul-1.0 && git checkout 8b366fa &&
-make signoff`, and their sign-off then lists lock as not applicable. The commands of releases 1.2 and
-1.3 run in a clone beside them, so that lock compares `tb/` with the locked bench.
+make signoff`, and their sign-off then lists lock as not applicable. The commands of releases 1.2 to
+1.4 run in a clone beside them, so that lock compares `tb/` with the locked bench.
 
 Release 1.0 signed off at 27 checks with +14.4 ps of setup slack at SS and +6.2 ps of hold slack
 at FF, release 1.1 at 28 checks with +7.9 ps and +6.2 ps, and release 1.2 at 29 checks (30 with
