@@ -150,7 +150,7 @@ signoff/vesoul_ltssm.toml --release`` in the same clone:
 
 ::
 
-    PASS  ir           2 of 2 items passed
+    PASS  ir           2 of 2 items passed, 796 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vesoul_ltssm: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
