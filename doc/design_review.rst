@@ -242,7 +242,7 @@ Vesoul-LTSSM plan and, where it is seen at the ports, of Vesoul-LTSSM interface.
      - ``tests/bench/vesoul_arm_run_tb.sv`` (500 records per 1,000 cycles under 64 arming records), ``make check-calendar`` (437.6 at worst)
    * - The wheel's position during a late move and the bound on the move are not given at one reference.
      - minor
-     - Vesoul-LTSSM interface (Timers): a move starts one to 13 core cycles after its tick, and until then arms and window accesses find the previous slot.
+     - Vesoul-LTSSM interface (Timers): a move starts at most 14 core cycles after its tick, and until then arms and window accesses find the previous slot.
      - ``tests/bench/vesoul_wheel_load_tb.sv`` (1,674 arms read back through the fine-wheel window against the quiet wheel's schedule: no move early or more than 12 cycles late, the next move on time)
    * - A slot can be left empty after the arms have stopped, and a lone record then takes 13 cycles.
      - minor
