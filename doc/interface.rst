@@ -463,7 +463,7 @@ Where a clear meets another request, the outcome is as follows.
    * - a clear of a counter that has stopped at ``FFFFFFFFh``
      - the counter reads 0, or 1 with an event in the same cycle, and counts again from there
    * - a clear while ``rst_core_n`` is asserted or during the SRAM sweep that follows
-     - no clear is applied, because ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from the first ``clk_cfg`` edge after the reset is asserted until the sweep ends; a write whose address or data was taken before the reset or at that first edge is answered with ``SLVERR`` and clears nothing unless its response is already presented, and the counters are 0 and count nothing until the sweep ends
+     - no clear is applied, because ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from the first ``clk_cfg`` edge after the reset is asserted until the sweep ends; a write whose address or data was taken before the reset or at that first edge is answered with ``SLVERR`` and clears nothing unless its response is already presented, and one that the slave has not yet passed to the core can get that answer from the first edge, and the counters are 0 and count nothing until the sweep ends
    * - a clear in progress when ``rst_cfg_n`` is asserted
      - the clear is either applied in full or not at all, and which one is free; its response is dropped, and events are counted normally in either case
    * - a clear of ``DROP_COUNT``
@@ -1138,7 +1138,7 @@ response.
    * - reset
      - effect
    * - ``rst_core_n``
-     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records taken at the first two ``clk_pcs`` edges after the assertion can be lost with the receive FIFO's contents. Later records, to the end of the sweep, are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. Commands already in the transmit FIFO can still be sent in the first four ``clk_pcs`` cycles after the assertion, and no further command is sent until the sweep ends. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR`` unless its response is presented before the reset arrives in the ``clk_cfg`` domain. A write of which one half was taken by then takes its other half after the sweep and is then answered with ``SLVERR``.
+     - Every core register returns to its reset value, ``PORT_CFG`` included, and every SRAM entry is written to 0 by a sweep of 256 core cycles after release. ``port_status`` is 0. Both FIFOs are emptied. Records taken at the first two ``clk_pcs`` edges after the assertion can be lost with the receive FIFO's contents. Later records, to the end of the sweep, are dropped and counted in ``DROP_COUNT``, and no credit is returned for them until the sweep ends; the block then returns credits until the aggregator holds 128. Commands already in the transmit FIFO can still be sent in the first four ``clk_pcs`` cycles after the assertion, and no further command is sent until the sweep ends. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the first ``clk_cfg`` edge after the reset is asserted and stay 0 until the sweep ends. An AXI transaction in progress when the reset arrives, or taken at that first edge, is answered with ``SLVERR`` unless its response is presented before the reset arrives in the ``clk_cfg`` domain. A transaction that the slave holds and has not yet passed to the core, such as one taken at the last ``clk_cfg`` edge before the assertion or a read held behind a write, can be answered with ``SLVERR`` from the first ``clk_cfg`` edge after the assertion. A write of which one half was taken by then takes its other half after the sweep and is then answered with ``SLVERR``.
    * - ``rst_cfg_n``
      - The AXI slave returns to idle and drops any response it has not yet given. A window access or ``PORT_CTRL`` write that the core has not yet issued is cancelled; one already issued completes, and its response is discarded. A write to a core register, such as a counter clear, is either applied in full or not at all. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as soon as the reset is asserted, because the slave's own reset gates them, and stay 0 until that has happened, the slave is out of reset and the core is out of reset.
    * - ``rst_pcs_n``
