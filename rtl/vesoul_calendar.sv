@@ -94,6 +94,9 @@ module vesoul_calendar
     logic        start_arrival;
     logic        hold_arrival;
     logic        absorb;
+    logic        previous_arm;
+    logic [7:0]  previous_slot;
+    logic        repeat_arrival;
     logic [31:0] read_word;
     logic [31:0] port_bit;
 
@@ -108,6 +111,7 @@ module vesoul_calendar
     assign buffer_arm = buffer_valid && buffer_kind == CALENDAR_ARM;
     assign buffer_due = buffer_arm && buffer_slot == due_slot;
     assign merge_arrival = arm_arrival && buffer_arm && request.slot == buffer_slot;
+    assign repeat_arrival = arm_arrival && previous_arm && request.slot == previous_slot;
 
     // an arm whose slot the wheel has already reached fires at once instead of a full turn later
     assign fire_now = arm_arrival && (request.slot == current_slot[wheel] || (sweep_start[wheel] && request.slot == due_slot));
@@ -120,8 +124,9 @@ module vesoul_calendar
     assign absorb = sweep_start[wheel] && buffer_due;
 
     // a buffered arm gives way to an arm of another slot, to wait for arms of its own slot
-    // while a sweep waits it is written instead, and the arrival takes its place, so that a lone arm never holds back more than one move
-    assign start_buffer = slot_cycle && !busy && !sweep_start[wheel] && buffer_valid && !(buffer_arm && arm_arrival && !fire_now && !merge_arrival && !sweep_request[wheel]);
+    // it is written instead, and the arrival takes its place, while a sweep waits or when the arrival repeats the slot of the arm before it
+    // the run that an arm of another timer interrupts then merges in the buffer and empties it before the next move
+    assign start_buffer = slot_cycle && !busy && !sweep_start[wheel] && buffer_valid && !(buffer_arm && arm_arrival && !fire_now && !merge_arrival && !repeat_arrival && !sweep_request[wheel]);
     assign start_arrival = slot_cycle && !busy && !sweep_start[wheel] && !start_buffer && arrival;
     assign hold_arrival = arrival && !fire_now && !start_arrival && !merge_arrival;
 
@@ -136,6 +141,7 @@ module vesoul_calendar
         busy <= 1'b0;
         buffer_valid <= 1'b0;
         hold_sent[wheel] <= 1'b0;
+        previous_arm <= 1'b0;
       end else begin
         if (tick[wheel]) begin
           sweep_request[wheel] <= 1'b1;
@@ -152,6 +158,9 @@ module vesoul_calendar
         end else if (start_buffer || absorb) begin
           buffer_valid <= 1'b0;
         end
+        if (arrival) begin
+          previous_arm <= arm_arrival;
+        end
         if (sweep_start[wheel]) begin
           hold_sent[wheel] <= 1'b0;
         end else if (sweep_blocked[wheel]) begin
@@ -162,6 +171,9 @@ module vesoul_calendar
 
     always_ff @(posedge clk) begin
       job_fired <= start_arrival && fire_now;
+      if (arm_arrival) begin
+        previous_slot <= request.slot;
+      end
       if (sweep_start[wheel]) begin
         job <= JOB_SWEEP;
         job_slot <= due_slot;

@@ -133,7 +133,7 @@ CALENDAR_DIR = $(CHECKS)/calendar
 CALENDAR_RTL ?= rtl/vesoul_calendar.sv
 CALENDAR_SOURCES = rtl/vesoul_pkg.sv $(CALENDAR_RTL) rtl/vesoul_ram_calendar.sv rtl/vesoul_sweep.sv rtl/models/fakeram7_256x32.sv
 CALENDAR_RUNS := seed=1:fine_tick=16 seed=2:fine_tick=17 seed=3:fine_tick=16:reset_at=60000 seed=4:fine_tick=19 seed=5:fine_tick=64 \
-  directed=one_timer:fine_tick=16 directed=lone_arm:fine_tick=16 directed=adversary:fine_tick=16
+  directed=one_timer:fine_tick=16 directed=lone_arm:fine_tick=16 directed=shared:fine_tick=16 directed=adversary:fine_tick=16
 
 check-calendar:
 	@mkdir -p $(CALENDAR_DIR)

@@ -25,6 +25,7 @@ module vesoul_calendar_tb;
   localparam int PASS_LONE_ARM = 1;
   localparam int PASS_ADVERSARY = 2;
   localparam int PASS_PATTERN = 3;
+  localparam int PASS_SHARED = 4;
   localparam longint SEGMENT_GAP = 64;
 
   int unsigned seed = 1;
@@ -442,6 +443,7 @@ module vesoul_calendar_tb;
     int lone_pairs [4][2] = '{'{17, 5}, '{4, 40}, '{100, 2}, '{3, 255}};
     int lone_places [6][2] = '{'{3, 0}, '{5, 2}, '{8, 0}, '{8, 3}, '{8, 6}, '{13, 7}};
     int adversary_sets [6][3] = '{'{3, 7, 0}, '{5, 6, 0}, '{2, 200, 0}, '{4, 9, 0}, '{3, 7, 40}, '{2, 3, 4}};
+    int shared_pairs [6][2] = '{'{200, 2}, '{200, 3}, '{17, 3}, '{100, 40}, '{200, 0}, '{3, 0}};
     case (directed)
       "one_timer": begin
         foreach (one_timer[index]) begin
@@ -452,6 +454,13 @@ module vesoul_calendar_tb;
         foreach (lone_pairs[pair]) begin
           foreach (lone_places[place]) begin
             add_segment(PASS_LONE_ARM, 2, lone_pairs[pair][0], lone_pairs[pair][1], 0, lone_places[place][0], lone_places[place][1], 8000);
+          end
+        end
+      end
+      "shared": begin
+        foreach (shared_pairs[pair]) begin
+          for (int place = 0; place < 16; place++) begin
+            add_segment(PASS_SHARED, 2, shared_pairs[pair][0], shared_pairs[pair][1], 0, 16, place, 4000);
           end
         end
       end
@@ -497,6 +506,8 @@ module vesoul_calendar_tb;
       PASS_LONE_ARM: stream = $sformatf("timer of %0d slots, %0d lone arms of %0d slots at arrival %0d of every %0d", segment.duration[0],
         segment_lone, segment.duration[1], segment.offset, segment.every);
       PASS_ADVERSARY: stream = $sformatf("adversary over timers of %s slots", timer_list(segment));
+      PASS_SHARED: stream = $sformatf("timer of %0d slots, %0d %s at arrival %0d of every %0d", segment.duration[0], segment_lone,
+        segment.duration[1] == 0 ? "window accesses" : $sformatf("arms of %0d slots", segment.duration[1]), segment.offset, segment.every);
       default: stream = $sformatf("a b a b a a a over timers of %s slots, locked %0d phases after the tick", timer_list(segment), segment.offset);
     endcase
     $display("calendar: %s: %0d cycles, %0d fine moves, %0d records, %0d empty phases asked (%0d left), %0.1f records and %0.1f empty phases per 1,000 cycles, %0.3f per move",
@@ -505,6 +516,11 @@ module vesoul_calendar_tb;
     // expectations
     case (segment.pass)
       PASS_ONE_TIMER: begin
+        if (segment_holds != 0) begin
+          error(segment_end, $sformatf("%s asked for %0d empty phases, expected none", stream, segment_holds));
+        end
+      end
+      PASS_SHARED: begin
         if (segment_holds != 0) begin
           error(segment_end, $sformatf("%s asked for %0d empty phases, expected none", stream, segment_holds));
         end
@@ -609,6 +625,12 @@ module vesoul_calendar_tb;
       PASS_ADVERSARY: begin
         timer = adversary_choice(cycle);
       end
+      PASS_SHARED: begin
+        if (segment_arrivals % segment.every == segment.offset) begin
+          timer = 1;
+          segment_lone++;
+        end
+      end
       PASS_PATTERN: begin
         period = (cycle - ready_cycle + 1 + 2 * segment.offset) / fine_tick_value;
         if (period != pattern_period) begin
@@ -623,7 +645,16 @@ module vesoul_calendar_tb;
       default: begin
       end
     endcase
-    drive_arm(cycle, 0, segment.duration[timer], int'(segment_arrivals % 32));
+    // a window access takes the shared phase when the pass has one and the previous access is done
+    if (timer == 1 && segment.duration[1] == 0) begin
+      if (window_allowed(cycle)) begin
+        drive_window(0, int'(history[ring(cycle - 1)].position[0]) + int'(segment_lone % 4), segment_lone % 2 == 1);
+      end else begin
+        error(cycle, "the shared window access found the previous one unfinished");
+      end
+    end else begin
+      drive_arm(cycle, 0, segment.duration[timer], int'(segment_arrivals % 32));
+    end
     segment_arrivals++;
   endfunction
 
