@@ -973,7 +973,9 @@ buffer when an arm of the next slot arrives, the arm waits behind it, and the sw
 fires nothing. The other removals give no counterexample, because one port never arms in two
 consecutive slots, every arm targets the slot after the wheel's, and an arm that arrives with the
 sweep of its slot fires at once. The buffer therefore holds only window writes and the arms behind
-them. ``make check-calendar`` covers the calendar's other mechanisms with arms of many ports.
+them. ``make check-calendar`` covers the calendar's other mechanisms with arms of many ports. The model
+leaves out the rule that an arm repeating the slot of the arm before it takes the buffer, because
+the rule applies only where an arm would give way.
 Each counterexample is a case of the bench:
 back-to-back records of one lane and of one port, and the same with one empty slot between them
 (``test=collisions``), an equalization attempt followed by a record of the same lane in the next

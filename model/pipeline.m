@@ -9,8 +9,10 @@
 -- reads next. one port never arms in two consecutive slots, and every arm targets the slot
 -- after the wheel's. arms therefore never merge or give way, no move waits behind an arm,
 -- and no slot is left empty, so MERGE, GIVE_WAY, SWAP_ON_WAIT and EMPTY_SLOT are modelled
--- but not exercised. an arm that arrives with the sweep of its slot fires at once, so only
--- window writes and the arms behind them use the buffer, and without ARM_BUFFER,
+-- but not exercised. the rule that an arm repeating the slot of the arm before it takes the
+-- buffer instead of giving way is left out, since it only applies where an arm would give
+-- way, and remembering that slot would grow the state for no reachable case. an arm that
+-- arrives with the sweep of its slot fires at once, so only window writes and the arms behind them use the buffer, and without ARM_BUFFER,
 -- SWEEP_FIRST or WINDOW_FIRST the model still finds no error.
 
 const

@@ -244,6 +244,9 @@ module vesoul_calendar_tb;
   longint   segment_moves;
   longint   segment_arrivals;
   longint   segment_lone;
+  longint   segment_windows;
+  longint   segment_phases;
+  bit       window_due;
   longint   segment_holds;
   longint   segment_empty;
   longint   pattern_period;
@@ -468,6 +471,9 @@ module vesoul_calendar_tb;
         foreach (adversary_sets[set]) begin
           add_segment(PASS_ADVERSARY, adversary_sets[set][2] == 0 ? 2 : 3, adversary_sets[set][0], adversary_sets[set][1], adversary_sets[set][2], 0, 0, 16000);
         end
+        for (int place = 0; place < 16; place += 5) begin
+          add_segment(PASS_ADVERSARY, 2, 3, 7, 0, 16, place, 16000);
+        end
         for (int offset = 0; offset < 8; offset++) begin
           add_segment(PASS_PATTERN, 2, 4, 9, 0, 0, offset, 8000);
         end
@@ -499,19 +505,20 @@ module vesoul_calendar_tb;
     string  stream;
     per_thousand = 1000.0 / real'(segment_end - segment_start);
     empty_rate = real'(segment_holds) * per_thousand;
-    record_rate = real'(segment_arrivals) * per_thousand;
+    record_rate = real'(segment_arrivals - segment_windows) * per_thousand;
     per_move = segment_moves == 0 ? 0.0 : real'(segment_holds) / real'(segment_moves);
     case (segment.pass)
       PASS_ONE_TIMER: stream = $sformatf("one timer of %0d slots", segment.duration[0]);
       PASS_LONE_ARM: stream = $sformatf("timer of %0d slots, %0d lone arms of %0d slots at arrival %0d of every %0d", segment.duration[0],
         segment_lone, segment.duration[1], segment.offset, segment.every);
-      PASS_ADVERSARY: stream = $sformatf("adversary over timers of %s slots", timer_list(segment));
+      PASS_ADVERSARY: stream = segment.every == 0 ? $sformatf("adversary over timers of %s slots", timer_list(segment)) :
+        $sformatf("adversary over timers of %s slots, %0d window accesses at phase %0d of every %0d", timer_list(segment), segment_windows, segment.offset, segment.every);
       PASS_SHARED: stream = $sformatf("timer of %0d slots, %0d %s at arrival %0d of every %0d", segment.duration[0], segment_lone,
         segment.duration[1] == 0 ? "window accesses" : $sformatf("arms of %0d slots", segment.duration[1]), segment.offset, segment.every);
       default: stream = $sformatf("a b a b a a a over timers of %s slots, locked %0d phases after the tick", timer_list(segment), segment.offset);
     endcase
     $display("calendar: %s: %0d cycles, %0d fine moves, %0d records, %0d empty phases asked (%0d left), %0.1f records and %0.1f empty phases per 1,000 cycles, %0.3f per move",
-      stream, segment_end - segment_start, segment_moves, segment_arrivals, segment_holds, segment_empty, record_rate, empty_rate, per_move);
+      stream, segment_end - segment_start, segment_moves, segment_arrivals - segment_windows, segment_holds, segment_empty, record_rate, empty_rate, per_move);
 
     // expectations
     case (segment.pass)
@@ -566,6 +573,9 @@ module vesoul_calendar_tb;
       segment_moves_start = fine_moves;
       segment_arrivals = 0;
       segment_lone = 0;
+      segment_windows = 0;
+      segment_phases = 0;
+      window_due = 1'b0;
       segment_holds = 0;
       segment_empty = 0;
       pattern_period = -1;
@@ -611,6 +621,17 @@ module vesoul_calendar_tb;
     return int'(segment_arrivals % segment.timers);
   endfunction
 
+  // the adversary's window accesses take one phase in 16, empty phases counted, as the issue stage
+  // counts an empty slot as a record for the share; one due on an empty phase goes on the next
+  function automatic void share_phase();
+    if (segment.pass == PASS_ADVERSARY && segment.every != 0) begin
+      if (segment_phases % segment.every == segment.offset) begin
+        window_due = 1'b1;
+      end
+      segment_phases++;
+    end
+  endfunction
+
   function automatic void directed_arm(longint cycle);
     int     timer;
     longint period;
@@ -623,11 +644,17 @@ module vesoul_calendar_tb;
         end
       end
       PASS_ADVERSARY: begin
-        timer = adversary_choice(cycle);
+        share_phase();
+        if (window_due) begin
+          window_due = 1'b0;
+          timer = -1;
+        end else begin
+          timer = adversary_choice(cycle);
+        end
       end
       PASS_SHARED: begin
         if (segment_arrivals % segment.every == segment.offset) begin
-          timer = 1;
+          timer = segment.duration[1] == 0 ? -1 : 1;
           segment_lone++;
         end
       end
@@ -646,9 +673,10 @@ module vesoul_calendar_tb;
       end
     endcase
     // a window access takes the shared phase when the pass has one and the previous access is done
-    if (timer == 1 && segment.duration[1] == 0) begin
+    if (timer < 0) begin
+      segment_windows++;
       if (window_allowed(cycle)) begin
-        drive_window(0, int'(history[ring(cycle - 1)].position[0]) + int'(segment_lone % 4), segment_lone % 2 == 1);
+        drive_window(0, int'(history[ring(cycle - 1)].position[0]) + int'(segment_windows % 4), segment_windows % 2 == 1);
       end else begin
         error(cycle, "the shared window access found the previous one unfinished");
       end
@@ -692,6 +720,7 @@ module vesoul_calendar_tb;
     if (empty) begin
       if (segment_running) begin
         segment_empty++;
+        share_phase();
       end
 
       // the shared phase, or a further PORT_CTRL action, goes ahead of the empty one
