@@ -1036,13 +1036,15 @@ wait for it.
 
 A slot is left empty only when a move of a wheel waits behind an arm. While arms arrive in every
 slot, the calendar holds back the arm that a move displaces, together with later arms of the same
-slot, and writes them when an arm of that slot arrives again, when a slot brings the wheel no
-request, or fires them when the wheel reaches their slot. A move waits when such an arm is held and
-the request that arrives with the move is a window access or an arm of another slot. It then asks
-once for an empty slot. Arms of one timer in every slot, as when all ports train at once, leave no
-slot empty. The empty slot takes the place of a record, or of a timeout or register request
-outside their one slot in 16, and counts as a record for that share. It never takes that slot or a
-further action of a ``PORT_CTRL`` write.
+slot. It writes them when an arm of that slot arrives again, when a slot brings the wheel no
+request, or when an arm arrives whose slot is that of the arm just before it. That arm then takes
+their place. It fires them when the wheel reaches their slot. A move waits when such an arm is held
+and the request that arrives with the move is a window access or an arm of another slot. It then
+asks once for an empty slot. Arms of one timer in every slot, as when all ports train at once,
+leave no slot empty, also while timeouts or register requests take one slot in 16. The empty slot
+takes the place of a record, or of a timeout or register request outside their one slot in 16, and
+counts as a record for that share. It never takes that slot or a further action of a ``PORT_CTRL``
+write.
 
 An eligible timeout therefore waits for at most 31 timeouts of other ports, and between two
 timeouts there are at most 37 slots (15 records, a register request and its five further
@@ -1054,7 +1056,8 @@ every 1,000 core cycles. With timeouts or register accesses waiting, at least 15
 take records. Both figures fall short in one case, which misses the specification's target of 495
 records per 1,000 cycles. When every record arms a fine-wheel timer and arms of two or more timers
 alternate for longer than a tick, every move waits and one slot per move is left empty. That gives
-437.6 records per 1,000 core cycles at worst at a ``FINE_TICK`` of 16. A receive FIFO read leads to
+437.6 records per 1,000 core cycles at worst at a ``FINE_TICK`` of 16, and 406.3 while timeouts or
+register requests wait. A receive FIFO read leads to
 the transmit FIFO write of the command that the record causes within 12 core cycles when nothing
 contends, and ``LATENCY_MAX`` records the largest such figure.
 
