@@ -72,6 +72,12 @@ files = ["tests/bench/vesoul_arm_run_tb.sv"]
 inc = ["tests/bench"]
 timescale = "1ns/1ps"
 
+[[extra_bench]]
+top = "vesoul_timeout_run_tb"
+files = ["tests/bench/vesoul_timeout_run_tb.sv"]
+inc = ["tests/bench"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
