@@ -26,6 +26,7 @@ module vesoul_calendar_tb;
   localparam int PASS_ADVERSARY = 2;
   localparam int PASS_PATTERN = 3;
   localparam int PASS_SHARED = 4;
+  localparam int PASS_MIXED = 5;
   localparam longint SEGMENT_GAP = 64;
 
   int unsigned seed = 1;
@@ -231,6 +232,7 @@ module vesoul_calendar_tb;
     int     every;
     int     offset;
     longint cycles;
+    string  shape;
   } segment_t;
 
   segment_t segments [$];
@@ -246,6 +248,8 @@ module vesoul_calendar_tb;
   longint   segment_lone;
   longint   segment_windows;
   longint   segment_phases;
+  longint   segment_records;
+  longint   record_cycles [$];
   bit       window_due;
   longint   segment_holds;
   longint   segment_empty;
@@ -446,6 +450,7 @@ module vesoul_calendar_tb;
     int lone_pairs [4][2] = '{'{17, 5}, '{4, 40}, '{100, 2}, '{3, 255}};
     int lone_places [6][2] = '{'{3, 0}, '{5, 2}, '{8, 0}, '{8, 3}, '{8, 6}, '{13, 7}};
     int adversary_sets [6][3] = '{'{3, 7, 0}, '{5, 6, 0}, '{2, 200, 0}, '{4, 9, 0}, '{3, 7, 40}, '{2, 3, 4}};
+    string mixed_shapes [3] = '{"aabab", "aabb", "ab"};
     int shared_pairs [6][2] = '{'{200, 2}, '{200, 3}, '{17, 3}, '{100, 40}, '{200, 0}, '{3, 0}};
     case (directed)
       "one_timer": begin
@@ -477,6 +482,14 @@ module vesoul_calendar_tb;
         for (int offset = 0; offset < 8; offset++) begin
           add_segment(PASS_PATTERN, 2, 4, 9, 0, 0, offset, 8000);
         end
+        foreach (mixed_shapes[shape]) begin
+          add_segment(PASS_MIXED, 2, 3, 9, 0, 0, 0, 16000);
+          segments[$].shape = mixed_shapes[shape];
+          for (int place = 0; place < 16; place += 5) begin
+            add_segment(PASS_MIXED, 2, 3, 9, 0, 16, place, 16000);
+            segments[$].shape = mixed_shapes[shape];
+          end
+        end
       end
       default: begin
         $fatal(1, "unknown directed pass %s", directed);
@@ -503,22 +516,41 @@ module vesoul_calendar_tb;
     real    record_rate;
     real    per_move;
     string  stream;
+    int     fewest;
+    int     last;
     per_thousand = 1000.0 / real'(segment_end - segment_start);
     empty_rate = real'(segment_holds) * per_thousand;
     record_rate = real'(segment_arrivals - segment_windows) * per_thousand;
     per_move = segment_moves == 0 ? 0.0 : real'(segment_holds) / real'(segment_moves);
+
+    // fewest records in a window of 1,000 cycles that starts at a record
+    fewest = 1000;
+    last = 0;
+    foreach (record_cycles[first]) begin
+      if (record_cycles[first] + 1000 > segment_end) begin
+        break;
+      end
+      while (last < record_cycles.size() && record_cycles[last] < record_cycles[first] + 1000) begin
+        last++;
+      end
+      if (last - first < fewest) begin
+        fewest = last - first;
+      end
+    end
     case (segment.pass)
       PASS_ONE_TIMER: stream = $sformatf("one timer of %0d slots", segment.duration[0]);
       PASS_LONE_ARM: stream = $sformatf("timer of %0d slots, %0d lone arms of %0d slots at arrival %0d of every %0d", segment.duration[0],
         segment_lone, segment.duration[1], segment.offset, segment.every);
       PASS_ADVERSARY: stream = segment.every == 0 ? $sformatf("adversary over timers of %s slots", timer_list(segment)) :
         $sformatf("adversary over timers of %s slots, %0d window accesses at phase %0d of every %0d", timer_list(segment), segment_windows, segment.offset, segment.every);
+      PASS_MIXED: stream = segment.every == 0 ? $sformatf("%s over timers of %s slots", segment.shape, timer_list(segment)) :
+        $sformatf("%s over timers of %s slots, %0d window accesses at phase %0d of every %0d", segment.shape, timer_list(segment), segment_windows, segment.offset, segment.every);
       PASS_SHARED: stream = $sformatf("timer of %0d slots, %0d %s at arrival %0d of every %0d", segment.duration[0], segment_lone,
         segment.duration[1] == 0 ? "window accesses" : $sformatf("arms of %0d slots", segment.duration[1]), segment.offset, segment.every);
       default: stream = $sformatf("a b a b a a a over timers of %s slots, locked %0d phases after the tick", timer_list(segment), segment.offset);
     endcase
-    $display("calendar: %s: %0d cycles, %0d fine moves, %0d records, %0d empty phases asked (%0d left), %0.1f records and %0.1f empty phases per 1,000 cycles, %0.3f per move",
-      stream, segment_end - segment_start, segment_moves, segment_arrivals - segment_windows, segment_holds, segment_empty, record_rate, empty_rate, per_move);
+    $display("calendar: %s: %0d cycles, %0d fine moves, %0d records, %0d empty phases asked (%0d left), %0.1f records and %0.1f empty phases per 1,000 cycles, %0.3f per move, fewest records in 1,000 cycles %0d",
+      stream, segment_end - segment_start, segment_moves, segment_arrivals - segment_windows, segment_holds, segment_empty, record_rate, empty_rate, per_move, fewest);
 
     // expectations
     case (segment.pass)
@@ -575,6 +607,8 @@ module vesoul_calendar_tb;
       segment_lone = 0;
       segment_windows = 0;
       segment_phases = 0;
+      segment_records = 0;
+      record_cycles.delete();
       window_due = 1'b0;
       segment_holds = 0;
       segment_empty = 0;
@@ -624,7 +658,7 @@ module vesoul_calendar_tb;
   // the adversary's window accesses take one phase in 16, empty phases counted, as the issue stage
   // counts an empty slot as a record for the share; one due on an empty phase goes on the next
   function automatic void share_phase();
-    if (segment.pass == PASS_ADVERSARY && segment.every != 0) begin
+    if ((segment.pass == PASS_ADVERSARY || segment.pass == PASS_MIXED) && segment.every != 0) begin
       if (segment_phases % segment.every == segment.offset) begin
         window_due = 1'b1;
       end
@@ -650,6 +684,16 @@ module vesoul_calendar_tb;
           timer = -1;
         end else begin
           timer = adversary_choice(cycle);
+        end
+      end
+      PASS_MIXED: begin
+        share_phase();
+        if (window_due) begin
+          window_due = 1'b0;
+          timer = -1;
+        end else begin
+          timer = segment.shape[int'(segment_records % segment.shape.len())] == "a" ? 0 : 1;
+          segment_records++;
         end
       end
       PASS_SHARED: begin
@@ -682,6 +726,7 @@ module vesoul_calendar_tb;
       end
     end else begin
       drive_arm(cycle, 0, segment.duration[timer], int'(segment_arrivals % 32));
+      record_cycles.push_back(cycle);
     end
     segment_arrivals++;
   endfunction
