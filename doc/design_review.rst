@@ -13,7 +13,9 @@ follow. The two changes of release 1.3, the synchronized assertion of the link a
 the issue slot left empty for a waiting sweep, were read twice on the same terms, on the
 requirements, the plan and Vesoul-LTSSM interface, and their thirteen cases follow. The calendar
 arbiter of release 1.4, which merges arms and fires buffered arms with their slot, was read on the
-requirements and the plan alone, and its five cases are the last rows. Each fix below is part of
+requirements and the plan alone, and its five cases follow. The rule of release 1.5 by which an arm
+that repeats the slot of the arm before it takes the buffer was read on the same terms, and its
+four cases are the last rows. Each fix below is part of
 Vesoul-LTSSM plan and, where it is seen at the ports, of Vesoul-LTSSM interface.
 
 .. list-table::
@@ -239,7 +241,7 @@ Vesoul-LTSSM plan and, where it is seen at the ports, of Vesoul-LTSSM interface.
    * - The plan's record rate without timeouts or CSR traffic ignores slots left empty for a waiting sweep.
      - minor
      - The calendar of release 1.4 merges arms of one slot, so runs of arms of one timer leave no slot empty. The plan's Budgets give the remaining case, arms of several timers alternating in every slot, as a miss of the limit.
-     - ``tests/bench/vesoul_arm_run_tb.sv`` (500 records per 1,000 cycles under 64 arming records), ``make check-calendar`` (437.6 at worst)
+     - ``tests/bench/vesoul_arm_run_tb.sv`` (500 records per 1,000 cycles under 64 arming records), ``make check-calendar`` (437 records in the worst window of 1,000 cycles)
    * - The wheel's position during a late move and the bound on the move are not given at one reference.
      - minor
      - Vesoul-LTSSM interface (Timers): a move starts at most 14 core cycles after its tick, and until then arms and window accesses find the previous slot.
@@ -276,3 +278,19 @@ Vesoul-LTSSM plan and, where it is seen at the ports, of Vesoul-LTSSM interface.
      - minor
      - ``model/pipeline.m`` follows the new arbiter, and the plan's model table lists what it leaves out.
      - ``make model``
+   * - One slot left empty per move at a ``FINE_TICK`` of 16 is 62.5 per 1,000 cycles, and a window of 1,000 cycles can hold 63 of them, so it holds 437 records, or 405 with 32 shared slots. The plan gave 437.6 and 406.3 as the worst figures.
+     - minor
+     - The plan and Vesoul-LTSSM interface give the worst window, 437 and 405, and name 437.5 and 406.3 as the long-stream figures.
+     - ``make check-calendar`` (fewest records in any window of 1,000 cycles: 437 with arms of two timers in turn, 405 with a window access in one phase of 16)
+   * - Arms of two timers as a a b a b leave one slot empty every second move with no timeout waiting, and a a b b, which alone loses nothing, loses one slot every second move once the shared slot breaks the pairs (436 records in 1,000 cycles). The plan stated the miss only for timers alternating in every slot.
+     - minor
+     - The plan and Vesoul-LTSSM interface state the miss for any run in which every record arms a fine-wheel timer and the arms belong to two or more timers, with at most one empty slot per move. Runs of one timer lose nothing, with or without the shared slot.
+     - ``make check-calendar`` (a a b a b, a a b b and a b alone and with a window access in one phase of 16; the release 1.4 calendar gives the same or fewer records in each)
+   * - The hold-buffer goal of release 1.2 (2.5%) is below the plan's estimate of 5 to 6% for the macro inputs alone.
+     - minor
+     - None. The estimate was made before layout. With the macro clock pins on the register tree's leaves, release 1.1's hold accounting found 0.1 um2 of hold buffers on macro paths and 4.42% in all, and releases 1.2 to 1.4 met the goal.
+     - the hold accounting of each release, sign-off's ``goals``
+   * - The arm-run bench sends 64 arming records, which take 128 cycles, so no window of 1,000 cycles is made of arming records alone.
+     - minor
+     - None. The windows hold the run among some 1,400 records that arm nothing, and a slot lost during the run lowers every window that holds it (491 on release 1.3). The rate over a long stream of arms comes from ``make check-calendar``.
+     - ``tests/bench/vesoul_arm_run_tb.sv``, ``tests/bench/vesoul_timeout_run_tb.sv`` (465 on the release 1.4 calendar)

@@ -1054,12 +1054,11 @@ within 2,400 core cycles, not counting cycles in which the transmit FIFO has no 
 With the receive FIFO never empty and no timeout or register traffic, 500 records are evaluated in
 every 1,000 core cycles. With timeouts or register accesses waiting, at least 15 of every 16 slots
 take records. Both figures fall short in one case, which misses the specification's target of 495
-records per 1,000 cycles. When every record arms a fine-wheel timer and arms of two or more timers
-alternate for longer than a tick, every move waits and one slot per move is left empty. That gives
-437.6 records per 1,000 core cycles at worst at a ``FINE_TICK`` of 16, and 406.3 while timeouts or
-register requests wait. A receive FIFO read leads to
-the transmit FIFO write of the command that the record causes within 12 core cycles when nothing
-contends, and ``LATENCY_MAX`` records the largest such figure.
+records per 1,000 cycles. When every record arms a fine-wheel timer and the arms belong to two or
+more timers, moves can wait, and each can leave one slot empty. At a ``FINE_TICK`` of 16 a window
+of 1,000 core cycles then holds at least 437 records, or 405 while timeouts or register requests
+wait. A receive FIFO read leads to the transmit FIFO write of the command that the record causes
+within 12 core cycles when nothing contends, and ``LATENCY_MAX`` records the largest such figure.
 
 Collisions
 ~~~~~~~~~~

@@ -249,14 +249,14 @@ are written with one job. A buffered arm gives way to an arriving arm of another
 can still meet an arm of its own slot, and it is written when an issue slot brings the wheel no
 request. It does not give way when the arrival repeats the slot of the arm that arrived before it.
 The buffered arm is then written, and the arrival takes its place, because a run of arms of that
-slot is under way and merges in the buffer. The arm of a timeout, a ``PORT_CTRL`` action or a
-window access that meets a move in such a run is therefore written within a few slots, and the
-buffer is empty again before the next move. A buffered window access is served in the next job and the arrival takes its place, and an
-arriving window access is buffered while a buffered arm is written. Window accesses and arms of one
-slot therefore reach the macro in issue order. An arm takes the wheel position two cycles before it
-reaches the calendar, so the arms that arrive with a move and one job later still carry the slot of
-the previous position. Arms of one timer that arrive together, as when ports train together,
-therefore make up the displaced job with the next arm.
+slot is under way and merges in the buffer. An arm of a timeout or a ``PORT_CTRL`` action, or a
+window access, that meets a move in such a run is therefore written within a few slots, and the
+buffer is empty again before the next move. A buffered window access is served in the next job and
+the arrival takes its place, and an arriving window access is buffered while a buffered arm is
+written. Window accesses and arms of one slot therefore reach the macro in issue order. An arm
+takes the wheel position two cycles before it reaches the calendar, so the arms that arrive with a
+move and one job later still carry the slot of the previous position. Arms of one timer that arrive
+together, as when ports train together, therefore make up the displaced job with the next arm.
 
 The sweep goes first unless a window access waits in the buffer. A buffered arm of the slot that
 the sweep reads is fired with that slot and not written, so no arm is written after the sweep has
@@ -266,18 +266,17 @@ Otherwise the sweep waits. It then asks the issue stage once for an empty slot, 
 buffered arm is written and the arrival takes its place. A run of arms of one timer merges behind
 it, and the sweep starts before the empty slot arrives. A slot is therefore left empty only when an
 arm is held at a move and the request that arrives with the move is a window access or an arm of
-another slot, and at most once per move of a wheel. In a run of arms of one timer no arm is held at
-a move, even with a timeout or register request in one slot of 16. An arm whose slot the wheel has reached by the
+another slot, and at most once per move of a wheel. An arm whose slot the wheel has reached by the
 time the arm arrives is not written, and fires at once with the identifier that the arm recorded.
 
 One entry cannot absorb every stream. The arm displaced by a move can merge only with the arm that
 arrives one job later, because every arm after that carries the next position. When arms of two or
-more timers alternate in every slot, as when two groups of ports in different states receive their
-records interleaved, that arm is of another timer, the displaced arm stays in the buffer, and every
-move waits. One slot per move is then left empty, which misses the limit of 495 and the floor of 15
-of 16 slots (see Budgets). A
-buffer that held every slot that the seven timers can reach around a move would need about 14
-entries of 41 bits on each wheel, which the area goal does not allow.
+more timers are mixed in every slot, as when two groups of ports in different states receive their
+records interleaved, that arm is often of another timer, the displaced arm stays in the buffer, and
+the next move waits. Up to one slot per move is then left empty, which misses the limit of 495 and
+the floor of 15 of 16 slots (see Budgets). A buffer that held every slot that the seven timers can
+reach around a move would need about 14 entries of 41 bits on each wheel, which the area goal does
+not allow.
 
 A move normally starts one or two cycles after its tick, or four when a window access waits. A move
 that waits behind an arm starts at most 14 cycles after its tick. The calendar registers its
@@ -826,12 +825,14 @@ traffic, each slot takes a record, unless it is left empty for a move that waits
 Runs of arms of one timer, such as 32 ports training at once, leave no slot empty, also while
 timeouts or CSR accesses take one slot in 16. The limit of 495 leaves five slots per 1,000 cycles
 for ordinary timeouts and CSR accesses. While they wait, records still get 15 of 16 slots, which is
-468 records per 1,000 cycles at worst. Both figures are missed in one case. Records that all arm
-timers, with arms of two or more timers alternating for longer than a tick, leave one slot per
-move empty. That gives 437.6 records per 1,000 cycles at a ``FINE_TICK`` of 16 at worst, and
-406.3 while timeouts or CSR accesses wait, measured by ``make check-calendar``. The aggregator
-can offer one record per ``clk_pcs`` cycle (500 M/s) against 450 M/s evaluated. Under saturation
-the receive FIFO stays full and the credits hold the aggregator back.
+468 records per 1,000 cycles at worst. Both figures are missed in one case, when every record arms
+a fine-wheel timer and the arms belong to two or more timers. Moves then wait, and each can leave
+one slot empty. At a ``FINE_TICK`` of 16 the worst window of 1,000 cycles holds 437 records, or 405
+while timeouts or CSR accesses wait (437.5 and 406.3 over a long stream, measured by ``make
+check-calendar`` with arms of two timers in turn). Arms of two timers in pairs (a a b b) leave no
+slot empty alone, but one slot every second move once the shared slot breaks the pairs. The
+aggregator can offer one record per ``clk_pcs`` cycle (500 M/s) against 450 M/s evaluated. Under
+saturation the receive FIFO stays full and the credits hold the aggregator back.
 
 The latency adds up stage by stage: one cycle in the receive FIFO data register, one in the parser,
 at most one waiting for an even cycle, seven from E0 to E6 and one in the generator, 11 cycles in
