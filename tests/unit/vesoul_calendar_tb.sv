@@ -8,6 +8,10 @@ module vesoul_calendar_tb;
   localparam int WINDOW_GAP = 7;
   localparam int ERROR_PRINTS = 20;
 
+  // one empty phase per move at a fine tick of 16, and one phase in 16 for a window access
+  localparam int WINDOW_RECORDS_MIN = 437;
+  localparam int SHARED_WINDOW_RECORDS_MIN = 405;
+
   localparam int MODE_QUIET = 0;
   localparam int MODE_MIXED = 1;
   localparam int MODE_DISTINCT = 2;
@@ -570,6 +574,9 @@ module vesoul_calendar_tb;
         end
       end
       default: begin
+        if (segment.pass != PASS_PATTERN && fewest < (segment.every == 0 ? WINDOW_RECORDS_MIN : SHARED_WINDOW_RECORDS_MIN)) begin
+          error(segment_end, $sformatf("%s left %0d records in a window of 1,000 cycles, below the stated worst", stream, fewest));
+        end
         if (empty_rate > worst_empty) begin
           worst_empty = empty_rate;
           worst_per_move = per_move;
