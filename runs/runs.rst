@@ -253,6 +253,16 @@ before the clock tree.
      - 0
      - 38,351 logic cells
      - 5,913
+   * - `release-1-5`_ release run (``make signoff`` from a clean clone, 12 threads)
+     - ``8cf7b07``, advanced to ``729e24a`` during the run
+     - closure; hold buffers 2.66%, above the goal of 2.5%, so not signed off
+     - +8.5 (``clk_core``, closure on the extraction)
+     - 0
+     - +0.3 (FF, closure)
+     - 0
+     - 0
+     - 38,863 logic cells
+     - 5,987
 
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
@@ -267,3 +277,4 @@ before the clock tree.
 .. _release-1-2: release_1_2.rst
 .. _release-1-3: release_1_3.rst
 .. _release-1-4: release_1_4.rst
+.. _release-1-5: release_1_5.rst

@@ -1,0 +1,163 @@
+Release 1.5
+===========
+
+Release 1.5 changes one rule of the timer calendar's arbiter, so that a run of arms of one timer
+loses no issue slot while timeouts or register requests take one slot in 16. It is a new
+implementation on the release 1.4 flow, outline, pins and pin order.
+
+Cause and fix
+-------------
+
+On release 1.4, a timeout's arm that arrived with a move of the fine wheel was held in the
+calendar's buffer. The arms of the run that followed were of another slot, and the held arm gave
+way to each of them, so it was still held at the next move. There the arriving arm of the run
+neither merged with it nor fell on the current or next slot, the move waited, and the issue stage
+left a slot empty. Now the calendar remembers the slot of the last arm of each wheel. An arriving
+arm that repeats that slot takes the buffer, and the held arm is written in its place. The run
+then merges in the buffer, which is empty again before the next move (``8cf7b07``).
+``rtl/vesoul_issue.sv`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - release 1.4 (``c48c366``)
+     - release 1.5
+   * - ``tests/bench/vesoul_timeout_run_tb.sv``, 48 arms of ``T_REC`` among 2,000 records while timeouts wait, shared slot moved by 0 to 15 slots, fewest records in 1,000 cycles
+     - 465 at moves 2, 3 and 11 (fail), 467 at move 10
+     - 468 at every move
+   * - ``make check-calendar``, shared pass (a run of one timer with an arm of another timer or a window access at one arrival in 16, 96 segments)
+     - 1 or 2 empty phases in 18 segments (fail)
+     - none
+   * - the same, a b a b a a a locked to the tick, eight phases
+     - one empty phase in two moves at four phases, one per move at one
+     - one empty phase in 500 moves at one phase
+   * - the same, two timers in turn, fewest records in 1,000 cycles, alone and with a window access in one phase of 16
+     - 437 and 405
+     - 437 and 405
+   * - ``tests/bench/vesoul_arm_run_tb.sv``, fewest records in 1,000 cycles
+     - 500, 480 beside window reads
+     - 500, 480 beside window reads
+   * - the locked bench, ``bench_records_per_kcycle`` and ``bench_rx_to_tx_cycles``
+     - 497, 9
+     - 497, 9
+
+The timeout-run bench moves the shared slot against the tick by ``PORT_CTRL`` writes whose actions
+change nothing in ``DETECT`` or ``POLL_ACTIVE`` and take one slot each, because the start of the
+timeouts alone always put the shared slot on the same few phases. It fails without its timeouts
+(501 records in a window and no state change of ports 24 to 31). The shared pass of ``make
+check-calendar`` fails on the release 1.4 calendar, and its adversary and mixed streams fail on a
+scratch calendar that asks for an empty slot in every waiting phase (373 records in a window).
+
+A reading of the changed plan on the requirements and the plan alone found no fault in the rule,
+and four minor cases, now the last rows of the design review table. Two of them changed the
+documents: the worst window of 1,000 cycles with arms of two timers is 437 records, or 405 while
+requests wait, and the miss covers every run whose arms belong to two or more timers, since a a b a
+b loses one slot every second move alone and a a b b does once the shared slot breaks its pairs.
+
+Function checks
+---------------
+
+``signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,coverage,mutants`` at
+``729e24a``, with the timeout-run bench among the extra benches:
+
+::
+
+    PASS  bench        18 of 18 items passed, 150 s
+    PASS  coverage     3 of 3 items passed, 181 s
+    PASS  mutants      2 of 2 items passed, 377 s
+            note: survivor 5 (all): rtl/vesoul_calendar.sv:122: u_core.u_calendar.request[43] stuck at 0
+            in 'request.slot == due_slot', in the logic of u_core.u_calendar.g_wheel[1].arrival_placed
+
+Lines were 99.4% and branches 98.8% (release 1.4: 98.7%), and mutants 28 of 30 and 20 of 20.
+``make model`` gave no error at ``90a62de``:
+``pipeline.m`` 3,475,464 states in 139 s and ``ts_exchange_strict`` 1,840,236 states in 157 s.
+The pipeline model leaves the new rule out, since it applies only where an arm gives way, which
+the model's size never reaches.
+
+Release run
+-----------
+
+``make signoff THREADS=12`` ran from a clean clone of ``8cf7b07`` beside the locked files. During
+the run the clone was advanced to ``729e24a``, which changed only benches, the calendar check,
+documents and ``signoff/pending``. No input of a flow stage changed.
+
+.. code-block:: text
+
+   stage                     time      clk_core setup   hold (worst)    hold buffers
+   placement                   96 s        +3.4 ps
+   clock tree                 433 s       +17.9 ps         -44.2 ps          0
+   global route             1,170 s       +17.9 ps         -14.9 ps      1,714 (2.91%)
+   detailed route           4,330 s        0 violations
+   recovery                                 +5.1 ps      FF -0.6 ps       1,555 (2.65%)
+   ECO, functional                         73 cells changed, 52 nets
+   ECO route                9,253 s        three attempts stopped on DRT-1231, then every net
+   closure                                  +8.5 ps      FF +0.3 ps       1,559 (2.66%)
+
+The recovery downsized 593 cells (327 by threshold voltage only) and removed 159 hold buffers
+(16.2 um2), and put none back for the shift mode. Cell area fell from 6,013.3 to 5,984.7 um2.
+The three incremental ECO route attempts (958, 1,288 and 2,380 s) each stopped on a pin without
+an access point, each time another one, as in releases 1.3 and 1.4:
+
+::
+
+    [ERROR DRT-1231] Pin u_core.operation\[55\]$_SDFF_PP0_/SE does not have access point
+    [ERROR DRT-1231] Pin u_core.u_evaluator.lane_current\[19\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_core.record_fom\[7\]$_DFFE_PP_/D does not have access point
+
+The route of every net in a session of its own then ended with 0 violations (39,284 nets,
+4,627 s). The closure pass changed two cells.
+
+Hold buffers
+------------
+
+Global route inserted 1,465 hold buffers in the functional mode and 249 in the shift mode,
+against 1,096 and 316 in release 1.4, and the recovery could remove only 159 of them. The
+accounting by class on the recovered layout shows where they went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.5, buffers (um2)
+     - release 1.4, buffers (um2)
+   * - macros
+     - 272 (27.8)
+     - 35 (3.6)
+   * - scan
+     - 59 (6.0)
+     - 46 (4.7)
+   * - ports
+     - 197 (20.1)
+     - 213 (21.7)
+   * - other
+     - 1,027 (104.8)
+     - 876 (89.4)
+
+Of the macro class, 183 buffers drive ``wd_in`` of the lane context macro. The clock tree stage
+hung that macro's clock pin on the feed of a leaf 49.4 um away, against 8.6 um in release 1.4,
+and estimated the pin 22.5 ps after the mean of the registers that drive it, inside its window of
+30 ps. On the extraction at FF the pin's buffer alone took 73.6 ps, because it stood at the pin at
+the end of a 49 um branch of a shared leaf feed:
+
+::
+
+    138.6 ^ clkbuf_3_4_0_core_clk_regs/Y (BUFx8_ASAP7_75t_SL)
+     73.6  212.2 ^ macro_clock_buffer_3/Y (BUFx12f_ASAP7_75t_SL)
+      3.4  215.6 ^ u_core.u_ram_lane.u_ram/clk (fakeram7_64x256)
+
+The registers that drive ``wd_in`` are clocked at about 160 ps there, so the macro's clock came
+about 55 ps after them. Two changes of the clock tree stage were tried on the placed database of
+this run. A cost of 1 ps per um of distance, instead of 0.4, and a window of 15 ps chose the same
+leaf. The buffer placed beside the leaf buffer, driving the line to the pin, was estimated at 53.1
+ps after the drivers. Neither was taken. A leaf of the right arrival within about 20 um, or a
+second buffer on the line, is the next thing to try. Each needs a new implementation run.
+
+Sign-off
+--------
+
+After the closure pass the flow counts 1,559 hold buffers, 2.66% of the cell area, above the
+release 1.2 goal of 2.5% that the project's hold accounting (``make check-hold``) holds the
+layout to, so this run cannot sign release 1.5 off whatever sign-off gives. The run had finished the closure pass
+and was routing its two changed nets when this record was written, so sign-off and the own checks
+are not recorded here.

@@ -10,18 +10,16 @@ handed to the switch top as a hard macro.
 
 ![routed layout of release 1.4, 194.5 x 98.8 um, with the 35 spare-cell clusters marked in magenta](runs/release_1_4_layout.png)
 
-Release 1.4 is signed off at commit `834cb64`. Its timer calendar no longer takes a record slot
-for a move of the fine wheel while arms of one timer arrive in every slot: arms of one slot merge
-in the calendar's buffer, a buffered arm of the slot that a move reads fires with the move, and an
-empty issue slot is asked for only when a move meets a buffered arm and an arm of another slot.
-It is a new implementation on the release 1.3 flow, outline, pins and pin order, with one flow
-change: the clock tree stage clusters clock gates at most 10 to a leaf, because the tree builder
-stopped on an index assertion with 15 gates in groups of 16. The release run was `make signoff`
-from a clean clone beside the locked files at 14 threads, started at `b194122` and advanced to
-`834cb64` before sign-off (benches, checks and documents only). It ended SIGNOFF PASS with 29
-checks, lock among them, and every own check passed. Then `signoff run
-signoff/vesoul_ltssm.toml --release` in that clone ended SIGNOFF PASS with 30 checks (runs,
-release 1.4). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate
+Release 1.4 is signed off at commit `834cb64`, and the table below gives its figures. The RTL
+here is release 1.5's, which changes one rule of the timer calendar: an arm whose slot repeats
+that of the arm before it takes the calendar's buffer, so that a run of arms of one timer loses no
+issue slot while timeouts or register requests take one slot in 16 (468 records in every 1,000
+cycles, against 465 on release 1.4). Release 1.5 is not signed off. Its release run, `make
+signoff THREADS=12` from a clean clone of `8cf7b07` beside the locked files, routed with 0
+violations, but left 1,559 hold buffers, 2.66% of the cell area, above the goal of 2.5%. The clock
+tree stage hung the lane context macro's clock pin on a leaf feed 49 um away, the pin arrived about
+55 ps after the registers that drive it at FF, and 183 hold buffers stand on its data inputs (runs,
+release 1.5). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate
 and are estimates.
 
 | target | limit or goal | release 1.4 | release 1.3 | run |
@@ -40,26 +38,30 @@ and are estimates.
 | spare cells | 1% of cells, 2% of area, 20 um | 560 listed (490 gates, 70 flops), the clusters of release 1.3 | 490 gates (1.39%), 57.7 um2 (1.06%), 19.4 um | [release 1.4](runs/release_1_4.rst) |
 | throughput, latency (workload) | 495 records per 1,000 cycles, 12 cycles | 497, 9 | 497, 9 | [release 1.4](runs/release_1_4.rst) |
 | throughput under a run of 64 arming records | 495 records per 1,000 cycles | 500 | 491 | [release 1.4](runs/release_1_4.rst) |
-| throughput with arms of alternating timers in every slot | 495 records per 1,000 cycles | 437.6, missed | not measured | [release 1.4](runs/release_1_4.rst) |
+| throughput while timeouts wait during a run of arms of one timer | 15 of 16 slots, 468 records per 1,000 cycles | 465, missed; 468 with the RTL of release 1.5 | not measured | [release 1.5](runs/release_1_5.rst) |
+| throughput with arms of two or more timers in every slot | 495 records per 1,000 cycles, 468 while requests wait | 437 and 405, missed (the same with the RTL of release 1.5) | not measured | [release 1.5](runs/release_1_5.rst) |
 | mutants, coverage | 85% and 70%, 90% | pass (28 of 30, 20 of 20), 99.4% of lines, 98.7% of branches | pass, 99.5% of branches | [release 1.4](runs/release_1_4.rst) |
 | die area | at most 19,222 um2 | 19,221.3 um2 | the same | [release 1.4](runs/release_1_4.rst) |
 
-The target of 495 records per 1,000 cycles is missed in one case: when every record arms a
-fine-wheel timer and arms of two or more timers alternate for longer than a tick, one issue slot
-per move is left empty, 437.6 records per 1,000 cycles at a `FINE_TICK` of 16 at worst (`make
+The target of 495 records per 1,000 cycles, and the floor of 15 of 16 slots while timeouts or
+register requests wait, are missed in one case: when every record arms a fine-wheel timer and the
+arms belong to two or more timers, up to one issue slot per move is left empty. At a `FINE_TICK`
+of 16 a window of 1,000 cycles then holds at least 437 records, or 405 while requests wait (`make
 check-calendar`). One buffer entry cannot absorb such a stream, and a buffer for every slot that
 the timers reach would exceed the area goal. Release 1.4's margin rests on +14.5 ps of setup at
-SS and +2.8 ps of hold at FF. Still open, each in `signoff/pending`: the record rate with
-alternating timers, the reach of the calendar and wheel benches, mutants 5 and 28, the register
-that the tree builder can hang on a trunk net (mended after routing, none in this run), the
-weaknesses of the release 1.3 benches, the CI gate on unconstrained endpoints, which reads the
-global placement before the spares exist, and the items of releases 1.0 and 1.1.
+SS and +2.8 ps of hold at FF. Still open, each in `signoff/pending`: the sign-off of release 1.5
+(hold buffers above the goal, from the lane context macro's clock pin), the record rate with
+timers mixed, the reach of the calendar and wheel benches, mutants 5 and 28, the register that the
+tree builder can hang on a trunk net (mended after routing), the weaknesses of the release 1.3
+benches, the CI gate on unconstrained endpoints, which reads the global placement before the
+spares exist, and the items of releases 1.0 and 1.1.
 
 Releases
 --------
 
 | release | commit | what it is | rebuild and judge |
 |---|---|---|---|
+| 1.5 | `8cf7b07` | the calendar's repeated-slot rule; not signed off, hold buffers 2.66% against the goal of 2.5% | `make signoff THREADS=12` in a clone beside the locked files |
 | 1.4 | `834cb64` | new implementation with the calendar arbiter that merges arms, clock gates clustered 10 to a leaf | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.3 | `404f16f` | new implementation of the repaired RTL (reset assertion, fine wheel, AXI ready), clock pin ECO | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.2 | `72e779c` | new implementation of the RTL of record, power and area recovery, spare cells | `make signoff` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
@@ -70,7 +72,7 @@ The locked testbench is release 1.1's, so the lock check of releases 1.0 and 1.1
 beside the locked files. Their commands therefore run in a clone where no locked files lie beside
 it, for example `git clone . /tmp/vesoul-1.0 && cd /tmp/vesoul-1.0 && git checkout 8b366fa &&
 make signoff`, and their sign-off then lists lock as not applicable. The commands of releases 1.2 to
-1.4 run in a clone beside them, so that lock compares `tb/` with the locked bench.
+1.5 run in a clone beside them, so that lock compares `tb/` with the locked bench.
 
 Release 1.0 signed off at 27 checks with +14.4 ps of setup slack at SS and +6.2 ps of hold slack
 at FF, release 1.1 at 28 checks with +7.9 ps and +6.2 ps, and release 1.2 at 29 checks (30 with
@@ -111,7 +113,8 @@ Test command
 
 It runs `signoff run signoff/vesoul_ltssm.toml --only lock,design,bench,coverage,mutants` (with
 the extra benches of the gated reset, AXI ready through a core reset, short reset pulses, the
-timer wheel under arming load and the record rate under a run of arms), the flow through
+timer wheel under arming load, the record rate under a run of arms and the record rate while
+timeouts wait during a run of arms), the flow through
 placement with its gate on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, `signoff run --early` on the placed database, the project's floorplan and
 scan check and the spare-cell distance bound, with their bad-input cases, the reset race check
@@ -145,7 +148,7 @@ Note that `make eco` is the release's own repair of its routed layout, not a fun
 RTL freeze
 ----------
 
-The RTL was frozen at commit `b5853dc`. Ten changes came after it, each with its reason:
+The RTL was frozen at commit `b5853dc`. Eleven changes came after it, each with its reason:
 
 - The timer identifier carries a generation bit, a held timeout is decided once the operations
   issued before its fire have written back, and any later write of its port's armed timer drops
@@ -181,6 +184,10 @@ The RTL was frozen at commit `b5853dc`. Ten changes came after it, each with its
   arrival of another slot. The reason is the extra bench of the record rate under a run of arms,
   which gives 491 records per 1,000 cycles on the RTL before the change against the target of
   495, and 500 after it (runs, release 1.4).
+- A buffered arm is written, and the arriving arm takes its place, when the arrival repeats the
+  slot of the arm before it. The reason is the extra bench of the record rate while timeouts wait
+  during a run of arms, which gives 465 records per 1,000 cycles on the RTL before the change
+  against 15 of 16 slots (468), and 468 after it (runs, release 1.5).
 
 The outline is fixed as figures in `flow/settings.tcl`. It follows from the scan netlist of the
 freeze commit, in which standard cells take
