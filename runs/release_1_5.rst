@@ -156,8 +156,59 @@ second buffer on the line, is the next thing to try. Each needs a new implementa
 Sign-off
 --------
 
-After the closure pass the flow counts 1,559 hold buffers, 2.66% of the cell area, above the
-release 1.2 goal of 2.5% that the project's hold accounting (``make check-hold``) holds the
-layout to, so this run cannot sign release 1.5 off whatever sign-off gives. The run had finished the closure pass
-and was routing its two changed nets when this record was written, so sign-off and the own checks
-are not recorded here.
+After the closure pass the clock pin ECO moved nothing (0 nets), and the views matched the layout
+at every corner (``handoff_check``, 0.00 ps). The routed layout, with the spare clusters marked:
+
+.. image:: release_1_5_layout.png
+
+::
+
+    PASS  slack        42 of 42 items passed, 484 s
+    PASS  clocks       16 of 16 items passed, 1126 s
+    PASS  mutants      2 of 2 items passed, 1723 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS vesoul_ltssm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed but one:
+
+::
+
+    FAIL hold_table: hold buffers take 2.66% of the standard-cell area, over the release 1.2 goal of 2.5%
+
+Release 1.5 is therefore not signed off, and ``signoff run --release`` was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.4
+   * - standard-cell power, TT
+     - 10.77 mW
+     - 10.23 mW
+   * - standard-cell area without spares
+     - 5,929.2 um2
+     - 5,855.1 um2
+   * - hold buffers
+     - 1,559 (2.66%)
+     - 1,170 (2.02%)
+   * - setup, SS
+     - +8.5 ps
+     - +14.5 ps
+   * - hold, SS / TT / FF, worst of both modes
+     - +14.7 / +8.2 / +0.3 ps
+     - +22.2 / +10.9 / +2.8 ps
+   * - clock skew (sign-off), ``clk_scan`` insertion at SS
+     - 57.1 ps, 290.6 ps
+     - 57.7 ps, 315.3 ps
+   * - IR drop, worst clock slew at TT
+     - 1.15%, 37.8 ps
+     - 1.15%, 42.5 ps
+   * - wire length
+     - 314,855 um
+     - 311,926 um
+
+Power and area grew with the 389 hold buffers more than release 1.4 kept, and the area without
+spares is 6.6 um2 under its goal. Setup fell to +8.5 ps and hold at FF rests on +0.3 ps. The worst
+paths were not read against release 1.4's. Not checked here: the record rate with timers mixed on
+the full core (only on the calendar alone), and a coarse-wheel move that waits.

@@ -255,10 +255,10 @@ before the clock tree.
      - 5,913
    * - `release-1-5`_ release run (``make signoff`` from a clean clone, 12 threads)
      - ``8cf7b07``, advanced to ``729e24a`` during the run
-     - closure; hold buffers 2.66%, above the goal of 2.5%, so not signed off
+     - the whole chain; SIGNOFF PASS, 29 checks, but ``make check-hold`` fails at 2.66% against the goal of 2.5%, so not signed off
      - +8.5 (``clk_core``, closure on the extraction)
      - 0
-     - +0.3 (FF, closure)
+     - +0.3 (func and shift, FF)
      - 0
      - 0
      - 38,863 logic cells

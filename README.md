@@ -10,38 +10,38 @@ handed to the switch top as a hard macro.
 
 ![routed layout of release 1.4, 194.5 x 98.8 um, with the 35 spare-cell clusters marked in magenta](runs/release_1_4_layout.png)
 
-Release 1.4 is signed off at commit `834cb64`, and the table below gives its figures. The RTL
-here is release 1.5's, which changes one rule of the timer calendar: an arm whose slot repeats
-that of the arm before it takes the calendar's buffer, so that a run of arms of one timer loses no
-issue slot while timeouts or register requests take one slot in 16 (468 records in every 1,000
-cycles, against 465 on release 1.4). Release 1.5 is not signed off. Its release run, `make
-signoff THREADS=12` from a clean clone of `8cf7b07` beside the locked files, routed with 0
-violations, but left 1,559 hold buffers, 2.66% of the cell area, above the goal of 2.5%. The clock
-tree stage hung the lane context macro's clock pin on a leaf feed 49 um away, the pin arrived about
-55 ps after the registers that drive it at FF, and 183 hold buffers stand on its data inputs (runs,
-release 1.5). Figures that involve a macro rest on the typical-only SRAM views with a 10% derate
-and are estimates.
+Release 1.4 is signed off at commit `834cb64`. The RTL here is release 1.5's, which changes one
+rule of the timer calendar: an arm whose slot repeats that of the arm before it takes the
+calendar's buffer, so that a run of arms of one timer loses no issue slot while timeouts or
+register requests take one slot in 16 (468 records in every 1,000 cycles, against 465 on release
+1.4). Release 1.5 is not signed off. Its release run, `make signoff THREADS=12` from a clean clone
+of `8cf7b07` beside the locked files, ended SIGNOFF PASS with 29 checks, and every own check passed
+but the hold accounting: 1,559 hold buffers take 2.66% of the cell area, above the goal of 2.5%.
+The clock tree stage hung the lane context macro's clock pin on a leaf feed 49 um away, the pin
+arrives about 55 ps after the registers that drive it at FF, and 183 hold buffers stand on its
+data inputs (runs, release 1.5). `signoff run --release` was not run for it. Figures that involve
+a macro rest on the typical-only SRAM views with a 10% derate and are estimates.
 
-| target | limit or goal | release 1.4 | release 1.3 | run |
+| target | limit or goal | release 1.5, not signed off | release 1.4, signed off | run |
 |---|---|---|---|---|
-| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.23 mW | 10.18 mW | [release 1.4](runs/release_1_4.rst) |
-| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,855.1 um2 | 5,861.8 um2 | [release 1.4](runs/release_1_4.rst) |
-| hold buffers (goal) | at most 2.5% | 2.02% (1,170) | 2.41% (1,397) | [release 1.4](runs/release_1_4.rst) |
-| setup slack at SS, functional mode | at least 0 | +14.5 ps | +21.8 ps | [release 1.4](runs/release_1_4.rst) |
-| hold slack at SS, TT and FF, both modes | at least 0 | +22.2, +10.9, +2.8 ps | +21.4, +10.3, +0.5 ps | [release 1.4](runs/release_1_4.rst) |
-| skew and insertion per domain, both modes | at most 80 and 350 ps | 57.7 ps (`clk_core`, SS), 315.3 ps (`clk_scan`, SS) | 65.5 ps, 328.6 ps | [release 1.4](runs/release_1_4.rst) |
-| slew, capacitance, fanout | Liberty and SDC | none over | none over | [release 1.4](runs/release_1_4.rst) |
-| grid, IR drop, LVS | clean, at most 3% | clean, 1.15%, passed | clean, 1.36%, passed | [release 1.4](runs/release_1_4.rst) |
-| DRC, routing | clean | 0 violations, 0 router violations | the same | [release 1.4](runs/release_1_4.rst) |
-| ports, pins, pin order, outline | those of release 1.0 | sign-off `[frozen]`: 4 of 4 unchanged | the same | [release 1.4](runs/release_1_4.rst) |
-| SLVT share | at most 35% | 4.8% | 4.9% | [release 1.4](runs/release_1_4.rst) |
-| spare cells | 1% of cells, 2% of area, 20 um | 560 listed (490 gates, 70 flops), the clusters of release 1.3 | 490 gates (1.39%), 57.7 um2 (1.06%), 19.4 um | [release 1.4](runs/release_1_4.rst) |
-| throughput, latency (workload) | 495 records per 1,000 cycles, 12 cycles | 497, 9 | 497, 9 | [release 1.4](runs/release_1_4.rst) |
-| throughput under a run of 64 arming records | 495 records per 1,000 cycles | 500 | 491 | [release 1.4](runs/release_1_4.rst) |
-| throughput while timeouts wait during a run of arms of one timer | 15 of 16 slots, 468 records per 1,000 cycles | 465, missed; 468 with the RTL of release 1.5 | not measured | [release 1.5](runs/release_1_5.rst) |
-| throughput with arms of two or more timers in every slot | 495 records per 1,000 cycles, 468 while requests wait | 437 and 405, missed (the same with the RTL of release 1.5) | not measured | [release 1.5](runs/release_1_5.rst) |
-| mutants, coverage | 85% and 70%, 90% | pass (28 of 30, 20 of 20), 99.4% of lines, 98.7% of branches | pass, 99.5% of branches | [release 1.4](runs/release_1_4.rst) |
-| die area | at most 19,222 um2 | 19,221.3 um2 | the same | [release 1.4](runs/release_1_4.rst) |
+| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.77 mW | 10.23 mW | [release 1.5](runs/release_1_5.rst) |
+| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,929.2 um2 | 5,855.1 um2 | [release 1.5](runs/release_1_5.rst) |
+| hold buffers (goal) | at most 2.5% | 2.66% (1,559), missed | 2.02% (1,170) | [release 1.5](runs/release_1_5.rst) |
+| setup slack at SS, functional mode | at least 0 | +8.5 ps | +14.5 ps | [release 1.5](runs/release_1_5.rst) |
+| hold slack at SS, TT and FF, both modes | at least 0 | +14.7, +8.2, +0.3 ps | +22.2, +10.9, +2.8 ps | [release 1.5](runs/release_1_5.rst) |
+| skew and insertion per domain, both modes | at most 80 and 350 ps | 57.1 ps, 290.6 ps (`clk_scan`, SS) | 57.7 ps (`clk_core`, SS), 315.3 ps (`clk_scan`, SS) | [release 1.5](runs/release_1_5.rst) |
+| slew, capacitance, fanout | Liberty and SDC | none over | none over | [release 1.5](runs/release_1_5.rst) |
+| grid, IR drop, LVS | clean, at most 3% | clean, 1.15%, passed | clean, 1.15%, passed | [release 1.5](runs/release_1_5.rst) |
+| DRC, routing | clean | 0 violations, 0 router violations | the same | [release 1.5](runs/release_1_5.rst) |
+| ports, pins, pin order, outline | those of release 1.0 | sign-off `[frozen]`: 4 of 4 unchanged | the same | [release 1.5](runs/release_1_5.rst) |
+| SLVT share | at most 35% | 5.0% | 4.8% | [release 1.5](runs/release_1_5.rst) |
+| spare cells | 1% of cells, 2% of area, 20 um | 560 listed, the clusters of release 1.3 | 560 listed (490 gates, 70 flops), the clusters of release 1.3 | [release 1.5](runs/release_1_5.rst) |
+| throughput, latency (workload) | 495 records per 1,000 cycles, 12 cycles | 497, 9 | 497, 9 | [release 1.5](runs/release_1_5.rst) |
+| throughput under a run of 64 arming records | 495 records per 1,000 cycles | 500 | 500 | [release 1.5](runs/release_1_5.rst) |
+| throughput while timeouts wait during a run of arms of one timer | 15 of 16 slots, 468 records per 1,000 cycles | 468 | 465, missed | [release 1.5](runs/release_1_5.rst) |
+| throughput with arms of two or more timers in every slot | 495 records per 1,000 cycles, 468 while requests wait | 437 and 405, missed | 437 and 405, missed | [release 1.5](runs/release_1_5.rst) |
+| mutants, coverage | 85% and 70%, 90% | pass (28 of 30, 20 of 20), 99.4% of lines, 98.8% of branches | pass (28 of 30, 20 of 20), 99.4% of lines, 98.7% of branches | [release 1.5](runs/release_1_5.rst) |
+| die area | at most 19,222 um2 | 19,221.3 um2 | 19,221.3 um2 | [release 1.5](runs/release_1_5.rst) |
 
 The target of 495 records per 1,000 cycles, and the floor of 15 of 16 slots while timeouts or
 register requests wait, are missed in one case: when every record arms a fine-wheel timer and the
@@ -49,7 +49,8 @@ arms belong to two or more timers, up to one issue slot per move is left empty. 
 of 16 a window of 1,000 cycles then holds at least 437 records, or 405 while requests wait (`make
 check-calendar`). One buffer entry cannot absorb such a stream, and a buffer for every slot that
 the timers reach would exceed the area goal. Release 1.4's margin rests on +14.5 ps of setup at
-SS and +2.8 ps of hold at FF. Still open, each in `signoff/pending`: the sign-off of release 1.5
+SS and +2.8 ps of hold at FF, release 1.5's on +8.5 ps and +0.3 ps. Still open, each in
+`signoff/pending`: the sign-off of release 1.5
 (hold buffers above the goal, from the lane context macro's clock pin), the record rate with
 timers mixed, the reach of the calendar and wheel benches, mutants 5 and 28, the register that the
 tree builder can hang on a trunk net (mended after routing), the weaknesses of the release 1.3
