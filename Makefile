@@ -28,7 +28,8 @@ OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M KB' openroad -no_init
 # A stage's log is kept, and its tail printed when the stage fails.
 run = mkdir -p $(LOGS); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; false; }
 
-.PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc recover eco clock-eco finish views signoff frozen-start \
+.PHONY: all synth floorplan place ci ci-flow model cts route correlation layer-rc recover eco clock-eco round2 finish views signoff \
+  frozen-start \
   spares power-breakdown clean FORCE
 
 all: place
@@ -146,12 +147,18 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt_shift
 	@cat $(REPORTS)/grt_shift_summary.txt
 
 # detailed route
+# In the second recovery round the routed layout is the clock pin ECO's,
+# linked into the round's folder, and is not routed again.
+ifeq ($(ROUND),2)
+$(BUILD_DIR)/5_route.odb: ;
+else
 $(STAMPS)/route: FORCE $(BUILD_DIR)/5_1_grt.odb
 	@$(STAMP) $@ flow/detail_route.tcl $(SETTINGS) $(BUILD_DIR)/5_1_grt.odb
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call run,$(OPENROAD) flow/detail_route.tcl,5_2_route)
 	@cat $(REPORTS)/route_summary.txt
+endif
 
 # extraction of the routed layout, in a session of its own
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/extract.tcl
@@ -262,23 +269,44 @@ $(BUILD_DIR)/5_closure.odb: $(STAMPS)/closure_route
 	$(call eco_route,closure,5_8_closure_route)
 
 # clock pins of registers that the tree builder hung on trunk nets, moved to
-# the nearest leaf of their tree on the routed layout, and the changed nets
-# routed in the same session
+# the nearest leaf of their tree on the routed layout, and macro clock pins
+# that arrive late, hung on a nearer clock net, and the changed nets routed
+# in the same session
 $(STAMPS)/clock_eco: FORCE $(BUILD_DIR)/5_closure.odb $(BUILD_DIR)/5_eco.spef
 	@$(STAMP) $@ flow/clock_eco.tcl flow/touched_nets.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
 	  $(BUILD_DIR)/5_closure.odb $(BUILD_DIR)/5_eco.spef
 
 $(BUILD_DIR)/5_clock.odb: $(STAMPS)/clock_eco
 	$(call run,$(OPENROAD) flow/clock_eco.tcl,5_9_clock_eco)
-	@cat $(REPORTS)/clock_eco_changes.txt $(REPORTS)/clock_eco_summary.txt $(REPORTS)/clock_eco_route_summary.txt
+	@cat $(REPORTS)/clock_eco_macros.txt $(REPORTS)/clock_eco_changes.txt $(REPORTS)/clock_eco_summary.txt \
+	  $(REPORTS)/clock_eco_route_summary.txt
+
+# second recovery round
+# A macro clock pin that the clock pin ECO hangs earlier leaves hold buffers
+# at the macro's inputs that no path needs. The recovery, the repair and the
+# closure pass run again on the clock pin ECO's layout, with the same
+# scripts, stamps and rules, in a folder of their own under the build.
+ROUND2_DIR := $(BUILD_DIR)/round2
+
+ifneq ($(ROUND),2)
+round2: $(ROUND2_DIR)/5_closure.odb
+
+$(ROUND2_DIR)/5_route.odb: $(BUILD_DIR)/5_clock.odb
+	@mkdir -p $(ROUND2_DIR)
+	ln -sfn ../5_clock.odb $@
+
+$(ROUND2_DIR)/5_closure.odb: FORCE $(ROUND2_DIR)/5_route.odb
+	$(MAKE) ROUND=2 BUILD_DIR=$(ROUND2_DIR) $@
+endif
 
 # fill, final database and GDS
 # The fakeram and fakeregfile macros have no GDS and stay empty cells.
 CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The final database comes from the clock pin ECO after the closure pass.
-# FINISH_FROM=5_route streams the routed layout without them.
-FINISH_FROM ?= 5_clock
+# The final database comes from the closure pass of the second recovery
+# round. FINISH_FROM=5_clock streams the clock pin ECO's layout, and
+# FINISH_FROM=5_route the routed layout without the ECOs.
+FINISH_FROM ?= round2/5_closure
 export FINISH_FROM
 
 $(STAMPS)/finish: FORCE $(BUILD_DIR)/$(FINISH_FROM).odb

@@ -112,6 +112,222 @@ foreach move $moves {
     [$inst getName] [$net getName] [[clock_driver $net] getName] [$output getName] $distance]
 }
 puts "registers on trunk nets moved to leaves: [llength $moves]"
+if {$moves ne {}} {
+  lassign [touched_nets $block $before {} {}] changed touched
+  estimate_nets [dict keys $touched]
+}
+
+# late macro clock pins
+# The clock tree stage gives each macro clock pin a buffer at the pin, fed
+# from the feed of a leaf that it chooses on placement estimates. A feed far
+# from the pin brings a long line into that buffer, which the estimate reads
+# short: the routed line can set the pin 30 ps or more after the registers
+# that drive the macro, and the hold repair then gives every input of the
+# macro a delay cell. On the routed layout, a pin that arrives at FF more
+# than macro_late_limit after the mean of its drivers, the window of the
+# clock tree stage, is hung again; the arrival at FF is the earliest of the
+# three corners that the session holds. Each ungated clock net of the same
+# root with a pin within macro_reach of the macro's buffer is tried on
+# estimates of the changed nets, the buffer staying at the macro pin. The
+# pin takes the net whose arrival comes nearest 5 ps ahead of the drivers'
+# mean, with 0.4 ps for each um of line, the rule of the clock tree stage,
+# among those that keep the setup slack into the macro at SS above the
+# flow's setup margin and cost the layout no worst slack. The hold buffers
+# that the move leaves spare are taken out by the second recovery round.
+set macro_late_limit 30.0
+set macro_reach 25.0
+set dbu [$block getDbUnitsPerMicron]
+
+# the root mux above a clock net, and whether a clock gate stands between
+proc clock_root {net} {
+  set gated 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match AO22* $master]} {
+      return [list [$driver getName] $gated]
+    }
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[$driver findITerm A] ne "NULL"} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return {}
+    }
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# worst slack of the paths into a cell's signal inputs at one corner
+proc input_slack {inst corner delay} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set path [lindex [find_timing_paths -corner $corner -to $inputs -path_delay $delay -group_path_count 1] 0]
+  expr {$path eq "" ? "none" : [get_property $path slack]}
+}
+
+proc worst_slack {corner delay} {
+  set path [lindex [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] 0]
+  expr {$path eq "" ? "none" : [get_property $path slack]}
+}
+
+# mean clock arrival at FF of the registers of the same root that drive a
+# cell's signal inputs
+proc driver_mean {inst root} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set register [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    set clock [$register findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [lindex [clock_root [$clock getNet]] 0] ne $root} {
+      continue
+    }
+    lappend arrivals [get_property [get_pins [$register getName]/CLK] arrival_min_rise]
+  }
+  if {$arrivals eq {}} {
+    return {}
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+set macro_moves {}
+set macro_lines {}
+set macro_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_buffer_* [$inst getName]]} {
+    lappend macro_buffers [$inst getName]
+  }
+}
+foreach name [lsort -dictionary $macro_buffers] {
+  set buffer [$block findInst $name]
+  set input [$buffer findITerm A]
+  set output [[$buffer findITerm Y] getNet]
+  set macro_pin {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
+    }
+  }
+  if {$macro_pin eq {}} {
+    error "clock eco: [$buffer getName] drives no macro clock pin"
+  }
+  set macro [$macro_pin getInst]
+  set pin_name [$macro getName]/[[$macro_pin getMTerm] getName]
+  set feed [$input getNet]
+  lassign [clock_root $feed] root gated
+  if {$root eq {} || $gated} {
+    error "clock eco: the feed [$feed getName] of $pin_name has no ungated root"
+  }
+  set mean [driver_mean $macro $root]
+  if {$mean eq {}} {
+    error "clock eco: no register of the root $root drives $pin_name"
+  }
+  set arrival [get_property [get_pins $pin_name] arrival_min_rise]
+  set late [expr {$arrival - $mean}]
+  if {$late <= $macro_late_limit} {
+    lappend macro_lines [format "%-48s %-30s %6.1f ps after its drivers, kept" $pin_name [$feed getName] $late]
+    continue
+  }
+
+  # nets within reach, by their nearest pin other than this buffer's
+  lassign [iterm_center $input] x y
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $output} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set distance {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $input} {
+        continue
+      }
+      lassign [iterm_center $iterm] pin_x pin_y
+      set gap [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]
+      if {$distance eq {} || $gap < $distance} {
+        set distance $gap
+      }
+    }
+    if {$distance eq {} || ($distance > $macro_reach && $net ne $feed)} {
+      continue
+    }
+    if {[clock_root $net] ne [list $root 0]} {
+      continue
+    }
+    lappend candidates [list $net $distance]
+  }
+
+  set setup_before [worst_slack ss max]
+  set hold_before [worst_slack ff min]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net distance
+    $input disconnect
+    $input connect $net
+    estimate_nets [list [$net getName] [$feed getName] [$output getName]]
+    set trial_arrival [get_property [get_pins $pin_name] arrival_min_rise]
+    set macro_setup [input_slack $macro ss max]
+    set setup [worst_slack ss max]
+    set hold [worst_slack ff min]
+    set score [expr {abs($trial_arrival - $mean + 5.0) + 0.4 * $distance}]
+    set fit [expr {$macro_setup ne "none" && $macro_setup >= $setup_margin
+      && $setup >= min($setup_before, $setup_margin) - 0.5 && $hold >= min($hold_before, $hold_margin) - 0.5}]
+    puts [format "%s on %s, %.1f um: arrival %.1f ps, %.1f ps after its drivers, setup into the macro %s ps, worst setup %.1f ps, worst hold %.1f ps%s" \
+      $pin_name [$net getName] $distance $trial_arrival [expr {$trial_arrival - $mean}] \
+      [expr {$macro_setup eq "none" ? "none" : [format %.1f $macro_setup]}] $setup $hold [expr {$fit ? "" : ", refused"}]]
+    if {$fit && ($best eq {} || $score < [lindex $best 0])} {
+      set best [list $score $net $distance $trial_arrival]
+    }
+    $input disconnect
+    $input connect $feed
+    estimate_nets [list [$net getName] [$feed getName] [$output getName]]
+  }
+  if {$best eq {} || [lindex $best 1] eq $feed} {
+    lappend macro_lines [format "%-48s %-30s %6.1f ps after its drivers, no better net within %.0f um" \
+      $pin_name [$feed getName] $late $macro_reach]
+    continue
+  }
+  lassign $best score net distance trial_arrival
+  $input disconnect
+  $input connect $net
+  estimate_nets [list [$net getName] [$feed getName] [$output getName]]
+  lappend macro_moves $pin_name
+  lappend macro_lines [format "%-48s %-30s %6.1f ps after its drivers, moved to %s (%.1f um), %.1f ps after them on estimates" \
+    $pin_name [$feed getName] $late [$net getName] $distance [expr {$trial_arrival - $mean}]]
+}
+set channel [open $report_dir/clock_eco_macros.txt w]
+puts $channel "macro clock pins against the mean of the registers that drive them (func, FF, routed layout)"
+puts $channel [join $macro_lines \n]
+puts $channel "macro clock pins moved: [llength $macro_moves]"
+close $channel
+puts [exec cat $report_dir/clock_eco_macros.txt]
 
 lassign [touched_nets $block $before {} {}] changed touched
 estimate_nets [dict keys $touched]
