@@ -790,7 +790,17 @@ changes.
 The tree builder can hang a register straight on a trunk net, where its clock pin sees the slew
 of a long branch (75 ps at TT against the limit of 60 in release 1.3). The clock pin ECO
 (``make clock-eco``) moves each such register to the nearest leaf of its tree on the routed
-layout and routes the two nets, and the final database comes from it.
+layout. The clock tree stage chooses each macro's clock feed on placement estimates, which read a
+long line into the macro's buffer short: in release 1.5 the lane context macro's pin, hung 49 um
+from its feed, arrived 33 ps after its drivers at FF, and global route gave its write data 183
+hold buffers. The clock pin ECO therefore also takes each macro clock pin that arrives at FF more
+than 30 ps after the mean of its drivers, the clock tree stage's window, and hangs its buffer on
+the ungated clock net of the same root, within 25 um, whose estimated arrival comes nearest 5 ps
+ahead of that mean with 0.4 ps for each um of line, while the setup slack into the macro at SS
+keeps the flow's margin of 20 ps. It routes the changed nets in the same session. A second
+recovery round (``make round2``) then runs the recovery, the ECO stage and the closure pass again
+on that layout, with the same scripts and rules in a folder of its own, and takes out the hold
+buffers that the move left spare. The final database comes from that round.
 
 Budgets
 -------

@@ -3,7 +3,11 @@ Release 1.5
 
 Release 1.5 changes one rule of the timer calendar's arbiter, so that a run of arms of one timer
 loses no issue slot while timeouts or register requests take one slot in 16. It is a new
-implementation on the release 1.4 flow, outline, pins and pin order.
+implementation on the release 1.4 outline, pins and pin order. Its first layout, on the release
+1.4 flow, left 2.66% hold buffers against the goal of 2.5%. The flow of ``a266e8e`` then hung the
+lane context macro's late clock pin on a nearer clock net on the routed layout and ran the
+recovery, the ECO stage and the closure pass again, which left 2.23%, and that layout is signed
+off.
 
 Cause and fix
 -------------
@@ -150,16 +154,14 @@ The registers that drive ``wd_in`` are clocked at about 160 ps there, so the mac
 about 55 ps after them. Two changes of the clock tree stage were tried on the placed database of
 this run. A cost of 1 ps per um of distance, instead of 0.4, and a window of 15 ps chose the same
 leaf. The buffer placed beside the leaf buffer, driving the line to the pin, was estimated at 53.1
-ps after the drivers. Neither was taken. A leaf of the right arrival within about 20 um, or a
-second buffer on the line, is the next thing to try. Each needs a new implementation run.
+ps after the drivers. Neither was taken. The pin was hung again on the routed layout instead, as
+the last two sections tell.
 
-Sign-off
---------
+First sign-off
+--------------
 
 After the closure pass the clock pin ECO moved nothing (0 nets), and the views matched the layout
-at every corner (``handoff_check``, 0.00 ps). The routed layout, with the spare clusters marked:
-
-.. image:: release_1_5_layout.png
+at every corner (``handoff_check``, 0.00 ps).
 
 ::
 
@@ -175,13 +177,13 @@ Every own check passed but one:
 
     FAIL hold_table: hold buffers take 2.66% of the standard-cell area, over the release 1.2 goal of 2.5%
 
-Release 1.5 is therefore not signed off, and ``signoff run --release`` was not run.
+That layout was therefore not signed off, and ``signoff run --release`` was not run for it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.5
+     - first layout
      - release 1.4
    * - standard-cell power, TT
      - 10.77 mW
@@ -198,8 +200,8 @@ Release 1.5 is therefore not signed off, and ``signoff run --release`` was not r
    * - hold, SS / TT / FF, worst of both modes
      - +14.7 / +8.2 / +0.3 ps
      - +22.2 / +10.9 / +2.8 ps
-   * - clock skew (sign-off), ``clk_scan`` insertion at SS
-     - 57.1 ps, 290.6 ps
+   * - ``clk_scan`` skew and insertion at SS (``make check-clocks``)
+     - not kept (see below)
      - 57.7 ps, 315.3 ps
    * - IR drop, worst clock slew at TT
      - 1.15%, 37.8 ps
@@ -212,3 +214,140 @@ Power and area grew with the 389 hold buffers more than release 1.4 kept, and th
 spares is 6.6 um2 under its goal. Setup fell to +8.5 ps and hold at FF rests on +0.3 ps. The worst
 paths were not read against release 1.4's. Not checked here: the record rate with timers mixed on
 the full core (only on the calendar alone), and a coarse-wheel move that waits.
+
+This record first gave 57.1 ps of skew and 290.6 ps of ``clk_scan`` insertion at SS for this
+layout. Neither figure can be traced to a report of the run, whose final database and check logs
+the second sign-off below overwrote. ``scripts/clock_report.tcl`` on this run's closure database
+with its ECO extraction reads 63.4 ps and 342.2 ps (``clk_scan``, SS), against 67.4 ps and
+343.7 ps on the final layout below.
+
+Clock pin ECO on the routed layout
+----------------------------------
+
+The lane context macro's pin was then hung again on the routed layout, where the arrivals are
+read from the extraction and only the changed nets are estimated (``a266e8e``). The clock pin ECO
+(``flow/clock_eco.tcl``) now takes each macro clock pin that arrives at FF more than 30 ps after
+the mean of the registers that drive it. It tries each ungated clock net of the same root that
+has a pin within 25 um of the macro's buffer. The pin takes the net that comes nearest 5 ps ahead
+of that mean, with 0.4 ps for each um, while the setup slack into the macro at SS stays above
+20 ps. Tried first by hand on this run's closure database, the estimates agreed with the
+extraction: the current feed read 192.3 ps at FF against 185.5 ps extracted.
+
+::
+
+    u_core.u_ram_lane.u_ram/clk   clknet_3_4_0_core_clk_regs   33.3 ps after its drivers,
+        moved to clknet_leaf_40_core_clk (4.3 um), 2.0 ps after them on estimates
+    candidates at FF (arrival, setup into the macro at SS):
+        clknet_leaf_40_core_clk      4.3 um   154.1 ps   54.0 ps
+        clknet_leaf_33_core_clk     12.3 um   152.6 ps   55.7 ps
+        clknet_3_3_0_core_clk       17.8 um   150.0 ps   44.6 ps
+        clknet_3_4_0_core_clk_regs  51.1 um   192.3 ps  107.6 ps   (the feed of the first layout)
+
+No other pin was over 30 ps: the port slice 0 macro was 25.9 ps after its drivers, slice 1
+23.1 ps and the others 19.5 ps or less. The stage routed the two changed nets with 0 violations
+in 2,562 s. On the extraction of its layout the lane macro's pin arrives at 150.7 ps at FF,
+34.8 ps earlier, and the worst hold slack through ``wd_in`` at FF is +47.5 ps with the delay
+cells still in place, where the worst into the macro's inputs was +1.0 ps before.
+
+The stage also prints the worst setup and hold of the layout for each trial, meant to refuse a
+net that costs slack elsewhere. That test reads the first path found over all path groups,
+which is not ``clk_core``'s, and gave 58.5 ps and 10.0 ps for every trial, so it refused nothing.
+The stage's own summary after the move read ``clk_core`` hold at -3.3 ps and setup at +5.7 ps on
+estimates. On the extraction of its layout, which the second recovery round reads, they were
++0.3 ps at FF and +9.0 ps at SS.
+
+Second recovery round
+---------------------
+
+``make round2`` runs the recovery, the ECO stage and the closure pass again on the clock pin
+ECO's layout, with the same scripts and rules, in ``round2/`` under the build folder, and the
+final database comes from it. In the release clone, advanced from ``729e24a`` to ``a266e8e``,
+``make signoff THREADS=12`` redid only the clock pin ECO, that round, the finish, the views and
+sign-off.
+
+.. code-block:: text
+
+   stage                     time      clk_core setup   hold (worst)    hold buffers
+   clock pin ECO            2,562 s        +5.7 ps      -3.3 ps (est.)    1,559 (2.66%)
+   extraction                  53 s
+   recovery                 1,022 s        +9.0 ps      FF +0.3 ps       1,301 (2.23%)
+   ECO                        342 s        +9.0 ps      FF +0.3 ps       1,301
+   ECO route                2,650 s        720 nets, 0 violations, one attempt
+   closure                    223 s        +9.3 ps      FF +1.0 ps       1,302 (2.23%)
+   closure route            1,320 s        2 nets, 0 violations
+
+The recovery removed 258 hold buffers (26.3 um2) and put none back for the shift mode; 214 of
+them lay within four cells of the lane macro's inputs, 37 before other macros and 7 before
+registers. On the path into ``wd_in[235]``, for one, ``hold6985`` before the NOR gate went and
+``hold6986`` at the pin stayed. The 183 delay cells right at ``wd_in`` stayed, so the accounting by class, which classes a buffer by its loads, still
+puts 270 buffers in the macro class. The recovery also downsized 84 cells (43 by threshold
+voltage only) after taking back 86. The ECO stage changed 49 cells in the functional mode (7 new
+or resized, 12 nets) and none in the shift mode, and the closure pass changed 2.
+
+Sign-off
+--------
+
+The views matched the layout at every corner (``handoff_check``, 0.00 ps). The routed layout,
+with the spare clusters marked:
+
+.. image:: release_1_5_layout.png
+
+::
+
+    PASS  slack        42 of 42 items passed, 1020 s
+    PASS  clocks       16 of 16 items passed, 1457 s
+    PASS  mutants      2 of 2 items passed, 1771 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS vesoul_ltssm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed: ``PASS hold_table: 1302 hold buffers, 2.23% of the standard-cell area
+inserted``. ``signoff run signoff/vesoul_ltssm.toml --release`` in the same clone then gave
+``SIGNOFF PASS vesoul_ltssm: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
+Release 1.5 is signed off at ``a266e8e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - first layout
+     - release 1.4
+   * - standard-cell power, TT
+     - 10.73 mW
+     - 10.77 mW
+     - 10.23 mW
+   * - standard-cell area without spares
+     - 5,901.9 um2
+     - 5,929.2 um2
+     - 5,855.1 um2
+   * - hold buffers
+     - 1,302 (2.23%)
+     - 1,559 (2.66%)
+     - 1,170 (2.02%)
+   * - setup, SS
+     - +9.3 ps
+     - +8.5 ps
+     - +14.5 ps
+   * - hold, SS / TT / FF, worst of both modes
+     - +14.4 / +8.2 / +0.5 ps
+     - +14.7 / +8.2 / +0.3 ps
+     - +22.2 / +10.9 / +2.8 ps
+   * - ``clk_core`` skew and ``clk_scan`` insertion at SS (``make check-clocks``)
+     - 67.4 ps, 343.7 ps
+     - not kept
+     - 57.7 ps, 315.3 ps
+   * - IR drop, worst clock slew at TT
+     - 1.15%, 37.8 ps
+     - 1.15%, 37.8 ps
+     - 1.15%, 42.5 ps
+   * - wire length
+     - 314,342 um
+     - 314,855 um
+     - 311,926 um
+
+Hold at FF rests on +0.5 ps (``rx_record[130]`` to ``u_core.record_repeat[2]``, both modes), and
+setup at SS on +9.3 ps (``u_core.u_evaluator.stage2[49]`` to ``stage3_summary[3]``).
+``clk_scan`` insertion at SS is 343.7 ps against the limit of 350, with ``port_words[81]`` of
+the evaluator the latest register; the first layout read 342.2 ps on its closure database, so
+the clock pin ECO did not cause it. The first layout's hold buffers take 2.66% and this layout's
+2.23%, so the move of one macro clock pin was worth 257 hold buffers.

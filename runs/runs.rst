@@ -263,6 +263,16 @@ before the clock tree.
      - 0
      - 38,863 logic cells
      - 5,987
+   * - `release-1-5`_ release run, clock pin ECO and second recovery round (``make signoff THREADS=12`` again in the same clone)
+     - ``a266e8e``
+     - clock pin ECO, second recovery round, finish, views, sign-off and own checks; SIGNOFF PASS, 29 checks, and 30 with ``--release``
+     - +9.3 (``clk_core``, closure on the extraction)
+     - 0
+     - +0.5 (func and shift, FF)
+     - 0
+     - 0
+     - 38,613 logic cells
+     - 5,960
 
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst

@@ -8,28 +8,29 @@ entry, forms per-port lane consensus, runs the training timers and returns trans
 the aggregator. The block is implemented flat in ASAP7 at 900 MHz with 12 SRAM macros and is
 handed to the switch top as a hard macro.
 
-![routed layout of release 1.4, 194.5 x 98.8 um, with the 35 spare-cell clusters marked in magenta](runs/release_1_4_layout.png)
+![routed layout of release 1.5, 194.5 x 98.8 um, with the 35 spare-cell clusters marked in magenta](runs/release_1_5_layout.png)
 
-Release 1.4 is signed off at commit `834cb64`. The RTL here is release 1.5's, which changes one
-rule of the timer calendar: an arm whose slot repeats that of the arm before it takes the
-calendar's buffer, so that a run of arms of one timer loses no issue slot while timeouts or
-register requests take one slot in 16 (468 records in every 1,000 cycles, against 465 on release
-1.4). Release 1.5 is not signed off. Its release run, `make signoff THREADS=12` from a clean clone
-of `8cf7b07` beside the locked files, ended SIGNOFF PASS with 29 checks, and every own check passed
-but the hold accounting: 1,559 hold buffers take 2.66% of the cell area, above the goal of 2.5%.
-The clock tree stage hung the lane context macro's clock pin on a leaf feed 49 um away, the pin
-arrives about 55 ps after the registers that drive it at FF, and 183 hold buffers stand on its
-data inputs (runs, release 1.5). `signoff run --release` was not run for it. Figures that involve
-a macro rest on the typical-only SRAM views with a 10% derate and are estimates.
+Release 1.5 is signed off at commit `a266e8e`. It changes one rule of the timer calendar: an arm
+whose slot repeats that of the arm before it takes the calendar's buffer, so that a run of arms of
+one timer loses no issue slot while timeouts or register requests take one slot in 16 (468
+records in every 1,000 cycles, against 465 on release 1.4). Its release run, `make signoff
+THREADS=12` from a clean clone of `8cf7b07` beside the locked files, first left 2.66% hold
+buffers, above the goal of 2.5%, because the clock tree stage had hung the lane context macro's
+clock pin 49 um from its feed. The clone was advanced to `a266e8e`, whose clock pin ECO hangs that
+pin on a clock net 4.3 um away on the routed layout, 34.8 ps earlier at FF, and whose second
+recovery round then took out 258 hold buffers. `make signoff` redid only those stages, the views
+and sign-off: SIGNOFF PASS with 29 checks, and every own check passed. `signoff run --release`
+then gave SIGNOFF PASS with 30 checks (runs, release 1.5). Figures that involve a macro rest on
+the typical-only SRAM views with a 10% derate and are estimates.
 
-| target | limit or goal | release 1.5, not signed off | release 1.4, signed off | run |
+| target | limit or goal | release 1.5 | release 1.4 | run |
 |---|---|---|---|---|
-| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.77 mW | 10.23 mW | [release 1.5](runs/release_1_5.rst) |
-| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,929.2 um2 | 5,855.1 um2 | [release 1.5](runs/release_1_5.rst) |
-| hold buffers (goal) | at most 2.5% | 2.66% (1,559), missed | 2.02% (1,170) | [release 1.5](runs/release_1_5.rst) |
-| setup slack at SS, functional mode | at least 0 | +8.5 ps | +14.5 ps | [release 1.5](runs/release_1_5.rst) |
-| hold slack at SS, TT and FF, both modes | at least 0 | +14.7, +8.2, +0.3 ps | +22.2, +10.9, +2.8 ps | [release 1.5](runs/release_1_5.rst) |
-| skew and insertion per domain, both modes | at most 80 and 350 ps | 57.1 ps, 290.6 ps (`clk_scan`, SS) | 57.7 ps (`clk_core`, SS), 315.3 ps (`clk_scan`, SS) | [release 1.5](runs/release_1_5.rst) |
+| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.73 mW | 10.23 mW | [release 1.5](runs/release_1_5.rst) |
+| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,901.9 um2 | 5,855.1 um2 | [release 1.5](runs/release_1_5.rst) |
+| hold buffers (goal) | at most 2.5% | 2.23% (1,302) | 2.02% (1,170) | [release 1.5](runs/release_1_5.rst) |
+| setup slack at SS, functional mode | at least 0 | +9.3 ps | +14.5 ps | [release 1.5](runs/release_1_5.rst) |
+| hold slack at SS, TT and FF, both modes | at least 0 | +14.4, +8.2, +0.5 ps | +22.2, +10.9, +2.8 ps | [release 1.5](runs/release_1_5.rst) |
+| skew and insertion per domain, both modes | at most 80 and 350 ps | 67.4 ps (`clk_core`, SS), 343.7 ps (`clk_scan`, SS) | 57.7 ps (`clk_core`, SS), 315.3 ps (`clk_scan`, SS) | [release 1.5](runs/release_1_5.rst) |
 | slew, capacitance, fanout | Liberty and SDC | none over | none over | [release 1.5](runs/release_1_5.rst) |
 | grid, IR drop, LVS | clean, at most 3% | clean, 1.15%, passed | clean, 1.15%, passed | [release 1.5](runs/release_1_5.rst) |
 | DRC, routing | clean | 0 violations, 0 router violations | the same | [release 1.5](runs/release_1_5.rst) |
@@ -48,21 +49,21 @@ register requests wait, are missed in one case: when every record arms a fine-wh
 arms belong to two or more timers, up to one issue slot per move is left empty. At a `FINE_TICK`
 of 16 a window of 1,000 cycles then holds at least 437 records, or 405 while requests wait (`make
 check-calendar`). One buffer entry cannot absorb such a stream, and a buffer for every slot that
-the timers reach would exceed the area goal. Release 1.4's margin rests on +14.5 ps of setup at
-SS and +2.8 ps of hold at FF, release 1.5's on +8.5 ps and +0.3 ps. Still open, each in
-`signoff/pending`: the sign-off of release 1.5
-(hold buffers above the goal, from the lane context macro's clock pin), the record rate with
-timers mixed, the reach of the calendar and wheel benches, mutants 5 and 28, the register that the
-tree builder can hang on a trunk net (mended after routing), the weaknesses of the release 1.3
-benches, the CI gate on unconstrained endpoints, which reads the global placement before the
-spares exist, and the items of releases 1.0 and 1.1.
+the timers reach would exceed the area goal. Release 1.5's margin rests on +9.3 ps of setup at SS,
++0.5 ps of hold at FF and 6.3 ps of `clk_scan` insertion at SS under its limit. Still open, each
+in `signoff/pending`: the record rate with timers mixed, the reach of the calendar and wheel
+benches, mutants 5 and 28, the macro clock feed that the clock tree stage chooses on placement
+estimates and the register that the tree builder can hang on a trunk net (both mended only after
+routing), the clock pin ECO's test of the layout's worst slack, which reads no `clk_core` path,
+the weaknesses of the release 1.3 benches, the CI gate on unconstrained endpoints, which reads
+the global placement before the spares exist, and the items of releases 1.0 and 1.1.
 
 Releases
 --------
 
 | release | commit | what it is | rebuild and judge |
 |---|---|---|---|
-| 1.5 | `8cf7b07` | the calendar's repeated-slot rule; not signed off, hold buffers 2.66% against the goal of 2.5% | `make signoff THREADS=12` in a clone beside the locked files |
+| 1.5 | `a266e8e` | the calendar's repeated-slot rule, late macro clock pins hung again on the routed layout, second recovery round | `make signoff THREADS=12` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.4 | `834cb64` | new implementation with the calendar arbiter that merges arms, clock gates clustered 10 to a leaf | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.3 | `404f16f` | new implementation of the repaired RTL (reset assertion, fine wheel, AXI ready), clock pin ECO | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.2 | `72e779c` | new implementation of the RTL of record, power and area recovery, spare cells | `make signoff` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
@@ -132,9 +133,12 @@ Other targets: `make place` (synthesis to detailed placement, spare cells includ
 needs, on the routed layout's extraction), `make eco` (repair of the recovered layout on that
 extraction in both modes and one route of the nets that changed, then a closure pass that
 repairs hold on the new extraction and routes what it changed), `make clock-eco` (registers
-that the tree builder hung on a trunk net moved to the nearest leaf, on the routed layout),
-`make finish` (fill, final database and GDS), `make views`
-(GDS, LEF, Liberty and SDC for each mode at SS, TT and FF, netlist, SPEF and the spare list),
+that the tree builder hung on a trunk net moved to the nearest leaf, and macro clock pins that
+arrive at FF over 30 ps after their drivers hung on a nearer clock net, on the routed layout),
+`make round2` (recovery, ECO stage and closure pass again on the clock pin ECO's layout, in
+`round2/` under the build folder, the source of the final database), `make finish` (fill, final
+database and GDS), `make views` (GDS, LEF, Liberty and SDC for each mode at SS, TT and FF,
+netlist, SPEF and the spare list),
 `make spares` (picture with the spare clusters marked, their leakage), `make power-breakdown`
 (standard-cell power by class from sign-off's power report), `make integration-trial`,
 `make correlation` and `make layer-rc`, `make frozen-start` (the release 1.0 floorplan database
