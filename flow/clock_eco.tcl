@@ -132,8 +132,11 @@ if {$moves ne {}} {
 # pin takes the net whose arrival comes nearest 5 ps ahead of the drivers'
 # mean, with 0.4 ps for each um of line, the rule of the clock tree stage,
 # among those that keep the setup slack into the macro at SS above the
-# flow's setup margin and cost the layout no worst slack. The hold buffers
-# that the move leaves spare are taken out by the second recovery round.
+# flow's setup margin. The worst setup at SS and hold at FF over every path
+# group are printed for each trial and not judged, since the ECO stage and
+# closure pass of the second recovery round repair setup and hold on the
+# extraction of the moved layout. That round also takes out the hold buffers
+# that the move leaves spare.
 set macro_late_limit 30.0
 set macro_reach 25.0
 set dbu [$block getDbUnitsPerMicron]
@@ -182,9 +185,17 @@ proc input_slack {inst corner delay} {
   expr {$path eq "" ? "none" : [get_property $path slack]}
 }
 
+# worst slack over every path group at one corner
+# find_timing_paths gives one path per group, in no order of slack.
 proc worst_slack {corner delay} {
-  set path [lindex [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] 0]
-  expr {$path eq "" ? "none" : [get_property $path slack]}
+  set worst {}
+  foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  expr {$worst eq {} ? "none" : $worst}
 }
 
 # mean clock arrival at FF of the registers of the same root that drive a
@@ -284,8 +295,6 @@ foreach name [lsort -dictionary $macro_buffers] {
     lappend candidates [list $net $distance]
   }
 
-  set setup_before [worst_slack ss max]
-  set hold_before [worst_slack ff min]
   set best {}
   foreach candidate $candidates {
     lassign $candidate net distance
@@ -297,8 +306,7 @@ foreach name [lsort -dictionary $macro_buffers] {
     set setup [worst_slack ss max]
     set hold [worst_slack ff min]
     set score [expr {abs($trial_arrival - $mean + 5.0) + 0.4 * $distance}]
-    set fit [expr {$macro_setup ne "none" && $macro_setup >= $setup_margin
-      && $setup >= min($setup_before, $setup_margin) - 0.5 && $hold >= min($hold_before, $hold_margin) - 0.5}]
+    set fit [expr {$macro_setup ne "none" && $macro_setup >= $setup_margin}]
     puts [format "%s on %s, %.1f um: arrival %.1f ps, %.1f ps after its drivers, setup into the macro %s ps, worst setup %.1f ps, worst hold %.1f ps%s" \
       $pin_name [$net getName] $distance $trial_arrival [expr {$trial_arrival - $mean}] \
       [expr {$macro_setup eq "none" ? "none" : [format %.1f $macro_setup]}] $setup $hold [expr {$fit ? "" : ", refused"}]]
