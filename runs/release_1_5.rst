@@ -249,12 +249,15 @@ in 2,562 s. On the extraction of its layout the lane macro's pin arrives at 150.
 34.8 ps earlier, and the worst hold slack through ``wd_in`` at FF is +47.5 ps with the delay
 cells still in place, where the worst into the macro's inputs was +1.0 ps before.
 
-The stage also prints the worst setup and hold of the layout for each trial, meant to refuse a
-net that costs slack elsewhere. That test reads the first path found over all path groups,
-which is not ``clk_core``'s, and gave 58.5 ps and 10.0 ps for every trial, so it refused nothing.
-The stage's own summary after the move read ``clk_core`` hold at -3.3 ps and setup at +5.7 ps on
-estimates. On the extraction of its layout, which the second recovery round reads, they were
-+0.3 ps at FF and +9.0 ps at SS.
+The stage of ``a266e8e`` also printed the worst setup and hold of the layout for each trial,
+meant to refuse a net that costs slack elsewhere. That test read the first path found over all
+path groups, which is not ``clk_core``'s, and gave 58.5 ps and 10.0 ps for every trial, so it
+refused nothing. The stage's own summary after the move read ``clk_core`` hold at -3.3 ps and
+setup at +5.7 ps on estimates. On the extraction of its layout, which the second recovery round
+reads, they were +0.3 ps at FF and +9.0 ps at SS. From ``af3bb12`` the stage takes the worst
+over every path group and only prints it. Run at that commit on the same closure database at 12
+threads as far as its choice, it chose ``clknet_leaf_40_core_clk`` again; the rest of the chain
+was not run at that commit.
 
 Second recovery round
 ---------------------

@@ -54,7 +54,7 @@ the timers reach would exceed the area goal. Release 1.5's margin rests on +9.3 
 in `signoff/pending`: the record rate with timers mixed, the reach of the calendar and wheel
 benches, mutants 5 and 28, the macro clock feed that the clock tree stage chooses on placement
 estimates and the register that the tree builder can hang on a trunk net (both mended only after
-routing), the clock pin ECO's test of the layout's worst slack, which reads no `clk_core` path,
+routing), the clock pin ECO's printed worst slacks, which drift over its trials,
 the weaknesses of the release 1.3 benches, the CI gate on unconstrained endpoints, which reads
 the global placement before the spares exist, and the items of releases 1.0 and 1.1.
 
