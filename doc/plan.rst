@@ -777,7 +777,11 @@ is re-timed at the three corners before the next removal. A removal stands only 
 through the buffer keeps 2 ps of hold and its setup bound. Removals judged each alone, as one
 list, would break hold at FF, because buffers that are each unneeded alone can together be
 needed. The net that takes over a removed buffer's loads is estimated from its pins until it is
-routed.
+routed. A removal is judged at the buffer's driver and loads only, and a buffer that is put back
+is timed on estimates of its nets, so an endpoint that no removal judged can still lose slack.
+Once the removals are done, the extraction is read again with only the nets that lost a buffer
+estimated, and an endpoint that has fallen under the flow's setup margin of 20 ps or under 2 ps
+of hold, or lost slack there, gets back every removed buffer on the nets of its worst path.
 
 The ECO stage (``make eco``) then repairs design rules and setup in the functional mode and hold
 in both, on the same extraction and with no margin. A net that the recovery or the repair has

@@ -160,8 +160,9 @@ proc offending_nets {side limit before} {
   return [dict values $nets]
 }
 
-# The removals and the downsizing are judged path by path, so an endpoint
-# that falls under a limit here is a fault of this script, and stops it.
+# The removals and the downsizing are judged path by path and taken back
+# where an endpoint fell, so an endpoint that falls under a limit here is a
+# fault of this script, and stops it.
 proc check_endpoints {side limit before} {
   set fallen {}
   dict for {endpoint slack} [endpoint_slacks $side $limit] {
@@ -434,6 +435,32 @@ proc put_back {name record} {
   estimate_nets [list [dict get $record input] [dict get $record output]] 0
 }
 
+# A removed buffer goes back after every removed buffer that its record
+# needs in place: the one whose output net was its input, and those that were
+# its loads. Both were removed after it.
+proc take_back {name} {
+  global block removed restored
+  set record [dict get $removed $name]
+  while 1 {
+    set first {}
+    dict for {other other_record} $removed {
+      if {$other ne $name && ([dict get $other_record output] eq [dict get $record input]
+          || [lsearch -glob [dict get $record loads] $other/*] >= 0)} {
+        set first $other
+        break
+      }
+    }
+    if {$first eq {}} {
+      break
+    }
+    take_back $first
+  }
+  put_back $name $record
+  dict unset removed $name
+  lappend restored $name
+}
+
+
 # Cells that some path in this mode passes within the setup margin or the
 # hold margin, in some corner, and every other cell on the nets of those
 # paths, whose input capacitance loads them. Registers, macros, clock cells
@@ -662,10 +689,45 @@ if {$step eq "func"} {
       lappend restored $name
     }
   }
+  set put_back [llength $restored]
+
+  # Each removal is judged at its own driver and loads, on estimates of the
+  # nets of the buffers put back before it. Once the removals are done, the
+  # extraction is read again and only the nets that lost a buffer are
+  # estimated, as the shift session times them. An endpoint that fell under
+  # the setup floor or the removal hold margin, or lost slack there, then gets
+  # back every removed buffer whose input net lies on its worst path.
+  while 1 {
+    foreach corner $corners {
+      read_spef -name $corner $build_dir/5_route.spef
+    }
+    estimate_nets [lmap record [dict values $removed] {dict get $record input}]
+    set nets [dict create]
+    foreach net [concat [offending_nets max $recover_setup_floor $setup_before] \
+        [offending_nets min $removal_hold_margin $hold_before]] {
+      dict set nets [$net getName] 1
+    }
+    set culprits {}
+    dict for {name record} $removed {
+      if {[dict exists $nets [dict get $record input]]} {
+        lappend culprits $name
+      }
+    }
+    if {$culprits eq {}} {
+      break
+    }
+    foreach name $culprits {
+      if {[dict exists $removed $name]} {
+        take_back $name
+      }
+    }
+  }
+  set taken_back [expr {[llength $restored] - $put_back}]
+  puts "recover func: [dict size $removed] hold buffers removed, $put_back put back at once, $taken_back taken back for endpoints that fell"
   check_endpoints max $recover_setup_floor $setup_before
   check_endpoints min $removal_hold_margin $hold_before
-  write_data $func_file buffers [list candidates [llength $candidates] tried $tried put_back [llength $restored] \
-    seconds [expr {[clock seconds] - $part_started}]]
+  write_data $func_file buffers [list candidates [llength $candidates] tried $tried put_back $put_back \
+    taken_back $taken_back seconds [expr {[clock seconds] - $part_started}]]
   write_data $func_file removed $removed
   write_data $func_file slacks [list $slacks_before [scene_slacks]]
   write_data $func_file power [list $power_before [total_power]]
@@ -693,10 +755,7 @@ if {$step eq "shift"} {
     if {$worst eq {}} {
       break
     }
-    set name [lindex $worst 0]
-    put_back $name [dict get $removed $name]
-    dict unset removed $name
-    lappend restored $name
+    take_back [lindex $worst 0]
   }
   check_endpoints max $recover_setup_floor [dict get $survey setup_endpoints]
   check_endpoints min $removal_hold_margin [dict get $survey hold_endpoints]
@@ -756,9 +815,9 @@ puts $channel ""
 puts $channel [format "downsized cells %d (%d by threshold voltage only), %d taken back, %d cells kept, %.1f um2 recovered" \
   [dict get $downsizing cells] [dict get $downsizing vt_only] [dict get $downsizing reverted] [dict get $downsizing kept] \
   [dict get $downsizing area_saved]]
-puts $channel [format "hold buffers %d, %d tried, %d removed and %d put back in the functional mode, %d put back in the shift mode" \
+puts $channel [format "hold buffers %d, %d tried, %d removed and %d put back in the functional mode, %d of them for endpoints that fell, %d put back in the shift mode" \
   [dict get $buffers candidates] [dict get $buffers tried] [expr {[dict size $removed] + [llength $restored]}] \
-  [dict get $buffers put_back] [llength $restored]]
+  [expr {[dict get $buffers put_back] + [dict get $buffers taken_back]}] [dict get $buffers taken_back] [llength $restored]]
 puts $channel [format "hold buffers removed %d, %.1f um2" [dict size $removed] $removed_area]
 foreach kind {{delay cells} BUFx2} {
   if {[dict exists $kinds "$kind count"]} {
