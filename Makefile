@@ -216,7 +216,7 @@ $(BUILD_DIR)/5_4_eco_shift.odb: $(STAMPS)/eco_shift
 # detailed route of the nets that both modes changed, and of every net in a
 # session of its own when the incremental route stops. Up to three
 # incremental attempts, each taking up the pins that DRT-1231 named in the
-# one before.
+# one before, after the nets that flow/pin_contacts.tcl finds.
 define eco_route
 	@rm -f $(BUILD_DIR)/$(1)_blocked_pins.txt; touch $(BUILD_DIR)/$(1)_blocked_pins.txt; routed=0; \
 	for attempt in 1 2 3; do \
@@ -236,7 +236,7 @@ define eco_route
 endef
 
 $(STAMPS)/eco_route: FORCE $(BUILD_DIR)/5_4_eco_shift.odb
-	@$(STAMP) $@ flow/eco_route.tcl $(SETTINGS) $(BUILD_DIR)/5_4_eco_shift.odb
+	@$(STAMP) $@ flow/eco_route.tcl flow/pin_contacts.tcl $(SETTINGS) $(BUILD_DIR)/5_4_eco_shift.odb
 
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco_route
 	$(call eco_route,eco,5_5_eco_route)
@@ -263,7 +263,7 @@ $(BUILD_DIR)/5_7_closure_shift.odb: $(STAMPS)/closure_shift
 	@cat $(REPORTS)/closure_shift_changes.txt $(REPORTS)/closure_shift_summary.txt
 
 $(STAMPS)/closure_route: FORCE $(BUILD_DIR)/5_7_closure_shift.odb
-	@$(STAMP) $@ flow/eco_route.tcl $(SETTINGS) $(BUILD_DIR)/5_7_closure_shift.odb
+	@$(STAMP) $@ flow/eco_route.tcl flow/pin_contacts.tcl $(SETTINGS) $(BUILD_DIR)/5_7_closure_shift.odb
 
 $(BUILD_DIR)/5_closure.odb: $(STAMPS)/closure_route
 	$(call eco_route,closure,5_8_closure_route)
@@ -273,7 +273,7 @@ $(BUILD_DIR)/5_closure.odb: $(STAMPS)/closure_route
 # that arrive late, hung on a nearer clock net, and the changed nets routed
 # in the same session
 $(STAMPS)/clock_eco: FORCE $(BUILD_DIR)/5_closure.odb $(BUILD_DIR)/5_eco.spef
-	@$(STAMP) $@ flow/clock_eco.tcl flow/touched_nets.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
+	@$(STAMP) $@ flow/clock_eco.tcl flow/touched_nets.tcl flow/pin_contacts.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
 	  $(BUILD_DIR)/5_closure.odb $(BUILD_DIR)/5_eco.spef
 
 $(BUILD_DIR)/5_clock.odb: $(STAMPS)/clock_eco

@@ -789,7 +789,13 @@ changed keeps the extracted network of its old form, which can hide a hold miss 
 read 29 fF before the router made it 7 fF hid 20 ps at FF), so such nets are estimated from
 their pins before hold is judged. The changed nets are routed incrementally, the layout is
 extracted again, and a closure pass repairs hold on that extraction and routes only what it
-changes.
+changes. A worker of the detailed router takes a pin as a terminal wherever a wire of its net
+ends on the pin at the worker's edge, and stops with DRT-1231 when none of the pin's access
+points lies in that worker. The first route leaves such ends on the long M2 pins of scan flops.
+Before each incremental route, every net whose wire ends on one of its pins at a gcell line, with
+no access point of the pin on that side, therefore loses its wires and is routed again. A pin
+that the router still names is taken up in a further attempt, up to three, and the route of
+every net from its guides is the last resort.
 
 The tree builder can hang a register straight on a trunk net, where its clock pin sees the slew
 of a long branch (75 ps at TT against the limit of 60 in release 1.3). The clock pin ECO

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/touched_nets.tcl
+source flow/pin_contacts.tcl
 read_libraries {ss tt ff}
 read_db $build_dir/5_closure.odb
 set block [ord::get_db_block]
@@ -349,9 +350,16 @@ write_db $build_dir/5_8_clock_eco.odb
 
 # route of the changed nets
 # The route runs in this session, so that flow/eco_route.tcl and the stages
-# before this one keep their inputs.
+# before this one keep their inputs. Nets whose wire ends on a pin at the edge
+# of a router worker, away from the pin's access points, are routed again too,
+# as in flow/eco_route.tcl.
 file delete $report_dir/clock_eco_route_drc.rpt
 if {[dict size $touched] > 0} {
+  set cut [cut_pin_contacts $block]
+  dict for {name pins} $cut {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  puts "clock eco route: wires of [dict size $cut] nets removed, each ending on a pin at a worker edge away from its access points"
   detailed_route -output_drc $report_dir/clock_eco_route_drc.rpt -output_maze $build_dir/clock_eco_route_maze.log \
     -drc_report_iter_step 10 -verbose 1
 }

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/pin_contacts.tcl
 read_libraries ss
 set pass $::env(ECO_PASS)
 lassign [dict get {eco {5_4_eco_shift 5_eco} closure {5_7_closure_shift 5_closure}} $pass] input output
@@ -7,12 +8,12 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # The incremental route keeps every wire in place and routes the nets that the
-# repair changed. It can stop with DRT-1231 on a pin of an untouched net beside
-# a new cell, whose neighbours' wires leave it no access point. The pins that
-# earlier attempts named are listed in ECO_BLOCKED_PINS, and their nets lose
-# their wires too, so that the router takes them up again. As a last resort
-# the whole route runs in a session of its own with every wire removed and the
-# guides kept.
+# repair changed. It stops with DRT-1231 on a pin of an untouched net whose
+# wire ends on the pin at the edge of one of the router's workers, with the
+# pin's access point across that edge, so such nets lose their wires first.
+# The pins that earlier attempts still named are listed in ECO_BLOCKED_PINS,
+# and their nets lose their wires too. As a last resort the whole route runs
+# in a session of its own with every wire removed and the guides kept.
 set route_mode $::env(ECO_ROUTE)
 if {$route_mode eq "full"} {
   set removed 0
@@ -42,6 +43,11 @@ if {$route_mode eq "full"} {
       puts "eco route: wire of [$net getName] removed for $pin"
     }
   }
+  set cut [cut_pin_contacts $block]
+  dict for {name pins} $cut {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  puts "eco route: wires of [dict size $cut] nets removed, each ending on a pin at a worker edge away from its access points"
 } else {
   error "eco route: ECO_ROUTE must be incremental or full"
 }
