@@ -16,18 +16,3 @@ vesoul_ltssm,std_cell_power_mw,10.7297
 vesoul_ltssm,synth_cells,34421
 vesoul_ltssm,timed_endpoints,45235
 vesoul_ltssm,wire_length_um,314342
-vesoul_ltssm_eco,bench_records_per_kcycle,497
-vesoul_ltssm_eco,bench_rx_to_tx_cycles,9
-vesoul_ltssm_eco,cell_area_um2,6119.43
-vesoul_ltssm_eco,core_area_um2,18592.4
-vesoul_ltssm_eco,die_area_um2,19221.3
-vesoul_ltssm_eco,excepted_endpoints,158
-vesoul_ltssm_eco,exceptions,11
-vesoul_ltssm_eco,hold_slack_ns,0.006238
-vesoul_ltssm_eco,max_delays_ns,1.111
-vesoul_ltssm_eco,period_ns,1.111
-vesoul_ltssm_eco,power_mw,94.1567
-vesoul_ltssm_eco,setup_slack_ns,0.007876
-vesoul_ltssm_eco,synth_cells,35468
-vesoul_ltssm_eco,timed_endpoints,42792
-vesoul_ltssm_eco,wire_length_um,298586
