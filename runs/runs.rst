@@ -274,6 +274,27 @@ before the clock tree.
      - 38,613 logic cells
      - 5,960
 
+   * - `release-1-5-clean-rebuild`_ from a clean build folder, with the scripts of ``e9eb5cb`` up to the clock pin ECO (12 threads, the ECO route of every net started by hand after the first attempt)
+     - ``e9eb5cb``
+     - clock pin ECO, then the second round's recovery with the script of ``e9eb5cb``, which passed
+     - +8.5 (``clk_core``, closure on the extraction)
+     - 0
+     - +0.3 (func and shift, FF)
+     - 0
+     - 0
+     - 38,863 logic cells
+     - 5,987
+   * - `release-1-5-clean-rebuild`_ second recovery round with the mended recovery and ECO route, on that clock pin ECO's layout (``make ROUND=2``, 12 threads)
+     - ``1404714``
+     - closure route of the second round
+     - +9.2 (``clk_core``, closure on the extraction)
+     - 0
+     - +1.0 (func and shift, FF)
+     - 0
+     - 0
+     - 38,613 logic cells
+     - 5,960
+
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
 .. _first-full-pass: first_full_pass.rst
@@ -288,3 +309,4 @@ before the clock tree.
 .. _release-1-3: release_1_3.rst
 .. _release-1-4: release_1_4.rst
 .. _release-1-5: release_1_5.rst
+.. _release-1-5-clean-rebuild: release_1_5_clean_rebuild.rst

@@ -23,6 +23,19 @@ and sign-off: SIGNOFF PASS with 29 checks, and every own check passed. `signoff 
 then gave SIGNOFF PASS with 30 checks (runs, release 1.5). Figures that involve a macro rest on
 the typical-only SRAM views with a 10% derate and are estimates.
 
+A clean `make signoff` of `e9eb5cb`, whose flow differs from `a266e8e` only in what the clock pin
+ECO prints, stopped in the second recovery round on two other machines, where a setup endpoint
+fell to 19.7 ps against the recovery's floor of 20 ps. On this machine the same chain repeated
+the release run and passed that round, so the failure was not reproduced. Two faults of the flow
+were found and mended. The recovery timed the nets of a buffer that it had put back on estimates,
+0.8 ps off the extraction at one driver in a probe, and it now reads the extraction again and
+takes back the removals on any path that fell. The incremental ECO route stopped with DRT-1231
+wherever a wire ended on its own pin at the edge of a router worker, and now routes such nets
+again first. The mended second round, run on this machine's rebuild of the first round and the clock pin ECO,
+gave SIGNOFF PASS with 29 checks and every own check, at +9.2 ps of setup, +0.4 ps of hold at FF
+and 2.23% of hold buffers. A clean `make signoff` of the mended flow has not been run to the end
+(runs, release 1.5 clean rebuild).
+
 | target | limit or goal | release 1.5 | release 1.4 | run |
 |---|---|---|---|---|
 | standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.73 mW | 10.23 mW | [release 1.5](runs/release_1_5.rst) |
@@ -54,7 +67,8 @@ the timers reach would exceed the area goal. Release 1.5's margin rests on +9.3 
 in `signoff/pending`: the record rate with timers mixed, the reach of the calendar and wheel
 benches, mutants 5 and 28, the macro clock feed that the clock tree stage chooses on placement
 estimates and the register that the tree builder can hang on a trunk net (both mended only after
-routing), the clock pin ECO's printed worst slacks, which drift over its trials,
+routing), the clock pin ECO's printed worst slacks, which drift over its trials, a clean
+`make signoff` of the mended flow, the extraction rules that follow file dates,
 the weaknesses of the release 1.3 benches, the CI gate on unconstrained endpoints, which reads
 the global placement before the spares exist, and the items of releases 1.0 and 1.1.
 
@@ -63,7 +77,7 @@ Releases
 
 | release | commit | what it is | rebuild and judge |
 |---|---|---|---|
-| 1.5 | `a266e8e` | the calendar's repeated-slot rule, late macro clock pins hung again on the routed layout, second recovery round | `make signoff THREADS=12` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
+| 1.5 | `a266e8e` | the calendar's repeated-slot rule, late macro clock pins hung again on the routed layout, second recovery round | `make signoff THREADS=12` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release`; the release run reached `a266e8e` from `8cf7b07` in one clone, and a clean run of `e9eb5cb` stopped in the second recovery round on two other machines |
 | 1.4 | `834cb64` | new implementation with the calendar arbiter that merges arms, clock gates clustered 10 to a leaf | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.3 | `404f16f` | new implementation of the repaired RTL (reset assertion, fine wheel, AXI ready), clock pin ECO | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.2 | `72e779c` | new implementation of the RTL of record, power and area recovery, spare cells | `make signoff` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
@@ -131,8 +145,9 @@ outcome at the ports.
 Other targets: `make place` (synthesis to detailed placement, spare cells included), `make cts`,
 `make route`, `make recover` (downsizing and removal of the hold buffers that no corner and mode
 needs, on the routed layout's extraction), `make eco` (repair of the recovered layout on that
-extraction in both modes and one route of the nets that changed, then a closure pass that
-repairs hold on the new extraction and routes what it changed), `make clock-eco` (registers
+extraction in both modes and one route of the nets that changed, with the nets whose wire ends on
+one of their pins at a router worker's edge, then a closure pass that repairs hold on the new
+extraction and routes what it changed), `make clock-eco` (registers
 that the tree builder hung on a trunk net moved to the nearest leaf, and macro clock pins that
 arrive at FF over 30 ps after their drivers hung on a nearer clock net, on the routed layout),
 `make round2` (recovery, ECO stage and closure pass again on the clock pin ECO's layout, in
