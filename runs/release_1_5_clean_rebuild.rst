@@ -19,8 +19,9 @@ Rebuild on this machine
 -----------------------
 
 The chain was run again from a clean build folder at 12 threads, with the scripts of ``e9eb5cb``
-up to the clock pin ECO. It repeated the release run stage by stage, and each figure that the
-failing output shows:
+up to the clock pin ECO. Only the first round's recovery already ran the mended
+``flow/recover.tcl``, which took nothing back there. The chain repeated the release run stage by
+stage, and each figure that the failing output shows:
 
 .. code-block:: text
 
@@ -37,13 +38,14 @@ failing output shows:
    closure route            1,061 s        2 nets, 0 violations, one attempt
    clock pin ECO            1,265 s        lane macro pin to clknet_leaf_40_core_clk, 2 nets
 
-The route of every net was started by hand after the first attempt, since the flow of
-``e9eb5cb`` would have come to it after three attempts on the same database. The recovery
+The route of every net was started by hand after the first attempt, since the release run of
+the same flow had come to it after three attempts on the same database. The recovery
 downsized 593 cells and removed 159 hold buffers, as in the release run. The second round's
 recovery, with the script of ``e9eb5cb`` on the clock pin ECO's layout, removed 258 hold buffers,
 put 4 back at once and passed its checks, as in the release run. The failure was therefore not
-reproduced here. The machines diverge after the clock tree at the latest, since the failing
-output names ``stage3[155]`` where this machine's attempt named ``operation[55]``.
+reproduced here. The failing output names ``stage3[155]`` where this machine's attempts named
+``operation[55]``, ``lane_current[19]`` and ``record_fom[7]``, so the runs had parted by the
+first round's ECO route at the latest.
 
 Recovery
 --------
@@ -88,9 +90,9 @@ which is 36 workers of 7 gcells (3.99 um), and its access point lies 9 nm past t
 The first route cut the wire there in one of its iterations. ``record_fom[7]``'s ``D`` end lies
 at 21.090 um, on the edge of a worker two gcells off, which an iteration with another offset
 uses. The pins named are not beside any cell that the recovery or the ECO stage moved or added.
-Which of them an attempt names first depends on the order in which the router's threads reach
-them, and an attempt that succeeds leaves a layout that the route of every net does not, so two
-machines can part there.
+With 12 threads the router works on several workers at once, so the pin that stops an attempt
+may change from one machine to another, which was not tested. An attempt that succeeds leaves
+another layout than the route of every net, so two machines can part there.
 
 ``flow/pin_contacts.tcl`` finds, before each incremental route, every net whose wire ends on one
 of its pins at a gcell line with none of the pin's access points on one side of it, and
