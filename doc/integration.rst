@@ -9,11 +9,11 @@ specified in Vesoul-LTSSM interface. Sizes, clocking and budgets are derived in 
 Views
 -----
 
-``make views`` builds the views of release 1.5 from the final database into
+``make views`` builds the views of release 1.6 from the final database into
 ``build/vesoul_ltssm/views``, and ``make check-hold`` writes the hold accounting. Releases 1.2 to
-1.5 are drop-in replacements for releases 1.0 and 1.1. They keep their ports, pins, pin order and
+1.6 are drop-in replacements for releases 1.0 and 1.1. They keep their ports, pins, pin order and
 outline, which sign-off's ``[frozen]`` table holds to the floorplan database of release 1.0, so a
-top built on the release 1.0 abstract takes the release 1.5 views without change.
+top built on the release 1.0 abstract takes the release 1.6 views without change.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits in a clone without the locked files.
 There the views of release 1.1 come from its ECO database (``make eco-layout`` writes them into
@@ -210,11 +210,11 @@ The spare flops are on no chain.
 Spare cells
 -----------
 
-Releases 1.2 to 1.5 hold clusters of spare cells for a later metal-only change (Vesoul-LTSSM plan,
+Releases 1.2 to 1.6 hold clusters of spare cells for a later metal-only change (Vesoul-LTSSM plan,
 section Spare cells). The spare list of the views gives the instance, cell and location of each,
 the location being its lower-left corner in um.
 
-A later change runs the ECO tooling from the release 1.5 database. Its patches are named in
+A later change runs the ECO tooling from the release 1.6 database. Its patches are named in
 ``ECO_PATCHES`` (``make eco-layout ECO_PATCHES="eco/NAME_rtl.patch ..."``). ``make eco-match``
 matches the changed cones against the release netlist, ``make eco-estimate`` gives the estimate
 and the patch, and ``make eco-layout`` builds the ECO database, GDS and views. Gates that must be
@@ -226,8 +226,8 @@ Measured figures
 The figures below come from the release run of commit ``5a26264`` (runs, sixth full pass), which
 ended with SIGNOFF PASS. Its layout is the fifth pass's, rebuilt unchanged from the same flow
 inputs. Figures that involve a macro rest on the typical-only SRAM views and are estimates. These
-are the figures of release 1.0. Those of releases 1.2 to 1.5 are given in their run records
-(runs, release 1.2, release 1.3, release 1.4 and release 1.5).
+are the figures of release 1.0. Those of releases 1.2 to 1.6 are given in their run records
+(runs, release 1.2, release 1.3, release 1.4, release 1.5 and release 1.6).
 
 .. list-table::
    :header-rows: 1

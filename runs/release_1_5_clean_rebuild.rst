@@ -90,8 +90,10 @@ which is 36 workers of 7 gcells (3.99 um), and its access point lies 9 nm past t
 The first route cut the wire there in one of its iterations. ``record_fom[7]``'s ``D`` end lies
 at 21.090 um, on the edge of a worker two gcells off, which an iteration with another offset
 uses. The pins named are not beside any cell that the recovery or the ECO stage moved or added.
-With 12 threads the router works on several workers at once, so the pin that stops an attempt
-may change from one machine to another, which was not tested. An attempt that succeeds leaves
+The router works on several workers at once. Its detailed route gave the same layout at 7, 8 and 12
+threads on this machine, and each later incremental route the same layout at 7 and 8 threads
+(runs, release 1.6), so the thread count did not part layouts here; another machine was not
+tested. An attempt that succeeds leaves
 another layout than the route of every net, so two machines can part there.
 
 ``flow/pin_contacts.tcl`` finds, before each incremental route, every net whose wire ends on one
@@ -173,10 +175,8 @@ release.
 Not run
 -------
 
-A clean ``make signoff`` of the mended flow has not been run to the end. Its first round takes
-the incremental ECO route where the rebuild above took the route of every net, so its layout
-differs from release 1.5's, and the clock pin ECO's removal of cut nets has not run. The
-failure itself was not reproduced on this machine, and the mended flow was not run on the
+The failure itself was not reproduced on this machine, and the mended flow was not run on the
 machines where it was seen. The extraction rules of ``Makefile`` depend on the dates of their
 inputs, and an extraction run again writes a new date into the SPEF, which makes the recovery
-and every later stage run again. It did so once in this rebuild.
+and every later stage run again. It did so once in this rebuild. The clean runs of the mended
+flow are recorded in runs, release 1.6.

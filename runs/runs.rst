@@ -294,6 +294,26 @@ before the clock tree.
      - 0
      - 38,613 logic cells
      - 5,960
+   * - `release-1-6`_ clean run (``make signoff THREADS=8`` from a clean clone beside the locked files, then ``--release``)
+     - ``8e2fba4``
+     - the whole chain in one invocation; SIGNOFF PASS, 29 checks, every own check; 30 checks with ``--release``
+     - +15.7 (``clk_core``, sign-off)
+     - 0
+     - +1.5 (shift, FF)
+     - 0
+     - 0
+     - 38,617 logic cells
+     - 5,960
+   * - `release-1-6`_ second clean run (``make signoff THREADS=7`` from a clean clone beside the locked files, beside the first run)
+     - ``8e2fba4``
+     - the whole chain in one invocation; SIGNOFF PASS, 29 checks, every own check; 30 checks with ``--release``; the same layout as the run at 8 threads
+     - +15.7 (``clk_core``, sign-off)
+     - 0
+     - +1.5 (shift, FF)
+     - 0
+     - 0
+     - 38,617 logic cells
+     - 5,960
 
 .. _trial-synthesis: trial_synthesis.rst
 .. _clock-trees: clock_tree_and_global_route.rst
@@ -310,3 +330,4 @@ before the clock tree.
 .. _release-1-4: release_1_4.rst
 .. _release-1-5: release_1_5.rst
 .. _release-1-5-clean-rebuild: release_1_5_clean_rebuild.rst
+.. _release-1-6: release_1_6.rst

@@ -8,76 +8,72 @@ entry, forms per-port lane consensus, runs the training timers and returns trans
 the aggregator. The block is implemented flat in ASAP7 at 900 MHz with 12 SRAM macros and is
 handed to the switch top as a hard macro.
 
-![routed layout of release 1.5, 194.5 x 98.8 um, with the 35 spare-cell clusters marked in magenta](runs/release_1_5_layout.png)
+![routed layout of release 1.6, 194.5 x 98.8 um, with the 35 spare-cell clusters marked in magenta](runs/release_1_6_layout.png)
 
-Release 1.5 is signed off at commit `a266e8e`. It changes one rule of the timer calendar: an arm
-whose slot repeats that of the arm before it takes the calendar's buffer, so that a run of arms of
-one timer loses no issue slot while timeouts or register requests take one slot in 16 (468
-records in every 1,000 cycles, against 465 on release 1.4). Its release run, `make signoff
-THREADS=12` from a clean clone of `8cf7b07` beside the locked files, first left 2.66% hold
-buffers, above the goal of 2.5%, because the clock tree stage had hung the lane context macro's
-clock pin 49 um from its feed. The clone was advanced to `a266e8e`, whose clock pin ECO hangs that
-pin on a clock net 4.3 um away on the routed layout, 34.8 ps earlier at FF, and whose second
-recovery round then took out 258 hold buffers. `make signoff` redid only those stages, the views
-and sign-off: SIGNOFF PASS with 29 checks, and every own check passed. `signoff run --release`
-then gave SIGNOFF PASS with 30 checks (runs, release 1.5). Figures that involve a macro rest on
-the typical-only SRAM views with a 10% derate and are estimates.
+Release 1.6 is signed off at commit `8e2fba4`. It is the RTL of release 1.5, whose timer calendar
+gives an arm that repeats the slot of the arm before it the calendar's buffer, so that a run of
+arms of one timer loses no issue slot while timeouts or register requests take one slot in 16
+(468 records in every 1,000 cycles). It was rebuilt and judged from a clean checkout of
+`8e2fba4` beside the locked files, with an empty build folder and no stage started by hand:
 
-A clean `make signoff` of `e9eb5cb`, whose flow differs from `a266e8e` only in what the clock pin
-ECO prints, stopped in the second recovery round on two other machines, where a setup endpoint
-fell to 19.7 ps against the recovery's floor of 20 ps. On this machine the same chain repeated
-the release run and passed that round, so the failure was not reproduced. Two faults of the flow
-were found and mended. The recovery timed the nets of a buffer that it had put back on estimates,
-0.8 ps off the extraction at one driver in a probe, and it now reads the extraction again and
-takes back the removals on any path that fell. The incremental ECO route stopped with DRT-1231
-wherever a wire ended on its own pin at the edge of a router worker, and now routes such nets
-again first. The mended second round, run on this machine's rebuild of the first round and the clock pin ECO,
-gave SIGNOFF PASS with 29 checks and every own check, at +9.2 ps of setup, +0.4 ps of hold at FF
-and 2.23% of hold buffers. A clean `make signoff` of the mended flow has not been run to the end
-(runs, release 1.5 clean rebuild).
+    git clone <repository> vesoul && cd vesoul && git checkout 8e2fba4
+    make signoff THREADS=8
+    signoff run signoff/vesoul_ltssm.toml --release
 
-| target | limit or goal | release 1.5 | release 1.4 | run |
+`make signoff` ran to the end in one invocation with SIGNOFF PASS at 29 checks, and every own
+check passed. `--release` then gave SIGNOFF PASS with 30 checks. The layout of that run is the
+release of record, and the table gives its figures. A second clean run with `THREADS=7` passed in
+the same way, and its `--release` gave SIGNOFF PASS with 30 checks. Its layout is the same: on
+this machine the thread count changes neither the routed layout nor any printed figure, so the
+clean runs tested the flow on one layout only (runs, release 1.6). Figures that involve a macro rest on the
+typical-only SRAM views with a 10% derate and are estimates.
+
+| target | limit or goal | release 1.6 | release 1.5 | run |
 |---|---|---|---|---|
-| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.73 mW | 10.23 mW | [release 1.5](runs/release_1_5.rst) |
-| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,901.9 um2 | 5,855.1 um2 | [release 1.5](runs/release_1_5.rst) |
-| hold buffers (goal) | at most 2.5% | 2.23% (1,302) | 2.02% (1,170) | [release 1.5](runs/release_1_5.rst) |
-| setup slack at SS, functional mode | at least 0 | +9.3 ps | +14.5 ps | [release 1.5](runs/release_1_5.rst) |
-| hold slack at SS, TT and FF, both modes | at least 0 | +14.4, +8.2, +0.5 ps | +22.2, +10.9, +2.8 ps | [release 1.5](runs/release_1_5.rst) |
-| skew and insertion per domain, both modes | at most 80 and 350 ps | 67.4 ps (`clk_core`, SS), 343.7 ps (`clk_scan`, SS) | 57.7 ps (`clk_core`, SS), 315.3 ps (`clk_scan`, SS) | [release 1.5](runs/release_1_5.rst) |
-| slew, capacitance, fanout | Liberty and SDC | none over | none over | [release 1.5](runs/release_1_5.rst) |
-| grid, IR drop, LVS | clean, at most 3% | clean, 1.15%, passed | clean, 1.15%, passed | [release 1.5](runs/release_1_5.rst) |
-| DRC, routing | clean | 0 violations, 0 router violations | the same | [release 1.5](runs/release_1_5.rst) |
-| ports, pins, pin order, outline | those of release 1.0 | sign-off `[frozen]`: 4 of 4 unchanged | the same | [release 1.5](runs/release_1_5.rst) |
-| SLVT share | at most 35% | 5.0% | 4.8% | [release 1.5](runs/release_1_5.rst) |
-| spare cells | 1% of cells, 2% of area, 20 um | 560 listed, the clusters of release 1.3 | 560 listed (490 gates, 70 flops), the clusters of release 1.3 | [release 1.5](runs/release_1_5.rst) |
-| throughput, latency (workload) | 495 records per 1,000 cycles, 12 cycles | 497, 9 | 497, 9 | [release 1.5](runs/release_1_5.rst) |
-| throughput under a run of 64 arming records | 495 records per 1,000 cycles | 500 | 500 | [release 1.5](runs/release_1_5.rst) |
-| throughput while timeouts wait during a run of arms of one timer | 15 of 16 slots, 468 records per 1,000 cycles | 468 | 465, missed | [release 1.5](runs/release_1_5.rst) |
-| throughput with arms of two or more timers in every slot | 495 records per 1,000 cycles, 468 while requests wait | 437 and 405, missed | 437 and 405, missed | [release 1.5](runs/release_1_5.rst) |
-| mutants, coverage | 85% and 70%, 90% | pass (28 of 30, 20 of 20), 99.4% of lines, 98.8% of branches | pass (28 of 30, 20 of 20), 99.4% of lines, 98.7% of branches | [release 1.5](runs/release_1_5.rst) |
-| die area | at most 19,222 um2 | 19,221.3 um2 | 19,221.3 um2 | [release 1.5](runs/release_1_5.rst) |
+| standard-cell power, TT, workload (goal) | at most 14.17 mW | 10.73 mW | 10.73 mW | [release 1.6](runs/release_1_6.rst) |
+| standard-cell area without spares (goal) | at most 5,935.8 um2 | 5,902.5 um2 | 5,901.9 um2 | [release 1.6](runs/release_1_6.rst) |
+| hold buffers (goal) | at most 2.5% | 2.24% (1,311) | 2.23% (1,302) | [release 1.6](runs/release_1_6.rst) |
+| setup slack at SS, functional mode | at least 0 | +15.7 ps | +9.3 ps | [release 1.6](runs/release_1_6.rst) |
+| hold slack at SS, TT and FF, both modes | at least 0 | +16.6, +9.4, +1.5 ps | +14.4, +8.2, +0.5 ps | [release 1.6](runs/release_1_6.rst) |
+| skew and insertion per domain, both modes | at most 80 and 350 ps | 64.3 ps (`clk_core`, SS), 341.4 ps (`clk_scan`, SS) | 67.4 ps (`clk_core`, SS), 343.7 ps (`clk_scan`, SS) | [release 1.6](runs/release_1_6.rst) |
+| slew, capacitance, fanout | Liberty and SDC | none over | none over | [release 1.6](runs/release_1_6.rst) |
+| grid, IR drop, LVS | clean, at most 3% | clean, 1.15%, passed | clean, 1.15%, passed | [release 1.6](runs/release_1_6.rst) |
+| DRC, routing | clean | 0 violations, 0 router violations | the same | [release 1.6](runs/release_1_6.rst) |
+| ports, pins, pin order, outline | those of release 1.0 | sign-off `[frozen]`: 4 of 4 unchanged | the same | [release 1.6](runs/release_1_6.rst) |
+| SLVT share | at most 35% | 5.0% | 5.0% | [release 1.6](runs/release_1_6.rst) |
+| spare cells | 1% of cells, 2% of area, 20 um | 560 listed, the clusters of release 1.3 | 560 listed, the clusters of release 1.3 | [release 1.6](runs/release_1_6.rst) |
+| throughput, latency (workload) | 495 records per 1,000 cycles, 12 cycles | 497, 9 | 497, 9 | [release 1.6](runs/release_1_6.rst) |
+| throughput under a run of 64 arming records | 495 records per 1,000 cycles | 500 | 500 | [release 1.6](runs/release_1_6.rst) |
+| throughput while timeouts wait during a run of arms of one timer | 15 of 16 slots, 468 records per 1,000 cycles | 468 | 468 | [release 1.6](runs/release_1_6.rst) |
+| throughput with arms of two or more timers in every slot | 495 records per 1,000 cycles, 468 while requests wait | 437 and 405, missed | 437 and 405, missed | [release 1.6](runs/release_1_6.rst) |
+| mutants, coverage | 85% and 70%, 90% | pass (28 of 30, 20 of 20), 99.4% of lines, 98.8% of branches | pass (28 of 30, 20 of 20), 99.4% of lines, 98.8% of branches | [release 1.6](runs/release_1_6.rst) |
+| die area | at most 19,222 um2 | 19,221.3 um2 | 19,221.3 um2 | [release 1.6](runs/release_1_6.rst) |
 
 The target of 495 records per 1,000 cycles, and the floor of 15 of 16 slots while timeouts or
 register requests wait, are missed in one case: when every record arms a fine-wheel timer and the
 arms belong to two or more timers, up to one issue slot per move is left empty. At a `FINE_TICK`
 of 16 a window of 1,000 cycles then holds at least 437 records, or 405 while requests wait (`make
 check-calendar`). One buffer entry cannot absorb such a stream, and a buffer for every slot that
-the timers reach would exceed the area goal. Release 1.5's margin rests on +9.3 ps of setup at SS,
-+0.5 ps of hold at FF and 6.3 ps of `clk_scan` insertion at SS under its limit. Still open, each
-in `signoff/pending`: the record rate with timers mixed, the reach of the calendar and wheel
+the timers reach would exceed the area goal. Release 1.6's margin rests on +15.7 ps of setup at
+SS, +1.5 ps of hold at FF and 8.6 ps of `clk_scan` insertion at SS under its limit. Still open,
+each in `signoff/pending`: the record rate with timers mixed, the reach of the calendar and wheel
 benches, mutants 5 and 28, the macro clock feed that the clock tree stage chooses on placement
 estimates and the register that the tree builder can hang on a trunk net (both mended only after
-routing), the clock pin ECO's printed worst slacks, which drift over its trials, a clean
-`make signoff` of the mended flow, the extraction rules that follow file dates,
-the weaknesses of the release 1.3 benches, the CI gate on unconstrained endpoints, which reads
-the global placement before the spares exist, and the items of releases 1.0 and 1.1.
+routing), the clock pin ECO's printed worst slacks, which drift over its trials, the recovery's
+take-back of removals on fallen paths, which has run on one layout only and took nothing back
+there, the shift recovery's judgement of paths beside a removed buffer,
+the extraction rules that follow file dates, the router worker model of the cut nets and the cut
+nets that only sign-off times, the weaknesses of the release 1.3 benches, the CI gate on
+unconstrained endpoints, which reads the global placement before the spares exist, and the items
+of releases 1.0 and 1.1.
 
 Releases
 --------
 
 | release | commit | what it is | rebuild and judge |
 |---|---|---|---|
-| 1.5 | `a266e8e` | the calendar's repeated-slot rule, late macro clock pins hung again on the routed layout, second recovery round | `make signoff THREADS=12` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release`; the release run reached `a266e8e` from `8cf7b07` in one clone, and a clean run of `e9eb5cb` stopped in the second recovery round on two other machines |
+| 1.6 | `8e2fba4` | release 1.5's RTL, built from a clean checkout by the flow whose recovery takes back removals on fallen paths and whose incremental routes first re-route nets cut at a router worker's edge | `make signoff THREADS=8` in a clean clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release`, both run to the end; `THREADS=7` gave the same layout |
+| 1.5 | `a266e8e` | the calendar's repeated-slot rule, late macro clock pins hung again on the routed layout, second recovery round | reached in one clone from `8cf7b07` by `make signoff THREADS=12`, then `signoff run signoff/vesoul_ltssm.toml --release`; not rebuilt from a clean checkout |
 | 1.4 | `834cb64` | new implementation with the calendar arbiter that merges arms, clock gates clustered 10 to a leaf | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.3 | `404f16f` | new implementation of the repaired RTL (reset assertion, fine wheel, AXI ready), clock pin ECO | `make signoff THREADS=14` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
 | 1.2 | `72e779c` | new implementation of the RTL of record, power and area recovery, spare cells | `make signoff` in a clone beside the locked files, then `signoff run signoff/vesoul_ltssm.toml --release` |
@@ -88,7 +84,9 @@ The locked testbench is release 1.1's, so the lock check of releases 1.0 and 1.1
 beside the locked files. Their commands therefore run in a clone where no locked files lie beside
 it, for example `git clone . /tmp/vesoul-1.0 && cd /tmp/vesoul-1.0 && git checkout 8b366fa &&
 make signoff`, and their sign-off then lists lock as not applicable. The commands of releases 1.2 to
-1.5 run in a clone beside them, so that lock compares `tb/` with the locked bench.
+1.6 run in a clone beside them, so that lock compares `tb/` with the locked bench. Release 1.6's
+`make signoff` runs every stage of the flow, the clock pin ECO and the second recovery round
+included, and applies no ECO or metal patch of an earlier layout.
 
 Release 1.0 signed off at 27 checks with +14.4 ps of setup slack at SS and +6.2 ps of hold slack
 at FF, release 1.1 at 28 checks with +7.9 ps and +6.2 ps, and release 1.2 at 29 checks (30 with
